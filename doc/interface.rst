@@ -1,0 +1,743 @@
+Scampi-RAIM interface
+=====================
+
+Scampi-RAIM is the RAIM data path between a mainframe cache and five buffer
+chips. A 256-byte line is striped over four data channels and one XOR parity
+channel, each an eight-lane 16 Gb/s link. This document gives everything that
+is seen at the ports and registers of ``raim_top`` and of the ``raim_slice``
+partition, with the numbers that a testbench or a buffer-chip model needs.
+Each rule is stated once. Where two requests can meet on one line, slot or
+resource, the outcome is stated, or the order is stated to be free.
+
+Top-level ports
+---------------
+
+Lane ``i = 5s + c`` is lane ``s`` of channel ``c``. Channels 0 to 3 carry
+data and channel 4 carries parity. Slice ``s`` serves lane ``s`` of all five
+channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rx_clk``
+     - in
+     - 40
+     -
+     - Recovered lane clock of lane ``i``, 1.0 GHz +-300 ppm
+   * - ``rx_rst_n``
+     - in
+     - 40
+     - async
+     - Lane reset, active low
+   * - ``phy_rx_data``
+     - in
+     - 640
+     - ``rx_clk[i]``
+     - Received lane word of lane ``i`` on bits ``[16i+15:16i]``, one per cycle
+   * - ``tx_clk``
+     - in
+     - 8
+     -
+     - Transmit word clock of slice ``s``, 1.0 GHz
+   * - ``tx_rst_n``
+     - in
+     - 8
+     - async
+     - Transmit reset of slice ``s``, active low
+   * - ``phy_tx_data``
+     - out
+     - 640
+     - ``tx_clk[s]``
+     - Transmitted lane word of lane ``i`` on bits ``[16i+15:16i]``
+   * - ``cache_req_valid``, ``cache_req_ready``
+     - in, out
+     - 1, 1
+     - ``core_clk``
+     - Request handshake
+   * - ``cache_req_write``
+     - in
+     - 1
+     - ``core_clk``
+     - 1 for a line write, 0 for a line read
+   * - ``cache_req_line``
+     - in
+     - 32
+     - ``core_clk``
+     - Line address (a 256-byte line index)
+   * - ``cache_req_tag``
+     - in
+     - 5
+     - ``core_clk``
+     - Tag of a read, returned with its data; ignored for a write
+   * - ``cache_wr_valid``, ``cache_wr_ready``
+     - in, out
+     - 1, 1
+     - ``core_clk``
+     - Write-data handshake
+   * - ``cache_wr_data``
+     - in
+     - 512
+     - ``core_clk``
+     - One beat of a written line
+   * - ``cache_wr_last``
+     - in
+     - 1
+     - ``core_clk``
+     - Set on the fourth beat of a line
+   * - ``cache_rd_valid``, ``cache_rd_ready``
+     - out, in
+     - 1, 1
+     - ``core_clk``
+     - Read-return handshake
+   * - ``cache_rd_data``
+     - out
+     - 512
+     - ``core_clk``
+     - One beat of a returned line
+   * - ``cache_rd_tag``
+     - out
+     - 5
+     - ``core_clk``
+     - Tag of the read, on all four beats
+   * - ``cache_rd_last``
+     - out
+     - 1
+     - ``core_clk``
+     - Set on the fourth beat
+   * - ``cache_rd_error``
+     - out
+     - 1
+     - ``core_clk``
+     - Line is uncorrectable, on all four beats
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 500 MHz
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - AHB-Lite reset, active low
+   * - ``ahb_hsel`` ... ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - ``fabric_clk``
+     - AHB-Lite slave inputs ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hwdata``, ``hready``
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - 1, 32, 1
+     - ``fabric_clk``
+     - AHB-Lite slave outputs
+   * - ``ahb_irq``
+     - out
+     - 1
+     - ``fabric_clk``
+     - Interrupt, level, active high
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan clock, 100 MHz, shift mode only
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` at every clock entry; 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36, 36
+     - ``scan_clk``
+     - Chains ``4s`` to ``4s+3`` run through slice ``s``, chains 32 to 35
+       through the top's own logic
+
+Cache interface
+---------------
+
+Every cache channel is valid/ready. A transfer happens on a rising edge of
+``core_clk`` where both are 1. Valid must not drop, and the payload must not
+change, until the transfer. The block's ready outputs may change at any time.
+
+Requests
+~~~~~~~~
+
+A read request takes one of the 32 read-return lines and a write request one
+of the 32 write-buffer lines, so ``cache_req_ready`` is 0 while the kind of
+line that the next request needs is used up. The block cannot tell the kind
+before the request, so ``cache_req_ready`` is 0 whenever either pool is
+empty. Requests are taken in order.
+
+The data of write requests arrive on the write-data channel in the order of
+the write requests, four beats a line, beat ``c`` holding channel ``c``.
+``cache_wr_last`` must be 1 on the fourth beat and 0 on the others.
+``cache_wr_ready`` is 1 only while an accepted write request still waits for
+data, so a beat is never taken ahead of its request. A write is sent to the
+buffer chips only once all four beats are in.
+
+Read return
+~~~~~~~~~~~
+
+Reads return in request order, each as four beats with the request's tag.
+Beat ``c`` holds data channel ``c``, so the line is returned exactly as it
+was written: bits ``[64s+63:64s]`` of beat ``c`` are lane ``s`` of channel
+``c``. ``cache_rd_error`` is the same on all four beats.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Read of line A after a write of A, both accepted, with or without the
+       write's data in yet
+     - The read returns the written data. The read is sent after the write's
+       data slot.
+   * - Write of A after a read of A
+     - The read returns the data from before the write.
+   * - Two writes of A
+     - The later one stands.
+   * - Reads of different lines
+     - Returned in request order.
+   * - Read of A while the rebuild sequencer is rewriting A
+     - The read returns the current data of A. The sequencer's write-back of
+       A never overwrites a cache write accepted after the sequencer read A.
+   * - Read of a line on a marked or retraining channel
+     - The marked channel is rebuilt from the other four. The data is correct
+       when at most one channel is unusable.
+   * - Write while a channel retrains
+     - The write is held until training ends, then sent to all five chips.
+   * - Request in the cycle after ``core_rst_n`` is released
+     - Not accepted. ``cache_req_ready`` and ``cache_wr_ready`` stay 0 until
+       the link has trained.
+
+``cache_rd_error``
+~~~~~~~~~~~~~~~~~~
+
+``cache_rd_error`` is 1 for a line when any of these holds.
+
+* Two or more channels are unusable for the line. A channel is unusable when
+  it is marked, or when any of its eight frames is an erasure.
+* In any slice, the rebuilt codeword has a non-zero syndrome.
+* On a line with no unusable channel, in any slice, the five corrected
+  codewords do not XOR to zero (parity check).
+* The line was stored poisoned (see Rebuild sequencer).
+
+A frame is an erasure when its CRC residue does not match a read answer with
+the expected sequence number, when its syndrome is uncorrectable, when a
+single-bit syndrome's CRC signature does not account for the residue, or
+when one of its words was popped before it had been written (a stopped
+lane). Otherwise a single-bit error is corrected before the XOR rebuild.
+
+AHB-Lite registers
+------------------
+
+The slave supports single 32-bit transfers (``hsize`` 2). Other sizes get an
+ERROR response. Registers live in the core domain and are reached through a
+request and acknowledge handshake, so each transfer has wait states. While
+``core_rst_n`` is asserted, or until the core domain has left reset, every
+transfer gets an ERROR response. While ``fabric_rst_n`` is asserted,
+``ahb_hreadyout`` is 0 and no transfer is accepted. After ``fabric_rst_n``
+is released, the first transfer waits until any acknowledge from before the
+reset has returned. Unmapped addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5241494D
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - [0] ``retrain`` (write 1 retrains all channels, reads 0);
+       [12:8] ``retrain_ch`` (write 1 retrains that channel, reads 0);
+       [16] ``auto_retrain`` (reset 1: retrain a channel after a lane reset
+       ends); [24] ``rebuild_go`` (write 1 starts the sequencer, reads 0);
+       [30:28] ``rebuild_ch``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [0] ``trained``; [1] ``train_fail``; [2] ``rebuild_busy``;
+       [12:8] ``mark`` (channels marked now); [20:16] ``retraining``
+   * - 0x00C
+     - ``MARK_FORCE``
+     - RW
+     - [4:0] channels held marked by software (reset 0)
+   * - 0x010
+     - ``LANE_DOWN_LO``
+     - RO
+     - lanes 0 to 31 down
+   * - 0x014
+     - ``LANE_DOWN_HI``
+     - RO
+     - [7:0] lanes 32 to 39 down
+   * - 0x018
+     - ``REBUILD_FIRST``
+     - RW
+     - first line address of the rebuild
+   * - 0x01C
+     - ``REBUILD_LAST``
+     - RW
+     - last line address of the rebuild
+   * - 0x020
+     - ``REBUILD_POS``
+     - RO
+     - next line address that the sequencer reads
+   * - 0x024
+     - ``IRQ_STATUS``
+     - W1C
+     - [0] lane down; [1] uncorrectable line; [2] training failure;
+       [3] rebuild done; [4] chip error
+   * - 0x028
+     - ``IRQ_ENABLE``
+     - RW
+     - as ``IRQ_STATUS``; ``ahb_irq`` is the OR of enabled status bits
+   * - 0x040 + 4c
+     - ``CORRECTED[c]``
+     - RO
+     - frames of channel ``c`` corrected (c = 0 to 4), saturating 16 bits
+   * - 0x060 + 4c
+     - ``ERASED[c]``
+     - RO
+     - frames of channel ``c`` taken as erasures, saturating 16 bits
+   * - 0x080
+     - ``UNCORRECTABLE``
+     - RO
+     - lines returned with ``cache_rd_error``, saturating 16 bits
+
+A write of ``MARK_FORCE`` that clears a bit clears only the software's hold.
+A channel stays marked while any reason holds: a lane of it is down, it is
+retraining, it reported a chip error, the sequencer is rebuilding onto it, or
+``MARK_FORCE`` holds it.
+
+Line format
+-----------
+
+Striping
+~~~~~~~~
+
+Beat ``c`` of a line goes to data channel ``c``. Bits ``[64s+63:64s]`` of the
+beat are the data word of lane ``s``. Lane ``s`` of the parity channel
+carries the XOR of the four data words of lane ``s``.
+
+Codeword
+~~~~~~~~
+
+Each lane frame carries one (72,64) SEC-DED codeword: data ``d[63:0]`` in
+bits ``[63:0]`` and check bits ``p[7:0]`` in bits ``[71:64]``. The code is a
+Hsiao code. Column ``h(i)`` of data bit ``i`` is the ``i``-th byte value, in
+increasing order, among the byte values with three or five bits set (so
+``h(0)`` = 0x07, ``h(1)`` = 0x0B, ``h(2)`` = 0x0D, ``h(3)`` = 0x0E,
+``h(4)`` = 0x13). Check bit ``j`` is the XOR of the data bits ``i`` whose
+``h(i)`` has bit ``j`` set. The column of check bit ``j`` is ``1 << j``.
+
+The syndrome is the received check bits XOR the check bits recomputed from
+the received data. A zero syndrome is clean. A syndrome equal to one column
+is a single-bit error at that position. Any other syndrome is
+uncorrectable. Because the code is linear, the parity channel's codeword is
+the XOR of the four data codewords.
+
+CRC-8
+~~~~~
+
+The frame's CRC ``r[7:0]`` is in bits ``[79:72]``. It uses the polynomial
+x^8 + x^2 + x + 1 (0x07), no reflection and no final XOR, over the 72
+codeword bits from bit 71 down to bit 0. The initial value codes the slot
+type and a sequence number: ``init = {type[2:0], seq[4:0]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Code
+     - Direction
+     - Sequence number
+   * - IDLE
+     - 0
+     - both
+     - 0
+   * - READ (read data)
+     - 1
+     - upstream
+     - of the read command answered
+   * - WRITE (write data)
+     - 2
+     - downstream
+     - of the write command
+   * - COMMAND
+     - 3
+     - downstream
+     - of the command in this frame, 0 for a NOP
+   * - ERROR
+     - 4
+     - upstream
+     - 0
+   * - ALIGN
+     - 7
+     - both
+     - not CRC-coded
+
+The receiver computes the residue ``r XOR crc(0, codeword)``, which for a
+correct frame equals ``K(init)``, the CRC of 72 zero bits started from
+``init``. ``K`` is linear in ``init``. A frame matches a type and sequence
+number when its residue equals ``K`` of them.
+
+Frame words
+~~~~~~~~~~~
+
+A frame of 80 bits ``F[79:0]`` is sent as five 16-bit lane words, word ``k``
+being ``F[16k+15:16k]``, word 0 first.
+
+Scrambler
+~~~~~~~~~
+
+Every frame except ALIGN is scrambled by XOR with a PRBS23 sequence
+(x^23 + x^18 + 1). The generator is a 23-bit register ``q``. Each step
+produces ``b = q[22] XOR q[17]`` and shifts ``q <= {q[21:0], b}``. A word
+uses 16 steps, and the first bit produced goes to word bit 0. The generator
+steps only on scrambled words. It is loaded with the seed of its lane on the
+first word of every ALIGN frame, so the first scrambled word after an ALIGN
+uses the bits produced from the seed. The seed of lane ``i`` is
+``{i[5:0], 17'h1ACE5}``. Both directions use the same seeds.
+
+ALIGN frame
+~~~~~~~~~~~
+
+ALIGN frames are not scrambled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Value
+   * - 0
+     - 0xF628
+   * - 1
+     - 0xF628
+   * - 2
+     - slot count ``n[15:0]``
+   * - 3
+     - ``~n[15:0]``
+   * - 4
+     - [0] ``flush`` (downstream only), other bits 0
+
+A receiver recognises an ALIGN frame at any word position when words 0 and 1
+equal 0xF628 and word 3 is the complement of word 2. It then takes that
+position as the frame boundary.
+
+Slots and commands
+------------------
+
+A slot is one frame on each of the 40 lanes of one direction. Every slot
+carries a slot count, which increases by one per slot. The top's downstream
+slot count runs from reset, and a buffer chip's upstream slot count equals
+the count of the downstream slot it is receiving. ALIGN frames show the
+count, and other slots carry it implicitly.
+
+Downstream slot types are ALIGN, COMMAND, WRITE and IDLE. Upstream types are
+ALIGN, READ, IDLE and ERROR. An IDLE frame carries an all-zero codeword.
+
+A COMMAND slot holds a command group of up to eight commands. Command ``s``
+is sent by slice ``s`` on all five of its lanes, so that every chip receives
+every command. Unused command positions carry NOP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command bits
+     - Field
+   * - [63:62]
+     - op: 0 NOP, 1 READ, 2 WRITE
+   * - [61:57]
+     - sequence number
+   * - [56:32]
+     - 0
+   * - [31:0]
+     - line address
+
+Every READ and WRITE command takes the next sequence number, modulo 32.
+Commands are executed in sequence-number order, position 0 first within a
+group. A WRITE command's data follows as a WRITE slot, with the write's
+sequence number in the CRC. The WRITE slots of a group are sent in command
+order, after the group and before the next COMMAND slot.
+
+Ordering rules of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A write command is framed only when its whole line is in the write buffer.
+* A read is never framed ahead of an earlier accepted write to the same line.
+* A group is closed before a read whose line matches a write already in it.
+* A write-buffer line or a command is released only when its slot has been
+  sent with no transmit reset between. After a transmit reset, sending
+  resumes, after training, from the first COMMAND slot that was not released.
+
+Buffer chip behaviour
+~~~~~~~~~~~~~~~~~~~~~
+
+The block expects this behaviour of each buffer chip, and the testbench's
+model implements it.
+
+* The chip locks on downstream ALIGN only, and deskews its eight lanes by
+  slot count. While it receives ALIGN it sends upstream ALIGN on its eight
+  lanes, with the count of the downstream slot it is receiving.
+* A downstream ALIGN with ``flush`` set drops every pending read answer and
+  sets the next expected sequence number to 0. Without ``flush`` the chip
+  keeps its pending answers and its expected sequence number.
+* A command whose sequence number is older than the next expected one
+  (within 16) is a repeat after a resend and is ignored. A newer one is
+  executed and sets the next expected number after it.
+* A frame whose CRC fails is dropped. A WRITE slot with a failed frame stores
+  that lane's codeword as a fixed uncorrectable pattern (data bits 0 and 1
+  inverted after encoding), so later reads of it are erasures.
+* A READ is answered by a READ slot carrying the stored codewords and the
+  read's sequence number, in command order, at least two slots after the
+  command. Otherwise the chip sends IDLE.
+* A chip that drops a COMMAND frame sends ERROR slots until it is retrained.
+
+Training and lane faults
+------------------------
+
+Training
+~~~~~~~~
+
+After a core reset, a transmit reset, or a retrain request, the top sends
+downstream ALIGN on all 40 lanes, starting in one core cycle in all eight
+slices, with ``flush`` set only after a core reset. It chooses a target slot
+count ``T``, 16 slots after the current downstream count, and arms every
+lane. A lane's receiver writes nothing into its elastic buffer until the
+first word of the upstream ALIGN frame with count ``T``, which it writes at
+the start pointer (0 in a full training). From then on it writes every word.
+The top pops all 40 elastic buffers in lockstep, so slot ``T`` leaves every
+buffer in the same core cycle. Training ends when every lane has started.
+Training fails, and is retried, if some lane has not started 64 slots after
+``T``.
+
+Credit pop
+~~~~~~~~~~
+
+After training the top pops all 40 elastic buffers in lockstep, one word per
+core cycle at most. A pop is allowed while the pops issued are fewer than the
+smallest synchronized write count of the live lanes plus three.
+
+Lane down
+~~~~~~~~~
+
+A lane is down when its ``rx_rst_n`` is asserted, or when it falls behind the
+earliest live lane by more than ``ELASTIC_DEPTH - 4`` words. A down lane is
+dropped from the pop and its channel is marked until the channel has
+retrained. A frame completed with words that its lane had not written is an
+erasure.
+
+Channel retraining
+~~~~~~~~~~~~~~~~~~
+
+To retrain channel ``c``, the top sends ALIGN on channel ``c``'s eight
+downstream lanes while the other channels carry live slots, and holds writes.
+It sets a target count ``T`` ahead of the pop and the start pointer at which
+slot ``T`` will be popped, and arms the eight lanes. When all eight have
+started, they rejoin the pop, and the mark clears at the next line boundary
+unless another reason holds it.
+
+Read pipeline
+-------------
+
+The last lane word of a line leaves the elastic buffers in cycle 1. Its line
+is written into the read-return buffer in cycles 9 to 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Stage
+   * - 1
+     - slice
+     - last word popped and registered
+   * - 2
+     - slice
+     - five frames assembled, residues and stale-word flags merged
+   * - 3
+     - slice
+     - syndromes and residue matches computed
+   * - 4
+     - slice
+     - per-channel flags registered at ``err_``; single-bit corrections
+       chosen
+   * - 5
+     - top
+     - OR over the slices registered as the line's slot type and marked
+       channel; corrections applied in the slices
+   * - 6
+     - slice
+     - mark registered at ``mark_``
+   * - 7
+     - slice
+     - XOR rebuild of the marked channel from the four corrected others
+   * - 8
+     - slice
+     - rebuilt syndrome and parity check, four data words and
+       ``rd_error`` registered at ``rd_``
+   * - 9 to 12
+     - top
+     - one word a cycle into read-return macro ``s``; line error register
+
+A slot is a read answer when some unmarked channel has all eight frames
+matching READ with the expected sequence number. Other slots are dropped.
+
+Resets
+------
+
+Each clock domain has its own reset. Each reset is asserted asynchronously
+and released through a reset synchronizer in its own domain. Every other
+register uses synchronous reset from that synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Clears every core-domain register: requests, write buffer, outstanding
+       reads, marks, counters and configuration. Cache ready outputs and
+       ``cache_rd_valid`` are 0. AHB transfers get ERROR. After release the
+       link trains with ``flush`` set. Lines not yet returned are lost and
+       writes not yet sent are dropped.
+   * - ``fabric_rst_n``
+     - Clears the AHB slave. Core-domain registers keep their values.
+   * - ``rx_rst_n[i]``
+     - Clears lane ``i``'s receiver and the write side of its elastic buffer.
+       The lane is down and its channel marked. With ``auto_retrain`` the
+       channel retrains after the reset ends.
+   * - ``tx_rst_n[s]``
+     - Clears both sides of slice ``s``'s five transmit FIFOs, each side's
+       reset synchronized into the other. While in reset or empty each FIFO
+       sends 0x0000, which is not a valid frame. After release every channel
+       retrains without ``flush`` and sending resumes from the first slot not
+       released.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Rebuild sequencer
+-----------------
+
+Writing ``rebuild_go`` with ``rebuild_ch = c`` starts the sequencer. It marks
+channel ``c`` and, for each line from ``REBUILD_FIRST`` to ``REBUILD_LAST``,
+issues a read between cache requests and writes the rebuilt line back to all
+five chips. A write-back is cancelled if a cache write to the same line was
+accepted after the sequencer's read of it. A line read with
+``cache_rd_error`` is written back poisoned: channels 0 and 1 get the data
+word with bits 0 and 1 inverted after encoding, with a valid CRC, so later
+reads still report the error. When the last line is written the mark from
+the sequencer clears at a line boundary and ``IRQ_STATUS[3]`` is set.
+
+Slice interface
+---------------
+
+All core-side ports of ``raim_slice`` are registered inside the slice. The
+slice's index comes from ``cfg_slice`` and sets its lanes' scrambler seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``dsk_pop``
+     - in
+     - 1
+     - pop one word from all five elastic buffers
+   * - ``dsk_clear``
+     - in
+     - 1
+     - clear read pointers and frame position (full training)
+   * - ``dsk_arm``, ``dsk_target``, ``dsk_start_ptr``
+     - in
+     - 5, 16, 6
+     - arm channel ``c``'s lane to start at ALIGN count ``dsk_target``,
+       written at ``dsk_start_ptr``; static while armed
+   * - ``dsk_wcount``
+     - out
+     - 5 x 6
+     - synchronized write pointer of each lane, modulo ``2 ELASTIC_DEPTH``
+   * - ``dsk_started``, ``dsk_locked``, ``dsk_lane_reset``
+     - out
+     - 5 each
+     - lane started at its target; lane in frame lock; lane reset asserted
+   * - ``dsk_tx_reset``
+     - out
+     - 1
+     - a transmit reset was seen since the last ``dsk_clear``
+   * - ``wr_valid``, ``wr_ready``
+     - in, out
+     - 1, 1
+     - one downstream slot for this slice's five lanes
+   * - ``wr_type``, ``wr_seq``
+     - in
+     - 3, 5
+     - slot type and sequence number for the CRC
+   * - ``wr_data``
+     - in
+     - 256
+     - WRITE: data word of channel ``c`` in ``[64c+63:64c]``; COMMAND: the
+       command in ``[63:0]``
+   * - ``wr_align``
+     - in
+     - 5
+     - channels that send ALIGN in this slot whatever ``wr_type`` is
+   * - ``wr_count``, ``wr_flush``
+     - in
+     - 16, 1
+     - slot count and ``flush`` for ALIGN frames
+   * - ``wr_poison``
+     - in
+     - 1
+     - poison a WRITE slot on channels 0 and 1
+   * - ``err_valid`` and flags
+     - out
+     - 1, 5 x 5
+     - cycle 4: per channel ``err_read_ok`` (all words matched READ with
+       ``mark_seq``), ``err_erased``, ``err_corrected``, ``err_align``,
+       ``err_chip_error``
+   * - ``mark_valid``, ``mark_read``, ``mark_channel``, ``mark_error``
+     - in
+     - 1, 1, 5, 1
+     - cycle 6: slot is a read answer, one-hot channel to rebuild, line
+       already uncorrectable
+   * - ``mark_seq``
+     - in
+     - 5
+     - expected sequence number of the next read answer
+   * - ``rd_valid``, ``rd_data``, ``rd_error``
+     - out
+     - 1, 256, 1
+     - cycle 8: data word of channel ``c`` in ``[64c+63:64c]``, and the
+       slice's uncorrectable bit
