@@ -1,0 +1,123 @@
+Floorplan
+=========
+
+Scampi-RAIM is laid out in two levels. Eight ``raim_slice`` partitions stand in a row along the bottom edge of ``raim_top``, each under the PHY lanes that it serves, and the top band above them holds the sixteen ``fakeregfile_128x64`` macros and the top's own logic. A keep-out at the centre of the bottom edge splits the row four and four. This page derives every size and place that the floorplan, power grid and placement scripts use, so that you can redo them when the cell count changes.
+
+Grids
+-----
+
+Every x position of a slice, macro pair and channel is a multiple of 0.432 um, the least common step of the M3 track pitch (0.036 um), the M5 track pitch (0.048 um) and the placement site (0.054 um). Slice pins on M3 and M5 then fall on the top's tracks wherever a slice stands. Every y position is a multiple of 2.16 um, which holds whole pairs of rows (0.27 um each) and meets the M4 track pitch (0.048 um) on which the macro pins lie.
+
+Slice
+-----
+
+The slice width follows from the die width of about 500 um. Two edge margins of 4.32 um, six slice channels of 6.048 um, the 30 um keep-out and two gaps of 5.304 um beside it leave 414.72 um for eight slices, so each slice is 51.84 um wide (120 steps of 0.432 um).
+
+The slice height follows from the cell area. The floorplan stage sums the area of the synthesized cells, adds the growth of the scan swap (each flop becomes an SDFH of the same drive, 0.073 um² more for a DFFHQNx1) and divides by the utilization of 58%. The result, over a core width of 51.408 um, gives the number of rows, rounded up to a multiple of eight. With the planned 24,000 cells and 3,600 um² of cells:
+
+=========================  ==================  =====================
+Figure                     Value               Derivation
+=========================  ==================  =====================
+Core area                  6,207 um²           3,600 / 0.58
+Rows                       448                 6,207 / 51.408 / 0.27, rounded up to 8
+Core height                120.96 um           448 x 0.27
+Slice                      51.84 x 123.12 um   core plus 1.08 um above and below
+=========================  ==================  =====================
+
+The floorplan stage prints the size that it derived and the utilization that it reached. The slice core stops 1.08 um short of the top and bottom edges, so the M5 straps end before the pins on those edges. Taps stand at most 25 um apart in every row.
+
+Slice pins
+----------
+
+Inside the slice the lane receivers and transmit FIFOs sit along the bottom edge by their pins, and the core-side logic sits above them with its pins on the top edge. Pins lie on M3 and M5 at two tracks or more apart.
+
+==================================================  ======  ==================================
+Pins                                                Edge    Place (um from the left edge)
+==================================================  ======  ==================================
+``phy_rx_data``, ``phy_tx_data`` bits of lane c,     bottom  10.368 c to 10.368 (c + 1)
+``rx_clk[c]``, ``rx_rst_n[c]``
+``tx_clk``, ``tx_rst_n``                            bottom  20.736 to 31.104
+``dsk_*``, ``err_*``                                top     0 to 12
+``rd_*``                                            top     4 to 25.92, under the read-return macro
+``core_clk``, ``core_rst_n``                        top     23.92 to 27.92
+``wr_*``                                            top     25.92 to 47.84, under the write-buffer macro
+``mark_*``, ``cfg_*``, ``scan_*``                   top     39.84 to 51.84
+``VDD``, ``VSS``                                    M6      the M6 straps
+==================================================  ======  ==================================
+
+Top
+---
+
+The die width is the sum of the slice row: 2 x 4.32 + 8 x 51.84 + 6 x 6.048 + 2 x 5.304 + 30 = 500.256 um. The die height is a 4.32 um strip of port buffers under the slices, the slice height and a top band of 47.52 um. The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 7.44 um above them for the cache-side registers. With the planned slice the die is 500.256 x 174.96 um, 2.86:1.
+
+======================  ==================================  ===========================================
+Item                    Place                               Derivation
+======================  ==================================  ===========================================
+Slice s, s < 4          x = 4.32 + 57.888 s, y = 4.32       slice width plus one 6.048 um channel
+Slice s, s >= 4         x = 270.432 + 57.888 (s - 4)        mirrors slices 0 to 3 about the die centre
+Keep-out                x 235.128 to 265.128, y 0 to 20     30 x 20 um at the centre of the bottom edge
+Read-return macro s     slice x + 9.936, orientation MY     pins on its right edge
+Write-buffer macro s    slice x + 32.544, orientation R0    pins on its left edge
+Macro row               y = slice top + 6.48                on the M4 pin tracks
+======================  ==================================  ===========================================
+
+The two macros over a slice face each other across a logic channel of 15.248 um, which holds the registers and hold buffers on their 208 pins each. Between neighbouring pairs there are 25.92 um of rows for the top's logic, and the spine above the keep-out, between slices 3 and 4, is 40.6 um wide. The keep-out has no rows, a placement blockage, and routing blockages on M1 to M5, so only M6 and M7 cross it.
+
+The floorplan stage pairs each macro with its slice by its data pins: a macro whose write data comes from slice s within four cells is read-return macro s, and one whose read data reaches slice s within four cells is write-buffer macro s.
+
+Top pins
+--------
+
+=====================================================================  ======  ====================================
+Pins                                                                   Edge    Place
+=====================================================================  ======  ====================================
+``phy_rx_data[80s+79:80s]``, ``phy_tx_data[80s+79:80s]``,               bottom  under slice s
+``rx_clk[5s+4:5s]``, ``rx_rst_n[5s+4:5s]``, ``tx_clk[s]``, ``tx_rst_n[s]``
+``cache_wr_data[64s+63:64s]``, ``cache_rd_data[64s+63:64s]``           top     above slice s
+``core_clk``, ``core_rst_n``, ``cache_req_*`` and the cache handshakes  top     between slices 3 and 4
+``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``scan_*``, ``test_mode``  left    anywhere on the edge
+=====================================================================  ======  ====================================
+
+Power grid
+----------
+
+================  ====================  ===========  ========  =========================
+Level             Layer                 Width (um)   Pitch     Purpose
+================  ====================  ===========  ========  =========================
+slice             M1, M2                0.018        0.54      rails on the rows
+slice             M5                    0.12         4.32      vertical straps
+slice             M6                    0.288        4.32      horizontal straps and pins
+top               M1, M2, M5, M6        as slice     as slice  rails and straps of the band
+top               M5 over macros        0.12         2.16      crosses the macros' M4 stripes
+top               M6 over macros        0.288        4.32      joins the M5 straps to M7
+top               M7                    0.544        8.64      over the whole die, supply pins
+================  ====================  ===========  ========  =========================
+
+Each pitch holds one VDD and one VSS strap. The top's M7 straps cross every slice M6 strap and join it by vias at each crossing, and they join the band's M6 straps the same way. The cuts between M6 and M7 are spaced 0.34 by 0.08 um, because the generator's default spacing breaks the deck's V6 rule.
+
+The block is fed where the chip's M8 straps cross the top's M7 straps. The feed points lie on every M7 strap (8.64 um apart in x) at a pitch of 21.6 um in y, and the IR configuration uses the same points. At about 5 uA/um² of supply current, a 0.544 um M7 strap fed every 21.6 um drops under 0.01 mV, and an M2 rail between straps 4.32 um apart drops under 0.001 mV, so the drop is set by the vias and the macro grid and is judged by the sign-off IR check, against 1% inside a slice and 2% in the top.
+
+Routing layers
+--------------
+
+The slice routes signals on M2 to M6 and clocks on M4 to M6. The top routes signals on M2 to M7 and crosses the slices on M7 alone, because each slice abstract blocks M1 to M6 over its whole area.
+
+Scan
+----
+
+After the floorplan every plain rising-edge flop is swapped for the SDFH of the same drive and threshold, under the same name, with its SE pin on ``scan_en``. SDFH has only QN, like DFFHQN, so the function is unchanged, and each chain inverts at every flop. Flops with an asynchronous reset have no scan twin and stay out of the chains.
+
+After a first global placement the chains are stitched by place. The flops of each clock tree are ordered in bands 5.4 um high, alternating direction, and the trees are taken in order of their mean x. The flops outside the core clock tree and those on it are each cut into four even parts, and chain k takes part k of each, so that every chain ends on a core clock flop. Each synchronizer second stage follows its first stage directly, so that no chain ends on a first stage. A DLLx1 lockup latch, clocked by the tree of the flop before it, stands wherever a chain passes from one clock tree to another. Each ``scan_out`` is driven by a buffer behind the last flop. Placement then builds the buffer tree of ``scan_en``.
+
+===========  =============================  ==============================
+Level        Chains                         Ports
+===========  =============================  ==============================
+slice        4                              ``scan_in[3:0]``, ``scan_out[3:0]``
+top          4 of its own, 32 through the   ``scan_in[35:32]``, ``scan_out[35:32]``
+             slices
+===========  =============================  ==============================
+
+Checks
+------
+
+The placement stage stops on a constraint that matches nothing, an unconstrained endpoint, a macro that is unplaced, off the manufacturing grid, outside the core or overlapping another, and a supply pin or grid shape that is not connected. ``scripts/check_floorplan.tcl`` holds the placed design to this page: the slice utilization (55 to 65%), the pin edges, the channels of at most 10 um, the keep-out and its blockages, the macro orientations, every chain from its ``scan_in`` to its ``scan_out`` with its lockup latches and ends, the ``scan_en`` buffer tree (at most 64 loads a net), and the routing and supply layers against the limits of the level.

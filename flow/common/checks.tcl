@@ -1,0 +1,162 @@
+# Stage checks
+
+set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+# Read constraints and fail on any query that matches nothing
+proc read_sdc_strict {file} {
+  global query_commands unmatched_queries
+  set unmatched_queries {}
+  foreach command $query_commands {
+    rename $command strict_$command
+    proc $command {args} [string map [list COMMAND $command] {
+      global unmatched_queries
+      set result [strict_COMMAND {*}$args]
+      if {[llength $result] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend unmatched_queries "COMMAND $args"
+      }
+      return $result
+    }]
+  }
+  set status [catch {read_sdc $file} message]
+  foreach command $query_commands {
+    rename $command {}
+    rename strict_$command $command
+  }
+  if {$status} {
+    fail "constraints $file: $message"
+  }
+  if {[llength $unmatched_queries] > 0} {
+    foreach query $unmatched_queries {
+      puts "ERROR: constraint matches nothing: $query"
+    }
+    fail "[llength $unmatched_queries] constraints in $file match nothing"
+  }
+  puts "constraints: every query in $file matches"
+}
+
+# Fail on unconstrained endpoints
+proc check_endpoints {report} {
+  check_setup -verbose -unconstrained_endpoints > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp -nocase {unconstrained} $line]} {
+      if {![regexp {([0-9]+)} $line -> number]} {
+        fail "check_setup line not understood: $line"
+      }
+      incr count $number
+    }
+  }
+  if {$count > 0} {
+    puts $text
+    fail "$count unconstrained endpoints, listed in $report"
+  }
+  puts "endpoints: none unconstrained"
+}
+
+# Fail on a macro that is unplaced, off grid, outside the core or overlapping another
+proc check_macros {allowed_orients} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      puts "ERROR: macro $name is not placed"
+      incr faults
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      puts "ERROR: macro $name lies outside the core"
+      incr faults
+    }
+    lassign [$inst getOrigin] ox oy
+    if {$grid > 0 && ($ox % $grid != 0 || $oy % $grid != 0)} {
+      puts "ERROR: macro $name is off the manufacturing grid"
+      incr faults
+    }
+    if {[lsearch -exact $allowed_orients [$inst getOrient]] < 0} {
+      puts "ERROR: macro $name has orientation [$inst getOrient]"
+      incr faults
+    }
+    foreach other $boxes {
+      lassign $other other_name a0 b0 a1 b1
+      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+        puts "ERROR: macros $name and $other_name overlap"
+        incr faults
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+  if {$faults > 0} {
+    fail "$faults macro faults"
+  }
+  puts "macros: [llength $boxes] placed legally"
+}
+
+# Fail on a supply pin without a net or a supply net with unconnected shapes
+proc check_supplies {report} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    fail "$open supply pins unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $report.$net} message]} {
+      fail "supply net $net: $message"
+    }
+  }
+  puts "supplies: every supply pin connected, VDD and VSS grids whole"
+}
+
+# Write setup slack per clock
+proc report_clock_slacks {report} {
+  set stream [open $report w]
+  puts $stream [format "%-16s %10s %12s %10s" clock wns_ps tns_ps failing]
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set ends [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    set worst ""
+    set tns 0.0
+    set failing 0
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq ""} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr failing
+      }
+    }
+    if {$worst eq ""} {
+      puts $stream [format "%-16s %10s %12s %10s" $name - - -]
+    } else {
+      puts $stream [format "%-16s %10.1f %12.1f %10d" $name $worst $tns $failing]
+    }
+  }
+  close $stream
+  set stream [open $report]
+  puts [read $stream]
+  close $stream
+}

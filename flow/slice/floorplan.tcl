@@ -1,0 +1,66 @@
+# Slice floorplan
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/scan.tcl
+
+# Read the netlist
+read_kit SS
+read_verilog [env_or NETLIST $build_dir/synth.v]
+link_design raim_slice
+read_sdc [env_or SDC_FILE constraints/raim_slice.func.sdc]
+
+# Size the slice from the netlist
+set row_height 0.27
+set site_width 0.054
+set utilization [env_or SLICE_UTILIZATION 0.58]
+set cell_area [expr {[std_cell_area] + [scan_area_growth]}]
+set slice_width 51.84
+set margin_x 0.216
+set margin_y 1.08
+set core_width [expr {$slice_width - 2 * $margin_x}]
+set rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_height))}]
+# Round to whole 2.16 um steps so that the slice lands on the top's pin and row grid
+set rows [expr {8 * int(ceil($rows / 8.0))}]
+set slice_height [expr {$rows * $row_height + 2 * $margin_y}]
+puts [format "slice: cells with scan %.1f um2, %d rows, %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $rows $slice_width $slice_height [expr {100.0 * $cell_area / ($core_width * $rows * $row_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $slice_width $slice_height] \
+  -core_area [list $margin_x $margin_y [expr {$slice_width - $margin_x}] [expr {$slice_height - $margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_layout_rules M6
+
+# Place PHY pins by lane on the bottom edge
+set lane_span [expr {$slice_width / 5.0}]
+for {set lane 0} {$lane < 5} {incr lane} {
+  set low [expr {16 * $lane}]
+  set high [expr {16 * $lane + 15}]
+  set pins {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend pins "phy_rx_data\[$bit\]" "phy_tx_data\[$bit\]"
+  }
+  lappend pins "rx_clk\[$lane\]" "rx_rst_n\[$lane\]"
+  set_io_pin_constraint -pin_names $pins \
+    -region bottom:[format %.3f [expr {$lane * $lane_span}]]-[format %.3f [expr {($lane + 1) * $lane_span}]]
+}
+set_io_pin_constraint -pin_names {tx_clk tx_rst_n} \
+  -region bottom:[format %.3f [expr {2 * $lane_span}]]-[format %.3f [expr {3 * $lane_span}]]
+
+# Place core-side pins on the top edge under their macros
+set half [expr {$slice_width / 2.0}]
+set_io_pin_constraint -pin_names [port_names {dsk_* err_*}] -region top:0-12
+set_io_pin_constraint -pin_names [port_names rd_*] -region top:4-[format %.3f $half]
+set_io_pin_constraint -pin_names [port_names wr_*] -region top:[format %.3f $half]-[format %.3f [expr {$slice_width - 4}]]
+set_io_pin_constraint -pin_names [port_names {mark_* cfg_* scan_*}] -region top:[format %.3f [expr {$slice_width - 12}]]-[format %.3f $slice_width]
+set_io_pin_constraint -pin_names {core_clk core_rst_n} -region top:[format %.3f [expr {$half - 2}]]-[format %.3f [expr {$half + 2}]]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 0.5
+
+# Insert taps and end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Swap flops for scan flops
+source $flow_dir/scan/swap.tcl
+
+save_stage floorplan

@@ -1,0 +1,210 @@
+# Top floorplan
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/scan.tcl
+
+# Read the netlist with the slice abstract
+set slice_dir [env_or SLICE_DIR build/raim_slice]
+read_kit SS
+read_lef $slice_dir/raim_slice.lef
+read_liberty $slice_dir/raim_slice_SS.lib
+read_verilog [env_or NETLIST $build_dir/synth.v]
+link_design raim_top
+read_sdc [env_or SDC_FILE constraints/raim_top.func.sdc]
+
+# Derive the die from the slice size
+set slice_master [[ord::get_db] findMaster raim_slice]
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set edge_margin 4.32
+set strip_height 4.32
+set channel 6.048
+set keepout_width 30.0
+set keepout_height 20.0
+set keepout_gap 5.304
+set band_height 47.52
+set die_width [expr {2 * $edge_margin + 8 * $slice_width + 6 * $channel + 2 * $keepout_gap + $keepout_width}]
+set die_height [expr {$strip_height + $slice_height + $band_height}]
+set core_margin 1.08
+puts [format "top: die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_layout_rules M7
+
+# Place the slices in a row on the bottom strip
+set block [ord::get_db_block]
+array set slice_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "raim_slice"} {
+    continue
+  }
+  if {![regexp {u_slice_([0-7])$} [$inst getName] -> index]} {
+    fail "slice instance [$inst getName] has no index"
+  }
+  set x [expr {$edge_margin + $index * ($slice_width + $channel)}]
+  if {$index >= 4} {
+    set x [expr {$x + 2 * $keepout_gap + $keepout_width - $channel}]
+  }
+  set slice_x($index) $x
+  place_macro -macro_name [$inst getName] -location [list $x $strip_height] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+if {[array size slice_x] != 8} {
+  fail "found [array size slice_x] slices, not 8"
+}
+
+# Return the slice that a macro pin reaches within a few cells
+proc reached_slice {iterm direction depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    set inst [$other getInst]
+    set master [$inst getMaster]
+    if {[$master getName] eq "raim_slice"} {
+      regexp {u_slice_([0-7])$} [$inst getName] -> index
+      return $index
+    }
+    if {$direction eq "out" && [$other isInputSignal] && ![$master isBlock]} {
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal]} {
+          set found [reached_slice $next out [expr {$depth - 1}]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+    if {$direction eq "in" && [$other isOutputSignal] && ![$master isBlock]} {
+      foreach next [$inst getITerms] {
+        if {[$next isInputSignal] && [[$next getMTerm] getSigType] ne "CLOCK"} {
+          set found [reached_slice $next in [expr {$depth - 1}]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Pair each macro with its slice by the data it carries
+set macro_depth 4
+array set read_return {}
+array set write_buffer {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set slice ""
+  foreach bit {0 17 33 63} {
+    set slice [reached_slice [$inst findITerm "wdata_in\[$bit\]"] in $macro_depth]
+    if {$slice ne ""} {
+      set read_return($slice) $inst
+      break
+    }
+    set slice [reached_slice [$inst findITerm "rdata_out\[$bit\]"] out $macro_depth]
+    if {$slice ne ""} {
+      set write_buffer($slice) $inst
+      break
+    }
+  }
+  if {$slice eq ""} {
+    fail "macro [$inst getName] reaches no slice within $macro_depth cells"
+  }
+}
+if {[array size read_return] != 8 || [array size write_buffer] != 8} {
+  fail "paired [array size read_return] read-return and [array size write_buffer] write-buffer macros, not 8 each"
+}
+
+# Place each pair above its slice with the pin edges facing a shared channel
+set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
+set macro_width [um [$macro_master getWidth]]
+set macro_inset 9.936
+set macro_y [expr {$strip_height + $slice_height + 6.48}]
+for {set index 0} {$index < 8} {incr index} {
+  set x $slice_x($index)
+  place_macro -macro_name [$read_return($index) getName] \
+    -location [list [expr {$x + $macro_inset}] $macro_y] -orientation MY -exact
+  place_macro -macro_name [$write_buffer($index) getName] \
+    -location [list [expr {$x + $slice_width - $macro_inset - $macro_width}] $macro_y] -orientation R0 -exact
+  $read_return($index) setPlacementStatus FIRM
+  $write_buffer($index) setPlacementStatus FIRM
+  puts "slice $index: read-return [$read_return($index) getName], write buffer [$write_buffer($index) getName]"
+}
+
+# Cut the rows around the keep-out
+set keepout_x0 [expr {($die_width - $keepout_width) / 2.0}]
+set keepout_x1 [expr {$keepout_x0 + $keepout_width}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMin]] >= $keepout_height} {
+    continue
+  }
+  set row_site [$row getSite]
+  set site_dbu [$row_site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set x_left [$box xMin]
+  set x_right [$box xMax]
+  odb::dbRow_destroy $row
+  set left_sites [expr {([dbu $keepout_x0] - $x_left) / $site_dbu}]
+  set right_start [expr {$x_left + int(ceil(double([dbu $keepout_x1] - $x_left) / $site_dbu)) * $site_dbu}]
+  set right_sites [expr {($x_right - $right_start) / $site_dbu}]
+  odb::dbRow_create $block ${name}_left $row_site $x_left $y $orient HORIZONTAL $left_sites $site_dbu
+  odb::dbRow_create $block ${name}_right $row_site $right_start $y $orient HORIZONTAL $right_sites $site_dbu
+}
+
+# Block cells and routing below M6 in the keep-out
+create_blockage -region [list $keepout_x0 0 $keepout_x1 $keepout_height]
+set tech [[ord::get_db] getTech]
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [dbu $keepout_x0] 0 [dbu $keepout_x1] [dbu $keepout_height]
+}
+
+# Place PHY pins under their slice and cache data above it
+for {set index 0} {$index < 8} {incr index} {
+  set x0 [format %.3f $slice_x($index)]
+  set x1 [format %.3f [expr {$slice_x($index) + $slice_width}]]
+  set phy_pins {}
+  for {set bit [expr {80 * $index}]} {$bit < 80 * ($index + 1)} {incr bit} {
+    lappend phy_pins "phy_rx_data\[$bit\]" "phy_tx_data\[$bit\]"
+  }
+  for {set lane [expr {5 * $index}]} {$lane < 5 * ($index + 1)} {incr lane} {
+    lappend phy_pins "rx_clk\[$lane\]" "rx_rst_n\[$lane\]"
+  }
+  lappend phy_pins "tx_clk\[$index\]" "tx_rst_n\[$index\]"
+  set_io_pin_constraint -pin_names $phy_pins -region bottom:$x0-$x1
+  set cache_pins {}
+  for {set bit [expr {64 * $index}]} {$bit < 64 * ($index + 1)} {incr bit} {
+    lappend cache_pins "cache_wr_data\[$bit\]" "cache_rd_data\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names $cache_pins -region top:$x0-$x1
+}
+set centre_x0 [format %.3f [expr {$slice_x(3) + $slice_width}]]
+set centre_x1 [format %.3f $slice_x(4)]
+set control_pins [concat {core_clk core_rst_n} [port_names {cache_req_* cache_wr_valid cache_wr_ready cache_wr_last}] \
+  [port_names {cache_rd_valid cache_rd_ready cache_rd_tag* cache_rd_last cache_rd_error}]]
+set_io_pin_constraint -pin_names $control_pins -region top:$centre_x0-$centre_x1
+set_io_pin_constraint -pin_names [port_names {ahb_* fabric_clk fabric_rst_n scan_* test_mode}] -region left:*
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.08
+
+# Insert taps and end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+# Swap flops for scan flops
+source $flow_dir/scan/swap.tcl
+
+save_stage floorplan

@@ -1,0 +1,42 @@
+# Top placement
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/checks.tcl
+
+set slice_dir [env_or SLICE_DIR build/raim_slice]
+read_kit_liberty SS
+read_liberty $slice_dir/raim_slice_SS.lib
+read_db $build_dir/pdn.odb
+read_sdc_strict [env_or SDC_FILE constraints/raim_top.func.sdc]
+set_layout_rules M7
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Check macros and supplies
+check_macros {R0 MY}
+check_supplies $report_dir/place_grid
+
+# Place once for the chain order
+global_placement -skip_io -density 0.6
+
+# Stitch chains by place
+source $flow_dir/scan/stitch.tcl
+
+# Place for timing
+global_placement -timing_driven -density 0.6
+check_endpoints $report_dir/place_unconstrained.txt
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+save_stage placed
+
+# Report placed timing
+estimate_parasitics -placement
+report_clock_slacks $report_dir/place_slack.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_paths.txt
+report_design_area
