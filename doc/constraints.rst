@@ -1,0 +1,153 @@
+Timing constraints
+==================
+
+Each level has one constraint file for each mode and a shared file that both modes source. All times are in
+ps and all loads in fF, the units of the ASAP7 libraries.
+
+=====  ===================================  ====================================
+Level  Functional mode (``func``)           Scan shift mode (``shift``)
+=====  ===================================  ====================================
+Slice  ``constraints/raim_slice.func.sdc``  ``constraints/raim_slice.shift.sdc``
+Top    ``constraints/raim_top.func.sdc``    ``constraints/raim_top.shift.sdc``
+=====  ===================================  ====================================
+
+The shared files (``raim_slice.common.sdc``, ``raim_top.common.sdc``) hold the derates, the port drivers and
+loads, and the bounds on the asynchronous resets. Synthesis reads the functional file of its level. Sign-off
+reads both modes.
+
+Clocks
+------
+
+Every clock is created on its port. Inside each level a clock mux at every clock entry passes the functional
+clock in ``func`` and ``scan_clk`` in ``shift``, so each mode has only its own clocks.
+
+===============  =========================  ========  =============  ============  ======
+Clock            Port                       Period    Setup          Hold          Mode
+                                                      uncertainty    uncertainty
+===============  =========================  ========  =============  ============  ======
+``core_clk``     ``core_clk``               888.8     26.7           10            func
+``rx_clk_S_C``   ``rx_clk[5S+C]`` (top)     999.7     30             10            func
+``rx_clk_C``     ``rx_clk[C]`` (slice)      999.7     30             10            func
+``tx_clk_S``     ``tx_clk[S]`` (top)        1000      30             10            func
+``tx_clk``       ``tx_clk`` (slice)         1000      30             10            func
+``fabric_clk``   ``fabric_clk`` (top)       2000      60             10            func
+``scan_clk``     ``scan_clk``               10000     300            10            shift
+===============  =========================  ========  =============  ============  ======
+
+The setup uncertainty is 3% of the period, and 300 ps for the scan clock. Cell and net delays are derated by
+5% early and late. The register file macros (``fakeregfile_128x64``) have a typical view only, so their cell
+delays are derated by 10% each way at every corner.
+
+Once the clock tree is built, set ``::clock_tree_built`` to 1 and read the file again. The clocks are then
+propagated, and the port budgets that count from the mean arrival take their reference register.
+
+Modes
+-----
+
+=============================  ======  =======  ============================================================
+Port                           func    shift    Reason
+=============================  ======  =======  ============================================================
+``test_mode`` / ``scan_mode``  0       1        selects the functional clocks or ``scan_clk`` at every clock mux
+``scan_en``                    0       1        selects the functional or the scan input of every scan flop
+``scan_in``                    0       timed    no scan input is observed while ``scan_en`` is low
+=============================  ======  =======  ============================================================
+
+Port budgets
+------------
+
+The PHY budgets count from the clock edge at the block pin, since nothing compensates the insertion delay of
+a recovered lane clock or of the transmit clock. All other budgets count from the mean arrival of the clock at
+the level's registers (``at_mean_arrival``), since the core and fabric clocks are balanced at chip level.
+
+========================  =======================  ==============  =============  ===========
+Ports                     Clock                    Input min/max   Output         Against
+                                                                   min/max
+========================  =======================  ==============  =============  ===========
+``phy_rx_data`` lane i    ``rx_clk_S_C``, i=5S+C   100 / 450                      pin
+``phy_tx_data`` slice S   ``tx_clk_S``                             -30 / 450      pin
+``cache_*``               ``core_clk``             0 / 400         0 / 400        mean
+``ahb_*``                 ``fabric_clk``           0 / 1000        0 / 1000       mean
+``scan_out`` (func)       ``core_clk``                             0 / 400        mean
+every port (shift)        ``scan_clk``             1000 / 2000     0 / 2000       mean
+========================  =======================  ==============  =============  ===========
+
+In the slice, the lane data bits ``phy_rx_data[16C+15:16C]`` are timed against ``rx_clk_C``, and all of
+``phy_tx_data`` against ``tx_clk``, with the same values as at the top.
+
+In ``shift`` mode the tester drives every input 1000 to 2000 ps after the scan clock edge and strobes every
+output 2000 ps before the next one. The clock, mode and reset pins are left out of that group.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 3 fF. When you write a block's timing
+view, set the environment variable ``SDC_NO_PORT_DRIVERS`` to 1, because the timing model would otherwise
+count the driver of the clock port into every arc.
+
+Slice core-side budgets
+-----------------------
+
+The slice ports toward the top (``dsk_``, ``wr_``, ``rd_``, ``err_``, ``mark_``, ``cfg_``) are all
+registered inside the slice, and the top drives or reads them from registers, so the budgets split a single
+core clock cycle between the two levels. Both sides count from the mean core clock arrival at their own
+registers. The longest connection runs from a slice's top edge around the keep-out to the spine, up to
+300 um. The figures below are from the SS libraries with the 5% late derate applied.
+
+==========================================================  ======
+Slice input (top register to slice register)                ps
+==========================================================  ======
+Top register clock to output (``DFFHQNx2``, LVT)            66
+300 um of wire, three ``BUFx4`` stages driving 100 um each  227
+Core clock skew between top and slice registers             100
+Sum, taken as the input delay                               400
+==========================================================  ======
+
+The slice keeps 888.8 - 400 - 26.7 = 462 ps for its port buffer, the wire to the first register and that
+register's setup time of 23 ps.
+
+==========================================================  ======
+Slice output (slice register to top register)               ps
+==========================================================  ======
+300 um of wire, three ``BUFx4`` stages driving 100 um each  227
+OR of the eight slices' flags, two gate levels              50
+Top register setup time                                     23
+Core clock skew between top and slice registers             100
+Sum, taken as the output delay                              400
+==========================================================  ======
+
+The slice keeps 462 ps for the clock to output of its register and the port buffer. The read words
+(``rd_data``) go to the macro pair just above their slice, so their wire is under 100 um (76 ps). With the
+macro's write setup of 55 ps, derated by 10%, a word multiplexer of about 40 ps and the skew, that path needs
+271 ps, well inside 400.
+
+The hold budgets are 20 ps for inputs, below the fastest clock to output of a top register at FF
+(about 30 ps), and 0 ps for outputs.
+
+Each 100 um stage is a ``BUFx4`` driving 17 fF of M5 and M6 wire, about 62 ps, plus about 10 ps of wire delay
+(1.6 kohm and 17 fF, distributed).
+
+Crossings and resets
+--------------------
+
+Every path between two asynchronous clocks is bounded by ``set_max_delay 500 -ignore_clock_latency`` in each
+direction, and its hold check is cut with ``set_false_path -hold``. No clock groups or full false paths are
+used, so each crossing keeps its 500 ps bound.
+
+=========  ==========================================  ==============================================
+Level      Clock pairs                                 What crosses
+=========  ==========================================  ==============================================
+Slice      ``core_clk`` and each ``rx_clk_C``          Gray pointers, elastic buffer words, lane reset
+Slice      ``core_clk`` and ``tx_clk``                 Gray pointers, transmit FIFO words, resets
+Top        ``core_clk`` and ``fabric_clk``             AHB request and acknowledge, configuration
+=========  ==========================================  ==============================================
+
+The reset inputs (``core_rst_n``, ``fabric_rst_n``, ``rx_rst_n``, ``tx_rst_n``) assert asynchronously and are
+released through a reset synchronizer. Each is bounded by ``set_max_delay 500`` from its port, with the hold
+check cut.
+
+Scan ports
+----------
+
+In ``shift`` mode the scan inputs and outputs are timed against ``scan_clk`` like every other port. In
+``func`` mode ``scan_in`` is held at 0, and ``scan_out`` is timed like a core output. The stitching must
+therefore end every chain on a core clock flop, and no chain may end on the first stage of a synchronizer.
+
+When you time the two levels flat, add the slice crossings to the top's constraints, because the top's files
+see each slice only through its timing view.
