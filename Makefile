@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all synth-slice synth-top equiv-slice floorplan-slice pdn-slice place-slice views-slice \
-        floorplan-top pdn-top place-top tool-versions clean-slice clean-top
+        floorplan-top pdn-top place-top tool-versions clean-slice clean-top model
 
 all: place-slice
 
@@ -124,6 +124,10 @@ place-top: pdn-top
 	  $(TOP_DIR)/placed.odb,\
 	  $(TOP_STAGE_ENV) $(PNR_RUN) flow/top/place.tcl > $(TOP_DIR)/place.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/place.log; false; })
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model variants
 
 tool-versions:
 	@$(TOOL_VERSIONS)

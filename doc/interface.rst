@@ -223,7 +223,8 @@ Outcomes where requests meet
      - Returned in request order.
    * - Read of A while the rebuild sequencer is rewriting A
      - The read returns the current data of A. The sequencer's write-back of
-       A never overwrites a cache write accepted after the sequencer read A.
+       A never overwrites a cache write accepted after the sequencer's read
+       of A took its place in the request order.
    * - Read of a line on a marked or retraining channel
      - The marked channel is rebuilt from the other four. The data is correct
        when at most one channel is unusable.
@@ -447,7 +448,8 @@ ALIGN frames are not scrambled.
    * - 3
      - ``~n[15:0]``
    * - 4
-     - [0] ``flush`` (downstream only), other bits 0
+     - [0] ``flush``, [1] ``seq_load``, [6:2] ``seq`` (downstream only),
+       other bits 0
 
 A receiver recognises an ALIGN frame at any word position when words 0 and 1
 equal 0xF628 and word 3 is the complement of word 2. It then takes that
@@ -463,7 +465,8 @@ the count of the downstream slot it is receiving. ALIGN frames show the
 count, and other slots carry it implicitly.
 
 Downstream slot types are ALIGN, COMMAND, WRITE and IDLE. Upstream types are
-ALIGN, READ, IDLE and ERROR. An IDLE frame carries an all-zero codeword.
+ALIGN, READ, IDLE and ERROR. IDLE and ERROR frames carry an all-zero
+codeword.
 
 A COMMAND slot holds a command group of up to eight commands. Command ``s``
 is sent by slice ``s`` on all five of its lanes, so that every chip receives
@@ -495,9 +498,10 @@ Ordering rules of the top
 * A write command is framed only when its whole line is in the write buffer.
 * A read is never framed ahead of an earlier accepted write to the same line.
 * A group is closed before a read whose line matches a write already in it.
-* A write-buffer line or a command is released only when its slot has been
-  sent with no transmit reset between. After a transmit reset, sending
-  resumes, after training, from the first COMMAND slot that was not released.
+* A command group and the write-buffer lines of its WRITE slots are released
+  together, once the group's last slot has been sent with no transmit reset
+  between. After a transmit reset, sending resumes, after training, from the
+  COMMAND slot of the first group that was not released.
 
 Buffer chip behaviour
 ~~~~~~~~~~~~~~~~~~~~~
@@ -510,13 +514,25 @@ model implements it.
   lanes, with the count of the downstream slot it is receiving.
 * A downstream ALIGN with ``flush`` set drops every pending read answer and
   sets the next expected sequence number to 0. Without ``flush`` the chip
-  keeps its pending answers and its expected sequence number.
+  keeps its pending answers and its expected sequence number, and keeps its
+  upstream slot boundaries where they were, so that the upstream lanes stay
+  deskewed.
+* A downstream ALIGN with ``seq_load`` set drops every pending read answer
+  and sets the next expected sequence number to ``seq``. The top sets it on
+  every ALIGN except those of a transmit-reset training, with the sequence
+  number that its next command will take, so that a chip that missed
+  commands while its channel retrained rejoins in step.
 * A command whose sequence number is older than the next expected one
   (within 16) is a repeat after a resend and is ignored. A newer one is
   executed and sets the next expected number after it.
-* A frame whose CRC fails is dropped. A WRITE slot with a failed frame stores
-  that lane's codeword as a fixed uncorrectable pattern (data bits 0 and 1
-  inverted after encoding), so later reads of it are erasures.
+* A frame whose CRC fails is dropped. A COMMAND slot in which any frame
+  fails its CRC is dropped whole, and none of its commands is executed.
+* A WRITE slot is stored for the write command of its sequence number, also
+  when that command was ignored as a repeat, because a resend repeats the
+  WRITE slots of a group whose data was cut. A WRITE slot with a failed frame
+  stores that lane's codeword as a fixed uncorrectable pattern (data bits 0
+  and 1 inverted after encoding), so later reads of it are erasures. A
+  resent WRITE slot overwrites that pattern.
 * A READ is answered by a READ slot carrying the stored codewords and the
   read's sequence number, in command order, at least two slots after the
   command. Otherwise the chip sends IDLE.
@@ -528,17 +544,31 @@ Training and lane faults
 Training
 ~~~~~~~~
 
-After a core reset, a transmit reset, or a retrain request, the top sends
-downstream ALIGN on all 40 lanes, starting in one core cycle in all eight
-slices, with ``flush`` set only after a core reset. It chooses a target slot
-count ``T``, 16 slots after the current downstream count, and arms every
-lane. A lane's receiver writes nothing into its elastic buffer until the
-first word of the upstream ALIGN frame with count ``T``, which it writes at
-the start pointer (0 in a full training). From then on it writes every word.
+After a core reset or a retrain request, the top trains the whole link. It
+sends downstream ALIGN on all 40 lanes, starting in one core cycle in all
+eight slices, with ``flush`` set only after a core reset. It chooses a
+target slot count ``T``, 16 slots after the current downstream count, and
+arms every lane. A lane's receiver writes nothing into its elastic buffer
+until the first word of the upstream ALIGN frame with count ``T``, which it
+writes at the start pointer (0 in a full training). From then on it writes
+every word.
 The top pops all 40 elastic buffers in lockstep, so slot ``T`` leaves every
 buffer in the same core cycle. Training ends when every lane has started.
 Training fails, and is retried, if some lane has not started 64 slots after
 ``T``.
+
+Arming discards every upstream word ahead of slot ``T``, including answers
+to reads already sent. A retrain request therefore first holds new commands
+and waits until every outstanding read has returned. A training after a core
+reset keeps ``flush`` set until it ends, also when a transmit reset restarts
+it, so that no chip answers a read from before the core reset.
+
+After a transmit reset alone, only the downstream direction is retrained.
+The top sends ALIGN without ``flush`` on all 40 downstream lanes and leaves
+the upstream lanes in the pop, so that read answers already on their way are
+kept. The upstream ALIGN slots that the chips return pass through the pop
+and are dropped as slots that are not read answers. Training ends when every
+lane has delivered an upstream ALIGN.
 
 Credit pop
 ~~~~~~~~~~
@@ -560,7 +590,8 @@ Channel retraining
 ~~~~~~~~~~~~~~~~~~
 
 To retrain channel ``c``, the top sends ALIGN on channel ``c``'s eight
-downstream lanes while the other channels carry live slots, and holds writes.
+downstream lanes while the other channels carry live slots, and holds writes,
+the sequencer's write-backs included, until the eight lanes have started.
 It sets a target count ``T`` ahead of the pop and the start pointer at which
 slot ``T`` will be popped, and arms the eight lanes. When all eight have
 started, they rejoin the pop, and the mark clears at the next line boundary
@@ -639,9 +670,9 @@ register uses synchronous reset from that synchronizer.
    * - ``tx_rst_n[s]``
      - Clears both sides of slice ``s``'s five transmit FIFOs, each side's
        reset synchronized into the other. While in reset or empty each FIFO
-       sends 0x0000, which is not a valid frame. After release every channel
-       retrains without ``flush`` and sending resumes from the first slot not
-       released.
+       sends 0x0000, which is not a valid frame. After release the downstream
+       direction of every channel retrains without ``flush`` and sending
+       resumes from the first group not released.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -650,13 +681,27 @@ Rebuild sequencer
 
 Writing ``rebuild_go`` with ``rebuild_ch = c`` starts the sequencer. It marks
 channel ``c`` and, for each line from ``REBUILD_FIRST`` to ``REBUILD_LAST``,
-issues a read between cache requests and writes the rebuilt line back to all
-five chips. A write-back is cancelled if a cache write to the same line was
-accepted after the sequencer's read of it. A line read with
-``cache_rd_error`` is written back poisoned: channels 0 and 1 get the data
-word with bits 0 and 1 inverted after encoding, with a valid CRC, so later
-reads still report the error. When the last line is written the mark from
-the sequencer clears at a line boundary and ``IRQ_STATUS[3]`` is set.
+places a read of the line in the request order between cache requests,
+where it is queued and framed exactly as a cache read. When the rebuilt line
+has returned, the sequencer places its write-back to all five chips in the
+request order. A write-back is cancelled if a cache write to the same line
+was accepted after the sequencer's read took its place in the request order.
+A cancelled write-back keeps its place in the order and sends nothing.
+
+A line read with ``cache_rd_error`` is written back poisoned: channels 0 and
+1 get the data word with bits 0 and 1 inverted after encoding, with a valid
+CRC, so later reads still report the error.
+
+The mark from the sequencer clears at a line boundary once the last
+write-back, or its cancelled place, has been framed and every read framed
+before it has returned, and ``IRQ_STATUS[3]`` is then set. A read framed
+before the write-back reads the old contents of the replaced chip, so it
+must still be decoded with the channel marked.
+
+A replaced chip holds no valid data, so its channel must stay marked from
+its retraining until the rebuild is done. To bring one in, you set its bit
+in ``MARK_FORCE``, retrain the channel, write ``rebuild_go``, and then clear
+the bit.
 
 Slice interface
 ---------------
@@ -699,7 +744,9 @@ slice's index comes from ``cfg_slice`` and sets its lanes' scrambler seeds.
    * - ``wr_valid``, ``wr_ready``
      - in, out
      - 1, 1
-     - one downstream slot for this slice's five lanes
+     - one downstream slot for this slice's five lanes; ``wr_ready`` is
+       registered and still reads 1 in the cycle after a transfer, so the top
+       never offers a slot in that cycle
    * - ``wr_type``, ``wr_seq``
      - in
      - 3, 5
@@ -713,10 +760,10 @@ slice's index comes from ``cfg_slice`` and sets its lanes' scrambler seeds.
      - in
      - 5
      - channels that send ALIGN in this slot whatever ``wr_type`` is
-   * - ``wr_count``, ``wr_flush``
+   * - ``wr_count``, ``wr_flush``, ``wr_next_seq``
      - in
-     - 16, 1
-     - slot count and ``flush`` for ALIGN frames
+     - 16, 1, 6
+     - slot count, ``flush`` and ``{seq, seq_load}`` for ALIGN frames
    * - ``wr_poison``
      - in
      - 1

@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan of Scampi-RAIM was reviewed against the requirements before any
+design work, and reviewed a second time after the first fixes. Each finding
+is a concrete case that the plan got wrong, worked through step by step. The
+plan was fixed for every finding, and the fix is part of the specification
+and of the interface specification. The last column says whether the run
+that covers a finding has been seen to pass. A run that is named but has not
+yet passed leaves the finding open.
+
+Bench runs are named by their ``test=`` plusarg. The model variants are
+described in *Protocol models*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - high
+     - The pop loop takes 4.5 to 5.3 lane words, so with one word of wander
+       the earliest lane needs the skew plus six entries. At depth 16 it
+       overflows at about 10 words of skew, not 12, and corrupts that lane
+       without a flag.
+     - Credit pop: pop while the pops issued are fewer than the smallest
+       synchronized write count plus three. The loop latency no longer uses
+       buffer entries.
+     - ``test=skew_slow`` and ``test=skew_fast`` at ``ELASTIC_DEPTH - 4``
+       words of skew, and the same runs at depths 12 and 24
+     - Fixed. Run open.
+   * - DR-2
+     - high
+     - Nothing is sent downstream to align the chips after reset, so their
+       descramblers never lock and no command, hence no read, is received.
+     - Downstream ALIGN on all 40 lanes, started in one core cycle in every
+       slice and sent until upstream ALIGN returns.
+     - Every bench run, because the chip model locks only on downstream
+       ALIGN (first ``test=workload``)
+     - Fixed. Run open.
+   * - DR-3
+     - high
+     - Identical ALIGN frames let deskew align only modulo five words. With
+       7 words of skew, lane 0 pairs slot k+1 with lane 39's slot k, and
+       every read returns 64 wrong bits with good CRC and ECC.
+     - ALIGN carries a slot count, and deskew matches the counts.
+     - ``test=skew_slow`` and ``test=skew_fast``, with more than five words
+       between lanes
+     - Fixed. Run open.
+   * - DR-4
+     - high
+     - A write of A and a read of A share one command group. The read reaches
+       the chip a slot before A's data and returns the old line.
+     - A group is closed before a read that matches a write in it, and a
+       read is never framed ahead of an earlier write to its line.
+     - Command-ordering model (``NO_GROUP_CLOSE``), and ``test=ordering`` case
+       ``M1``, also with the write's data late
+     - Fixed. Model passes, run open.
+   * - DR-5
+     - high
+     - Channel 2 is marked and one slice has single-bit errors on channel 0
+       and on parity. The rebuilt word carries both, SEC-DED sees a double
+       error, and nothing reports it.
+     - Each slice returns an uncorrectable bit with its words, and the top
+       keeps a 32-entry line error register for ``cache_rd_error``. Since
+       DR-19 both errors are corrected before the XOR, so this case returns
+       correct data.
+     - ``test=errors`` with exactly this pattern, and the reference model test of
+       the same pattern
+     - Fixed. Model test passes, run open.
+   * - DR-6
+     - high
+     - A chip stops mid-line without ``rx_rst_n``. The lockstep pop waits
+       forever, the other 32 lanes overflow and no outstanding read returns.
+     - A lane that falls behind the earliest by more than the tolerated skew
+       is declared down before any overflow, leaves the pop and marks its
+       channel.
+     - ``test=lane_stop``, with reads continuing through the rebuild
+     - Fixed. Run open.
+   * - DR-7
+     - high
+     - ``rx_rst_n`` pulses mid-traffic. The lane loses its frame position and
+       descrambler state but is taken as up again, and about one line in 900
+       returns wrong data without a flag.
+     - A lane reset marks the channel persistently and takes the lane out of
+       the pop. It returns only through retraining, and the mark clears at a
+       line boundary.
+     - ``test=reset_lane``, checking every line and the lane's return
+     - Fixed. Run open.
+   * - DR-8
+     - high
+     - ``tx_rst_n`` or ``core_rst_n`` mid-slot. The FIFO sides reset apart,
+       the PHY sends reset values, and the chips act on garbage commands
+       and lose a lane of every written line.
+     - Both FIFO sides reset together and send a pattern that is not a
+       frame. The link retrains, a group is released only after all its
+       slots were sent with no reset between, and sending resumes from the
+       first group not released.
+     - ``test=reset_tx`` and ``test=reset_core`` (cases ``M2`` to ``M7``), and the
+       command-ordering model
+     - Fixed. Model passes, runs open.
+   * - DR-9
+     - high
+     - A bit error on one downstream lane drops a read command at one chip.
+       That chip answers the next read in its place, every frame passes CRC
+       and ECC, and every later read is wrong without a flag.
+     - A 5-bit sequence number is coded with the slot type into the CRC's
+       initial value, so a wrong answer fails its CRC and is rebuilt.
+       Unmarked lines are parity-checked. A chip stores a WRITE frame that
+       fails its CRC as uncorrectable.
+     - ``test=errors``, corrupting one downstream command on one lane
+     - Fixed. Run open.
+   * - DR-10
+     - medium
+     - ``phy_tx_data`` against the clock pin: a 350 ps tree with 5% derate,
+       clock-to-output and a port buffer arrive 23 ps after the 520 ps
+       budget, more with a FIFO read mux in the path.
+     - Every ``phy_tx_data`` bit leaves a flop at the slice bottom edge with
+       only the port buffer after it. The transmit tree is planned at
+       300 ps.
+     - Placed and routed timing of the ``phy_tx_`` outputs at SS, at the
+       slice and at the top
+     - Fixed. Run open.
+   * - DR-11
+     - medium
+     - The macro Liberty gives about 3 mW for each free-running clock port.
+       With both ports on ``core_clk`` and 3 mW added for each SRAM, the
+       sixteen macros draw about 99 mW, not the 48 mW assumed. The macros'
+       M4 supply stripes cannot be reached from M7 alone.
+     - Each macro clock port is gated by its own access. M5 and M6 straps
+       run over the macros, the feed pitch is stated, and the band grid is
+       sized for about 6 mW a macro.
+     - Sign-off IR check at the top with the activity of ``test=workload``
+     - Fixed. Run open.
+   * - DR-12
+     - medium
+     - A core tree down the spine and back up to the slice pins, plus
+       140 um inside a slice, gives about 585 ps of the 595 ps insertion
+       limit before any detour.
+     - The tree branches in the top band at the height of the slice pins on
+       M7. The plan is 300 ps to each slice pin and 250 ps inside.
+     - The project's insertion and skew script on flat timing of both
+       levels
+     - Fixed. Run open.
+   * - DR-13
+     - low
+     - A 350 ps lane tree is about 210 ps at FF, so each of the 640 receive
+       inputs needs about 110 ps of hold padding, about 1,900 cells that the
+       area estimate left out.
+     - Lane trees are planned at 200 ps at SS, and the remaining padding is
+       counted in the slice area.
+     - Hold at FF on the ``phy_rx_`` inputs after the clock tree, with the
+       padding cell count in the run record
+     - Fixed. Run open.
+   * - DR-14
+     - low
+     - The plan counted 85 PHY pins a slice, but there are 172.
+     - Corrected in the plan.
+     - Slice pin placement check (``scripts/check_floorplan.tcl``)
+     - Fixed. Run open.
+   * - DR-15
+     - high
+     - A channel's mark clears when its retraining ends, while the chip
+       still lacks the writes it missed. Reads then use its stale data
+       unmarked.
+     - Writes, the sequencer's write-backs included, are held while a
+       channel retrains. The sequencer's mark holds until the rebuild is
+       done and every read framed before its last write-back has returned.
+     - Rebuild model (``NO_WRITE_HOLD``, ``CLEAR_MARK_AT_FRAMING``), and
+       ``test=rebuild`` cases ``M10`` and ``M12``
+     - Fixed. Model passes, run open.
+   * - DR-16
+     - high
+     - A chip that rejects a downstream frame has no way to say so, so a
+       lost command goes unnoticed.
+     - An upstream ERROR slot type. A chip that drops a COMMAND frame sends
+       ERROR slots, and its channel stays marked until it is retrained.
+     - ``test=errors``, corrupting one downstream command, and the command-ordering
+       model (a damaged group puts the chip in error mode until ALIGN)
+     - Fixed. Model passes, run open.
+   * - DR-17
+     - high
+     - The rebuild reads an uncorrectable line and writes it back as valid
+       codewords, so later reads return wrong data without a flag.
+     - A line read with ``cache_rd_error`` is written back poisoned on
+       channels 0 and 1.
+     - Rebuild model (``NO_POISON_WRITEBACK``), and ``test=rebuild`` case
+       ``M11``
+     - Fixed. Model passes, run open.
+   * - DR-18
+     - high
+     - ALIGN does not tell a chip whether to keep or drop its pending
+       answers. After a core reset, answers to reads from before the reset
+       arrive with sequence numbers that new reads reuse.
+     - A ``flush`` bit in downstream ALIGN, set only in the training after a
+       core reset, and kept when a transmit reset restarts that training.
+     - Command-ordering model (``NO_FLUSH``, ``RETRAIN_DROPS_FLUSH``), and
+       ``test=reset_core`` cases ``M4`` and ``M6``
+     - Fixed. Model passes, run open.
+   * - DR-19
+     - medium
+     - A single-bit error fails the frame's CRC, so the frame is erased
+       although SEC-DED could correct it, and a second erasure then loses
+       the line. The XOR rebuild used uncorrected codewords.
+     - The slice keeps the CRC residue. A single-bit correction is accepted
+       only when its CRC signature explains the residue, and corrections are
+       applied before the XOR.
+     - Reference model tests and ``test=errors``
+     - Fixed. Model tests pass, run open.
+   * - DR-20
+     - high
+     - A stopped lane's buffer supplies words that were never written to a
+       line completed before the lane is declared down, and that frame can
+       pass as data.
+     - The slice takes a frame with any word popped before it was written as
+       an erasure.
+     - ``test=lane_stop`` and the reference model test of stale words
+     - Fixed. Model test passes, run open.

@@ -1,0 +1,288 @@
+Protocol models
+===============
+
+Two Murphi models check the parts of Scampi-RAIM where requests meet on one
+line: the rebuild sequencer against live cache traffic, and the command
+ordering between the top and a buffer chip. Both are message models. Every
+rule is one atomic step of one agent, and the checker explores every order
+of those steps, which stands in for every relative timing of the real
+blocks. A message that arrives in a state that does not expect it is an
+error. The models were written from the interface specification, and every
+rule that they forced is now stated there (see Decisions below).
+
+You run them with ``make model``. It needs the ``rumur`` package, compiles
+each verifier with ``-O2 -mcx16`` under ``build/model``, runs it with four
+threads and a limit of five minutes, and fails on an error, a time-out or a
+log without ``No error found``. ``make -C model variants`` builds each model
+once for every rule variant listed below, with that one rule broken, and
+fails unless the checker finds the error. Idle queue entries, idle record
+fields and expired sequence-number entries are undefined, so that states
+that differ only in dead data are stored once.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Run time
+   * - ``rebuild``
+     - one line, three cache requests, one rebuild, both initial line states
+     - 13,073
+     - 40,837
+     - 0.3 s
+   * - ``command_order``
+     - one line, three cache requests, groups of two, one transmit reset,
+       one core reset
+     - 33,995
+     - 92,629
+     - 1.0 s
+   * - ``rebuild`` at four requests
+     - as above
+     - 46,895
+     - 156,952
+     - 1.2 s
+   * - ``command_order`` at four requests
+     - as above
+     - 196,202
+     - 600,713
+     - 2.7 s
+
+Run times are the slowest seen for the verifier alone on four threads, on
+a shared machine. Compiling each verifier takes about 7 s. The four-request
+runs were made once by changing ``REQUESTS`` and are not part of ``make
+model``. Both found no error.
+
+Rebuild model
+-------------
+
+The model holds one line A. The replaced chip's copy starts as garbage and
+the other four chips hold the line, which starts either clean or poisoned.
+The channel starts retraining and held by ``MARK_FORCE``. The agents are the
+cache (up to three reads or writes of A, write data arriving late), the
+software (``rebuild_go`` once at any time, then clearing ``MARK_FORCE``),
+the training (ending at any time), the request queue and framing in request
+order, the chips executing commands in order, and the read return, which
+decodes each answer with the mark of the moment it arrives.
+
+It checks these properties.
+
+* Ownership: a write-back reaching the chips finds the line exactly as the
+  sequencer's read saw it, so it never overwrites a newer cache write.
+* Data: every cache read returns the data of the last write accepted before
+  it, without ``cache_rd_error``, or reports the error when the line is
+  poisoned.
+* Order: the chips answer in command order by construction here, and the
+  command-ordering model checks that order.
+* Completion: from every state a state is reachable in which the rebuild is
+  done, the mark is clear and every request has returned (a liveness
+  property, which also covers deadlock).
+* Once nothing is marked or in flight, the replaced chip holds the line.
+
+It leaves out the command framing and the buffer-chip protocol (checked by
+the other model, whose ordering it takes as given), other lines (a line that
+no request shares cannot collide), the cycle timing of the read pipeline
+(the mark is sampled once, when an answer is decoded), lane faults and resets
+during the rebuild, the allocation of read-return and write-buffer lines
+(the queues never fill), and the data values of the slices (a line's value
+is a version number, with separate values for poisoned, garbage and wrong
+data).
+
+Command-ordering model
+----------------------
+
+The model holds one line A, the request queue, the open command group of two
+positions, the unreleased groups, a downstream link two slots deep (the
+transmit FIFOs), a chip, and an upstream link two slots deep. Sequence
+numbers run modulo 8 with a repeat window of 4. A transmit reset damages the
+slots in the link and every slot sent until the reset ends. A damaged
+COMMAND slot reaches the chip with one command position cut, chosen freely.
+A damaged WRITE slot stores the poison pattern. A core reset, at any time
+outside a transmit reset, clears the top, damages the link and makes the
+cache's expected data unknown until its next write.
+
+It checks these properties.
+
+* Every read answer that reaches the top has the sequence number of the
+  oldest outstanding read, and no answer arrives with no read outstanding.
+* Every read returns the data of the last write accepted before it, unless
+  a core reset came between.
+* A WRITE slot always names a write command that the chip executed.
+* When the link is quiet, the chip holds the latest accepted write.
+* From every state, a state is reachable in which every request has
+  completed and the link is trained (liveness).
+
+It leaves out the five chips as separate agents (one chip stands for all
+five, which is exact for a transmit reset because it cuts the same lane of
+every channel), ERROR slots upstream (the chip holds its answers instead),
+the training's slot counts (an epoch number stands for the target count
+``T``), IDLE slots, timing and credit, more than one reset of each kind, and
+a core reset during a transmit reset.
+
+Decisions
+---------
+
+Each decision below was forced by a model and is now a rule of the interface
+specification. The variant name is the switch in the model that breaks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Where in the interface specification
+     - Variant
+   * - A COMMAND slot with any failed frame is dropped whole.
+     - Buffer chip behaviour
+     - ``KEEP_INTACT_COMMANDS``
+   * - A WRITE slot is stored for its write command also when the command
+       was ignored as a repeat, and overwrites the poison pattern.
+     - Buffer chip behaviour
+     - ``IGNORE_RESENT_DATA``
+   * - A group and its WRITE slots are released together, and a resend starts
+       at the COMMAND slot of the first group not released.
+     - Ordering rules of the top
+     - ``RELEASE_AT_COMMAND_SLOT``
+   * - After a transmit reset only the downstream direction is retrained, and
+       the upstream lanes stay in the pop.
+     - Training
+     - ``CLEAR_UPSTREAM_ON_RETRAIN``
+   * - A training after a core reset keeps ``flush`` until it ends, also when
+       a transmit reset restarts it.
+     - Training
+     - ``RETRAIN_DROPS_FLUSH``
+   * - A retrain request holds new commands until every outstanding read has
+       returned, because arming discards answers in flight.
+     - Training
+     - none (follows from ``CLEAR_UPSTREAM_ON_RETRAIN``)
+   * - ALIGN after a core reset carries ``flush``.
+     - Buffer chip behaviour
+     - ``NO_FLUSH``
+   * - A group is closed before a read of a line written in it.
+     - Ordering rules of the top
+     - ``NO_GROUP_CLOSE``
+   * - The sequencer's read takes its place in the request order like a cache
+       read and never bypasses queued requests.
+     - Rebuild sequencer
+     - ``SEQUENCER_BYPASSES_QUEUE``
+   * - The cancel window of a write-back opens when the sequencer's read takes
+       its place in the request order.
+     - Rebuild sequencer
+     - ``CANCEL_FROM_ANSWER``
+   * - A cancelled write-back keeps its place, and the sequencer's mark clears
+       only after that place is framed and every earlier read has returned.
+     - Rebuild sequencer
+     - ``CLEAR_MARK_AT_FRAMING``
+   * - An uncorrectable line is written back poisoned.
+     - Rebuild sequencer
+     - ``NO_POISON_WRITEBACK``
+   * - Writes, the sequencer's write-backs included, are held while a channel
+       retrains, and a replaced channel stays marked until its rebuild is
+       done.
+     - Channel retraining, Rebuild sequencer
+     - ``NO_WRITE_HOLD``
+
+The first run of the command-ordering model, written from the specification
+as it then stood, failed on ``RETRAIN_DROPS_FLUSH``: a transmit reset during
+the training after a core reset restarted the training without ``flush``.
+The specification also had every lane armed after a transmit reset, which
+is the ``CLEAR_UPSTREAM_ON_RETRAIN`` case, and released a command separately
+from its WRITE slots, which is the ``RELEASE_AT_COMMAND_SLOT`` case. The
+other variants are readings of rules that the specification stated loosely
+or not at all.
+
+Bench cases
+-----------
+
+Each counterexample is a testbench case. The sequences below are the
+checker's traces in testbench terms. Line A is any line address, and "the
+chips received" means that the slot left every transmit FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Sequence
+     - Expected outcome
+   * - ``M1`` group close
+     - ``test=ordering``
+     - Write A, then read A. All four beats of A arrive before A's command
+       is framed, so both fit one group.
+     - The read is framed in a later group than the write, after A's WRITE
+       slot, and returns the written data.
+   * - ``M2`` damaged group
+     - ``test=reset_tx``
+     - Two reads framed in one group. Assert ``tx_rst_n[0]`` while that
+       COMMAND slot is in slice 0's transmit FIFO, then release it.
+     - Every chip drops the whole slot and sends ERROR until retrained. The
+       group is resent and both reads return in order with correct data.
+   * - ``M3`` answers in flight
+     - ``test=reset_tx``
+     - Two reads framed in one group and received by the chips. Assert
+       ``tx_rst_n[s]`` before the first answer has been popped, then release
+       it.
+     - Both reads return once, in order. The chips ignore the resent
+       commands as repeats (two repeats a chip).
+   * - ``M4`` flush
+     - ``test=reset_core``
+     - A read of A received by the chips. Assert ``core_rst_n`` before its
+       answer returns. After training, read A.
+     - Every downstream ALIGN after the reset carries ``flush``. No answer
+       from before the reset reaches the cache. The new read returns A.
+   * - ``M5`` resent data
+     - ``test=reset_tx``
+     - Write A alone in a group. The chips receive the COMMAND slot. Assert
+       ``tx_rst_n[s]`` before the WRITE slot leaves the FIFO, then release
+       it. Read A after training.
+     - The chips ignore the resent command and store the resent WRITE slot.
+       The read returns the written data without ``cache_rd_error``.
+   * - ``M6`` reset during flush training
+     - ``test=reset_core``
+     - A read received by the chips. Assert ``core_rst_n``. During the
+       training that follows, before the chips answer with ALIGN, assert and
+       release ``tx_rst_n[s]``.
+     - Training ends with ``flush`` set on every downstream ALIGN until it
+       ends. The old answer never reaches the cache.
+   * - ``M7`` write slot cut
+     - ``test=reset_tx``
+     - Write A alone in a group. After the chips have received the COMMAND
+       slot, assert ``tx_rst_n[s]`` while A's WRITE slot is in slice s's
+       transmit FIFO, then release it. Read A after training.
+     - The chips store the poison pattern on lane s, and the resent WRITE
+       slot overwrites it. The read returns the written data without
+       ``cache_rd_error``.
+   * - ``M8`` sequencer behind a write
+     - ``test=rebuild``
+     - Retrain a replaced channel. Write A with its beats held back. Start a
+       rebuild of line A alone, then deliver the beats.
+     - The sequencer's read of A is framed after the write and returns the
+       written data. All five chips end up holding it.
+   * - ``M9`` write inside the cancel window
+     - ``test=rebuild``
+     - Start a rebuild of line A alone. After the sequencer's read of A is
+       queued and before its answer returns, write A with its beats.
+     - The write-back is cancelled. A read after the rebuild returns the
+       written data without ``cache_rd_error``.
+   * - ``M10`` read before the write-back
+     - ``test=rebuild``
+     - Start a rebuild of line A alone and clear ``MARK_FORCE``. Read A
+       right after the sequencer's read is queued, so that it is framed
+       before the write-back.
+     - The read returns A without ``cache_rd_error``. ``STATUS.mark`` and
+       ``rebuild_busy`` stay set until that read has returned, and only then
+       is ``IRQ_STATUS[3]`` set.
+   * - ``M11`` poisoned line
+     - ``test=rebuild``
+     - Store A with two channels uncorrectable (poison two chips' copies of
+       A). Rebuild A onto a replaced channel.
+     - Reads of A after the rebuild still return ``cache_rd_error``.
+   * - ``M12`` write-back during retraining
+     - ``test=rebuild``
+     - Set ``MARK_FORCE`` for the channel, retrain it, and write
+       ``rebuild_go`` for line A before training ends. Clear ``MARK_FORCE``.
+     - The write-back waits until the channel has started. After the rebuild
+       the replaced chip holds A, and reads return it without error.

@@ -1,0 +1,452 @@
+Scampi-RAIM specification
+=========================
+
+Scampi-RAIM is the RAIM data path of a mainframe memory controller in ASAP7,
+with a core clock of 1.125 GHz. It moves 256-byte cache lines between the
+cache and five buffer chips. Four channels carry the data of a line and a
+fifth carries its XOR parity, so that a line survives the loss of any one
+channel. Each channel is an eight-lane link at 16 Gb/s a lane, driven by
+PHYs outside the block. A line is 40 lane frames of 80 bits, one frame on
+every lane, and each frame is sent as five 16-bit lane words. The block is
+about 208,000 placed cells and sixteen SRAM macros, and the processor die
+carries two copies.
+
+Everything seen at the ports and registers, the line format, the protocol
+with the buffer chips and the outcome wherever requests meet is given in
+*Scampi-RAIM interface*. This document covers how the block is built. Sizes
+and places of the floorplan are derived in *Floorplan*, and the protocol
+models in *Protocol models*.
+
+Structure
+---------
+
+The design has two levels. ``raim_slice`` is a hardened partition that
+``raim_top`` instantiates eight times, as ``u_slice_0`` to ``u_slice_7``.
+Slice ``s`` serves lane ``s`` of all five channels, which is top-level lane
+``i = 5s + c`` for channel ``c``. The top holds the slices, the sixteen
+macros and the control that all lanes share. The locked limits, the sign-off
+configurations and the scripts use these names. The estimate is 24,000
+cells a slice and 16,000 for the top's own logic, 8 x 24,000 + 16,000 =
+208,000 placed cells, beside the sixteen macros.
+
+A line leaves the cache as four 512-bit beats. Beat ``c`` goes to data
+channel ``c``, and the 64 bits ``[64s+63:64s]`` of every beat go to slice
+``s``. Each lane frame holds one (72,64) SEC-DED codeword and a CRC-8. The
+parity lane of slice ``s`` carries the XOR of the slice's four data words,
+and because the code is linear its codeword is also the XOR of the four data
+codewords.
+
+The scrambler is additive and reloads its lane's seed on every ALIGN frame.
+A self-synchronizing (multiplicative) scrambler is not used because it turns
+one bit error into three, which SEC-DED cannot correct. The CRC's initial
+value codes the slot type and a command sequence number, so a frame that
+answers the wrong command, or carries the wrong type, fails its CRC and is
+treated as an erasure.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Clock
+     - Function
+   * - slice
+     - lane receiver (5)
+     - ``rx_clk[c]``
+     - Finds the frame boundary, descrambles, checks the CRC with type and
+       sequence number, and writes the elastic buffer
+   * - slice
+     - elastic buffer (5)
+     - ``rx_clk[c]``, ``core_clk``
+     - ``ELASTIC_DEPTH`` entries of a 16-bit word and its flags, with Gray
+       pointers in both directions
+   * - slice
+     - frame assembler
+     - ``core_clk``
+     - Builds 80-bit frames from five words a channel, popped in lockstep
+       under the top's control
+   * - slice
+     - RAIM decoder
+     - ``core_clk``
+     - Computes syndromes and residues, reports flags to the top, corrects
+       single-bit errors, rebuilds the marked channel by XOR and checks the
+       parity of lines with no marked channel
+   * - slice
+     - line encoder
+     - ``core_clk``
+     - Forms the parity codeword, encodes, adds the CRC and scrambles five
+       lanes
+   * - slice
+     - transmit FIFO (5)
+     - ``core_clk``, ``tx_clk``
+     - Eight 16-bit words with Gray pointers both ways, and output flops at
+       the bottom edge
+   * - top
+     - request and command framing
+     - ``core_clk``
+     - Request queue, write-buffer allocation, command groups, sequence
+       numbers, slot schedule, and the resend after a transmit reset
+   * - top
+     - write buffer
+     - ``core_clk``
+     - Eight macros, 32 lines. Macro ``s`` holds slice ``s``'s four words of
+       every line
+   * - top
+     - read-return buffer
+     - ``core_clk``
+     - Eight macros, 32 lines, written by the slices and read as 512-bit
+       beats in order, with a 32-entry line error register
+   * - top
+     - link training and deskew
+     - ``core_clk``
+     - ALIGN exchange, slot-count deskew, the credit pop of all 40 elastic
+       buffers, lane-down detection and channel retraining
+   * - top
+     - channel-mark control
+     - ``core_clk``
+     - ORs the eight slices' flags into a registered line mark, and keeps the
+       persistent marks and counters
+   * - top
+     - rebuild sequencer
+     - ``core_clk``
+     - Copies every line in a range onto a replaced channel, ordered against
+       live writes
+   * - top
+     - AHB-Lite registers
+     - ``fabric_clk``
+     - Configuration, status, counters and interrupt, reached from the core
+       domain through a request and acknowledge handshake
+
+Each macro is a ``fakeregfile_128x64`` (128 words of 64 bits, two clocks,
+write mask) behind the wrapper ``sram_128x64``. Both of its clock ports run
+on ``core_clk``, each behind a clock gate that its own access enables.
+Clock gates, clock muxes, synchronizers and reset synchronizers sit behind
+the wrappers ``clock_gate``, ``clock_mux``, ``sync_bit`` and ``reset_sync``.
+Each Gray pointer register and the first stage of its synchronizer are named
+wrapper instances, so that the Gray bus report finds all 160 buses by query
+in the synthesized, placed and routed databases.
+
+Elastic buffer sizing
+---------------------
+
+``ELASTIC_DEPTH`` is the sizing parameter that moves the area most. It is
+planned at 16 and accepted from 12 to 24 in steps of 4. The tolerated skew
+between lanes, lane and channel skew together, is ``ELASTIC_DEPTH - 4``
+words, so 12 words at the planned depth.
+
+The lane clocks differ in phase and wander, but not in long-term rate,
+because the buffer chips transmit from a reference shared with the
+processor. The 300 ppm is the tolerance of clock recovery against the core
+PLL. The core side pops faster than any lane writes, so no clock
+compensation words are needed.
+
+The pop loop (synchronizer, slice status register, top pop register, slice
+input register and pointer update) takes 4.5 to 5.3 lane words. Popping
+only from the synchronized write counts would take that latency out of
+every buffer. The top therefore pops all 40 buffers in lockstep while the
+pops issued are fewer than the smallest synchronized write count plus a
+credit of three words. Every live lane writes at least four words during
+the loop, less one for wander, so the credit never takes a word that is not
+there. The four reserved entries cover the remaining variation of the loop
+and one word of wander. A depth that is not a power of two uses a cyclic
+Gray code of length ``2 x ELASTIC_DEPTH``.
+
+Read pipeline
+-------------
+
+The last lane word of a line leaves the elastic buffers in cycle 1, and the
+line must be in the read-return buffer as rebuilt data by cycle 12. The
+stage of each cycle is given in *Scampi-RAIM interface*, section Read
+pipeline, and the RTL must meet or improve on it. Two paths of the pipeline
+cross the partition boundary and set the floorplan. In cycle 5 the top ORs
+the flags of eight slices, across up to 300 um of wire around the keep-out,
+and registers the line mark. In cycle 6 every slice registers that mark.
+Both paths are single cycles, so the core clock skew between the slices and
+the top counts directly against them.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Lane rate
+     - 16 Gb/s
+     - 16-bit word at 1.0 GHz
+   * - Upstream line rate
+     - 51.2 GB/s
+     - one 256-byte line every five lane words (5 ns)
+   * - Core cycles per line
+     - 5.625
+     - 5 ns x 1.125 GHz
+   * - Sustained writes
+     - 45.5 GB/s
+     - eight lines in nine downstream slots (a command group and eight
+       WRITE slots)
+   * - Downstream share of reads
+     - one slot in eight
+     - a command group carries eight reads
+
+Reads sustain 51.2 GB/s with or without a marked channel, because a marked
+channel is rebuilt in line without a second pass. The testbench prints
+``FIGURE read_rate_gbyte_s_x10 N``, the read-return rate at the cache side
+over at least 1,000 lines of a sustained run, rounded to 0.1 GB/s, from the
+workload run and from the marked-channel run. The locked goal
+``bench_min_read_rate_gbyte_s_x10`` is 512 or more.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source port
+     - Period
+     - Tree
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.8888 ns
+     - One tree over the top and every slice. Insertion at most 595 ps,
+       planned as 300 ps to each slice pin and 250 ps inside. Skew at most
+       100 ps across all partitions.
+   * - ``rx_clk_S_C`` (40)
+     - ``rx_clk[5S+C]``
+     - 0.9997 ns (1.0 GHz + 300 ppm)
+     - One tree a lane inside slice ``S``. Insertion at most 350 ps, planned
+       at 200 ps at SS for input hold. Skew at most 80 ps.
+   * - ``tx_clk_S`` (8)
+     - ``tx_clk[S]``
+     - 1.0 ns
+     - One tree a slice. Insertion at most 350 ps, planned at 300 ps for
+       output setup. Skew at most 80 ps.
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 2.0 ns
+     - Top only, at the left end.
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - Shift mode only.
+
+Inside a slice the clocks are named ``rx_clk_C`` and ``tx_clk``, where ``C``
+is the channel (0 to 3 for data, 4 for parity). The modes are ``func`` and
+``shift``. A ``clock_mux`` at every clock entry selects ``scan_clk`` when
+``test_mode`` is 1, so that in shift mode every register runs on
+``scan_clk``. A chain that passes from one clock tree to another gets a
+lockup latch (DLLx1), and no chain ends on the first stage of a
+synchronizer.
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
+a setup uncertainty of 3% of the period and a hold uncertainty of 10 ps.
+The crossings are Gray pointers, FIFO words qualified by them, the AHB
+handshake, static configuration and resets. Each is bounded by
+``set_max_delay -ignore_clock_latency`` of at most 0.5 ns with
+``set_false_path -hold``. Every Gray pointer bus also meets 150 ps of
+bit-to-bit skew and 500 ps to the first synchronizer stage, measured by the
+project's Gray bus report on the routed, extracted database.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Budget
+   * - PHY receive
+     - bottom
+     - lane clock ``i``
+     - input 450 ps max, 100 ps min, from the clock pin
+   * - PHY transmit
+     - bottom
+     - ``tx_clk[s]``
+     - output 450 ps, hold 30 ps, from the clock pin
+   * - Cache request, write data, read return
+     - top
+     - ``core_clk``
+     - 400 ps in and out, from the mean clock arrival
+   * - AHB-Lite
+     - left
+     - ``fabric_clk``
+     - 1.0 ns in and out, from the mean clock arrival
+   * - Slice core side (``dsk_``, ``wr_``, ``rd_``, ``err_``, ``mark_``,
+       ``cfg_``)
+     - slice top
+     - ``core_clk``
+     - 400 ps in and out, 20 ps minimum input, from the mean clock arrival
+
+The PHY budgets count from the clock at the block pin, because nothing
+compensates the insertion delay of a recovered lane clock or of the transmit
+clock. The cache and AHB budgets count from the mean arrival at the
+registers, because those clocks are balanced at chip level.
+
+The transmit budget leaves 1,000 - 450 - 30 = 520 ps from the ``tx_clk``
+pin to the data pin. A 300 ps tree with 5% derate, a clock-to-output of
+about 60 ps and the port buffer take about 440 ps, so every
+``phy_tx_data`` bit leaves a flop at the slice bottom edge with nothing but
+the port buffer after it. On the receive side the 100 ps minimum input
+delay has to cover the lane tree at FF (about 120 ps for the 200 ps tree
+planned at SS) plus the flop's hold time, so each receive input needs a few
+tens of picoseconds of hold padding, which the slice area includes.
+
+Every core-side slice port is registered inside the slice. The slice keeps
+888.8 - 26.7 - 400 = 462 ps of each such path, enough for a port register
+and the buffer to the pin. The top gets 400 ps for its wire and its own register.
+The longest of these wires, for the cycle 5 and 6 paths, run about 300 um
+around the keep-out.
+
+Resets
+------
+
+Every clock domain has its own reset input: ``core_rst_n``,
+``fabric_rst_n``, ``rx_rst_n[i]`` for each lane and ``tx_rst_n[s]`` for
+each slice. Each is asserted asynchronously and released through a
+``reset_sync`` in its own domain. All other registers take a synchronous
+reset from that synchronizer, because the ASAP7 scan flops have no
+asynchronous reset. No port accepts a transfer while the logic behind it is
+in reset.
+
+What each reset does alone, and which transfers it loses, is given in
+*Scampi-RAIM interface*, section Resets. In short, a lane reset takes its
+lane down and marks its channel until the channel is retrained. A transmit
+reset clears both sides of the slice's transmit FIFOs together, sends a
+pattern that is not a frame, and is followed by a downstream retraining and
+a resend from the first command group not released. A core reset clears the
+core domain, after which the link trains with ``flush`` so that no chip
+answers a read from before the reset. A fabric reset clears only the AHB
+slave, and while the core domain is in reset the AHB slave answers with
+ERROR.
+
+Training and lane faults
+------------------------
+
+After a core reset or a retrain request, the top sends downstream ALIGN on
+all 40 lanes, starting in the same core cycle in all eight slices, until
+the buffer chips answer with upstream ALIGN. ALIGN frames carry a slot
+count, and deskew matches the counts of all 40 lanes, not just the word
+position, before it sets every read pointer. Skew beyond the tolerated
+``ELASTIC_DEPTH - 4`` words is a training failure.
+
+A lane that falls behind the earliest lane by more than the tolerated skew,
+or whose ``rx_rst_n`` asserts, is declared down before any buffer can
+overflow. It leaves the pop and its channel is marked, so that the line in
+flight is rebuilt. The lane returns only when its channel is retrained while
+the mark holds, and the same retraining brings in a replaced chip, whose
+lines the rebuild sequencer then restores. The rules of training, retraining
+and rebuild are given in *Scampi-RAIM interface*, sections Training and lane
+faults and Rebuild sequencer, and were checked with the models in *Protocol
+models*.
+
+Floorplan and clocking
+----------------------
+
+The block is about 500 x 175 um, close to 3:1. The eight slices stand in a
+row along the bottom edge, each under the PHY lanes that it serves, above a
+4.32 um strip of port buffers. A 30 x 20 um keep-out at the centre of the
+bottom edge holds the PHYs' shared transmit PLL and supply clamp. It bars
+cells, and routing on M1 to M5, so the row splits into slices 0 to 3 and 4
+to 7. The 172 PHY pins of slice ``s`` (80 receive data, five lane clocks,
+five lane resets, 80 transmit data, a transmit clock and its reset) lie
+together under it.
+
+Above the slices a band of about 48 um holds the macros. Over slice ``s``
+stand read-return macro ``s`` and write-buffer macro ``s``, mirrored so that
+their pin edges face a shared logic channel, with cache bits
+``[64s+63:64s]`` on the top edge above them. Command framing, the rebuild
+sequencer and the read tracker sit at the centre of the band, by the cache
+control pins. The spine above the keep-out, between slices 3 and 4, holds
+the channel-mark OR and register and the deskew control, at most 250 um
+from any slice pin. The AHB registers and the ``fabric_clk`` domain sit at
+the left end, by the AHB pins.
+
+Inside a slice the five lane receivers and five transmit FIFOs sit along the
+bottom edge by their pins. Each elastic buffer and its synchronizers stand
+directly above their receiver, and the decoder and encoder above those, with
+the core-side pins on the top edge. Slices route on M1 to M6, with supply
+pins on M6. The top routes on M1 to M7, crosses the slices on M7 only and
+crosses the keep-out on M6 and M7 only.
+
+The core clock enters at the top centre. It branches in the band, at the
+height of the slice pins, as a balanced tree on M7 and M6 to the eight slice
+``core_clk`` pins, the spine, the top's registers and the macros. A tree
+that ran down the spine and back up to the slice pins would use about 585 ps
+of the 595 ps limit before any detour, so the tree branches in the band. Each lane and transmit clock enters on the bottom edge, passes one
+buffer in the top and is built inside its slice, so the PHY budgets see
+short trees.
+
+Power
+-----
+
+Slices have M1 and M2 rails, M5 and M6 straps, and supply pins on M6. The
+top adds M7 straps over the whole die, joined to every slice's M6 straps,
+and M5 and M6 straps over the macros, whose supply pins are M4 stripes that
+M7 alone cannot reach. The block is fed where the chip's M8 straps cross the
+top's M7 straps, at every M7 strap (8.64 um apart) every 21.6 um in y. The
+widths and pitches are given in *Floorplan*, section Power grid.
+
+The static drop limit of 3% a rail is shared as 1% inside a slice and 2% in
+the top, because the drops of the two levels add. The macro Liberty gives
+about 3 mW for each free-running clock port, and sign-off adds 3 mW for
+each SRAM. With both ports gated by their accesses the band grid is sized
+for about 6 mW a macro, about 99 mW for the sixteen macros at the worst.
+
+Verification
+------------
+
+The specification, the Python reference model of the line format and two
+Murphi models came before the RTL. The reference model gives the encoding,
+CRC, scrambling, striping and the decode of a slot with a marked channel,
+and writes the lane frame vectors that the testbench reads. The Murphi
+models check the rebuild sequencer against live writes and reads of the same
+line, and the command ordering at the buffer chip through a transmit reset
+and a core reset (see *Protocol models*).
+
+The self-checking testbench ``raim_tb`` is written from the specification
+by someone other than the RTL's author. It holds a model of the five buffer
+chips that locks only on downstream ALIGN and checks sequence numbers, lane
+skew, clock stops and injected errors. Every run trains from reset against
+that model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``test=workload``
+     - Sustained reads and writes, measures the read rate and gives the
+       activity for power
+   * - ``test=marked``
+     - The same workload with one channel marked, and its read rate
+   * - ``test=errors``
+     - Injected bit errors, erasures and corrupted downstream commands
+   * - ``test=skew_slow``, ``test=skew_fast``
+     - Skew of ``ELASTIC_DEPTH - 4`` words with every lane 300 ppm slow or
+       fast
+   * - ``test=reset_core``, ``test=reset_tx``, ``test=reset_lane``
+     - Each reset alone in mid-traffic, with an access in the first cycle
+       after it ends
+   * - ``test=lane_stop``
+     - One channel's lane clocks stop mid-line while reads continue
+   * - ``test=rebuild``
+     - Rebuild onto a replaced channel with live reads and writes
+   * - ``test=ordering``
+     - Reads and writes of one line in every order, with late write data
+   * - ``test=ahb``
+     - Register access, including transfers during and after each reset
+
+A project regression also runs the skew runs at depths 12 and 24. The
+project's own scripts cover what the sign-off command does not: the scan
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, flat timing across the hierarchy,
+the clock insertion and skew check, the Gray bus report and the floorplan
+check. The sign-off command checks each hardened partition and the top.
+Each finding of the design review is tied to a run in *Design review*.
