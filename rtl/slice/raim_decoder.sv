@@ -1,0 +1,217 @@
+// RAIM decoder
+
+module raim_decoder
+  import raim_code_pkg::*;
+#(
+  parameter int ELASTIC_DEPTH = 16
+) (
+  input  logic             clk,
+  input  logic             reset,
+
+  // assembled frames, cycle 2
+  input  logic             frame_valid,
+  input  logic [4:0][79:0] frame,
+  input  logic [4:0]       frame_align,
+  input  logic [4:0]       frame_overrun,
+  input  logic [4:0][5:0]  frame_pointer,
+  input  logic [4:0][5:0]  write_count,
+
+  // channel flags, cycle 4
+  output logic             err_valid,
+  output logic [4:0]       err_read_ok,
+  output logic [4:0]       err_erased,
+  output logic [4:0]       err_corrected,
+  output logic [4:0]       err_align,
+  output logic [4:0]       err_chip_error,
+
+  // line mark, cycle 6
+  input  logic             mark_valid,
+  input  logic             mark_read,
+  input  logic [4:0]       mark_channel,
+  input  logic             mark_error,
+  input  logic [4:0]       mark_seq,
+
+  // decoded words, cycle 8
+  output logic             rd_valid,
+  output logic [255:0]     rd_data,
+  output logic             rd_error
+);
+
+  localparam logic [5:0] DEPTH = 6'(ELASTIC_DEPTH);
+  localparam logic [7:0] ERROR_RESIDUE = crc_of_init({TYPE_ERROR, 5'd0});
+
+  logic [4:0]       sequence_q;
+  logic [7:0]       read_residue;
+
+  logic             syndrome_valid;
+  logic [4:0][7:0]  syndrome;
+  logic [4:0][7:0]  read_delta;
+  logic [4:0]       error_residue;
+
+  logic [4:0][71:0] hit;
+  logic [4:0]       correctable;
+  logic [4:0]       clean_read;
+  logic [4:0]       read_match;
+  logic [4:0]       stale;
+  logic [4:0]       clean;
+
+  logic [4:0][71:0] correction;
+  logic [4:0][71:0] corrected;
+
+  logic             mark_valid_q;
+  logic             mark_read_q;
+  logic [4:0]       mark_channel_q;
+  logic             mark_error_q;
+
+  logic             rebuild_valid;
+  logic [4:0]       rebuild_channel;
+  logic             rebuild_error;
+  logic [71:0]      rebuilt;
+  logic [7:0]       rebuilt_syndrome;
+  logic             line_bad;
+
+  // Word at pointer p is written when the count is 1 to DEPTH ahead of it
+  function automatic logic word_written(input logic [5:0] count, input logic [5:0] pointer);
+    if (count >= pointer) begin
+      return count != pointer && count - pointer <= DEPTH;
+    end
+    return pointer - count >= DEPTH;
+  endfunction
+
+  // Register mark inputs
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mark_valid_q <= 1'b0;
+      mark_read_q <= 1'b0;
+      mark_channel_q <= 5'd0;
+      mark_error_q <= 1'b0;
+    end else begin
+      mark_valid_q <= mark_valid;
+      mark_read_q <= mark_read;
+      mark_channel_q <= mark_channel;
+      mark_error_q <= mark_error;
+    end
+    sequence_q <= mark_seq;
+  end
+
+  assign read_residue = crc_of_init({TYPE_READ, sequence_q});
+
+  // Cycle 3: syndromes and residue matches
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      syndrome_valid <= 1'b0;
+    end else begin
+      syndrome_valid <= frame_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_valid) begin
+      for (int channel = 0; channel < 5; channel++) begin
+        syndrome[channel] <= frame[channel][71:64] ^ check_bits(frame[channel][63:0]);
+        read_delta[channel] <= frame[channel][79:72] ^ read_residue;
+        error_residue[channel] <= frame[channel][79:72] == ERROR_RESIDUE;
+      end
+    end
+  end
+
+  // Cycle 4: accept a single-bit error only where its CRC signature explains the residue
+  always_comb begin
+    for (int channel = 0; channel < 5; channel++) begin
+      for (int position = 0; position < 72; position++) begin
+        hit[channel][position] = syndrome[channel] == code_column(position) && read_delta[channel] == CRC_COLUMNS[position];
+      end
+      correctable[channel] = |hit[channel];
+      clean[channel] = syndrome[channel] == 8'd0;
+      clean_read[channel] = clean[channel] && read_delta[channel] == 8'd0;
+      read_match[channel] = read_delta[channel] == 8'd0 || correctable[channel];
+      stale[channel] = frame_overrun[channel] || !word_written(write_count[channel], frame_pointer[channel]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      err_valid <= 1'b0;
+      err_read_ok <= 5'd0;
+      err_erased <= 5'd0;
+      err_corrected <= 5'd0;
+      err_align <= 5'd0;
+      err_chip_error <= 5'd0;
+    end else begin
+      err_valid <= syndrome_valid;
+      for (int channel = 0; channel < 5; channel++) begin
+        err_read_ok[channel] <= syndrome_valid && read_match[channel] && !stale[channel];
+        err_erased[channel] <= syndrome_valid && (stale[channel] || !(clean_read[channel] || correctable[channel]));
+        err_corrected[channel] <= syndrome_valid && correctable[channel] && !stale[channel];
+        err_align[channel] <= syndrome_valid && frame_align[channel];
+        err_chip_error[channel] <= syndrome_valid && clean[channel] && error_residue[channel] && !stale[channel];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (syndrome_valid) begin
+      correction <= hit;
+    end
+  end
+
+  // Cycle 5: apply corrections, held until the next frame set
+  always_ff @(posedge clk) begin
+    if (err_valid) begin
+      for (int channel = 0; channel < 5; channel++) begin
+        corrected[channel] <= frame[channel][71:0] ^ correction[channel];
+      end
+    end
+  end
+
+  // Cycle 7: rebuild the marked channel from the other four
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rebuild_valid <= 1'b0;
+    end else begin
+      rebuild_valid <= mark_valid_q && mark_read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rebuild_channel <= mark_channel_q;
+    rebuild_error <= mark_error_q;
+    rebuilt <= (mark_channel_q[0] ? 72'd0 : corrected[0])
+             ^ (mark_channel_q[1] ? 72'd0 : corrected[1])
+             ^ (mark_channel_q[2] ? 72'd0 : corrected[2])
+             ^ (mark_channel_q[3] ? 72'd0 : corrected[3])
+             ^ (mark_channel_q[4] ? 72'd0 : corrected[4]);
+  end
+
+  // Cycle 8: check the rebuilt codeword, or the parity of an unmarked line
+  assign rebuilt_syndrome = rebuilt[71:64] ^ check_bits(rebuilt[63:0]);
+
+  always_comb begin
+    if (rebuild_channel != 5'd0) begin
+      line_bad = rebuilt_syndrome != 8'd0;
+    end else begin
+      line_bad = rebuilt != 72'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_valid <= 1'b0;
+      rd_error <= 1'b0;
+    end else begin
+      rd_valid <= rebuild_valid;
+      rd_error <= rebuild_valid && (rebuild_error || line_bad);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      if (rebuild_channel[channel]) begin
+        rd_data[64 * channel +: 64] <= rebuilt[63:0];
+      end else begin
+        rd_data[64 * channel +: 64] <= corrected[channel][63:0];
+      end
+    end
+  end
+
+endmodule
