@@ -740,7 +740,7 @@ slice's index comes from ``cfg_slice`` and sets its lanes' scrambler seeds.
    * - ``dsk_tx_reset``
      - out
      - 1
-     - a transmit reset was seen since the last ``dsk_clear``
+     - the transmit reset, synchronized into the core domain
    * - ``wr_valid``, ``wr_ready``
      - in, out
      - 1, 1

@@ -204,12 +204,15 @@ module raim_decoder
     end
   end
 
+  // Hold the words until the next line, because the top takes one a cycle
   always_ff @(posedge clk) begin
-    for (int channel = 0; channel < 4; channel++) begin
-      if (rebuild_channel[channel]) begin
-        rd_data[64 * channel +: 64] <= rebuilt[63:0];
-      end else begin
-        rd_data[64 * channel +: 64] <= corrected[channel][63:0];
+    if (rebuild_valid) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (rebuild_channel[channel]) begin
+          rd_data[64 * channel +: 64] <= rebuilt[63:0];
+        end else begin
+          rd_data[64 * channel +: 64] <= corrected[channel][63:0];
+        end
       end
     end
   end

@@ -1,7 +1,7 @@
 // RAIM slice partition
 
 module raim_slice #(
-  parameter int ELASTIC_DEPTH = 16
+  parameter int ELASTIC_DEPTH = raim_code_pkg::SLICE_ELASTIC_DEPTH
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -261,18 +261,14 @@ module raim_slice #(
     assign dsk_wcount[6 * channel +: 6] = write_count[channel];
   end
 
-  // Report lane resets and a transmit reset since the last clear
+  // Report lane and transmit resets
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       dsk_lane_reset <= 5'd0;
       dsk_tx_reset <= 1'b0;
     end else begin
       dsk_lane_reset <= ~rx_reset_core_n;
-      if (!tx_reset_core_n) begin
-        dsk_tx_reset <= 1'b1;
-      end else if (clear_q) begin
-        dsk_tx_reset <= 1'b0;
-      end
+      dsk_tx_reset <= ~tx_reset_core_n;
     end
   end
 

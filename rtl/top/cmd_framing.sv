@@ -1,0 +1,739 @@
+// Request and command framing
+
+module cmd_framing #(
+  parameter int RELEASE_SLOTS = 8,
+  parameter int MAX_UNRELEASED = 15
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // cache request
+  input  logic          cache_req_valid,
+  output logic          cache_req_ready,
+  input  logic          cache_req_write,
+  input  logic [31:0]   cache_req_line,
+  input  logic [4:0]    cache_req_tag,
+
+  // cache write data handshake (data goes straight to the write buffer)
+  input  logic          cache_wr_valid,
+  output logic          cache_wr_ready,
+  input  logic          cache_wr_last,
+
+  // rebuild sequencer requests and write-back beats
+  input  logic          seq_req_valid,
+  output logic          seq_req_ready,
+  input  logic          seq_req_write,
+  input  logic [31:0]   seq_req_line,
+  input  logic          seq_req_poison,
+  input  logic          seq_beat_valid,
+  output logic          seq_beat_ready,
+  output logic          cache_write_seen,
+  output logic [31:0]   cache_write_line,
+
+  // read return
+  output logic          rd_accept,
+  output logic [4:0]    rd_accept_tag,
+  output logic          rd_accept_seqr,
+  input  logic          rrb_release,
+  output logic          rd_framed,
+  output logic [4:0]    rd_framed_seq,
+
+  // link training
+  input  logic          train_align_all,
+  input  logic [4:0]    train_align_mask,
+  input  logic          train_flush,
+  input  logic          hold_writes,
+  input  logic          hold_commands,
+  input  logic          train_seq_load,
+  input  logic          link_up,
+  input  logic          tx_rewind,
+  output logic [15:0]   slot_count,
+  output logic          slot_issue,
+
+  // write buffer
+  output logic          wb_beat_write,
+  output logic          wb_beat_from_seq,
+  output logic [4:0]    wb_beat_line,
+  output logic [1:0]    wb_beat_index,
+  output logic          wb_fill_req,
+  output logic [4:0]    wb_fill_line,
+  output logic          wb_fill_take,
+  output logic          wb_fill_flush,
+  input  logic          wb_slot_valid,
+  input  logic [2047:0] wb_slot_data,
+
+  // downstream slots, slice s on [s] of each field
+  output logic [7:0]    wr_valid,
+  input  logic [7:0]    wr_ready,
+  output logic [23:0]   wr_type,
+  output logic [39:0]   wr_seq,
+  output logic [2047:0] wr_data,
+  output logic [39:0]   wr_align,
+  output logic [127:0]  wr_count,
+  output logic [7:0]    wr_flush,
+  output logic [47:0]   wr_next_seq,
+  output logic [7:0]    wr_poison
+);
+
+  localparam logic [2:0] SLOT_IDLE    = 3'd0;
+  localparam logic [2:0] SLOT_WRITE   = 3'd2;
+  localparam logic [2:0] SLOT_COMMAND = 3'd3;
+  localparam logic [2:0] SLOT_ALIGN   = 3'd7;
+  localparam logic [1:0] OP_READ      = 2'd1;
+  localparam logic [1:0] OP_WRITE     = 2'd2;
+
+  typedef enum logic [1:0] {
+    FRAME_NONE,
+    FRAME_READ,
+    FRAME_WRITE,
+    FRAME_CLOSE
+  } frame_t;
+
+  // ------------------------------------------------------------------
+  // Pointers shared by the stages
+  // Write-buffer lines are allocated, filled, framed, sent and released
+  // in one order, so each stage keeps a pointer with a wrap bit.
+  logic [5:0]  wb_alloc;
+  logic [5:0]  wb_tail;
+  logic [5:0]  wb_data;
+  logic [5:0]  wb_frame;
+  logic [5:0]  wb_built;
+  logic [5:0]  wb_fill;
+  logic [5:0]  wb_head;
+
+  logic [4:0]  next_seq;
+  logic [4:0]  closed_seq;
+  logic [4:0]  send_seq;
+  logic [4:0]  release_seq;
+
+  // Write-buffer line table
+  logic [31:0] line_table [32];
+  logic [4:0]  line_seq [32];
+  logic [31:0] line_from_seq;
+  logic [31:0] line_poison;
+  logic [31:0] line_unframed;
+  logic [31:0] line_in_group;
+
+  // ------------------------------------------------------------------
+  // Request acceptance
+
+  logic        link_seen;
+  logic        req_ready_q;
+  logic        seq_grant_q;
+  logic        seq_turn;
+  logic [5:0]  rr_used;
+
+  logic        accept_cache;
+  logic        accept_seq;
+  logic        accept;
+  logic        accept_write;
+  logic [5:0]  wb_used;
+  logic        wb_free1;
+  logic        wb_free2;
+  logic        rr_free1;
+  logic        rr_free2;
+  logic        pools_next;
+  logic        seq_pool_next;
+  logic        seq_turn_next;
+  logic        seq_grant_next;
+
+  assign accept_cache = cache_req_valid && req_ready_q;
+  assign accept_seq = seq_req_valid && seq_grant_q;
+  assign accept = accept_cache || accept_seq;
+  assign accept_write = req_ready_q ? cache_req_write : seq_req_write;
+
+  assign wb_used = wb_alloc - wb_head;
+  assign wb_free1 = wb_used < 6'd32;
+  assign wb_free2 = wb_used < 6'd31;
+  assign rr_free1 = rr_used < 6'd32;
+  assign rr_free2 = rr_used < 6'd31;
+
+  // Check the pools after this cycle's accept; releases show a cycle later
+  always_comb begin
+    if (!accept) begin
+      pools_next = wb_free1 && rr_free1;
+      seq_pool_next = seq_req_write ? wb_free1 : rr_free1;
+    end else if (accept_write) begin
+      pools_next = wb_free2 && rr_free1;
+      seq_pool_next = seq_req_write ? wb_free2 : rr_free1;
+    end else begin
+      pools_next = wb_free1 && rr_free2;
+      seq_pool_next = seq_req_write ? wb_free1 : rr_free2;
+    end
+  end
+
+  // Alternate with the cache while both have requests
+  assign seq_turn_next = accept_cache || (seq_turn && !accept_seq);
+  assign seq_grant_next = link_seen && seq_req_valid && !accept_seq && seq_pool_next
+                          && (seq_turn_next || !cache_req_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_seen <= 1'b0;
+      req_ready_q <= 1'b0;
+      seq_grant_q <= 1'b0;
+      seq_turn <= 1'b0;
+      wb_alloc <= '0;
+      rr_used <= '0;
+    end else begin
+      link_seen <= link_seen || link_up;
+      req_ready_q <= link_seen && pools_next && !seq_grant_next;
+      seq_grant_q <= seq_grant_next;
+      seq_turn <= seq_turn_next;
+      if (accept && accept_write) begin
+        wb_alloc <= wb_alloc + 6'd1;
+      end
+      rr_used <= rr_used + {5'd0, accept && !accept_write} - {5'd0, rrb_release};
+    end
+  end
+
+  assign cache_req_ready = req_ready_q;
+  assign seq_req_ready = seq_grant_q;
+
+  // Register the accepted request
+  logic        acc_valid;
+  logic        acc_write;
+  logic        acc_seqr;
+  logic        acc_poison;
+  logic [31:0] acc_line;
+  logic [4:0]  acc_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+      acc_write <= 1'b0;
+      acc_seqr <= 1'b0;
+      acc_poison <= 1'b0;
+      acc_line <= '0;
+      acc_tag <= '0;
+    end else begin
+      acc_valid <= accept;
+      acc_write <= accept_write;
+      acc_seqr <= !req_ready_q;
+      acc_poison <= !req_ready_q && seq_req_poison;
+      if (accept) begin
+        acc_line <= req_ready_q ? cache_req_line : seq_req_line;
+        acc_tag <= cache_req_tag;
+      end
+    end
+  end
+
+  assign rd_accept = acc_valid && !acc_write;
+  assign rd_accept_tag = acc_tag;
+  assign rd_accept_seqr = acc_seqr;
+  assign cache_write_seen = acc_valid && acc_write && !acc_seqr;
+  assign cache_write_line = acc_line;
+
+  // Enter writes into the line table and reads into the read queue
+  logic [31:0] rq_line [32];
+  logic [5:0]  rq_before [32];
+  logic [5:0]  rq_head;
+  logic [5:0]  rq_tail;
+  logic        acc_alloc;
+
+  assign acc_alloc = acc_valid && acc_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_tail <= '0;
+      rq_tail <= '0;
+      line_from_seq <= '0;
+      line_poison <= '0;
+      for (int i = 0; i < 32; i++) begin
+        line_table[i] <= '0;
+        rq_line[i] <= '0;
+        rq_before[i] <= '0;
+      end
+    end else if (acc_valid) begin
+      if (acc_write) begin
+        line_table[wb_tail[4:0]] <= acc_line;
+        line_from_seq[wb_tail[4:0]] <= acc_seqr;
+        line_poison[wb_tail[4:0]] <= acc_poison;
+        wb_tail <= wb_tail + 6'd1;
+      end else begin
+        rq_line[rq_tail[4:0]] <= acc_line;
+        rq_before[rq_tail[4:0]] <= wb_tail;
+        rq_tail <= rq_tail + 6'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Write data, in the order of the write requests
+
+  logic        cache_wr_ready_q;
+  logic        seq_beat_ready_q;
+  logic [1:0]  beat_count;
+  logic        beat_cache;
+  logic        beat_seq;
+  logic        line_end;
+  logic [5:0]  tail_next;
+  logic [5:0]  data_step;
+  logic        stay_exists;
+  logic        stay_from_seq;
+  logic        step_exists;
+  logic        step_from_seq;
+
+  assign beat_cache = cache_wr_valid && cache_wr_ready_q;
+  assign beat_seq = seq_beat_valid && seq_beat_ready_q;
+  assign line_end = beat_cache ? cache_wr_last : (beat_seq && (beat_count == 2'd3));
+
+  // Look ahead at the head line and the one after it
+  assign tail_next = wb_tail + {5'd0, acc_alloc};
+  assign data_step = wb_data + 6'd1;
+  assign stay_exists = wb_data != tail_next;
+  assign stay_from_seq = (wb_data == wb_tail) ? acc_seqr : line_from_seq[wb_data[4:0]];
+  assign step_exists = data_step != tail_next;
+  assign step_from_seq = (data_step == wb_tail) ? acc_seqr : line_from_seq[data_step[4:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_data <= '0;
+      beat_count <= '0;
+      cache_wr_ready_q <= 1'b0;
+      seq_beat_ready_q <= 1'b0;
+    end else begin
+      if (beat_cache || beat_seq) begin
+        if (line_end) begin
+          beat_count <= '0;
+          wb_data <= data_step;
+        end else begin
+          beat_count <= beat_count + 2'd1;
+        end
+      end
+      if ((beat_cache || beat_seq) && line_end) begin
+        cache_wr_ready_q <= step_exists && !step_from_seq;
+        seq_beat_ready_q <= step_exists && step_from_seq;
+      end else begin
+        cache_wr_ready_q <= stay_exists && !stay_from_seq;
+        seq_beat_ready_q <= stay_exists && stay_from_seq;
+      end
+    end
+  end
+
+  assign cache_wr_ready = cache_wr_ready_q;
+  assign seq_beat_ready = seq_beat_ready_q;
+  assign wb_beat_write = beat_cache || beat_seq;
+  assign wb_beat_from_seq = seq_beat_ready_q;
+  assign wb_beat_line = wb_data[4:0];
+  assign wb_beat_index = beat_count;
+
+  // ------------------------------------------------------------------
+  // Framing: sequence numbers and command groups
+  // A read passes earlier writes only while the oldest write waits for its
+  // data or for hold_writes, and never a write to its own line. Writes never
+  // pass reads. Each decision is registered and carried out a cycle later.
+
+  logic        cmd_write [16];
+  logic [31:0] cmd_line [16];
+  logic [15:0] cmd_last;
+
+  logic [31:0] head_match;
+  logic        head_match_valid;
+  logic [5:0]  head_match_ptr;
+  logic [31:0] head_line;
+  logic [5:0]  head_before;
+  logic        rq_nonempty;
+
+  assign rq_nonempty = rq_head != rq_tail;
+  assign head_line = rq_line[rq_head[4:0]];
+  assign head_before = rq_before[rq_head[4:0]];
+
+  // Compare the head read with every write-buffer line
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_match <= '0;
+      head_match_valid <= 1'b0;
+      head_match_ptr <= '0;
+    end else begin
+      for (int i = 0; i < 32; i++) begin
+        head_match[i] <= line_table[i] == head_line;
+      end
+      head_match_valid <= rq_nonempty;
+      head_match_ptr <= rq_head;
+    end
+  end
+
+  logic        frame_exec;
+  frame_t      frame_op;
+  logic [3:0]  open_count;
+  logic        build_hungry;
+  logic [4:0]  unreleased;
+  logic        room;
+  logic        read_fresh;
+  logic        read_oldest;
+  logic        write_ready;
+  logic        read_depends;
+  logic        read_conflict;
+  frame_t      frame_pick;
+
+  assign unreleased = next_seq - release_seq;
+  assign room = (unreleased < 5'(MAX_UNRELEASED)) && !hold_commands;
+  assign read_fresh = rq_nonempty && head_match_valid && (head_match_ptr == rq_head);
+  assign read_oldest = rq_nonempty && (head_before == wb_frame);
+  assign write_ready = (wb_frame != wb_tail) && (wb_frame != wb_data) && !hold_writes;
+  assign read_depends = |(head_match & line_unframed);
+  assign read_conflict = |(head_match & line_in_group);
+
+  always_comb begin
+    frame_pick = FRAME_NONE;
+    if (room && read_oldest && read_fresh) begin
+      frame_pick = read_conflict ? FRAME_CLOSE : FRAME_READ;
+    end else if (room && !read_oldest && write_ready) begin
+      frame_pick = FRAME_WRITE;
+    end else if (room && !read_oldest && read_fresh && !read_depends) begin
+      frame_pick = read_conflict ? FRAME_CLOSE : FRAME_READ;
+    end else if ((open_count != 4'd0) && build_hungry) begin
+      frame_pick = FRAME_CLOSE;
+    end
+  end
+
+  logic        frame_full;
+  logic [3:0]  next_index;
+  logic [3:0]  prev_index;
+
+  assign frame_full = open_count == 4'd7;
+  assign next_index = next_seq[3:0];
+  assign prev_index = next_index - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_exec <= 1'b0;
+      frame_op <= FRAME_NONE;
+      open_count <= '0;
+      next_seq <= '0;
+      closed_seq <= '0;
+      wb_frame <= '0;
+      rq_head <= '0;
+      line_unframed <= '0;
+      line_in_group <= '0;
+      cmd_last <= '0;
+      for (int i = 0; i < 16; i++) begin
+        cmd_write[i] <= 1'b0;
+        cmd_line[i] <= '0;
+      end
+      for (int i = 0; i < 32; i++) begin
+        line_seq[i] <= '0;
+      end
+    end else begin
+      // Mark new lines unframed
+      if (acc_alloc) begin
+        line_unframed[wb_tail[4:0]] <= 1'b1;
+      end
+
+      // Decide, then carry out
+      if (!frame_exec) begin
+        frame_op <= frame_pick;
+        frame_exec <= frame_pick != FRAME_NONE;
+      end else begin
+        frame_exec <= 1'b0;
+        case (frame_op)
+          FRAME_READ, FRAME_WRITE: begin
+            cmd_write[next_index] <= frame_op == FRAME_WRITE;
+            cmd_line[next_index] <= (frame_op == FRAME_WRITE) ? line_table[wb_frame[4:0]] : head_line;
+            cmd_last[next_index] <= frame_full;
+            next_seq <= next_seq + 5'd1;
+            if (frame_op == FRAME_WRITE) begin
+              line_unframed[wb_frame[4:0]] <= 1'b0;
+              line_seq[wb_frame[4:0]] <= next_seq;
+              wb_frame <= wb_frame + 6'd1;
+            end else begin
+              rq_head <= rq_head + 6'd1;
+            end
+            if (frame_full) begin
+              open_count <= '0;
+              closed_seq <= next_seq + 5'd1;
+              line_in_group <= '0;
+            end else begin
+              open_count <= open_count + 4'd1;
+              if (frame_op == FRAME_WRITE) begin
+                line_in_group[wb_frame[4:0]] <= 1'b1;
+              end
+            end
+          end
+          FRAME_CLOSE: begin
+            cmd_last[prev_index] <= 1'b1;
+            closed_seq <= next_seq;
+            open_count <= '0;
+            line_in_group <= '0;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  assign rd_framed = frame_exec && (frame_op == FRAME_READ);
+  assign rd_framed_seq = next_seq;
+
+  // ------------------------------------------------------------------
+  // Group builder: one command a cycle from the table into the group
+  // register, from send_seq up to the last closed group
+
+  logic [63:0] group_cmd [8];
+  logic        group_valid;
+  logic [2:0]  group_pos;
+  logic [3:0]  group_writes;
+  logic [3:0]  group_size;
+  logic [3:0]  group_write_total;
+  logic [4:0]  group_end_seq;
+  logic [4:0]  group_first_seq;
+  logic [4:0]  chip_next_seq;
+  logic [5:0]  group_end_wb;
+  logic        rewind;
+  logic        build_step;
+  logic [3:0]  send_index;
+  logic [3:0]  build_writes;
+
+  assign rewind = tx_rewind;
+  assign send_index = send_seq[3:0];
+  assign build_step = !group_valid && (send_seq != closed_seq);
+  assign build_hungry = !group_valid && (send_seq == closed_seq);
+  assign build_writes = group_writes + {3'd0, cmd_write[send_index]};
+
+  // Slot issue, defined with the schedule below
+  logic        issue;
+  logic        issue_command;
+  logic        issue_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+      group_pos <= '0;
+      group_writes <= '0;
+      group_size <= '0;
+      group_write_total <= '0;
+      group_end_seq <= '0;
+      group_end_wb <= '0;
+      group_first_seq <= '0;
+      send_seq <= '0;
+      wb_built <= '0;
+      for (int p = 0; p < 8; p++) begin
+        group_cmd[p] <= '0;
+      end
+    end else if (rewind) begin
+      group_valid <= 1'b0;
+      group_pos <= '0;
+      group_writes <= '0;
+      send_seq <= release_seq;
+      wb_built <= wb_head;
+    end else if (issue_command) begin
+      group_valid <= 1'b0;
+    end else if (build_step) begin
+      // Clear the unused positions to NOP with the first command
+      if (group_pos == 3'd0) begin
+        group_first_seq <= send_seq;
+        for (int p = 1; p < 8; p++) begin
+          group_cmd[p] <= '0;
+        end
+      end
+      group_cmd[group_pos] <= {cmd_write[send_index] ? OP_WRITE : OP_READ, send_seq, 25'd0,
+                               cmd_line[send_index]};
+      send_seq <= send_seq + 5'd1;
+      if (cmd_last[send_index]) begin
+        group_valid <= 1'b1;
+        group_pos <= '0;
+        group_writes <= '0;
+        group_size <= {1'b0, group_pos} + 4'd1;
+        group_write_total <= build_writes;
+        group_end_seq <= send_seq + 5'd1;
+        group_end_wb <= wb_built + {2'd0, build_writes};
+        wb_built <= wb_built + {2'd0, build_writes};
+      end else begin
+        group_pos <= group_pos + 3'd1;
+        group_writes <= build_writes;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Slot schedule
+  // A slot leaves whenever all eight slices are ready. The group goes out
+  // as a COMMAND slot, then its WRITE slots from the write buffer in
+  // command order, and IDLE fills any gap. Per-channel ALIGN rides on live
+  // slots, but no write command or write data goes out while a channel
+  // retrains, so the retraining chip never misses a write.
+
+  logic [3:0]  writes_left;
+  logic [4:0]  retrain_sent;
+  logic [5:0]  retrain_total;
+  logic        retraining_any;
+  logic        present_command;
+  logic        present_write;
+  logic [2:0]  slot_type;
+
+  assign retraining_any = train_align_mask != 5'd0;
+  assign retrain_total = {1'b0, retrain_sent} + {2'd0, group_size};
+
+  // Limit the commands that a retraining chip misses, so that its expected
+  // sequence number is still within the repeat window when it rejoins
+  assign present_command = !train_align_all && (writes_left == 4'd0) && group_valid
+                           && (!retraining_any || ((group_write_total == 4'd0) && (retrain_total <= 6'd15)));
+  assign present_write = !train_align_all && (writes_left != 4'd0) && wb_slot_valid
+                         && !retraining_any;
+
+  always_comb begin
+    if (train_align_all) begin
+      slot_type = SLOT_ALIGN;
+    end else if (present_command) begin
+      slot_type = SLOT_COMMAND;
+    end else if (present_write) begin
+      slot_type = SLOT_WRITE;
+    end else begin
+      slot_type = SLOT_IDLE;
+    end
+  end
+
+  // Skip the cycle after an issue, because the slices' ready is registered
+  // and still reads 1 there
+  logic        issue_prev;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_prev <= 1'b0;
+    end else begin
+      issue_prev <= issue;
+    end
+  end
+
+  assign issue = &wr_ready && !issue_prev;
+  assign issue_command = issue && present_command && !rewind;
+  assign issue_write = issue && present_write && !rewind;
+
+  // Release pipeline
+  // A slot counts as sent once RELEASE_SLOTS further slots have been issued
+  // with no tx_rewind in between. Behind the slice input register a slot
+  // passes the encoder and the 8-word transmit FIFO, so it holds at most
+  // three slots, and a transmit reset reaches tx_rewind through the slice
+  // synchronizer and link training in under ten core cycles, two slots at
+  // most. Eight slots cover both with margin. Release is per group, once its
+  // last slot is sent, so that a resend never starts at a WRITE slot.
+  logic              release_push;
+  logic [4:0]        release_push_seq;
+  logic [5:0]        release_push_wb;
+  logic [4:0]        current_end_seq;
+  logic [5:0]        current_end_wb;
+  logic [RELEASE_SLOTS-1:0] pipe_valid;
+  logic [4:0]        pipe_seq [RELEASE_SLOTS];
+  logic [5:0]        pipe_wb [RELEASE_SLOTS];
+
+  always_comb begin
+    release_push = 1'b0;
+    release_push_seq = group_end_seq;
+    release_push_wb = group_end_wb;
+    if (issue_command && (group_write_total == 4'd0)) begin
+      release_push = 1'b1;
+    end else if (issue_write && (writes_left == 4'd1)) begin
+      release_push = 1'b1;
+      release_push_seq = current_end_seq;
+      release_push_wb = current_end_wb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writes_left <= '0;
+      current_end_seq <= '0;
+      current_end_wb <= '0;
+      retrain_sent <= '0;
+      wb_fill <= '0;
+      wb_head <= '0;
+      release_seq <= '0;
+      slot_count <= '0;
+      pipe_valid <= '0;
+      for (int k = 0; k < RELEASE_SLOTS; k++) begin
+        pipe_seq[k] <= '0;
+        pipe_wb[k] <= '0;
+      end
+    end else begin
+      if (issue) begin
+        slot_count <= slot_count + 16'd1;
+      end
+
+      if (!retraining_any) begin
+        retrain_sent <= '0;
+      end else if (issue_command) begin
+        retrain_sent <= retrain_total[4:0];
+      end
+
+      if (rewind) begin
+        writes_left <= '0;
+        wb_fill <= wb_head;
+        pipe_valid <= '0;
+      end else begin
+        if (issue_command) begin
+          writes_left <= group_write_total;
+          current_end_seq <= group_end_seq;
+          current_end_wb <= group_end_wb;
+        end else if (issue_write) begin
+          writes_left <= writes_left - 4'd1;
+          wb_fill <= wb_fill + 6'd1;
+        end
+
+        if (issue) begin
+          pipe_valid <= {pipe_valid[RELEASE_SLOTS-2:0], release_push};
+          pipe_seq[0] <= release_push_seq;
+          pipe_wb[0] <= release_push_wb;
+          for (int k = 1; k < RELEASE_SLOTS; k++) begin
+            pipe_seq[k] <= pipe_seq[k-1];
+            pipe_wb[k] <= pipe_wb[k-1];
+          end
+          if (pipe_valid[RELEASE_SLOTS-1]) begin
+            release_seq <= pipe_seq[RELEASE_SLOTS-1];
+            wb_head <= pipe_wb[RELEASE_SLOTS-1];
+          end
+        end
+      end
+    end
+  end
+
+  assign slot_issue = issue;
+
+  // Write-buffer read-out for the next WRITE slot
+  assign wb_fill_req = wb_fill != wb_built;
+  assign wb_fill_line = wb_fill[4:0];
+  assign wb_fill_take = issue_write;
+  assign wb_fill_flush = rewind;
+
+  // Sequence number that the chips receive next, for ALIGN frames
+  always_comb begin
+    if (issue_command) begin
+      chip_next_seq = group_end_seq;
+    end else if (group_valid || (group_pos != 3'd0)) begin
+      chip_next_seq = group_first_seq;
+    end else begin
+      chip_next_seq = send_seq;
+    end
+  end
+
+  // Slot fields to every slice
+  logic [4:0] write_seq;
+  logic       write_poison;
+
+  assign write_seq = line_seq[wb_fill[4:0]];
+  assign write_poison = line_poison[wb_fill[4:0]];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      wr_valid[s] = issue;
+      wr_type[3*s +: 3] = slot_type;
+      wr_align[5*s +: 5] = train_align_all ? 5'h1F : train_align_mask;
+      wr_count[16*s +: 16] = slot_count;
+      wr_flush[s] = train_flush;
+      wr_next_seq[6*s +: 6] = {chip_next_seq, train_seq_load};
+      wr_poison[s] = present_write && write_poison;
+      if (present_command) begin
+        wr_seq[5*s +: 5] = group_cmd[s][61:57];
+        wr_data[256*s +: 256] = {192'd0, group_cmd[s]};
+      end else if (present_write) begin
+        wr_seq[5*s +: 5] = write_seq;
+        wr_data[256*s +: 256] = wb_slot_data[256*s +: 256];
+      end else begin
+        wr_seq[5*s +: 5] = '0;
+        wr_data[256*s +: 256] = '0;
+      end
+    end
+  end
+
+endmodule

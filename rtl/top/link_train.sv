@@ -1,0 +1,707 @@
+// Link training and credit pop
+
+module link_train #(
+  parameter int ELASTIC_DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // lane status from the slices, lane i = 5s + c
+  input  logic [239:0] lane_wcount,
+  input  logic [39:0]  lane_started,
+  input  logic [39:0]  lane_reset,
+  input  logic [7:0]   slice_tx_reset,
+  input  logic [7:0]   err_valid,
+  input  logic [39:0]  err_align,
+
+  // framed reads still to be answered
+  input  logic         reads_pending,
+
+  // deskew control, common to every slice
+  output logic         dsk_pop,
+  output logic         dsk_clear,
+  output logic [4:0]   dsk_arm,
+  output logic [15:0]  dsk_target,
+  output logic [5:0]   dsk_start_ptr,
+
+  // command framing
+  input  logic [15:0]  slot_count,
+  output logic         train_align_all,
+  output logic [4:0]   train_align_mask,
+  output logic         train_flush,
+  output logic         train_seq_load,
+  output logic         hold_commands,
+  output logic         hold_writes,
+  output logic         link_up,
+  output logic         tx_rewind,
+
+  // register control
+  input  logic         ctrl_retrain,
+  input  logic [4:0]   ctrl_retrain_ch,
+  input  logic         ctrl_auto_retrain,
+
+  // status and events
+  output logic         train_fail,
+  output logic         train_fail_event,
+  output logic [4:0]   retraining,
+  output logic [4:0]   retrain_done,
+  output logic [39:0]  lane_down,
+  output logic [4:0]   channel_down,
+  output logic         lane_down_event
+);
+
+  localparam int PTR_MOD = 2 * ELASTIC_DEPTH;
+  localparam int SKEW_LIMIT = ELASTIC_DEPTH - 4;
+  localparam int AHEAD_LIMIT = ELASTIC_DEPTH + 3;
+  localparam int POP_CREDIT = 3;
+  localparam int TARGET_LEAD = 16;
+  localparam int TRAIN_TIMEOUT = 64;
+  localparam int SETTLE_CYCLES = 16;
+  localparam int ARM_SETTLE_CYCLES = 12;
+  localparam int MAX_SLOT_LEAD = 255;
+  localparam int DRAIN_CYCLES = 16;
+
+  typedef enum logic [2:0] {
+    TRAIN_START,
+    TRAIN_SETTLE,
+    TRAIN_ARM,
+    TRAIN_UP,
+    TRAIN_DRAIN,
+    TRAIN_DOWNSTREAM
+  } train_state_t;
+
+  typedef enum logic [2:0] {
+    CHANNEL_IDLE,
+    CHANNEL_SCALE,
+    CHANNEL_REDUCE,
+    CHANNEL_ARM,
+    CHANNEL_REJOIN
+  } channel_state_t;
+
+  train_state_t   train_state;
+  channel_state_t channel_state;
+
+  logic [4:0]  settle_count;
+  logic        full_training;
+  logic        link_live;
+  logic [15:0] target;
+  logic [5:0]  start_ptr;
+  logic [4:0]  arm;
+
+  logic [5:0]  pop_count;
+  logic [5:0]  pop_lag;
+  logic [15:0] pop_slot;
+  logic [2:0]  pop_word;
+  logic        pop;
+
+  logic [39:0] live;
+  logic [4:0]  retrain_pending;
+  logic [4:0]  retrain_group;
+  logic [4:0]  reset_seen;
+
+  logic [15:0] slot_lead;
+  logic [5:0]  snap_pop_count;
+  logic [2:0]  snap_pop_word;
+  logic [10:0] ptr_offset;
+
+  // lane fields
+  logic [5:0] wcount [40];
+  logic [4:0] channel_reset;
+  logic [4:0] channel_started;
+  logic       all_started;
+
+  always_comb begin
+    for (int i = 0; i < 40; i++) begin
+      wcount[i] = lane_wcount[6*i +: 6];
+    end
+  end
+
+  always_comb begin
+    channel_reset = '0;
+    channel_started = '1;
+    for (int c = 0; c < 5; c++) begin
+      for (int s = 0; s < 8; s++) begin
+        channel_reset[c] = channel_reset[c] | lane_reset[5*s + c];
+        channel_started[c] = channel_started[c] & lane_started[5*s + c];
+      end
+    end
+  end
+
+  // Trust started flags only once they have held for four cycles
+  // A lane's started flag reaches the core about two cycles ahead of the
+  // write count loaded with its start pointer, and a previous training's
+  // flag stays up until the new arm has crossed into the lane clock.
+  logic [2:0]  all_started_history;
+  logic [4:0]  channel_started_history [3];
+  logic [4:0]  channel_started_stable;
+  logic [3:0]  arm_count;
+  logic        arm_settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_started_history <= '0;
+      for (int k = 0; k < 3; k++) begin
+        channel_started_history[k] <= '0;
+      end
+    end else begin
+      all_started_history <= {all_started_history[1:0], &lane_started};
+      channel_started_history[0] <= channel_started;
+      channel_started_history[1] <= channel_started_history[0];
+      channel_started_history[2] <= channel_started_history[1];
+    end
+  end
+
+  assign arm_settled = (arm_count == 4'(ARM_SETTLE_CYCLES - 1));
+  assign all_started = arm_settled && (&lane_started) && (&all_started_history);
+  assign channel_started_stable = channel_started & channel_started_history[0] & channel_started_history[1] & channel_started_history[2];
+
+  // Mask of the lanes of a set of channels
+  function automatic logic [39:0] lanes_of(input logic [4:0] channels);
+    logic [39:0] lanes;
+    for (int s = 0; s < 8; s++) begin
+      lanes[5*s +: 5] = channels;
+    end
+    return lanes;
+  endfunction
+
+  // Increment modulo twice the buffer depth
+  function automatic logic [5:0] ptr_next(input logic [5:0] ptr);
+    logic [5:0] next;
+    if (ptr == 6'(PTR_MOD - 1)) begin
+      next = '0;
+    end else begin
+      next = ptr + 6'd1;
+    end
+    return next;
+  endfunction
+
+  // Training timeout and lead checks on slot counts
+  logic [15:0] slots_past_target;
+  logic [15:0] pops_past_target;
+  logic        target_timeout;
+  logic        target_popped;
+
+  assign slots_past_target = slot_count - target;
+  assign pops_past_target = pop_slot - target;
+  assign target_timeout = !slots_past_target[15] && (slots_past_target >= 16'(TRAIN_TIMEOUT));
+  assign target_popped = !pops_past_target[15] && (pops_past_target >= 16'd2);
+
+  // Credit pop
+  // A live lane allows a pop while pops issued < its write count + 3. Pops
+  // never pass that bound, so the test reduces to an inequality against the
+  // pop count less three, which keeps the loop to a single register here.
+  logic        pop_enable;
+  logic [39:0] pop_lanes;
+  logic        credit_ok;
+
+  always_comb begin
+    if (train_state == TRAIN_ARM) begin
+      pop_lanes = '1;
+    end else begin
+      pop_lanes = live;
+    end
+  end
+
+  always_comb begin
+    credit_ok = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      if (pop_lanes[i] && (wcount[i] == pop_lag)) begin
+        credit_ok = 1'b0;
+      end
+    end
+  end
+
+  assign full_training = (train_state == TRAIN_START) || (train_state == TRAIN_SETTLE) || (train_state == TRAIN_ARM);
+  assign link_live = !full_training;
+  assign pop_enable = ((train_state == TRAIN_ARM) && all_started) || (link_live && (|live));
+  assign pop = pop_enable && credit_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dsk_pop <= 1'b0;
+    end else begin
+      dsk_pop <= pop;
+    end
+  end
+
+  // Pop position
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_count <= '0;
+      pop_lag <= 6'(PTR_MOD - POP_CREDIT);
+      pop_slot <= '0;
+      pop_word <= '0;
+    end else if (train_state == TRAIN_START) begin
+      pop_count <= '0;
+      pop_lag <= 6'(PTR_MOD - POP_CREDIT);
+    end else if (train_state == TRAIN_SETTLE) begin
+      pop_slot <= slot_count + 16'(TARGET_LEAD);
+      pop_word <= '0;
+    end else if (pop) begin
+      pop_count <= ptr_next(pop_count);
+      pop_lag <= ptr_next(pop_lag);
+      if (pop_word == 3'd4) begin
+        pop_word <= '0;
+        pop_slot <= pop_slot + 16'd1;
+      end else begin
+        pop_word <= pop_word + 3'd1;
+      end
+    end
+  end
+
+  // Lane-down stage 1: words ahead of the pop, relative to one pop count
+  logic [5:0]  ahead_1 [40];
+  logic [39:0] live_1;
+  logic [39:0] bad_1;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 40; i++) begin
+      logic [7:0] sum;
+      sum = {2'b00, wcount[i]} + 8'(PTR_MOD + POP_CREDIT) - {2'b00, pop_count};
+      if (sum >= 8'(2 * PTR_MOD)) begin
+        sum = sum - 8'(2 * PTR_MOD);
+      end else if (sum >= 8'(PTR_MOD)) begin
+        sum = sum - 8'(PTR_MOD);
+      end
+      if (!rst_n) begin
+        ahead_1[i] <= '0;
+        bad_1[i] <= 1'b0;
+      end else begin
+        ahead_1[i] <= sum[5:0];
+        bad_1[i] <= (sum > 8'(AHEAD_LIMIT));
+      end
+    end
+    if (!rst_n) begin
+      live_1 <= '0;
+    end else begin
+      live_1 <= live & ~lane_reset;
+    end
+  end
+
+  // Lane-down stage 2: lanes too far behind the earliest live lane
+  // The earliest lane is found as a thermometer code ORed over the lanes,
+  // which is shallow enough to compare every lane against in the same cycle.
+  logic [AHEAD_LIMIT:0] lead_code;
+  logic [39:0]          lane_behind;
+  logic [39:0]          bad_2;
+  logic [39:0]          down_now;
+
+  always_comb begin
+    lead_code = '0;
+    for (int i = 0; i < 40; i++) begin
+      for (int k = 0; k <= AHEAD_LIMIT; k++) begin
+        if (live_1[i] && !bad_1[i] && (ahead_1[i] >= 6'(k))) begin
+          lead_code[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 40; i++) begin
+      logic behind;
+      behind = 1'b0;
+      for (int k = 0; k <= AHEAD_LIMIT - SKEW_LIMIT - 1; k++) begin
+        if (ahead_1[i] == 6'(k)) begin
+          behind = lead_code[k + SKEW_LIMIT + 1];
+        end
+      end
+      if (!rst_n) begin
+        lane_behind[i] <= 1'b0;
+      end else begin
+        lane_behind[i] <= live_1[i] && !bad_1[i] && behind;
+      end
+    end
+    if (!rst_n) begin
+      bad_2 <= '0;
+    end else begin
+      bad_2 <= live_1 & bad_1;
+    end
+  end
+
+  assign down_now = (lane_behind | bad_2) & live;
+
+  // Channel retraining status
+  logic [4:0] group_started;
+  logic       slot_lead_bad;
+
+  assign group_started = channel_started_stable | ~retrain_group;
+  assign slot_lead_bad = (slot_lead == 16'd0) || (slot_lead > 16'(MAX_SLOT_LEAD));
+
+  // Training requests
+  // A transmit reset during a full training restarts it. Otherwise only the
+  // downstream direction retrains, with the pop left running.
+  logic [7:0]  tx_reset_prev;
+  logic        tx_reset_rise;
+  logic        full_restart;
+  logic        downstream_request;
+  logic        retrain_queued;
+  logic [4:0]  drain_count;
+  logic [15:0] downstream_start;
+  logic [39:0] align_seen;
+  logic [39:0] upstream_align;
+  logic        downstream_done;
+  logic        downstream_fail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_reset_prev <= '0;
+    end else begin
+      tx_reset_prev <= slice_tx_reset;
+    end
+  end
+
+  assign tx_reset_rise = |(slice_tx_reset & ~tx_reset_prev);
+  assign full_restart = full_training && (tx_reset_rise || ctrl_retrain);
+  assign downstream_request = link_live && tx_reset_rise;
+
+  // Collect upstream ALIGN frames lane by lane
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      upstream_align[5*s +: 5] = err_align[5*s +: 5] & {5{err_valid[s]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      align_seen <= '0;
+    end else if (downstream_request) begin
+      align_seen <= '0;
+    end else if (train_state == TRAIN_DOWNSTREAM) begin
+      align_seen <= align_seen | upstream_align;
+    end
+  end
+
+  assign downstream_done = !downstream_request && (train_state == TRAIN_DOWNSTREAM) && (&(align_seen | ~live));
+  assign downstream_fail = !downstream_request && (train_state == TRAIN_DOWNSTREAM) && !downstream_done
+                           && ((slot_count - downstream_start) >= 16'(TARGET_LEAD + TRAIN_TIMEOUT));
+
+  // Training events
+  logic full_arm_start;
+  logic full_done;
+  logic full_fail;
+  logic channel_start;
+  logic channel_arm_start;
+  logic channel_joined;
+  logic channel_fail;
+  logic channel_abort;
+  logic [5:0] channel_start_ptr;
+
+  assign full_arm_start = !full_restart && (train_state == TRAIN_SETTLE) && (settle_count == 5'(SETTLE_CYCLES - 1));
+  assign full_done = !full_restart && (train_state == TRAIN_ARM) && all_started;
+  assign full_fail = !full_restart && (train_state == TRAIN_ARM) && !all_started && target_timeout;
+
+  assign channel_abort = (train_state != TRAIN_UP) || downstream_request || ctrl_retrain || retrain_queued;
+  assign channel_start = !channel_abort && (channel_state == CHANNEL_IDLE) && (|retrain_pending);
+  assign channel_arm_start = !channel_abort && (channel_state == CHANNEL_REDUCE) && (ptr_offset < 11'(PTR_MOD));
+  assign channel_joined = !channel_abort && (channel_state == CHANNEL_ARM) && arm_settled && (&group_started);
+  assign channel_fail = !channel_abort && (((channel_state == CHANNEL_ARM) && !channel_joined && target_timeout) || ((channel_state == CHANNEL_SCALE) && slot_lead_bad));
+
+  always_comb begin
+    logic [6:0] sum;
+    sum = {1'b0, snap_pop_count} + {1'b0, ptr_offset[5:0]};
+    if (sum >= 7'(PTR_MOD)) begin
+      sum = sum - 7'(PTR_MOD);
+    end
+    channel_start_ptr = sum[5:0];
+  end
+
+  // Training sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      train_state <= TRAIN_START;
+      settle_count <= '0;
+      drain_count <= '0;
+      retrain_queued <= 1'b0;
+      downstream_start <= '0;
+      dsk_clear <= 1'b0;
+      tx_rewind <= 1'b0;
+      train_flush <= 1'b1;
+      train_align_all <= 1'b1;
+      link_up <= 1'b0;
+    end else begin
+      dsk_clear <= 1'b0;
+      tx_rewind <= 1'b0;
+      if (ctrl_retrain && link_live) begin
+        retrain_queued <= 1'b1;
+      end
+      if (full_restart) begin
+        train_state <= TRAIN_START;
+        train_align_all <= 1'b1;
+        link_up <= 1'b0;
+        tx_rewind <= tx_reset_rise;
+      end else if (downstream_request) begin
+        train_state <= TRAIN_DOWNSTREAM;
+        train_align_all <= 1'b1;
+        link_up <= 1'b0;
+        tx_rewind <= 1'b1;
+        downstream_start <= slot_count;
+      end else begin
+        case (train_state)
+          TRAIN_START: begin
+            dsk_clear <= 1'b1;
+            settle_count <= '0;
+            retrain_queued <= 1'b0;
+            train_state <= TRAIN_SETTLE;
+          end
+          TRAIN_SETTLE: begin
+            settle_count <= settle_count + 5'd1;
+            if (full_arm_start) begin
+              train_state <= TRAIN_ARM;
+            end
+          end
+          TRAIN_ARM: begin
+            if (full_done) begin
+              train_state <= TRAIN_UP;
+              train_align_all <= 1'b0;
+              train_flush <= 1'b0;
+              link_up <= 1'b1;
+            end else if (full_fail) begin
+              train_state <= TRAIN_START;
+            end
+          end
+          TRAIN_UP: begin
+            drain_count <= '0;
+            if (retrain_queued || ctrl_retrain) begin
+              train_state <= TRAIN_DRAIN;
+            end
+          end
+          TRAIN_DRAIN: begin
+            if (reads_pending) begin
+              drain_count <= '0;
+            end else if (drain_count == 5'(DRAIN_CYCLES - 1)) begin
+              train_state <= TRAIN_START;
+              train_align_all <= 1'b1;
+              link_up <= 1'b0;
+            end else begin
+              drain_count <= drain_count + 5'd1;
+            end
+          end
+          TRAIN_DOWNSTREAM: begin
+            drain_count <= '0;
+            if (downstream_done) begin
+              train_state <= retrain_queued ? TRAIN_DRAIN : TRAIN_UP;
+              train_align_all <= 1'b0;
+              link_up <= 1'b1;
+            end else if (downstream_fail) begin
+              downstream_start <= slot_count;
+            end
+          end
+          default: begin
+            train_state <= TRAIN_START;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign hold_commands = (train_state == TRAIN_DRAIN);
+  assign train_seq_load = (train_state != TRAIN_DOWNSTREAM);
+
+  // Channel retraining requests
+  logic [4:0] auto_request;
+
+  assign auto_request = reset_seen & ~channel_reset & {5{ctrl_auto_retrain}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= '0;
+    end else if (full_training) begin
+      reset_seen <= '0;
+    end else begin
+      reset_seen <= channel_reset;
+    end
+  end
+
+  // Channel retraining
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_state <= CHANNEL_IDLE;
+      retrain_pending <= '0;
+      retrain_group <= '0;
+      retrain_done <= '0;
+      slot_lead <= '0;
+      snap_pop_count <= '0;
+      snap_pop_word <= '0;
+      ptr_offset <= '0;
+      train_align_mask <= '0;
+      hold_writes <= 1'b0;
+    end else if (channel_abort) begin
+      channel_state <= CHANNEL_IDLE;
+      if (full_training) begin
+        retrain_pending <= '0;
+      end else begin
+        retrain_pending <= retrain_pending | retrain_group | ctrl_retrain_ch | auto_request;
+      end
+      retrain_group <= '0;
+      retrain_done <= {5{full_done || downstream_done}};
+      train_align_mask <= '0;
+      hold_writes <= 1'b0;
+    end else begin
+      retrain_done <= '0;
+      retrain_pending <= retrain_pending | ctrl_retrain_ch | auto_request;
+      if (channel_fail) begin
+        retrain_group <= '0;
+        train_align_mask <= '0;
+        hold_writes <= 1'b0;
+        channel_state <= CHANNEL_IDLE;
+      end else begin
+        case (channel_state)
+          CHANNEL_IDLE: begin
+            if (channel_start) begin
+              retrain_group <= retrain_pending;
+              retrain_pending <= ctrl_retrain_ch | auto_request;
+              train_align_mask <= retrain_pending;
+              hold_writes <= 1'b1;
+              slot_lead <= slot_count + 16'(TARGET_LEAD) - pop_slot;
+              snap_pop_count <= pop_count;
+              snap_pop_word <= pop_word;
+              channel_state <= CHANNEL_SCALE;
+            end
+          end
+          CHANNEL_SCALE: begin
+            ptr_offset <= {slot_lead[8:0], 2'b00} + {2'b00, slot_lead[8:0]} - {8'd0, snap_pop_word};
+            channel_state <= CHANNEL_REDUCE;
+          end
+          CHANNEL_REDUCE: begin
+            if (ptr_offset >= 11'(8 * PTR_MOD)) begin
+              ptr_offset <= ptr_offset - 11'(8 * PTR_MOD);
+            end else if (ptr_offset >= 11'(PTR_MOD)) begin
+              ptr_offset <= ptr_offset - 11'(PTR_MOD);
+            end else begin
+              channel_state <= CHANNEL_ARM;
+            end
+          end
+          CHANNEL_ARM: begin
+            if (channel_joined) begin
+              train_align_mask <= '0;
+              hold_writes <= 1'b0;
+              channel_state <= CHANNEL_REJOIN;
+            end
+          end
+          CHANNEL_REJOIN: begin
+            if (target_popped) begin
+              retrain_done <= retrain_group;
+              retrain_group <= '0;
+              channel_state <= CHANNEL_IDLE;
+            end
+          end
+          default: begin
+            channel_state <= CHANNEL_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Target, start pointer and arm
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_count <= '0;
+    end else if (full_arm_start || channel_arm_start) begin
+      arm_count <= '0;
+    end else if (!arm_settled) begin
+      arm_count <= arm_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target <= '0;
+      start_ptr <= '0;
+      arm <= '0;
+    end else if (full_training) begin
+      if (full_restart || full_done || full_fail) begin
+        arm <= '0;
+      end else if (full_arm_start) begin
+        target <= slot_count + 16'(TARGET_LEAD);
+        start_ptr <= '0;
+        arm <= '1;
+      end
+    end else if (channel_abort) begin
+      arm <= '0;
+    end else if (channel_start) begin
+      target <= slot_count + 16'(TARGET_LEAD);
+      arm <= '0;
+    end else if (channel_arm_start) begin
+      start_ptr <= channel_start_ptr;
+      arm <= retrain_group;
+    end else if (channel_joined || channel_fail) begin
+      arm <= '0;
+    end
+  end
+
+  assign dsk_arm = arm;
+  assign dsk_target = target;
+  assign dsk_start_ptr = start_ptr;
+
+  // Live lanes and lanes down
+  logic [39:0] live_next;
+  logic [39:0] lane_down_next;
+
+  always_comb begin
+    live_next = live;
+    lane_down_next = lane_down;
+    if (full_training) begin
+      live_next = '0;
+      lane_down_next = lane_reset;
+      if (full_done) begin
+        live_next = '1;
+        lane_down_next = '0;
+      end
+    end else begin
+      live_next = live & ~down_now & ~lane_reset;
+      lane_down_next = lane_down | down_now | lane_reset;
+      if (channel_start) begin
+        live_next = live_next & ~lanes_of(retrain_pending);
+      end
+      if (channel_joined) begin
+        live_next = live_next | (lanes_of(retrain_group) & ~lane_reset);
+        lane_down_next = lane_down_next & ~(lanes_of(retrain_group) & ~lane_reset);
+      end
+      if (channel_fail) begin
+        lane_down_next = lane_down_next | lanes_of(retrain_group);
+      end
+    end
+    if (full_restart) begin
+      live_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live <= '0;
+      lane_down <= '0;
+      lane_down_event <= 1'b0;
+    end else begin
+      live <= live_next;
+      lane_down <= lane_down_next;
+      lane_down_event <= |(lane_down_next & ~lane_down);
+    end
+  end
+
+  always_comb begin
+    channel_down = '0;
+    for (int s = 0; s < 8; s++) begin
+      channel_down = channel_down | lane_down[5*s +: 5];
+    end
+  end
+
+  assign retraining = full_training ? 5'h1F : retrain_group;
+
+  // Training failures
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      train_fail <= 1'b0;
+      train_fail_event <= 1'b0;
+    end else begin
+      train_fail_event <= full_fail || channel_fail || downstream_fail;
+      if (full_fail || channel_fail || downstream_fail) begin
+        train_fail <= 1'b1;
+      end else if (full_done || channel_joined || downstream_done) begin
+        train_fail <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,217 @@
+// Channel mark control and error counters
+
+module mark_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // per-channel flags from the slices, bit 5s + c
+  input  logic [7:0]  err_valid,
+  input  logic [39:0] err_read_ok,
+  input  logic [39:0] err_erased,
+  input  logic [39:0] err_corrected,
+  input  logic [39:0] err_align,
+  input  logic [39:0] err_chip_error,
+
+  // line mark to every slice
+  output logic        mark_valid,
+  output logic        mark_read,
+  output logic [4:0]  mark_channel,
+  output logic        mark_error,
+
+  // expected read answer
+  input  logic        mark_seq_valid,
+
+  // mark reasons
+  input  logic [4:0]  channel_down,
+  input  logic [4:0]  retraining,
+  input  logic [4:0]  retrain_done,
+  input  logic [4:0]  seqr_mark,
+  input  logic [4:0]  mark_force,
+
+  // lines returned with an error
+  input  logic        uncorrectable_line,
+
+  // status, counters and events
+  output logic [4:0]  mark,
+  output logic [79:0] corrected_count,
+  output logic [79:0] erased_count,
+  output logic [15:0] uncorrectable_count,
+  output logic        uncorrectable_event,
+  output logic        chip_error_event
+);
+
+  logic [4:0] chip_error;
+
+  // Merge the slices
+  logic       slot_valid;
+  logic [4:0] read_ok_all;
+  logic [4:0] erased_any;
+  logic [4:0] align_any;
+  logic [4:0] chip_error_any;
+
+  always_comb begin
+    read_ok_all = '1;
+    erased_any = '0;
+    align_any = '0;
+    chip_error_any = '0;
+    for (int s = 0; s < 8; s++) begin
+      read_ok_all = read_ok_all & err_read_ok[5*s +: 5];
+      erased_any = erased_any | err_erased[5*s +: 5];
+      align_any = align_any | err_align[5*s +: 5];
+      chip_error_any = chip_error_any | err_chip_error[5*s +: 5];
+    end
+  end
+
+  assign slot_valid = |err_valid;
+
+  // Classify the slot
+  logic [4:0] unusable;
+  logic [4:0] rebuild;
+  logic       slot_read;
+  logic       two_unusable;
+
+  assign unusable = mark | erased_any | align_any | chip_error_any;
+  assign slot_read = mark_seq_valid && (|(read_ok_all & ~mark));
+
+  always_comb begin
+    rebuild = '0;
+    two_unusable = 1'b0;
+    for (int c = 0; c < 5; c++) begin
+      if (unusable[c]) begin
+        if (|rebuild) begin
+          two_unusable = 1'b1;
+        end else begin
+          rebuild[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Register the line mark (cycle 5)
+  // Hold the channel and error until the next slot, so that the slice's
+  // rebuild register stays on this line while its words are written out.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+      mark_read <= 1'b0;
+      mark_channel <= '0;
+      mark_error <= 1'b0;
+    end else begin
+      mark_valid <= slot_valid;
+      mark_read <= slot_valid && slot_read;
+      if (slot_valid) begin
+        mark_channel <= rebuild;
+        mark_error <= two_unusable;
+      end
+    end
+  end
+
+  // Hold chip errors until the channel retrains
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chip_error <= '0;
+      chip_error_event <= 1'b0;
+    end else begin
+      chip_error_event <= slot_valid && (|(chip_error_any & ~chip_error));
+      if (slot_valid) begin
+        chip_error <= (chip_error & ~retrain_done) | chip_error_any;
+      end else begin
+        chip_error <= chip_error & ~retrain_done;
+      end
+    end
+  end
+
+  // Combine the mark reasons
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark <= '0;
+    end else begin
+      mark <= channel_down | retraining | chip_error | seqr_mark | mark_force;
+    end
+  end
+
+  // Keep the flags of read answers (cycle 5)
+  logic        count_valid;
+  logic [39:0] count_corrected;
+  logic [39:0] count_erased;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+      count_corrected <= '0;
+      count_erased <= '0;
+    end else begin
+      count_valid <= slot_valid && slot_read;
+      if (slot_valid && slot_read) begin
+        count_corrected <= err_corrected & ~{8{rebuild}};
+        count_erased <= err_erased & ~{8{mark}};
+      end
+    end
+  end
+
+  // Count frames per channel (cycle 6)
+  logic       add_valid;
+  logic [3:0] corrected_frames [5];
+  logic [3:0] erased_frames [5];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 5; c++) begin
+      logic [3:0] corrected_sum;
+      logic [3:0] erased_sum;
+      corrected_sum = '0;
+      erased_sum = '0;
+      for (int s = 0; s < 8; s++) begin
+        corrected_sum = corrected_sum + {3'd0, count_corrected[5*s + c]};
+        erased_sum = erased_sum + {3'd0, count_erased[5*s + c]};
+      end
+      if (!rst_n) begin
+        corrected_frames[c] <= '0;
+        erased_frames[c] <= '0;
+      end else begin
+        corrected_frames[c] <= corrected_sum;
+        erased_frames[c] <= erased_sum;
+      end
+    end
+    if (!rst_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= count_valid;
+    end
+  end
+
+  // Add with saturation (cycle 7)
+  function automatic logic [15:0] saturate_add(input logic [15:0] count, input logic [3:0] frames);
+    logic [16:0] sum;
+    sum = {1'b0, count} + {13'd0, frames};
+    if (sum[16]) begin
+      return 16'hFFFF;
+    end
+    return sum[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 5; c++) begin
+      if (!rst_n) begin
+        corrected_count[16*c +: 16] <= '0;
+        erased_count[16*c +: 16] <= '0;
+      end else if (add_valid) begin
+        corrected_count[16*c +: 16] <= saturate_add(corrected_count[16*c +: 16], corrected_frames[c]);
+        erased_count[16*c +: 16] <= saturate_add(erased_count[16*c +: 16], erased_frames[c]);
+      end
+    end
+  end
+
+  // Count uncorrectable lines
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uncorrectable_count <= '0;
+      uncorrectable_event <= 1'b0;
+    end else begin
+      uncorrectable_event <= uncorrectable_line;
+      if (uncorrectable_line && (uncorrectable_count != 16'hFFFF)) begin
+        uncorrectable_count <= uncorrectable_count + 16'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,282 @@
+// Read-return buffer and read tracker
+
+module read_return (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_mode,
+
+  // reads accepted and framed
+  input  logic          rd_accept,
+  input  logic [4:0]    rd_accept_tag,
+  input  logic          rd_accept_seqr,
+  output logic          rrb_release,
+  input  logic          rd_framed,
+  input  logic [4:0]    rd_framed_seq,
+
+  // line mark (cycle 5) and the expected answer
+  input  logic          mark_valid,
+  input  logic          mark_read,
+  input  logic          mark_error,
+  output logic [4:0]    mark_seq,
+  output logic          mark_seq_valid,
+
+  // decoded words from the slices (cycle 8)
+  input  logic [7:0]    slice_rd_valid,
+  input  logic [2047:0] slice_rd_data,
+  input  logic [7:0]    slice_rd_error,
+
+  // cache read return
+  output logic          cache_rd_valid,
+  input  logic          cache_rd_ready,
+  output logic [511:0]  cache_rd_data,
+  output logic [4:0]    cache_rd_tag,
+  output logic          cache_rd_last,
+  output logic          cache_rd_error,
+
+  // lines read for the rebuild sequencer
+  output logic          seqr_beat_valid,
+  input  logic          seqr_beat_ready,
+  output logic [511:0]  seqr_beat_data,
+  output logic          seqr_beat_last,
+  output logic          seqr_line_error,
+
+  output logic          uncorrectable_line
+);
+
+  // Tracker pointers, with a wrap bit where two are compared
+  logic [5:0] alloc_ptr;
+  logic [5:0] frame_ptr;
+  logic [5:0] answer_ptr;
+  logic [4:0] free_line;
+
+  // Line state
+  logic [4:0]  line_tag [32];
+  logic [4:0]  line_seq [32];
+  logic [31:0] line_seqr;
+  logic [31:0] line_error;
+  logic [31:0] line_filled;
+
+  // Accept and frame reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ptr <= '0;
+      frame_ptr <= '0;
+      line_seqr <= '0;
+      for (int l = 0; l < 32; l++) begin
+        line_tag[l] <= '0;
+        line_seq[l] <= '0;
+      end
+    end else begin
+      if (rd_accept) begin
+        line_tag[alloc_ptr[4:0]] <= rd_accept_tag;
+        line_seqr[alloc_ptr[4:0]] <= rd_accept_seqr;
+        alloc_ptr <= alloc_ptr + 6'd1;
+      end
+      if (rd_framed) begin
+        line_seq[frame_ptr[4:0]] <= rd_framed_seq;
+        frame_ptr <= frame_ptr + 6'd1;
+      end
+    end
+  end
+
+  // Take read answers (cycle 6)
+  logic       answer;
+  logic [5:0] answer_next;
+  logic [5:0] frame_next;
+
+  assign answer = mark_valid && mark_read;
+  assign answer_next = answer_ptr + {5'd0, answer};
+  assign frame_next = frame_ptr + {5'd0, rd_framed};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_ptr <= '0;
+      mark_seq <= '0;
+      mark_seq_valid <= 1'b0;
+    end else begin
+      answer_ptr <= answer_next;
+      mark_seq_valid <= (answer_next != frame_next);
+      if (rd_framed && (frame_ptr == answer_next)) begin
+        mark_seq <= rd_framed_seq;
+      end else begin
+        mark_seq <= line_seq[answer_next[4:0]];
+      end
+    end
+  end
+
+  // Carry the answered line to the write window (cycles 7 and 8)
+  logic       line_valid_7;
+  logic [4:0] line_7;
+  logic       line_valid_8;
+  logic [4:0] line_8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid_7 <= 1'b0;
+      line_7 <= '0;
+      line_valid_8 <= 1'b0;
+      line_8 <= '0;
+    end else begin
+      line_valid_7 <= answer;
+      line_7 <= answer_ptr[4:0];
+      line_valid_8 <= line_valid_7;
+      line_8 <= line_7;
+    end
+  end
+
+  // Write one word a cycle into each macro (cycles 9 to 12)
+  // The slices hold rd_data from one rd_valid to the next, and line answers
+  // are at least five cycles apart, so the four words are read in place.
+  logic       write_valid;
+  logic [4:0] write_line;
+  logic [1:0] write_beat;
+  logic       slice_error;
+
+  assign slice_error = |(slice_rd_valid & slice_rd_error);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_line <= '0;
+      write_beat <= '0;
+    end else if (line_valid_8) begin
+      write_valid <= 1'b1;
+      write_line <= line_8;
+      write_beat <= '0;
+    end else if (write_valid) begin
+      write_beat <= write_beat + 2'd1;
+      if (write_beat == 2'd3) begin
+        write_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Read side pointers
+  logic [7:0] out_ptr;
+  logic [7:0] issue_ptr;
+  logic [7:0] issue_lead;
+  logic       issue;
+  logic       inflight;
+  logic [7:0] inflight_ptr;
+  logic       out_valid;
+  logic       out_take;
+  logic       out_stalled;
+  logic       data_hit;
+  logic       can_load;
+  logic       load;
+
+  assign issue_lead = issue_ptr - out_ptr;
+  assign issue = line_filled[issue_ptr[6:2]] && (issue_lead <= 8'd1) && !out_stalled;
+
+  assign out_valid = cache_rd_valid || seqr_beat_valid;
+  assign out_take = (cache_rd_valid && cache_rd_ready) || (seqr_beat_valid && seqr_beat_ready);
+  assign data_hit = inflight && (inflight_ptr == out_ptr);
+  assign can_load = !out_valid || out_take;
+  assign load = data_hit && can_load;
+
+  // Line error register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_error <= '0;
+    end else begin
+      if (answer) begin
+        line_error[answer_ptr[4:0]] <= mark_error;
+      end
+      if (write_valid && (write_beat == 2'd0) && slice_error) begin
+        line_error[write_line] <= 1'b1;
+      end
+    end
+  end
+
+  // Line filled and freed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_filled <= '0;
+      free_line <= '0;
+    end else begin
+      if (write_valid && (write_beat == 2'd3)) begin
+        line_filled[write_line] <= 1'b1;
+      end
+      if (out_take && cache_rd_last) begin
+        line_filled[free_line] <= 1'b0;
+        free_line <= free_line + 5'd1;
+      end
+    end
+  end
+
+  // Issue macro reads ahead of the output register
+  // A read whose data finds the output register still full is dropped and
+  // issued again, so that cache_rd_ready never reaches the macro pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_ptr <= '0;
+      out_ptr <= '0;
+      inflight <= 1'b0;
+      inflight_ptr <= '0;
+      out_stalled <= 1'b0;
+    end else begin
+      inflight <= issue;
+      inflight_ptr <= issue_ptr;
+      out_stalled <= out_valid && !out_take;
+      if (data_hit && !can_load) begin
+        issue_ptr <= out_ptr;
+      end else if (issue) begin
+        issue_ptr <= issue_ptr + 8'd1;
+      end
+      if (load) begin
+        out_ptr <= out_ptr + 8'd1;
+      end
+    end
+  end
+
+  // Macros
+  logic [511:0] macro_rd_data;
+
+  for (genvar s = 0; s < 8; s++) begin : gen_macro
+    sram_128x64 u_macro (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .wr_en     (write_valid),
+      .wr_addr   ({write_line, write_beat}),
+      .wr_data   (slice_rd_data[256*s + 64*write_beat +: 64]),
+      .wr_mask   ({64{1'b1}}),
+      .rd_en     (issue),
+      .rd_addr   (issue_ptr[6:0]),
+      .rd_data   (macro_rd_data[64*s +: 64])
+    );
+  end
+
+  // Output register
+  logic [4:0] out_line;
+
+  assign out_line = out_ptr[6:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_rd_valid <= 1'b0;
+      seqr_beat_valid <= 1'b0;
+      cache_rd_data <= '0;
+      cache_rd_tag <= '0;
+      cache_rd_last <= 1'b0;
+      cache_rd_error <= 1'b0;
+    end else if (load) begin
+      cache_rd_valid <= !line_seqr[out_line];
+      seqr_beat_valid <= line_seqr[out_line];
+      cache_rd_data <= macro_rd_data;
+      cache_rd_tag <= line_tag[out_line];
+      cache_rd_last <= (out_ptr[1:0] == 2'd3);
+      cache_rd_error <= line_error[out_line];
+    end else if (out_take) begin
+      cache_rd_valid <= 1'b0;
+      seqr_beat_valid <= 1'b0;
+    end
+  end
+
+  assign seqr_beat_data = cache_rd_data;
+  assign seqr_beat_last = cache_rd_last;
+  assign seqr_line_error = cache_rd_error;
+
+  assign rrb_release = out_take && cache_rd_last;
+  assign uncorrectable_line = cache_rd_valid && cache_rd_ready && cache_rd_last && cache_rd_error;
+
+endmodule

@@ -1,0 +1,201 @@
+// Write buffer
+
+module write_buffer (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_mode,
+
+  // beat writes from the cache or the rebuild sequencer
+  input  logic          beat_write,
+  input  logic          beat_from_seq,
+  input  logic [4:0]    beat_line,
+  input  logic [1:0]    beat_index,
+  input  logic [511:0]  cache_wr_data,
+  input  logic [511:0]  seqr_beat_data,
+
+  // slot read-out, slice s on [256s+255:256s]
+  input  logic          fill_req,
+  input  logic [4:0]    fill_line,
+  input  logic          fill_take,
+  input  logic          fill_flush,
+  output logic          slot_valid,
+  output logic [2047:0] slot_data
+);
+
+  // Register the beat ahead of the macros
+  logic         beat_valid;
+  logic [6:0]   beat_addr;
+  logic [511:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_addr <= '0;
+      beat_data <= '0;
+    end else begin
+      beat_valid <= beat_write;
+      if (beat_write) begin
+        beat_addr <= {beat_line, beat_index};
+        beat_data <= beat_from_seq ? seqr_beat_data : cache_wr_data;
+      end
+    end
+  end
+
+  // Read the four words of a line, one a cycle
+  logic         fill_busy;
+  logic [4:0]   fill_line_q;
+  logic [1:0]   fill_word;
+  logic         fill_start;
+  logic         read_enable;
+  logic [6:0]   read_addr;
+  logic [511:0] read_data;
+  logic         data_valid;
+  logic [1:0]   data_word;
+
+  assign fill_start = fill_req && !fill_busy && !data_valid && !slot_valid && !fill_flush;
+  assign read_enable = fill_start || (fill_busy && !fill_flush);
+  assign read_addr = fill_busy ? {fill_line_q, fill_word} : {fill_line, 2'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_busy <= 1'b0;
+      fill_line_q <= '0;
+      fill_word <= '0;
+      data_valid <= 1'b0;
+      data_word <= '0;
+      slot_valid <= 1'b0;
+    end else if (fill_flush) begin
+      fill_busy <= 1'b0;
+      data_valid <= 1'b0;
+      slot_valid <= 1'b0;
+    end else begin
+      data_valid <= read_enable;
+      data_word <= fill_busy ? fill_word : 2'd0;
+      if (fill_start) begin
+        fill_busy <= 1'b1;
+        fill_line_q <= fill_line;
+        fill_word <= 2'd1;
+      end else if (fill_busy) begin
+        fill_word <= fill_word + 2'd1;
+        if (fill_word == 2'd3) begin
+          fill_busy <= 1'b0;
+        end
+      end
+      if (data_valid && (data_word == 2'd3)) begin
+        slot_valid <= 1'b1;
+      end else if (fill_take) begin
+        slot_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Place word c of macro s at bits 256s + 64c
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_data <= '0;
+    end else if (data_valid) begin
+      for (int s = 0; s < 8; s++) begin
+        slot_data[256*s + 64*data_word +: 64] <= read_data[64*s +: 64];
+      end
+    end
+  end
+
+  // Macro s holds slice s's words at {line, channel}
+
+  sram_128x64 u_wb_0 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wr_en     (beat_valid),
+    .wr_addr   (beat_addr),
+    .wr_data   (beat_data[63:0]),
+    .wr_mask   ({64{1'b1}}),
+    .rd_en     (read_enable),
+    .rd_addr   (read_addr),
+    .rd_data   (read_data[63:0])
+  );
+
+  sram_128x64 u_wb_1 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wr_en     (beat_valid),
+    .wr_addr   (beat_addr),
+    .wr_data   (beat_data[127:64]),
+    .wr_mask   ({64{1'b1}}),
+    .rd_en     (read_enable),
+    .rd_addr   (read_addr),
+    .rd_data   (read_data[127:64])
+  );
+
+  sram_128x64 u_wb_2 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wr_en     (beat_valid),
+    .wr_addr   (beat_addr),
+    .wr_data   (beat_data[191:128]),
+    .wr_mask   ({64{1'b1}}),
+    .rd_en     (read_enable),
+    .rd_addr   (read_addr),
+    .rd_data   (read_data[191:128])
+  );
+
+  sram_128x64 u_wb_3 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wr_en     (beat_valid),
+    .wr_addr   (beat_addr),
+    .wr_data   (beat_data[255:192]),
+    .wr_mask   ({64{1'b1}}),
+    .rd_en     (read_enable),
+    .rd_addr   (read_addr),
+    .rd_data   (read_data[255:192])
+  );
+
+  sram_128x64 u_wb_4 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wr_en     (beat_valid),
+    .wr_addr   (beat_addr),
+    .wr_data   (beat_data[319:256]),
+    .wr_mask   ({64{1'b1}}),
+    .rd_en     (read_enable),
+    .rd_addr   (read_addr),
+    .rd_data   (read_data[319:256])
+  );
+
+  sram_128x64 u_wb_5 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wr_en     (beat_valid),
+    .wr_addr   (beat_addr),
+    .wr_data   (beat_data[383:320]),
+    .wr_mask   ({64{1'b1}}),
+    .rd_en     (read_enable),
+    .rd_addr   (read_addr),
+    .rd_data   (read_data[383:320])
+  );
+
+  sram_128x64 u_wb_6 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wr_en     (beat_valid),
+    .wr_addr   (beat_addr),
+    .wr_data   (beat_data[447:384]),
+    .wr_mask   ({64{1'b1}}),
+    .rd_en     (read_enable),
+    .rd_addr   (read_addr),
+    .rd_data   (read_data[447:384])
+  );
+
+  sram_128x64 u_wb_7 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wr_en     (beat_valid),
+    .wr_addr   (beat_addr),
+    .wr_data   (beat_data[511:448]),
+    .wr_mask   ({64{1'b1}}),
+    .rd_en     (read_enable),
+    .rd_addr   (read_addr),
+    .rd_data   (read_data[511:448])
+  );
+
+endmodule
