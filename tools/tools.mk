@@ -12,7 +12,7 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -exit
 
 # Equivalence of a synthesized netlist with its RTL
-EQCHECK_RUN = sh tools/eqcheck.sh
+EQUIV_RUN = sh tools/eqcheck.sh
 
 # Versions, for the run records
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(EQCHECK) --version; $(SIM) --version
