@@ -38,9 +38,18 @@ define stage
 endef
 
 .PHONY: all synth-slice synth-top equiv-slice floorplan-slice pdn-slice place-slice views-slice \
-        floorplan-top pdn-top place-top tool-versions clean-slice clean-top model
+        floorplan-top pdn-top place-top tool-versions clean-slice clean-top model \
+        place-slice-ci early-slice early-top check-floorplan synth-slice-depths
 
 all: place-slice
+
+# Draw a layout picture from a DEF
+# $(1) DEF, $(2) picture, $(3) um a pixel, $(4) block LEFs
+define picture
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_RESOLUTION=$(3) EXTRA_LEFS="$(4)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init flow/common/picture.tcl > $(basename $(2))_picture.log 2>&1 \
+	  && echo "picture: $(2)" || { tail -5 $(basename $(2))_picture.log; false; }
+endef
 
 # Synthesis
 synth-slice:
@@ -69,7 +78,7 @@ equiv-slice: synth-slice
 	$(call stage,$(SLICE_EQ_DIR)/equiv.stamp,$(EQUIV_SCRIPT) rtl/slice.f $(SLICE_RTL) $(SLICE_EQ_NETLIST),\
 	  $(SLICE_EQ_DIR)/report.json,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CONSTANTS="$(SLICE_EQ_CONSTANTS)" \
-	  $(EQCHECK_RUN) raim_slice rtl/slice.f $(SLICE_EQ_NETLIST) $(SLICE_DIR)/stages $(SLICE_EQ_DIR) \
+	  $(EQUIV_RUN) raim_slice rtl/slice.f $(SLICE_EQ_NETLIST) $(SLICE_DIR)/stages $(SLICE_EQ_DIR) \
 	  core_clk "rx_clk[0]" "rx_clk[1]" "rx_clk[2]" "rx_clk[3]" "rx_clk[4]" tx_clk scan_clk)
 
 # Slice layout stages
@@ -93,6 +102,8 @@ place-slice: pdn-slice
 	  $(SLICE_DIR)/placed.odb,\
 	  $(SLICE_STAGE_ENV) $(PNR_RUN) flow/slice/place.tcl > $(SLICE_DIR)/place.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/place.log; false; })
+	@grep -A12 -E '^clock +wns_ps' $(SLICE_DIR)/place.log
+	$(call picture,$(SLICE_DIR)/placed.def,$(SLICE_DIR)/placed.png,0.05,)
 
 # Slice views for the top, one corner a session
 views-slice: place-slice
@@ -124,6 +135,70 @@ place-top: pdn-top
 	  $(TOP_DIR)/placed.odb,\
 	  $(TOP_STAGE_ENV) $(PNR_RUN) flow/top/place.tcl > $(TOP_DIR)/place.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/place.log; false; })
+	@grep -E '^(core_clk|fabric_clk) |^(worst slack|tns) ' $(TOP_DIR)/place.log
+	$(call picture,$(TOP_DIR)/placed.def,$(TOP_DIR)/placed.png,0.25,$(SLICE_VIEW_LEF))
+
+# Slice flow through global placement, for CI
+# The stage stops on a query that matches nothing, an illegal macro, an open supply or an unconstrained endpoint.
+place-slice-ci: pdn-slice
+	@echo "place-slice-ci: placing raim_slice through global placement with the stage checks"
+	@$(SLICE_STAGE_ENV) PLACE_STOP=global $(PNR_RUN) flow/slice/place.tcl > $(SLICE_DIR)/place_ci.log 2>&1 \
+	  || { grep -E '^ERROR' $(SLICE_DIR)/place_ci.log || tail -20 $(SLICE_DIR)/place_ci.log; echo "place-slice-ci: FAIL"; false; }
+	@grep -E '^(constraints|macros|supplies|endpoints):' $(SLICE_DIR)/place_ci.log
+	@test $$(grep -c -E '^(constraints|macros|supplies|endpoints):' $(SLICE_DIR)/place_ci.log) -eq 4 \
+	  || { echo "place-slice-ci: FAIL, a stage check did not report"; false; }
+	@echo "place-slice-ci: PASS"
+
+# Constraints and taps before routing
+SIGNOFF_JOBS ?= 8
+TOP_EARLY_INPUT = $(if $(wildcard $(TOP_DIR)/placed.def),$(TOP_DIR)/placed.def,$(TOP_DIR)/synth.v)
+
+early-slice: place-slice
+	@echo "early-slice: constraints and taps of raim_slice on $(SLICE_DIR)/placed.def"
+	signoff run signoff/raim_slice.toml --early $(SLICE_DIR)/placed.def -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/raim_slice.early > $(SLICE_DIR)/early.log 2>&1 || { tail -20 $(SLICE_DIR)/early.log; false; }
+	@python3 flow/common/early_verdict.py $(BUILD)/signoff/raim_slice.early/report.json
+
+early-top: synth-top
+	@echo "early-top: constraints and taps of raim_top on $(TOP_EARLY_INPUT)"
+	signoff run signoff/raim_top.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/raim_top.early > $(TOP_DIR)/early.log 2>&1 || { tail -20 $(TOP_DIR)/early.log; false; }
+	@python3 flow/common/early_verdict.py $(BUILD)/signoff/raim_top.early/report.json \
+	  $(if $(wildcard $(TOP_DIR)/placed.def),,--netlist)
+
+# Floorplan and scan of the placed levels
+check-floorplan: place-slice
+	@echo "check-floorplan: raim_slice from $(SLICE_DIR)/placed.def"
+	@DESIGN=raim_slice BUILD_DIR=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(SLICE_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|ERROR|chain|check_floorplan)' $(SLICE_DIR)/check_floorplan.log; \
+	  grep -q '^check_floorplan: raim_slice passed' $(SLICE_DIR)/check_floorplan.log && [ $$status -eq 0 ]
+	@if [ -f $(TOP_DIR)/placed.def ]; then \
+	  echo "check-floorplan: raim_top from $(TOP_DIR)/placed.def"; \
+	  DESIGN=raim_top BUILD_DIR=$(TOP_DIR) SLICE_DIR=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/check_floorplan.tcl \
+	    > $(TOP_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|ERROR|chain|check_floorplan)' $(TOP_DIR)/check_floorplan.log; \
+	  grep -q '^check_floorplan: raim_top passed' $(TOP_DIR)/check_floorplan.log && [ $$status -eq 0 ]; \
+	else \
+	  echo "check-floorplan: raim_top is not placed, not checked"; \
+	fi
+
+# Slice cell count at each accepted elastic buffer depth, from copies of the RTL
+DEPTHS := 12 16 20 24
+DEPTH_DIR := $(BUILD)/depths
+
+synth-slice-depths:
+	@for depth in $(DEPTHS); do \
+	  dir=$(DEPTH_DIR)/depth_$$depth; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  for file in $(SLICE_RTL); do cp $$file $$dir/rtl/; done; \
+	  sed -i -E "s/(SLICE_ELASTIC_DEPTH = )[0-9]+;/\1$$depth;/" $$dir/rtl/raim_code_pkg.sv; \
+	  grep -q "SLICE_ELASTIC_DEPTH = $$depth;" $$dir/rtl/raim_code_pkg.sv || { echo "depth $$depth: package not changed"; exit 1; }; \
+	  for file in $(SLICE_RTL); do echo rtl/$$(basename $$file); done > $$dir/slice.f; \
+	  ( cd $$dir && DESIGN=raim_slice FILE_LIST=slice.f SDC_FILE=$(CURDIR)/constraints/raim_slice.func.sdc OUT_DIR=. \
+	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) > synth.log 2>&1 ) \
+	    || { tail -20 $$dir/synth.log; exit 1; }; \
+	  echo "depth $$depth: $$(grep -E '^(cells|registers|area|worst slack)' $$dir/synth_results.txt | tr '\n' ' ')"; \
+	done
 
 # Protocol models, outside CI
 model:

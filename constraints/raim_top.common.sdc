@@ -18,7 +18,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Drive and load the ports
 # A timing view is written without drivers, because the clock port's driver would be counted into every arc of the view.
-if {![info exists ::env(SDC_NO_PORT_DRIVERS)] || !$::env(SDC_NO_PORT_DRIVERS)} {
+if {![info exists ::env(SDC_FOR_VIEW)] || !$::env(SDC_FOR_VIEW)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 3 [all_outputs]

@@ -46,6 +46,16 @@ set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
+# Bound the core reset into each slice's transmit domain
+# The slice view checks its core_rst_n pin against tx_clk as well, because each transmit FIFO resets both sides
+# through a reset synchronizer. That is the only path from the core clock to a transmit clock at this level.
+for {set sdc_slice 0} {$sdc_slice < 8} {incr sdc_slice} {
+  # The synchronized core reset asserts asynchronously in the transmit domain and is released by its synchronizer, so it gets only a delay bound.
+  set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk_$sdc_slice]
+  # The release is synchronized again in the transmit domain, so the removal check of this crossing is cut.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_$sdc_slice]
+}
+
 # PHY receive, each lane against its own clock at the pin
 for {set sdc_lane 0} {$sdc_lane < 40} {incr sdc_lane} {
   set sdc_lane_data {}

@@ -78,8 +78,9 @@ In ``shift`` mode the tester drives every input 1000 to 2000 ps after the scan c
 output 2000 ps before the next one. The clock, mode and reset pins are left out of that group.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 3 fF. When you write a block's timing
-view, set the environment variable ``SDC_NO_PORT_DRIVERS`` to 1, because the timing model would otherwise
-count the driver of the clock port into every arc.
+view, set the environment variable ``SDC_FOR_VIEW`` to 1. The port drivers are then left out, because the timing
+model would otherwise count the driver of the clock port into every arc, and the removal checks of the reset pins
+are kept for the parent to cut on its own reset paths.
 
 Slice core-side budgets
 -----------------------
@@ -141,6 +142,14 @@ Top        ``core_clk`` and ``fabric_clk``             AHB request and acknowled
 The reset inputs (``core_rst_n``, ``fabric_rst_n``, ``rx_rst_n``, ``tx_rst_n``) assert asynchronously and are
 released through a reset synchronizer. Each is bounded by ``set_max_delay 500`` from its port, with the hold
 check cut.
+
+The timing model of a slice turns the recovery check of each reset synchronizer into a setup check on the slice
+pin. The top's reset ports carry no clock, so the top would count those pins as unconstrained data endpoints. The
+view stage therefore writes the checks of every input that reaches only asynchronous set and reset pins back as
+recovery and removal checks, as on the flops themselves. The slice's ``core_rst_n`` is checked against
+``tx_clk`` too, because each transmit FIFO resets both its sides. At the top that pin is driven by the
+synchronized core reset, so the top bounds ``core_clk`` to each ``tx_clk_S`` by ``set_max_delay 500`` with the
+hold check cut. No other path runs from the core clock to a transmit or lane clock at the top.
 
 Scan ports
 ----------

@@ -24,6 +24,10 @@ Core height                120.96 um           448 x 0.27
 Slice                      51.84 x 123.12 um   core plus 1.08 um above and below
 =========================  ==================  =====================
 
+The first synthesis of the slice RTL gave 27,468 cells and 4,195 um² (7,042 flops to swap), so the stage
+derived 4,708 um² with scan, 592 rows and a slice of 51.84 x 162.00 um at 57.3%. After placement and repair the
+slice holds 4,840 um² of movable cells, 58.9% of its core.
+
 The floorplan stage prints the size that it derived and the utilization that it reached. The slice core stops 1.08 um short of the top and bottom edges, so the M5 straps end before the pins on those edges. Taps stand at most 25 um apart in every row.
 
 Slice pins
@@ -48,7 +52,8 @@ Pins                                                Edge    Place (um from the l
 Top
 ---
 
-The die width is the sum of the slice row: 2 x 4.32 + 8 x 51.84 + 6 x 6.048 + 2 x 5.304 + 30 = 500.256 um. The die height is a 4.32 um strip of port buffers under the slices, the slice height and a top band of 47.52 um. The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 7.44 um above them for the cache-side registers. With the planned slice the die is 500.256 x 174.96 um, 2.86:1.
+The die width is the sum of the slice row: 2 x 4.32 + 8 x 51.84 + 6 x 6.048 + 2 x 5.304 + 30 = 500.256 um. The die height is a 4.32 um strip of port buffers under the slices, the slice height and a top band of 47.52 um. The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 7.44 um above them for the cache-side registers. With the planned slice the die is 500.256 x 174.96 um, 2.86:1. With the slice of the first synthesis
+(162.00 um) it is 500.256 x 213.84 um.
 
 ======================  ==================================  ===========================================
 Item                    Place                               Derivation
@@ -63,7 +68,9 @@ Macro row               y = slice top + 6.48                on the M4 pin tracks
 
 The two macros over a slice face each other across a logic channel of 15.248 um, which holds the registers and hold buffers on their 208 pins each. Between neighbouring pairs there are 25.92 um of rows for the top's logic, and the spine above the keep-out, between slices 3 and 4, is 40.6 um wide. The keep-out has no rows, a placement blockage, and routing blockages on M1 to M5, so only M6 and M7 cross it.
 
-The floorplan stage pairs each macro with its slice by its data pins: a macro whose write data comes from slice s within four cells is read-return macro s, and one whose read data reaches slice s within four cells is write-buffer macro s.
+The floorplan stage pairs each macro with its slice by its data pins. A macro whose write data comes from slice
+s within four cells is read-return macro s. One whose read data reaches slice s within eight cells is
+write-buffer macro s, because that data passes the slot register and the slot multiplexer on its way.
 
 Top pins
 --------

@@ -2,21 +2,92 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
+source $flow_dir/common/scan.tcl
 
 set corner [env_or CORNER SS]
 set stage [env_or VIEW_STAGE placed]
 read_kit_liberty $corner
 read_db $build_dir/$stage.odb
 
-# Leave out the port drivers, which the timing model would count into every arc
-set ::env(SDC_NO_PORT_DRIVERS) 1
+# Read the constraints without port drivers and with the reset removal checks
+set ::env(SDC_FOR_VIEW) 1
 read_sdc [env_or SDC_FILE constraints/$design.func.sdc]
 set_layout_rules [env_or TOP_LAYER M6]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Return the input ports whose every load, through buffers, is an asynchronous set or reset pin
+proc reset_ports {} {
+  global buffer_pattern
+  set block [ord::get_db_block]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [$bterm getNet]]
+    set resets 0
+    set others 0
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && [[$iterm getMTerm] getName] in {RESETN SETN}} {
+          incr resets
+        } elseif {[regexp $buffer_pattern [$master getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        } else {
+          incr others
+        }
+      }
+    }
+    if {$resets > 0 && $others == 0} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
 # Write the abstract and the timing model of this corner
 estimate_parasitics -placement
 write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+set model $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $model
+
+# Restore recovery and removal checks on the reset pins
+# The model writes the reset synchronizers' recovery check as a setup check on the block pin. The parent's reset
+# ports carry no clock, so the parent would count that pin as an unconstrained data endpoint that only its
+# set_max_delay times. As a recovery check it is timed like the reset pin of a flop.
+set resets [reset_ports]
+if {[llength $resets] == 0} {
+  fail "no input port of $design reaches only reset pins"
+}
+set stream [open $model]
+set lines [split [read $stream] \n]
+close $stream
+set pin ""
+set changed 0
+set output {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  }
+  if {[lsearch -exact $resets $pin] >= 0} {
+    incr changed [regsub {timing_type : setup_rising;} $line {timing_type : recovery_rising;} line]
+    incr changed [regsub {timing_type : hold_rising;} $line {timing_type : removal_rising;} line]
+  }
+  lappend output $line
+}
+if {$changed == 0} {
+  fail "the model of $design has no check on its reset pins [join $resets]"
+}
+set stream [open $model w]
+puts -nonewline $stream [join $output \n]
+close $stream
+puts "views: $changed checks on [llength $resets] reset pins made recovery and removal: [join $resets]"
 puts "views: $build_dir/$design.lef and ${design}_$corner.lib from $stage"

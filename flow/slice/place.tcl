@@ -24,6 +24,13 @@ source $flow_dir/scan/stitch.tcl
 # Place for timing
 global_placement -timing_driven -density 0.65
 check_endpoints $report_dir/place_unconstrained.txt
+
+# Stop here for a check run
+if {[env_or PLACE_STOP ""] eq "global"} {
+  save_stage global
+  exit 0
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -98,7 +98,9 @@ proc reached_slice {iterm direction depth} {
 }
 
 # Pair each macro with its slice by the data it carries
-set macro_depth 4
+# Read data passes the write buffer's slot register and the slot multiplexer on its way to the slice
+set read_return_depth 4
+set write_buffer_depth 8
 array set read_return {}
 array set write_buffer {}
 foreach inst [$block getInsts] {
@@ -107,19 +109,19 @@ foreach inst [$block getInsts] {
   }
   set slice ""
   foreach bit {0 17 33 63} {
-    set slice [reached_slice [$inst findITerm "wdata_in\[$bit\]"] in $macro_depth]
+    set slice [reached_slice [$inst findITerm "wdata_in\[$bit\]"] in $read_return_depth]
     if {$slice ne ""} {
       set read_return($slice) $inst
       break
     }
-    set slice [reached_slice [$inst findITerm "rdata_out\[$bit\]"] out $macro_depth]
+    set slice [reached_slice [$inst findITerm "rdata_out\[$bit\]"] out $write_buffer_depth]
     if {$slice ne ""} {
       set write_buffer($slice) $inst
       break
     }
   }
   if {$slice eq ""} {
-    fail "macro [$inst getName] reaches no slice within $macro_depth cells"
+    fail "macro [$inst getName] reaches no slice within $write_buffer_depth cells"
   }
 }
 if {[array size read_return] != 8 || [array size write_buffer] != 8} {
