@@ -96,12 +96,34 @@ module ahb_regs (
   // Take a request once per rise
   // After a core reset the request may still be up from before it, so a
   // new access waits until the request has been seen low.
-  logic armed;
-  logic access;
-  logic access_write;
+  // Capture the held request words into the core domain first, then act
+  // on the captured copy a cycle later, to keep the crossing flop to flop
+  logic        armed;
+  logic        captured;
+  logic        access;
+  logic        access_write;
+  logic [9:0]  word_q;
+  logic        write_q;
+  logic [31:0] wdata_q;
 
-  assign access = armed && req_sync && !ack;
-  assign access_write = access && req_write;
+  assign access = captured;
+  assign access_write = access && write_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      captured <= 1'b0;
+    end else begin
+      captured <= armed && req_sync && !ack && !captured;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (armed && req_sync && !ack && !captured) begin
+      word_q <= req_word;
+      write_q <= req_write;
+      wdata_q <= req_wdata;
+    end
+  end
 
   // Register file
   logic [4:0]  irq_status;
@@ -138,7 +160,7 @@ module ahb_regs (
       // Answer and release the handshake
       if (access) begin
         ack <= 1'b1;
-        ack_rdata <= req_write ? 32'd0 : read_value;
+        ack_rdata <= write_q ? 32'd0 : read_value;
       end else if (ack && !req_sync) begin
         ack <= 1'b0;
       end
@@ -149,26 +171,26 @@ module ahb_regs (
       rebuild_go <= 1'b0;
 
       if (access_write) begin
-        case (req_word)
+        case (word_q)
           10'h001: begin
-            ctrl_retrain <= req_wdata[0];
-            ctrl_retrain_ch <= req_wdata[12:8];
-            ctrl_auto_retrain <= req_wdata[16];
-            rebuild_go <= req_wdata[24];
-            rebuild_ch <= req_wdata[30:28];
+            ctrl_retrain <= wdata_q[0];
+            ctrl_retrain_ch <= wdata_q[12:8];
+            ctrl_auto_retrain <= wdata_q[16];
+            rebuild_go <= wdata_q[24];
+            rebuild_ch <= wdata_q[30:28];
           end
-          10'h003: mark_force <= req_wdata[4:0];
-          10'h006: rebuild_first <= req_wdata;
-          10'h007: rebuild_last <= req_wdata;
-          10'h00A: irq_enable <= req_wdata[4:0];
+          10'h003: mark_force <= wdata_q[4:0];
+          10'h006: rebuild_first <= wdata_q;
+          10'h007: rebuild_last <= wdata_q;
+          10'h00A: irq_enable <= wdata_q[4:0];
           default: begin
           end
         endcase
       end
 
       // Set on events, clear on a write of 1
-      if (access_write && (req_word == 10'h009)) begin
-        irq_status <= (irq_status & ~req_wdata[4:0]) | irq_events;
+      if (access_write && (word_q == 10'h009)) begin
+        irq_status <= (irq_status & ~wdata_q[4:0]) | irq_events;
       end else begin
         irq_status <= irq_status | irq_events;
       end
@@ -180,7 +202,7 @@ module ahb_regs (
   // Read multiplexer
   always_comb begin
     read_value = '0;
-    case (req_word)
+    case (word_q)
       10'h000: read_value = ID_VALUE;
       10'h001: read_value = {1'b0, rebuild_ch, 11'd0, ctrl_auto_retrain, 16'd0};
       10'h002: read_value = {11'd0, retraining, 3'd0, mark, 5'd0, rebuild_busy, train_fail, trained};

@@ -585,19 +585,23 @@ module cmd_framing #(
     end
   end
 
-  // Skip the cycle after an issue, because the slices' ready is registered
-  // and still reads 1 there
-  logic        issue_prev;
+  // Register the slices' ready at the top, to cut the loop across the die.
+  // Ready still reads 1 here in the two cycles after an issue, because the
+  // slice sees the transfer a cycle late, so skip those two cycles.
+  logic [7:0]  ready_q;
+  logic [1:0]  issue_prev;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_prev <= 1'b0;
+      ready_q <= '0;
+      issue_prev <= '0;
     end else begin
-      issue_prev <= issue;
+      ready_q <= wr_ready;
+      issue_prev <= {issue_prev[0], issue};
     end
   end
 
-  assign issue = &wr_ready && !issue_prev;
+  assign issue = &ready_q && (issue_prev == 2'b00);
   assign issue_command = issue && present_command && !rewind;
   assign issue_write = issue && present_write && !rewind;
 

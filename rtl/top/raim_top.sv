@@ -114,6 +114,14 @@ module raim_top (
     .reset_n_out (fabric_reset_n)
   );
 
+  // Core reset to each slice from its own register, placed near the slice,
+  // so that the slice's transmit-side reset synchronizer is reached in time
+  logic [7:0] slice_core_reset_n;
+
+  always_ff @(posedge core_clock) begin
+    slice_core_reset_n <= {8{core_reset_n}};
+  end
+
   // Slice status, lane i = 5s + c
   logic [239:0]  lane_wcount;
   logic [39:0]   lane_started;
@@ -238,7 +246,7 @@ module raim_top (
   // Slices
   raim_slice u_slice_0 (
     .core_clk       (core_clock),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (slice_core_reset_n[0]),
     .rx_clk         (rx_clock[4:0]),
     .rx_rst_n       (rx_rst_n[4:0]),
     .phy_rx_data    (phy_rx_data[79:0]),
@@ -289,7 +297,7 @@ module raim_top (
 
   raim_slice u_slice_1 (
     .core_clk       (core_clock),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (slice_core_reset_n[1]),
     .rx_clk         (rx_clock[9:5]),
     .rx_rst_n       (rx_rst_n[9:5]),
     .phy_rx_data    (phy_rx_data[159:80]),
@@ -340,7 +348,7 @@ module raim_top (
 
   raim_slice u_slice_2 (
     .core_clk       (core_clock),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (slice_core_reset_n[2]),
     .rx_clk         (rx_clock[14:10]),
     .rx_rst_n       (rx_rst_n[14:10]),
     .phy_rx_data    (phy_rx_data[239:160]),
@@ -391,7 +399,7 @@ module raim_top (
 
   raim_slice u_slice_3 (
     .core_clk       (core_clock),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (slice_core_reset_n[3]),
     .rx_clk         (rx_clock[19:15]),
     .rx_rst_n       (rx_rst_n[19:15]),
     .phy_rx_data    (phy_rx_data[319:240]),
@@ -442,7 +450,7 @@ module raim_top (
 
   raim_slice u_slice_4 (
     .core_clk       (core_clock),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (slice_core_reset_n[4]),
     .rx_clk         (rx_clock[24:20]),
     .rx_rst_n       (rx_rst_n[24:20]),
     .phy_rx_data    (phy_rx_data[399:320]),
@@ -493,7 +501,7 @@ module raim_top (
 
   raim_slice u_slice_5 (
     .core_clk       (core_clock),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (slice_core_reset_n[5]),
     .rx_clk         (rx_clock[29:25]),
     .rx_rst_n       (rx_rst_n[29:25]),
     .phy_rx_data    (phy_rx_data[479:400]),
@@ -544,7 +552,7 @@ module raim_top (
 
   raim_slice u_slice_6 (
     .core_clk       (core_clock),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (slice_core_reset_n[6]),
     .rx_clk         (rx_clock[34:30]),
     .rx_rst_n       (rx_rst_n[34:30]),
     .phy_rx_data    (phy_rx_data[559:480]),
@@ -595,7 +603,7 @@ module raim_top (
 
   raim_slice u_slice_7 (
     .core_clk       (core_clock),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (slice_core_reset_n[7]),
     .rx_clk         (rx_clock[39:35]),
     .rx_rst_n       (rx_rst_n[39:35]),
     .phy_rx_data    (phy_rx_data[639:560]),
