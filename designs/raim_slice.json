@@ -1,0 +1,139 @@
+{
+  "top": "raim_slice",
+  "files": [
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/gray_ptr.sv",
+    "rtl/common/sync_gray.sv",
+    "rtl/slice/raim_code_pkg.sv",
+    "rtl/slice/raim_lane_rx.sv",
+    "rtl/slice/raim_elastic_buffer.sv",
+    "rtl/slice/raim_frame_assembler.sv",
+    "rtl/slice/raim_decoder.sv",
+    "rtl/slice/raim_line_encoder.sv",
+    "rtl/slice/raim_tx_fifo.sv",
+    "rtl/slice/raim_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "rx_clk[0]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[1]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[2]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[3]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[4]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "raim_tb",
+    "files": [
+      "rtl/common/clock_gate.sv",
+      "rtl/common/sram_128x64.sv",
+      "rtl/top/link_train.sv",
+      "rtl/top/mark_ctrl.sv",
+      "rtl/top/read_return.sv",
+      "rtl/top/cmd_framing.sv",
+      "rtl/top/write_buffer.sv",
+      "rtl/top/rebuild_seq.sv",
+      "rtl/top/ahb_slave.sv",
+      "rtl/top/ahb_regs.sv",
+      "rtl/top/raim_top.sv",
+      "rtl/macro/fakeregfile_128x64.sv",
+      "tb/raim_pkg.sv",
+      "tb/buffer_chip_pkg.sv",
+      "tb/buffer_chip.sv",
+      "tb/raim_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=marked",
+      "+test=errors",
+      "+test=skew_slow",
+      "+test=skew_fast",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_lane",
+      "+test=lane_stop",
+      "+test=rebuild",
+      "+test=ordering",
+      "+test=ahb"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice_0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/raim_line.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/raim_slice.func.sdc",
+      "constraints/raim_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_read_rate_gbyte_s_x10",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
