@@ -580,8 +580,15 @@ smallest synchronized write count of the live lanes plus three.
 Lane down
 ~~~~~~~~~
 
-A lane is down when its ``rx_rst_n`` is asserted, or when it falls behind the
-earliest live lane by more than ``ELASTIC_DEPTH - 4`` words. A down lane is
+A lane is down when its ``rx_rst_n`` is asserted, when it falls behind the
+earliest live lane by more than ``ELASTIC_DEPTH - 4`` words, or when its
+synchronized write count has not moved for more than four core cycles. A
+running lane writes a word every 1.125 core cycles, so only a stopped lane
+holds its count that long. The stall rule takes a stopped lane out of the
+pop within a few words, where the skew rule alone comes too late to keep the
+earliest lanes from overflowing. Near the largest tolerated skew the
+earliest lanes are nearly full, so a lane that stops there can still
+overflow them before it is taken out. A down lane is
 dropped from the pop and its channel is marked until the channel has
 retrained. A frame completed with words that its lane had not written is an
 erasure.

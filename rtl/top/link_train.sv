@@ -60,6 +60,7 @@ module link_train #(
   localparam int ARM_SETTLE_CYCLES = 12;
   localparam int MAX_SLOT_LEAD = 255;
   localparam int DRAIN_CYCLES = 16;
+  localparam int STALL_LIMIT = 4;
 
   typedef enum logic [2:0] {
     TRAIN_START,
@@ -319,7 +320,35 @@ module link_train #(
     end
   end
 
-  assign down_now = (lane_behind | bad_2) & live;
+  // Lane-down by stall: a live lane whose synchronized write count has not
+  // moved for more than STALL_LIMIT cycles has stopped. A running lane
+  // writes a word every 1.125 core cycles, so its count holds for two cycles
+  // at most, one more where a synchronizer resolves late. This takes a
+  // stopped lane out of the pop within a few words, where the skew rule
+  // alone comes too late to keep the earliest lanes from overflowing.
+  logic [5:0]  wcount_prev [40];
+  logic [2:0]  stall_count [40];
+  logic [39:0] lane_stalled;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 40; i++) begin
+      wcount_prev[i] <= wcount[i];
+      if (!rst_n) begin
+        stall_count[i] <= '0;
+        lane_stalled[i] <= 1'b0;
+      end else if (link_live && live[i] && (wcount[i] == wcount_prev[i])) begin
+        if (stall_count[i] != 3'(STALL_LIMIT)) begin
+          stall_count[i] <= stall_count[i] + 3'd1;
+        end
+        lane_stalled[i] <= stall_count[i] == 3'(STALL_LIMIT);
+      end else begin
+        stall_count[i] <= '0;
+        lane_stalled[i] <= 1'b0;
+      end
+    end
+  end
+
+  assign down_now = (lane_behind | bad_2 | lane_stalled) & live;
 
   // Channel retraining status
   logic [4:0] group_started;
