@@ -1,0 +1,1640 @@
+// RAIM data path testbench
+
+`timescale 1ns/1ps
+
+module raim_tb;
+  import raim_pkg::*;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CTRL          = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_MARK_FORCE    = 12'h00C;
+  localparam logic [11:0] REG_LANE_DOWN_LO  = 12'h010;
+  localparam logic [11:0] REG_LANE_DOWN_HI  = 12'h014;
+  localparam logic [11:0] REG_REBUILD_FIRST = 12'h018;
+  localparam logic [11:0] REG_REBUILD_LAST  = 12'h01C;
+  localparam logic [11:0] REG_REBUILD_POS   = 12'h020;
+  localparam logic [11:0] REG_IRQ_STATUS    = 12'h024;
+  localparam logic [11:0] REG_IRQ_ENABLE    = 12'h028;
+  localparam logic [11:0] REG_CORRECTED     = 12'h040;
+  localparam logic [11:0] REG_ERASED        = 12'h060;
+  localparam logic [11:0] REG_UNCORRECTABLE = 12'h080;
+
+  localparam logic [31:0] ID_VALUE   = 32'h5241494D;
+  localparam logic [31:0] CTRL_RESET = 32'h0001_0000;
+
+  localparam int EXPECT_CLEAN     = 0;
+  localparam int EXPECT_ERROR     = 1;
+  localparam int EXPECT_UNCERTAIN = 2;
+
+  // DUT ports
+  logic         core_clk;
+  logic         core_rst_n;
+  logic [39:0]  rx_clk;
+  logic [39:0]  rx_rst_n;
+  logic [639:0] phy_rx_data;
+  logic [7:0]   tx_clk;
+  logic [7:0]   tx_rst_n;
+  logic [639:0] phy_tx_data;
+  logic         cache_req_valid;
+  logic         cache_req_ready;
+  logic         cache_req_write;
+  logic [31:0]  cache_req_line;
+  logic [4:0]   cache_req_tag;
+  logic         cache_wr_valid;
+  logic         cache_wr_ready;
+  logic [511:0] cache_wr_data;
+  logic         cache_wr_last;
+  logic         cache_rd_valid;
+  logic         cache_rd_ready;
+  logic [511:0] cache_rd_data;
+  logic [4:0]   cache_rd_tag;
+  logic         cache_rd_last;
+  logic         cache_rd_error;
+  logic         fabric_clk;
+  logic         fabric_rst_n;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         ahb_irq;
+  logic         scan_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+
+  raim_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (rx_rst_n),
+    .phy_rx_data     (phy_rx_data),
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .phy_tx_data     (phy_tx_data),
+    .cache_req_valid (cache_req_valid),
+    .cache_req_ready (cache_req_ready),
+    .cache_req_write (cache_req_write),
+    .cache_req_line  (cache_req_line),
+    .cache_req_tag   (cache_req_tag),
+    .cache_wr_valid  (cache_wr_valid),
+    .cache_wr_ready  (cache_wr_ready),
+    .cache_wr_data   (cache_wr_data),
+    .cache_wr_last   (cache_wr_last),
+    .cache_rd_valid  (cache_rd_valid),
+    .cache_rd_ready  (cache_rd_ready),
+    .cache_rd_data   (cache_rd_data),
+    .cache_rd_tag    (cache_rd_tag),
+    .cache_rd_last   (cache_rd_last),
+    .cache_rd_error  (cache_rd_error),
+    .fabric_clk      (fabric_clk),
+    .fabric_rst_n    (fabric_rst_n),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_irq         (ahb_irq),
+    .scan_clk        (scan_clk),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // Buffer chips on channels 0 to 4
+  for (genvar c = 0; c < 5; c++) begin : gen_chip
+    logic [127:0] down_data;
+    logic [127:0] up_data;
+    logic [7:0]   lane_clk;
+
+    for (genvar s = 0; s < 8; s++) begin : gen_lane
+      assign down_data[16*s +: 16] = phy_tx_data[16*(5*s+c) +: 16];
+      assign phy_rx_data[16*(5*s+c) +: 16] = up_data[16*s +: 16];
+      assign lane_clk[s] = rx_clk[5*s+c];
+    end
+
+    buffer_chip u_chip (
+      .channel   (3'(c)),
+      .tx_clk    (tx_clk),
+      .down_data (down_data),
+      .rx_clk    (lane_clk),
+      .up_data   (up_data)
+    );
+  end
+
+  // Run settings
+  string test_name;
+  real   core_period_ns;
+  real   ppm;
+  real   jitter_ns;
+  real   tx_phase_ns [8];
+  bit    rx_stopped [40];
+  int    watchdog_ns;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL: %s (test %s, %0.3f ns)", message, test_name, $realtime);
+    $finish;
+  endfunction
+
+  // Core clock
+  initial begin
+    core_clk = 1'b0;
+    #0.2;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // Fabric clock, 500 MHz
+  initial begin
+    fabric_clk = 1'b0;
+    #0.37;
+    forever #1.0 fabric_clk = ~fabric_clk;
+  end
+
+  // Transmit word clocks, 1.0 GHz
+  for (genvar s = 0; s < 8; s++) begin : gen_tx_clock
+    logic clock;
+    assign tx_clk[s] = clock;
+    initial begin
+      clock = 1'b0;
+      #0.05;
+      #(tx_phase_ns[s]);
+      forever #0.5 clock = ~clock;
+    end
+  end
+
+  // Lane clocks at the run's rate in eight phase groups, each with its own jitter
+  int         lane_group [40];
+  real        group_phase_ns [8];
+  logic [7:0] group_clock;
+
+  for (genvar g = 0; g < 8; g++) begin : gen_rx_group
+    logic clock;
+    assign group_clock[g] = clock;
+    initial begin
+      real edge_time;
+      real wobble;
+      longint n;
+      clock = 1'b0;
+      #0.01;
+      n = 0;
+      forever begin
+        wobble = jitter();
+        edge_time = group_phase_ns[g] + n * rx_period_ns + wobble;
+        if (edge_time > $realtime) #(edge_time - $realtime);
+        clock = 1'b1;
+        edge_time = group_phase_ns[g] + (n + 0.5) * rx_period_ns + wobble;
+        if (edge_time > $realtime) #(edge_time - $realtime);
+        clock = 1'b0;
+        n++;
+      end
+    end
+  end
+
+  // Lanes of a group share edges, which keeps the event count low
+  for (genvar i = 0; i < 40; i++) begin : gen_rx_clock
+    assign rx_clk[i] = group_clock[lane_group[i]] & ~rx_stopped[i];
+  end
+
+  function automatic real jitter();
+    return (real'($urandom_range(0, 2000)) / 1000.0 - 1.0) * jitter_ns;
+  endfunction
+
+  // Cache side model
+  typedef struct {
+    bit            write;
+    logic [31:0]   line;
+    logic [2047:0] data;
+    int            data_delay;
+    int            mode;
+  } request_t;
+
+  typedef struct {
+    logic [31:0]   line;
+    logic [2047:0] data;
+    int            delay;
+  } write_data_t;
+
+  typedef struct {
+    logic [31:0]   line;
+    logic [4:0]    tag;
+    logic [2047:0] data;
+    int            mode;
+  } expect_t;
+
+  typedef struct {
+    logic [31:0]   line;
+    logic [2047:0] data;
+  } candidate_t;
+
+  typedef struct {
+    logic [31:0]   line;
+    logic [2047:0] previous;
+    real           time_ns;
+  } written_t;
+
+  request_t      request_queue [$];
+  write_data_t   write_queue [$];
+  expect_t       expect_queue [$];
+  candidate_t    candidates [$];
+  written_t      recent_writes [$];
+  logic [2047:0] reference [logic [31:0]];
+
+  bit          checking;
+  bit          core_in_reset;
+  int          core_reset_edges;
+  int          writes_waiting;
+  int          write_beat;
+  int          read_beat;
+  logic [4:0]  next_tag;
+  logic [2047:0] read_line;
+  bit          read_line_error;
+  int          reads_accepted;
+  int          writes_accepted;
+  int          lines_returned;
+  int          error_lines;
+  int          uncertain_errors;
+  int          ready_percent;
+  real         last_progress_ns;
+  bit          ready_needs_flush;
+  int          flush_count_at_release [5];
+
+  // Read-return timing
+  bit          measuring;
+  int          measured_lines;
+  int          measured_gaps;
+  int          skipped_lines;
+  real         first_line_ns;
+  real         last_line_ns;
+
+  // Previous read-return cycle, for the hold rule
+  bit          held_valid;
+  logic [511:0] held_data;
+  logic [4:0]  held_tag;
+  logic        held_last;
+  logic        held_error;
+
+  function automatic logic [2047:0] reference_line(logic [31:0] line);
+    if (reference.exists(line)) return reference[line];
+    return initial_line(line);
+  endfunction
+
+  function automatic logic [2047:0] random_line();
+    logic [2047:0] value;
+    for (int k = 0; k < 64; k++) value[32*k +: 32] = $urandom();
+    return value;
+  endfunction
+
+  function automatic void push_write(logic [31:0] line, logic [2047:0] data, int data_delay);
+    request_t request;
+    request.write = 1'b1;
+    request.line = line;
+    request.data = data;
+    request.data_delay = data_delay;
+    request.mode = EXPECT_CLEAN;
+    request_queue.push_back(request);
+  endfunction
+
+  function automatic void push_read(logic [31:0] line, int mode);
+    request_t request;
+    request.write = 1'b0;
+    request.line = line;
+    request.data = '0;
+    request.data_delay = 0;
+    request.mode = mode;
+    request_queue.push_back(request);
+  endfunction
+
+  function automatic void take_request();
+    request_t request;
+    write_data_t data;
+    expect_t expected;
+    written_t written;
+    request = request_queue.pop_front();
+    if (request.write) begin
+      written.line = request.line;
+      written.previous = reference_line(request.line);
+      written.time_ns = $realtime;
+      recent_writes.push_back(written);
+      if (recent_writes.size() > 256) void'(recent_writes.pop_front());
+      reference[request.line] = request.data;
+      data.line = request.line;
+      data.data = request.data;
+      data.delay = request.data_delay;
+      write_queue.push_back(data);
+      writes_waiting++;
+      writes_accepted++;
+    end else begin
+      expected.line = request.line;
+      expected.tag = next_tag;
+      expected.data = reference_line(request.line);
+      expected.mode = request.mode;
+      expect_queue.push_back(expected);
+      next_tag = next_tag + 5'd1;
+      reads_accepted++;
+    end
+    last_progress_ns = $realtime;
+  endfunction
+
+  function automatic bit is_candidate(logic [31:0] line, logic [2047:0] value);
+    foreach (candidates[k])
+      if (candidates[k].line == line && candidates[k].data == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Check one returned line
+  function automatic void finish_line(expect_t expected);
+    if (expected.mode == EXPECT_ERROR && !read_line_error)
+      fail($sformatf("line %h returned without cache_rd_error where the line is uncorrectable (%s)",
+                     expected.line, read_line == expected.data ? "data is the written data" : differences(read_line, expected.data)));
+    if (expected.mode == EXPECT_CLEAN && read_line_error)
+      fail($sformatf("line %h returned with cache_rd_error (%s)", expected.line,
+                     read_line == expected.data ? "data is the written data" : differences(read_line, expected.data)));
+    if (expected.mode == EXPECT_CLEAN && read_line != expected.data)
+      fail($sformatf("line %h returned wrong data (%s)", expected.line, differences(read_line, expected.data)));
+    if (expected.mode == EXPECT_UNCERTAIN) begin
+      if (read_line_error)
+        uncertain_errors++;
+      else if (!is_candidate(expected.line, read_line))
+        fail($sformatf("line %h after reset holds neither its old nor a newer written value (half written)", expected.line));
+      else
+        reference[expected.line] = read_line;
+    end
+    if (read_line_error) error_lines++;
+    lines_returned++;
+  endfunction
+
+  // Words that differ, as channel/slice pairs
+  function automatic string differences(logic [2047:0] a, logic [2047:0] b);
+    string text;
+    text = "words differ at channel/slice";
+    for (int c = 0; c < 4; c++)
+      for (int s = 0; s < 8; s++)
+        if (a[512*c + 64*s +: 64] != b[512*c + 64*s +: 64]) text = {text, $sformatf(" %0d/%0d", c, s)};
+    return text;
+  endfunction
+
+  // Cache request, write data and read return
+  always @(posedge core_clk) begin
+    if (checking) begin
+      if (!core_rst_n) core_reset_edges++;
+      else core_reset_edges = 0;
+
+      // Outputs held low in core reset
+      if (core_reset_edges >= 2) begin
+        if (cache_req_ready) fail("cache_req_ready is 1 during core reset");
+        if (cache_wr_ready) fail("cache_wr_ready is 1 during core reset");
+        if (cache_rd_valid) fail("cache_rd_valid is 1 during core reset");
+      end
+
+      // Ready only after the link has trained again
+      if (core_rst_n && ready_needs_flush && (cache_req_ready || cache_wr_ready)) begin
+        for (int c = 0; c < 5; c++)
+          if (chip_flush_slots[c] == flush_count_at_release[c])
+            fail($sformatf("cache ready rose after core reset before chip %0d received a flush ALIGN", c));
+        ready_needs_flush = 1'b0;
+      end
+
+      // Write data
+      if (cache_wr_ready && writes_waiting == 0 && core_rst_n)
+        fail("cache_wr_ready is 1 while no accepted write waits for data");
+      if (cache_wr_valid && cache_wr_ready && core_rst_n) begin
+        write_beat++;
+        if (write_beat == 4) begin
+          void'(write_queue.pop_front());
+          writes_waiting--;
+          write_beat = 0;
+        end
+      end
+
+      // Requests
+      if (cache_req_valid && cache_req_ready && core_rst_n) take_request();
+
+      // Read return hold rule
+      if (held_valid && core_rst_n) begin
+        if (!cache_rd_valid) fail("cache_rd_valid dropped before its transfer");
+        if (cache_rd_data != held_data || cache_rd_tag != held_tag || cache_rd_last != held_last
+            || cache_rd_error != held_error)
+          fail("cache read-return payload changed before its transfer");
+      end
+      held_valid = core_rst_n && cache_rd_valid && !cache_rd_ready;
+      held_data = cache_rd_data;
+      held_tag = cache_rd_tag;
+      held_last = cache_rd_last;
+      held_error = cache_rd_error;
+
+      // Read return
+      if (cache_rd_valid && core_rst_n && expect_queue.size() == 0)
+        fail("cache_rd_valid with no read outstanding");
+      if (cache_rd_valid && cache_rd_ready && core_rst_n) begin
+        if (cache_rd_tag != expect_queue[0].tag)
+          fail($sformatf("read of line %h returned tag %0d, expected %0d", expect_queue[0].line, cache_rd_tag, expect_queue[0].tag));
+        if (cache_rd_last != (read_beat == 3))
+          fail($sformatf("cache_rd_last is %0d on beat %0d", cache_rd_last, read_beat));
+        if (read_beat == 0) begin
+          read_line_error = cache_rd_error;
+          if (measuring) begin
+            skipped_lines++;
+            if (skipped_lines > 32) begin
+              if (measured_lines == 0) first_line_ns = $realtime;
+              else if ($realtime - last_line_ns > 5.5 * rx_period_ns) measured_gaps++;
+              last_line_ns = $realtime;
+              measured_lines++;
+            end
+          end
+        end else if (cache_rd_error != read_line_error) begin
+          fail("cache_rd_error differs between beats of one line");
+        end
+        read_line[512*read_beat +: 512] = cache_rd_data;
+        read_beat++;
+        last_progress_ns = $realtime;
+        if (read_beat == 4) begin
+          finish_line(expect_queue.pop_front());
+          read_beat = 0;
+        end
+      end
+    end
+
+    // Drive the next cycle
+    if (!core_rst_n) begin
+      cache_req_valid <= 1'b0;
+      cache_wr_valid <= 1'b0;
+    end else begin
+      if (!(cache_req_valid && !cache_req_ready)) begin
+        if (request_queue.size() > 0) begin
+          cache_req_valid <= 1'b1;
+          cache_req_write <= request_queue[0].write;
+          cache_req_line <= request_queue[0].line;
+          cache_req_tag <= request_queue[0].write ? 5'($urandom()) : next_tag;
+        end else begin
+          cache_req_valid <= 1'b0;
+        end
+      end
+      if (!(cache_wr_valid && !cache_wr_ready)) begin
+        if (write_queue.size() > 0 && write_queue[0].delay <= 0) begin
+          cache_wr_valid <= 1'b1;
+          cache_wr_data <= write_queue[0].data[512*write_beat +: 512];
+          cache_wr_last <= write_beat == 3;
+        end else begin
+          cache_wr_valid <= 1'b0;
+          if (write_queue.size() > 0) write_queue[0].delay--;
+        end
+      end
+    end
+    cache_rd_ready <= $urandom_range(0, 99) < ready_percent;
+  end
+
+  // Progress watchdog
+  always @(posedge core_clk) begin
+    if (checking && core_rst_n && (expect_queue.size() > 0 || request_queue.size() > 0)
+        && $realtime - last_progress_ns > 6000.0)
+      fail($sformatf("no cache transfer for 6 us with %0d reads outstanding and %0d requests queued",
+                     expect_queue.size(), request_queue.size()));
+    if (chip_failures > 0) fail("buffer chip model reported a failure");
+  end
+
+  // AHB-Lite master
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data_out,
+                            input logic [2:0] size, output logic [31:0] data_in, output bit error);
+    int guard;
+    bit first_error_cycle;
+    @(posedge fabric_clk);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    guard = 0;
+    do begin
+      @(posedge fabric_clk);
+      guard++;
+      if (guard > 5000) fail($sformatf("AHB address phase at %h never taken", address));
+    end while (!ahb_hreadyout);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= data_out;
+    guard = 0;
+    first_error_cycle = 1'b0;
+    forever begin
+      @(posedge fabric_clk);
+      guard++;
+      if (guard > 5000) fail($sformatf("AHB data phase at %h never ended", address));
+      if (ahb_hreadyout) break;
+      if (ahb_hresp) first_error_cycle = 1'b1;
+    end
+    data_in = ahb_hrdata;
+    error = ahb_hresp;
+    if (error && !first_error_cycle) fail($sformatf("AHB ERROR response at %h without its first cycle", address));
+    if (!error && first_error_cycle) fail($sformatf("AHB response at %h started as ERROR and ended as OKAY", address));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_access(1'b0, address, 32'h0, 3'd2, data, error);
+    if (error) fail($sformatf("AHB read of %h got an ERROR response", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(1'b1, address, data, 3'd2, unused, error);
+    if (error) fail($sformatf("AHB write of %h got an ERROR response", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== value) fail($sformatf("%s reads %h, expected %h", name, data, value));
+  endtask
+
+  // Poll a register until (value & mask) == want
+  task automatic wait_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] want,
+                               input real timeout_ns, input string what);
+    logic [31:0] data;
+    real start;
+    start = $realtime;
+    forever begin
+      ahb_read(address, data);
+      if ((data & mask) == want) break;
+      if ($realtime - start > timeout_ns) fail($sformatf("%s: register %h stays %h", what, address, data));
+      #20;
+    end
+  endtask
+
+  // Wait for training with AHB ERROR answers tolerated while the core leaves reset
+  task automatic wait_trained(input real timeout_ns);
+    logic [31:0] data;
+    bit error;
+    real start;
+    start = $realtime;
+    forever begin
+      ahb_access(1'b0, REG_STATUS, 32'h0, 3'd2, data, error);
+      if (!error && data[0]) break;
+      if ($realtime - start > timeout_ns) fail($sformatf("link not trained after %0.0f ns, STATUS %h", timeout_ns, data));
+      #20;
+    end
+  endtask
+
+  task automatic read_counters(output int corrected [5], output int erased [5], output int uncorrectable);
+    logic [31:0] data;
+    for (int c = 0; c < 5; c++) begin
+      ahb_read(REG_CORRECTED + 12'(4 * c), data);
+      corrected[c] = int'(data[15:0]);
+      ahb_read(REG_ERASED + 12'(4 * c), data);
+      erased[c] = int'(data[15:0]);
+    end
+    ahb_read(REG_UNCORRECTABLE, data);
+    uncorrectable = int'(data[15:0]);
+  endtask
+
+  task automatic expect_counter_change(input int before_corrected [5], input int before_erased [5],
+                                       input int before_uncorrectable, input int add_corrected [5],
+                                       input int add_erased [5], input int add_uncorrectable, input string what);
+    int corrected [5];
+    int erased [5];
+    int uncorrectable;
+    read_counters(corrected, erased, uncorrectable);
+    for (int c = 0; c < 5; c++) begin
+      if (corrected[c] != before_corrected[c] + add_corrected[c])
+        fail($sformatf("%s: CORRECTED[%0d] went from %0d to %0d, expected +%0d", what, c, before_corrected[c], corrected[c], add_corrected[c]));
+      if (erased[c] != before_erased[c] + add_erased[c])
+        fail($sformatf("%s: ERASED[%0d] went from %0d to %0d, expected +%0d", what, c, before_erased[c], erased[c], add_erased[c]));
+    end
+    if (uncorrectable != before_uncorrectable + add_uncorrectable)
+      fail($sformatf("%s: UNCORRECTABLE went from %0d to %0d, expected +%0d", what, before_uncorrectable, uncorrectable, add_uncorrectable));
+  endtask
+
+  // Wait until every queued request has completed
+  task automatic wait_idle(input real timeout_ns, input string what);
+    real start;
+    start = $realtime;
+    while (request_queue.size() > 0 || expect_queue.size() > 0 || write_queue.size() > 0) begin
+      @(posedge core_clk);
+      if ($realtime - start > timeout_ns)
+        fail($sformatf("%s: %0d requests, %0d reads and %0d write lines still pending after %0.0f ns",
+                       what, request_queue.size(), expect_queue.size(), write_queue.size(), timeout_ns));
+    end
+  endtask
+
+  // Random traffic over a pool of lines
+  logic [31:0] pool [$];
+  bit          traffic_on;
+  int          traffic_write_percent;
+  int          traffic_delay_max;
+
+  task automatic make_pool(input int count, input logic [31:0] base, input bit contiguous);
+    pool.delete();
+    for (int k = 0; k < count; k++)
+      pool.push_back(contiguous ? base + 32'(k) : line_address(k) ^ base);
+  endtask
+
+  task automatic run_traffic(input int requests);
+    int sent;
+    sent = 0;
+    while (sent < requests && traffic_on) begin
+      @(posedge core_clk);
+      if (request_queue.size() < 4 && core_rst_n) begin
+        if ($urandom_range(0, 99) < traffic_write_percent)
+          push_write(pool[$urandom_range(0, pool.size() - 1)], random_line(), $urandom_range(0, traffic_delay_max));
+        else
+          push_read(pool[$urandom_range(0, pool.size() - 1)], EXPECT_CLEAN);
+        sent++;
+      end
+    end
+  endtask
+
+  task automatic read_back_pool(input string what);
+    foreach (pool[k]) push_read(pool[k], EXPECT_CLEAN);
+    wait_idle(20000.0, what);
+  endtask
+
+  task automatic write_pool(input int count);
+    for (int k = 0; k < count && k < pool.size(); k++) push_write(pool[k], random_line(), 0);
+  endtask
+
+  // Resets
+  task automatic start_link();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    #30;
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    fabric_rst_n = 1'b1;
+    #10.3;
+    core_rst_n = 1'b1;
+    checking = 1'b1;
+    last_progress_ns = $realtime;
+    wait_trained(20000.0);
+    expect_register(REG_ID, ID_VALUE, "ID");
+    $display("raim_tb: link trained at %0.1f ns", $realtime);
+  endtask
+
+  task automatic check_no_faults(input string what);
+    logic [31:0] data;
+    ahb_read(REG_STATUS, data);
+    if (data[1]) fail($sformatf("%s: STATUS.train_fail is set", what));
+    if (data[12:8] != 5'h0) fail($sformatf("%s: channels %b are marked", what, data[12:8]));
+    expect_register(REG_LANE_DOWN_LO, 32'h0, {what, ": LANE_DOWN_LO"});
+    ahb_read(REG_LANE_DOWN_HI, data);
+    if (data[7:0] != 8'h0) fail($sformatf("%s: LANE_DOWN_HI is %h", what, data));
+  endtask
+
+  task automatic check_counters_zero(input string what);
+    int corrected [5];
+    int erased [5];
+    int uncorrectable;
+    read_counters(corrected, erased, uncorrectable);
+    for (int c = 0; c < 5; c++) begin
+      if (corrected[c] != 0) fail($sformatf("%s: CORRECTED[%0d] is %0d", what, c, corrected[c]));
+      if (erased[c] != 0) fail($sformatf("%s: ERASED[%0d] is %0d", what, c, erased[c]));
+    end
+    if (uncorrectable != 0) fail($sformatf("%s: UNCORRECTABLE is %0d", what, uncorrectable));
+  endtask
+
+  task automatic check_chip_commands(input string what);
+    for (int c = 0; c < 5; c++) begin
+      if (chip_writes[c] != writes_accepted)
+        fail($sformatf("%s: chip %0d executed %0d writes for %0d accepted (lost or duplicated)", what, c, chip_writes[c], writes_accepted));
+      if (chip_reads[c] != reads_accepted)
+        fail($sformatf("%s: chip %0d executed %0d reads for %0d accepted (lost or duplicated)", what, c, chip_reads[c], reads_accepted));
+      if (chip_seq_gaps[c] != 0)
+        fail($sformatf("%s: chip %0d saw %0d gaps in the command sequence numbers", what, c, chip_seq_gaps[c]));
+    end
+  endtask
+
+  // Line format against the model's vectors
+  logic [79:0] vectors [0:4095];
+
+  task automatic check_vectors();
+    int count;
+    int handle;
+    logic [7:0]  lane;
+    logic [2:0]  slot_type;
+    logic [4:0]  seq;
+    logic [63:0] data;
+    logic [79:0] frame;
+    logic [79:0] words;
+    logic [22:0] state;
+    logic [38:0] step;
+    handle = $fopen("tb/vectors/lane_frames.hex", "r");
+    if (handle == 0) fail("tb/vectors/lane_frames.hex is missing");
+    $fclose(handle);
+    for (int k = 0; k < 4096; k++) vectors[k] = '1;
+    $readmemh("tb/vectors/lane_frames.hex", vectors);
+    count = 0;
+    for (int k = 0; k + 9 < 4096; k += 10) begin
+      if (vectors[k] == '1) break;
+      lane = vectors[k][7:0];
+      slot_type = vectors[k+1][2:0];
+      seq = vectors[k+2][4:0];
+      data = vectors[k+3][63:0];
+      frame = vectors[k+4];
+      if (slot_type == TYPE_IDLE || slot_type == TYPE_ERROR) begin
+        seq = 5'd0;
+        data = 64'h0;
+      end
+      if (make_frame(slot_type, seq, encode(data)) != frame)
+        fail($sformatf("vector %0d: frame %h, model gives %h", count, make_frame(slot_type, seq, encode(data)), frame));
+      if (crc8_serial(crc_init(slot_type, seq), encode(data)) != frame[79:72])
+        fail($sformatf("vector %0d: serial CRC differs from the model", count));
+      if (residue(frame) != residue_constant(slot_type, seq))
+        fail($sformatf("vector %0d: residue does not match K", count));
+      state = lane_seed(int'(lane));
+      for (int w = 0; w < 5; w++) begin
+        step = prbs_word(state);
+        state = step[38:16];
+        words[16*w +: 16] = frame[16*w +: 16] ^ step[15:0];
+        if (words[16*w +: 16] != vectors[k+5+w][15:0])
+          fail($sformatf("vector %0d: scrambled word %0d is %h, model gives %h", count, w, words[16*w +: 16], vectors[k+5+w][15:0]));
+      end
+      count++;
+    end
+    if (count < 200) fail($sformatf("only %0d line format vectors read", count));
+    $display("raim_tb: %0d line format vectors match", count);
+  endtask
+
+  // Settings of each run
+  task automatic set_lanes(input real run_ppm, input int skew_max, input bit extreme);
+    int low_lane;
+    int high_lane;
+    ppm = run_ppm;
+    rx_period_ns = 1.0 / (1.0 + ppm * 1.0e-6);
+    jitter_ns = 0.008;
+    // Slices share four transmit phases, again to keep the event count low
+    for (int s = 0; s < 4; s++) tx_phase_ns[s] = real'($urandom_range(0, 950)) / 1000.0;
+    for (int s = 4; s < 8; s++) tx_phase_ns[s] = tx_phase_ns[s - 4];
+    group_phase_ns[0] = 0.45;
+    group_phase_ns[1] = 0.25;
+    for (int g = 2; g < 8; g++) group_phase_ns[g] = real'($urandom_range(0, 950)) / 1000.0;
+    for (int i = 0; i < 40; i++) begin
+      rx_stopped[i] = 1'b0;
+      rx_skew_words[i] = $urandom_range(0, skew_max);
+      lane_group[i] = $urandom_range(0, 7);
+    end
+    if (extreme) begin
+      // Lanes at no skew lead in phase and lanes at skew_max trail, for 0.2 ns under skew_max words
+      low_lane = $urandom_range(0, 39);
+      high_lane = (low_lane + 5 * $urandom_range(1, 7)) % 40;
+      rx_skew_words[low_lane] = 0;
+      rx_skew_words[high_lane] = skew_max;
+      for (int i = 0; i < 40; i++) begin
+        lane_group[i] = $urandom_range(2, 7);
+        if (rx_skew_words[i] == 0) lane_group[i] = 0;
+        if (rx_skew_words[i] == skew_max) lane_group[i] = 1;
+      end
+      $display("raim_tb: lane %0d leads and lane %0d trails by %0d words", low_lane, high_lane, skew_max);
+    end
+    for (int i = 0; i < 40; i++) rx_phase_ns[i] = group_phase_ns[lane_group[i]];
+  endtask
+
+  // Sustained reads and writes, also with a marked channel
+  task automatic test_workload(input bit marked);
+    int reads;
+    int rate_x10;
+    int marked_channel;
+    real span_ns;
+    logic [31:0] data;
+
+    make_pool(512, 32'h0, 1'b0);
+    write_pool(128);
+    wait_idle(20000.0, "first writes");
+    $display("raim_tb: 128 lines written");
+
+    marked_channel = 3;
+    if (marked) begin
+      ahb_write(REG_MARK_FORCE, 32'h1 << marked_channel);
+      wait_register(REG_STATUS, 32'h1F00, 32'(1 << (8 + marked_channel)), 2000.0, "MARK_FORCE");
+      // Replace every stored line of the marked chip, so only the rebuild returns good data
+      begin
+        memory_edit_t edit;
+        edit.wipe = 1'b1;
+        edit.line = '0;
+        edit.lane = 0;
+        edit.mask = '0;
+        chip_edits[marked_channel].push_back(edit);
+      end
+      $display("raim_tb: channel %0d marked and its chip wiped", marked_channel);
+    end
+
+    // Reads back to back, timed after the first 32 lines have filled the pipeline
+    measuring = 1'b1;
+    measured_lines = 0;
+    skipped_lines = 0;
+    reads = 0;
+    while (reads < 1064) begin
+      @(posedge core_clk);
+      while (request_queue.size() < 8 && reads < 1064) begin
+        push_read(pool[$urandom_range(0, 511)], EXPECT_CLEAN);
+        reads++;
+      end
+    end
+    wait_idle(20000.0, "sustained reads");
+    measuring = 1'b0;
+    span_ns = last_line_ns - first_line_ns;
+    rate_x10 = int'($floor(real'(measured_lines - 1) * 2560.0 / span_ns + 0.5));
+    $display("raim_tb: %0d lines returned in %0.1f ns, %0d gaps longer than a slot", measured_lines, span_ns, measured_gaps);
+    $display("FIGURE read_rate_gbyte_s_x10 %0d", rate_x10);
+    // A rate this low means a stall rather than a missed goal
+    if (rate_x10 < 400) fail($sformatf("read-return rate %0d is far below the line rate", rate_x10));
+
+    // Reads and writes mixed, one write in four
+    traffic_on = 1'b1;
+    traffic_write_percent = 25;
+    traffic_delay_max = 2;
+    run_traffic(240);
+    wait_idle(20000.0, "mixed reads and writes");
+
+    if (marked) begin
+      // Uncorrectable once the mark is gone: the chip holds wrong but valid codewords
+      ahb_write(REG_MARK_FORCE, 32'h0);
+      wait_register(REG_STATUS, 32'h1F00, 32'h0, 2000.0, "mark release");
+      push_read(line_address(9000), EXPECT_ERROR);
+      wait_idle(5000.0, "read of a wiped line");
+      expect_register(REG_UNCORRECTABLE, 32'h1, "UNCORRECTABLE after a wiped line");
+      ahb_read(REG_IRQ_STATUS, data);
+      if (!data[1]) fail("IRQ_STATUS.uncorrectable not set after an uncorrectable line");
+    end else begin
+      check_no_faults("workload");
+      check_counters_zero("workload");
+      check_chip_commands("workload");
+    end
+  endtask
+
+  // Error injection
+  task automatic flip_up(input int channel, input logic [31:0] line, input int lane, input logic [79:0] mask);
+    flip_t flip;
+    flip.line = line;
+    flip.lane = 8'(lane);
+    flip.mask = mask;
+    up_flips[channel].push_back(flip);
+  endtask
+
+  task automatic edit_stored(input int channel, input logic [31:0] line, input int lane, input logic [71:0] mask);
+    memory_edit_t edit;
+    edit.wipe = 1'b0;
+    edit.line = line;
+    edit.lane = 8'(lane);
+    edit.mask = mask;
+    chip_edits[channel].push_back(edit);
+  endtask
+
+  task automatic test_errors();
+    int corrected [5];
+    int erased [5];
+    int uncorrectable;
+    int add_corrected [5];
+    int add_erased [5];
+    int lane;
+    int bit_index;
+    logic [31:0] line;
+    logic [31:0] data;
+
+    make_pool(64, 32'h00A0_0000, 1'b0);
+
+    // Single-bit upstream errors, corrected on each channel
+    read_counters(corrected, erased, uncorrectable);
+    for (int c = 0; c < 5; c++) begin
+      add_corrected[c] = 1;
+      add_erased[c] = 0;
+      lane = $urandom_range(0, 7);
+      bit_index = $urandom_range(0, 71);
+      flip_up(c, pool[c], lane, 80'h1 << bit_index);
+      push_read(pool[c], EXPECT_CLEAN);
+      wait_idle(5000.0, "single-bit errors");
+    end
+    expect_counter_change(corrected, erased, uncorrectable, add_corrected, add_erased, 0, "single-bit errors");
+    $display("raim_tb: single-bit errors corrected on all channels");
+
+    // CRC bit and double bit: erasures, rebuilt
+    read_counters(corrected, erased, uncorrectable);
+    for (int c = 0; c < 5; c++) begin
+      add_corrected[c] = 0;
+      add_erased[c] = 0;
+    end
+    flip_up(1, pool[5], 3, 80'h1 << (72 + $urandom_range(0, 7)));
+    push_read(pool[5], EXPECT_CLEAN);
+    wait_idle(5000.0, "CRC error");
+    flip_up(4, pool[6], 6, (80'h1 << 10) | (80'h1 << 40));
+    push_read(pool[6], EXPECT_CLEAN);
+    wait_idle(5000.0, "double-bit error");
+    add_erased[1] = 1;
+    add_erased[4] = 1;
+    expect_counter_change(corrected, erased, uncorrectable, add_corrected, add_erased, 0, "erasures");
+    $display("raim_tb: erased frames rebuilt");
+
+    // Parity check of an unmarked line
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    read_counters(corrected, erased, uncorrectable);
+    for (int c = 0; c < 5; c++) begin
+      add_corrected[c] = 0;
+      add_erased[c] = 0;
+    end
+    edit_stored(1, pool[9], 5, encode(64'(random_line()) | 64'h1));
+    push_read(pool[9], EXPECT_ERROR);
+    wait_idle(5000.0, "parity check");
+    expect_counter_change(corrected, erased, uncorrectable, add_corrected, add_erased, 1, "parity check");
+    ahb_read(REG_IRQ_STATUS, data);
+    if (!data[1]) fail("IRQ_STATUS.uncorrectable not set by a parity failure");
+
+    // DR-9: one downstream WRITE frame corrupted, the chip stores it poisoned
+    line = pool[10];
+    corrupt_lane[2] = $urandom_range(0, 7);
+    corrupt_write_line[2] = line;
+    corrupt_write[2] = 1'b1;
+    push_write(line, random_line(), 0);
+    wait_idle(5000.0, "corrupted write");
+    #200;
+    if (chip_corrupted[2] != 1) fail("the WRITE frame to corrupt never reached chip 2");
+    read_counters(corrected, erased, uncorrectable);
+    push_read(line, EXPECT_CLEAN);
+    wait_idle(5000.0, "read of a poisoned lane");
+    add_erased[2] = 1;
+    expect_counter_change(corrected, erased, uncorrectable, add_corrected, add_erased, 0, "DR-9 write frame");
+    add_erased[2] = 0;
+    $display("raim_tb: DR-9 corrupted write frame rebuilt");
+
+    // DR-9: one downstream READ command corrupted, the chip reports ERROR until retrained
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    // Position 0 of a group always holds a command
+    corrupt_lane[3] = 0;
+    corrupt_read_command[3] = 1'b1;
+    for (int k = 11; k < 15; k++) push_read(pool[k], EXPECT_CLEAN);
+    wait_idle(5000.0, "corrupted command");
+    if (chip_dropped_groups[3] != 1) fail("chip 3 did not drop the corrupted command group");
+    wait_register(REG_STATUS, 32'h0800, 32'h0800, 2000.0, "chip error mark");
+    wait_register(REG_IRQ_STATUS, 32'h10, 32'h10, 2000.0, "chip error interrupt");
+    for (int k = 15; k < 19; k++) push_read(pool[k], EXPECT_CLEAN);
+    wait_idle(5000.0, "reads with chip 3 in error");
+    ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << (8 + 3)));
+    wait_register(REG_STATUS, 32'h1F00, 32'h0, 5000.0, "retrain after chip error");
+    #400;
+    read_counters(corrected, erased, uncorrectable);
+    for (int k = 20; k < 36; k++) push_read(pool[k], EXPECT_CLEAN);
+    wait_idle(5000.0, "reads after retraining");
+    expect_counter_change(corrected, erased, uncorrectable, add_corrected, add_erased, 0, "after chip error retrain");
+    $display("raim_tb: DR-9 dropped command reported and retrained");
+
+    // DR-5: channel 2 marked, single-bit errors on channel 0 and parity in one slice
+    ahb_write(REG_MARK_FORCE, 32'h4);
+    wait_register(REG_STATUS, 32'h1F00, 32'h0400, 2000.0, "MARK_FORCE channel 2");
+    lane = $urandom_range(0, 7);
+    read_counters(corrected, erased, uncorrectable);
+    // On the link both are corrected before the rebuild
+    flip_up(0, pool[7], lane, 80'h1 << $urandom_range(0, 63));
+    flip_up(4, pool[7], lane, 80'h1 << $urandom_range(0, 63));
+    push_read(pool[7], EXPECT_CLEAN);
+    wait_idle(5000.0, "DR-5 link errors");
+    add_corrected[0] = 1;
+    add_corrected[4] = 1;
+    expect_counter_change(corrected, erased, uncorrectable, add_corrected, add_erased, 0, "DR-5 link errors");
+    // Stored in the chips they carry a valid CRC, so they are erasures and the line is uncorrectable
+    read_counters(corrected, erased, uncorrectable);
+    edit_stored(0, pool[8], lane, 72'h1 << $urandom_range(0, 71));
+    edit_stored(4, pool[8], lane, 72'h1 << $urandom_range(0, 71));
+    push_read(pool[8], EXPECT_ERROR);
+    wait_idle(5000.0, "DR-5 stored errors");
+    add_corrected[0] = 0;
+    add_corrected[4] = 0;
+    add_erased[0] = 1;
+    add_erased[4] = 1;
+    expect_counter_change(corrected, erased, uncorrectable, add_corrected, add_erased, 1, "DR-5 stored errors");
+    ahb_write(REG_MARK_FORCE, 32'h0);
+    wait_register(REG_STATUS, 32'h1F00, 32'h0, 2000.0, "MARK_FORCE release");
+    add_erased[0] = 0;
+    add_erased[4] = 0;
+    $display("raim_tb: DR-5 pattern reported");
+
+
+    // Mixed traffic still clean
+    traffic_on = 1'b1;
+    traffic_write_percent = 30;
+    traffic_delay_max = 4;
+    make_pool(32, 32'h00B0_0000, 1'b0);
+    run_traffic(150);
+    wait_idle(20000.0, "traffic after errors");
+    read_back_pool("read back after errors");
+  endtask
+
+  // Maximum lane-plus-channel skew at a rate limit (DR-1, DR-3)
+  task automatic test_skew();
+    ready_percent = 90;
+    traffic_on = 1'b1;
+    traffic_write_percent = 30;
+    traffic_delay_max = 3;
+    make_pool(64, 32'h0030_0000, 1'b0);
+    run_traffic(300);
+    wait_idle(20000.0, "traffic at maximum skew");
+    read_back_pool("read back at maximum skew");
+    check_no_faults("maximum skew");
+    check_counters_zero("maximum skew");
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS at maximum skew");
+  endtask
+
+  // Background traffic for the reset runs
+  task automatic traffic_background();
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) run_traffic(64);
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    #5;
+  endtask
+
+  function automatic bit listed(logic [31:0] lines [$], logic [31:0] line);
+    foreach (lines[k]) if (lines[k] == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Core reset mid-traffic (DR-8)
+  task automatic test_reset_core();
+    real reset_at;
+    logic [31:0] data;
+    logic [31:0] first_line;
+    bit error;
+    candidate_t candidate;
+    logic [31:0] uncertain [$];
+
+    make_pool(48, 32'h0050_0000, 1'b0);
+    ahb_write(REG_MARK_FORCE, 32'h10);
+    ahb_write(REG_IRQ_ENABLE, 32'h1F);
+    traffic_write_percent = 40;
+    traffic_delay_max = 6;
+    traffic_background();
+    #1200;
+    stop_traffic();
+    #(real'($urandom_range(0, 4000)) / 1000.0);
+
+    // Assert in mid-slot; outstanding reads are lost and recent writes may or may not land
+    reset_at = $realtime;
+    core_rst_n = 1'b0;
+    request_queue.delete();
+    expect_queue.delete();
+    write_queue.delete();
+    writes_waiting = 0;
+    write_beat = 0;
+    read_beat = 0;
+    foreach (recent_writes[k]) begin
+      candidate.line = recent_writes[k].line;
+      candidate.data = recent_writes[k].previous;
+      candidates.push_back(candidate);
+      candidate.data = reference_line(recent_writes[k].line);
+      candidates.push_back(candidate);
+      if (!listed(uncertain, recent_writes[k].line)) uncertain.push_back(recent_writes[k].line);
+    end
+    $display("raim_tb: core reset at %0.3f ns with %0d lines uncertain", reset_at, uncertain.size());
+    ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+    if (!error) fail("AHB read during core reset got an OKAY response");
+
+    // Request in the first cycle after the release
+    first_line = line_address(7777);
+    push_read(first_line, EXPECT_CLEAN);
+    for (int c = 0; c < 5; c++) flush_count_at_release[c] = chip_flush_slots[c];
+    ready_needs_flush = 1'b1;
+    @(negedge core_clk);
+    #25;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    last_progress_ns = $realtime;
+    wait_trained(20000.0);
+    wait_idle(10000.0, "first read after core reset");
+    if (ready_needs_flush) fail("cache ready never rose after core reset");
+
+    // Registers back at their reset values
+    expect_register(REG_CTRL, CTRL_RESET, "CTRL after core reset");
+    expect_register(REG_MARK_FORCE, 32'h0, "MARK_FORCE after core reset");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after core reset");
+    check_counters_zero("after core reset");
+
+    // Uncertain lines hold a whole old or new value, or report an error
+    foreach (uncertain[k]) push_read(uncertain[k], EXPECT_UNCERTAIN);
+    wait_idle(10000.0, "read of uncertain lines");
+    $display("raim_tb: %0d uncertain lines read back, %0d reported uncorrectable", uncertain.size(), uncertain_errors);
+    foreach (uncertain[k]) push_write(uncertain[k], random_line(), 0);
+    wait_idle(10000.0, "rewrite of uncertain lines");
+    candidates.delete();
+    recent_writes.delete();
+
+    traffic_on = 1'b1;
+    run_traffic(200);
+    wait_idle(20000.0, "traffic after core reset");
+    read_back_pool("read back after core reset");
+    check_no_faults("after core reset");
+  endtask
+
+  // Transmit reset of one slice mid-traffic (DR-8)
+  int tx_reset_slice;
+  bit tx_reset_check;
+
+  for (genvar s = 0; s < 8; s++) begin : gen_tx_check
+    int edges;
+    initial edges = 0;
+    always @(negedge tx_clk[s]) begin
+      if (tx_reset_check && tx_reset_slice == s && !tx_rst_n[s]) begin
+        edges++;
+        for (int c = 0; c < 5; c++)
+          if (edges >= 2 && phy_tx_data[16*(5*s+c) +: 16] != 16'h0000)
+            fail($sformatf("lane %0d sends %h during transmit reset", 5*s+c, phy_tx_data[16*(5*s+c) +: 16]));
+      end else begin
+        edges = 0;
+      end
+    end
+  end
+
+  task automatic test_reset_tx();
+    make_pool(64, 32'h0060_0000, 1'b0);
+    write_pool(64);
+    wait_idle(20000.0, "first writes");
+    traffic_write_percent = 40;
+    traffic_delay_max = 6;
+    traffic_background();
+    #900;
+    #(real'($urandom_range(0, 5000)) / 1000.0);
+    tx_reset_slice = $urandom_range(0, 7);
+    tx_reset_check = 1'b1;
+    $display("raim_tb: transmit reset of slice %0d at %0.3f ns", tx_reset_slice, $realtime);
+    tx_rst_n[tx_reset_slice] = 1'b0;
+    #12.3;
+    tx_rst_n[tx_reset_slice] = 1'b1;
+    tx_reset_check = 1'b0;
+    #1500;
+    stop_traffic();
+    wait_idle(20000.0, "traffic after transmit reset");
+    read_back_pool("read back after transmit reset");
+    check_no_faults("after transmit reset");
+    check_chip_commands("after transmit reset");
+  endtask
+
+  // Lane reset mid-traffic (DR-7)
+  task automatic test_reset_lane();
+    int lane;
+    int channel;
+    int corrected [5];
+    int erased [5];
+    int uncorrectable;
+    logic [31:0] data;
+
+    make_pool(64, 32'h0070_0000, 1'b0);
+    write_pool(64);
+    wait_idle(20000.0, "first writes");
+    traffic_write_percent = 30;
+    traffic_delay_max = 4;
+    traffic_background();
+    #700;
+    #(real'($urandom_range(0, 5000)) / 1000.0);
+    lane = $urandom_range(0, 39);
+    channel = lane % 5;
+    $display("raim_tb: reset of lane %0d at %0.3f ns", lane, $realtime);
+    rx_rst_n[lane] = 1'b0;
+    wait_register(lane < 32 ? REG_LANE_DOWN_LO : REG_LANE_DOWN_HI, 32'h1 << (lane % 32), 32'h1 << (lane % 32), 500.0, "lane down in reset");
+    ahb_read(REG_STATUS, data);
+    if (!data[8 + channel]) fail($sformatf("channel %0d not marked while lane %0d is in reset", channel, lane));
+    #10;
+    rx_rst_n[lane] = 1'b1;
+
+    // Automatic retraining brings the lane back
+    wait_register(REG_STATUS, 32'h1F00, 32'h0, 10000.0, "lane return after reset");
+    check_no_faults("lane returned");
+    ahb_read(REG_IRQ_STATUS, data);
+    if (!data[0]) fail("IRQ_STATUS.lane_down not set by a lane reset");
+    #1000;
+    stop_traffic();
+    wait_idle(20000.0, "traffic after lane reset");
+    #400;
+
+    // The returned channel is used again, not rebuilt
+    read_counters(corrected, erased, uncorrectable);
+    read_back_pool("read back after lane reset");
+    check_no_faults("after lane reset");
+    begin
+      int after_corrected [5];
+      int after_erased [5];
+      int after_uncorrectable;
+      read_counters(after_corrected, after_erased, after_uncorrectable);
+      if (after_erased[channel] != erased[channel])
+        fail($sformatf("channel %0d frames still erased after the lane returned", channel));
+    end
+  endtask
+
+  // One channel's lane clocks stop mid-line (DR-6)
+  task automatic test_lane_stop();
+    int channel;
+    logic [31:0] data;
+    logic [31:0] down_lo;
+    logic [31:0] down_hi;
+
+    make_pool(64, 32'h0080_0000, 1'b0);
+    write_pool(64);
+    wait_idle(20000.0, "first writes");
+    traffic_write_percent = 30;
+    traffic_delay_max = 4;
+    traffic_background();
+    #600;
+    #(real'($urandom_range(0, 5000)) / 1000.0);
+    channel = $urandom_range(0, 4);
+    $display("raim_tb: lane clocks of channel %0d stop at %0.3f ns", channel, $realtime);
+    for (int s = 0; s < 8; s++) rx_stopped[5*s + channel] = 1'b1;
+
+    // Reads go on through the rebuild
+    wait_register(REG_STATUS, 32'h1F00, 32'h1 << (8 + channel), 3000.0, "channel mark after clock stop");
+    begin
+      logic [39:0] expected_down;
+      real start;
+      expected_down = '0;
+      for (int s = 0; s < 8; s++) expected_down[5*s + channel] = 1'b1;
+      start = $realtime;
+      forever begin
+        ahb_read(REG_LANE_DOWN_LO, down_lo);
+        ahb_read(REG_LANE_DOWN_HI, down_hi);
+        if ({down_hi[7:0], down_lo} == expected_down) break;
+        if ($realtime - start > 2000.0)
+          fail($sformatf("lanes down %h with channel %0d stopped, expected %h", {down_hi[7:0], down_lo}, channel, expected_down));
+        #20;
+      end
+    end
+    #1500;
+
+    // Restart and retrain the channel
+    for (int s = 0; s < 8; s++) rx_stopped[5*s + channel] = 1'b0;
+    #100;
+    ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << (8 + channel)));
+    wait_register(REG_STATUS, 32'h1F00, 32'h0, 10000.0, "channel return after clock stop");
+    #1000;
+    stop_traffic();
+    wait_idle(20000.0, "traffic after clock stop");
+    read_back_pool("read back after clock stop");
+    check_no_faults("after clock stop");
+  endtask
+
+  // Rebuild sequencer with live writes and reads to the same lines
+  task automatic test_rebuild();
+    logic [31:0] base;
+    logic [31:0] poisoned_line;
+    logic [31:0] data;
+    real start;
+    memory_edit_t edit;
+
+    base = 32'h0012_3400;
+    make_pool(24, base, 1'b1);
+    write_pool(12);
+    wait_idle(20000.0, "first writes");
+
+    // A line that reads uncorrectable while channel 3 is rebuilt is written back poisoned
+    poisoned_line = base + 32'd20;
+    edit_stored(0, poisoned_line, 2, (72'h1 << 5) | (72'h1 << 9));
+
+    // Replace chip 3 under a software mark
+    ahb_write(REG_MARK_FORCE, 32'h8);
+    wait_register(REG_STATUS, 32'h1F00, 32'h0800, 2000.0, "MARK_FORCE channel 3");
+    edit.wipe = 1'b1;
+    edit.line = '0;
+    edit.lane = 0;
+    edit.mask = '0;
+    chip_edits[3].push_back(edit);
+    #100;
+
+    ahb_write(REG_REBUILD_FIRST, base);
+    ahb_write(REG_REBUILD_LAST, base + 32'd23);
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << 24) | (32'd3 << 28));
+    ahb_write(REG_MARK_FORCE, 32'h0);
+    $display("raim_tb: rebuild of lines %h to %h onto channel 3 started", base, base + 32'd23);
+
+    // Live traffic on the lines being rebuilt
+    pool.delete();
+    for (int k = 0; k < 20; k++) pool.push_back(base + 32'(k));
+    traffic_write_percent = 40;
+    traffic_delay_max = 6;
+    traffic_background();
+    start = $realtime;
+    forever begin
+      ahb_read(REG_IRQ_STATUS, data);
+      if (data[3]) break;
+      if ($realtime - start > 30000.0) fail("rebuild sequencer did not finish");
+      #50;
+    end
+    stop_traffic();
+    wait_idle(20000.0, "traffic during rebuild");
+    ahb_read(REG_STATUS, data);
+    if (data[2]) fail("STATUS.rebuild_busy still set after IRQ_STATUS.rebuild_done");
+    wait_register(REG_STATUS, 32'h1F00, 32'h0, 2000.0, "mark release after rebuild");
+    ahb_read(REG_REBUILD_POS, data);
+    $display("raim_tb: rebuild done at %0.1f ns, REBUILD_POS %h", $realtime, data);
+
+    // Every line now reads from all five chips with the parity check
+    make_pool(24, base, 1'b1);
+    pool.delete(20);
+    read_back_pool("read back after rebuild");
+    push_read(poisoned_line, EXPECT_ERROR);
+    wait_idle(5000.0, "read of the poisoned line");
+  endtask
+
+  // Requests that meet on one line (DR-4)
+  task automatic test_ordering();
+    logic [31:0] line;
+    make_pool(8, 32'h0090_0000, 1'b0);
+
+    // Read right after a write, data at once and data late
+    push_write(pool[0], random_line(), 0);
+    push_read(pool[0], EXPECT_CLEAN);
+    wait_idle(5000.0, "read after write");
+    push_write(pool[1], random_line(), 60);
+    push_read(pool[1], EXPECT_CLEAN);
+    push_read(pool[1], EXPECT_CLEAN);
+    wait_idle(5000.0, "read after write with late data");
+
+    // Write after read, and two writes
+    push_read(pool[2], EXPECT_CLEAN);
+    push_write(pool[2], random_line(), 0);
+    push_read(pool[2], EXPECT_CLEAN);
+    wait_idle(5000.0, "write after read");
+    push_write(pool[3], random_line(), 20);
+    push_write(pool[3], random_line(), 0);
+    push_read(pool[3], EXPECT_CLEAN);
+    wait_idle(5000.0, "two writes");
+    $display("raim_tb: ordering cases done");
+
+    // Dense mix on four lines with late data
+    pool.delete();
+    for (int k = 0; k < 4; k++) pool.push_back(line_address(100 + k));
+    ready_percent = 70;
+    traffic_on = 1'b1;
+    traffic_write_percent = 50;
+    traffic_delay_max = 24;
+    run_traffic(400);
+    wait_idle(20000.0, "dense mix");
+    ready_percent = 100;
+    read_back_pool("read back after dense mix");
+  endtask
+
+  // AHB registers and resets of the fabric and core
+  task automatic test_ahb();
+    logic [31:0] data;
+    bit error;
+    real start;
+    int edges;
+
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CTRL, CTRL_RESET, "CTRL");
+    ahb_read(REG_STATUS, data);
+    if (data[2:0] != 3'b001 || data[12:8] != 5'h0 || data[20:16] != 5'h0) fail($sformatf("STATUS after training is %h", data));
+    ahb_write(REG_MARK_FORCE, 32'hFFFF_FFFF);
+    expect_register(REG_MARK_FORCE, 32'h1F, "MARK_FORCE");
+    wait_register(REG_STATUS, 32'h1F00, 32'h1F00, 2000.0, "all channels marked");
+    ahb_write(REG_MARK_FORCE, 32'h0);
+    wait_register(REG_STATUS, 32'h1F00, 32'h0, 2000.0, "marks released");
+    ahb_write(REG_REBUILD_FIRST, 32'hA5C3_0F96);
+    ahb_write(REG_REBUILD_LAST, 32'h5A3C_F069);
+    expect_register(REG_REBUILD_FIRST, 32'hA5C3_0F96, "REBUILD_FIRST");
+    expect_register(REG_REBUILD_LAST, 32'h5A3C_F069, "REBUILD_LAST");
+    ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE");
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    ahb_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    ahb_write(12'h030, 32'hFFFF_FFFF);
+    expect_register(12'h030, 32'h0, "unmapped 0x030");
+    expect_register(12'h0FC, 32'h0, "unmapped 0x0FC");
+    expect_register(12'hFFC, 32'h0, "unmapped 0xFFC");
+    for (int c = 0; c < 5; c++) begin
+      expect_register(REG_CORRECTED + 12'(4 * c), 32'h0, "CORRECTED");
+      expect_register(REG_ERASED + 12'(4 * c), 32'h0, "ERASED");
+    end
+    expect_register(REG_LANE_DOWN_LO, 32'h0, "LANE_DOWN_LO");
+    expect_register(REG_LANE_DOWN_HI, 32'h0, "LANE_DOWN_HI");
+
+    // Byte and halfword transfers get ERROR
+    ahb_access(1'b0, REG_ID, 32'h0, 3'd0, data, error);
+    if (!error) fail("byte read got an OKAY response");
+    ahb_access(1'b1, REG_MARK_FORCE, 32'h1F, 3'd1, data, error);
+    if (!error) fail("halfword write got an OKAY response");
+    expect_register(REG_MARK_FORCE, 32'h0, "MARK_FORCE after a halfword write");
+    $display("raim_tb: register map checked");
+
+    // Interrupt from a one-line rebuild onto the parity channel
+    make_pool(16, 32'h00C0_0000, 1'b1);
+    write_pool(16);
+    wait_idle(5000.0, "first writes");
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    ahb_write(REG_IRQ_ENABLE, 32'h8);
+    if (ahb_irq) fail("ahb_irq set with no interrupt pending");
+    ahb_write(REG_REBUILD_FIRST, pool[3]);
+    ahb_write(REG_REBUILD_LAST, pool[3]);
+    ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << 24) | (32'd4 << 28));
+    expect_register(REG_CTRL, CTRL_RESET | (32'd4 << 28), "CTRL after rebuild_go");
+    wait_register(REG_IRQ_STATUS, 32'h8, 32'h8, 5000.0, "rebuild done");
+    repeat (3) @(posedge fabric_clk);
+    if (!ahb_irq) fail("ahb_irq not set by an enabled interrupt");
+    ahb_write(REG_IRQ_STATUS, 32'h8);
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    repeat (3) @(posedge fabric_clk);
+    if (ahb_irq) fail("ahb_irq still set after clearing");
+    read_back_pool("read back after a one-line rebuild");
+
+    // Fabric reset in a data phase, then a transfer in the first cycle after it
+    ahb_write(REG_REBUILD_FIRST, 32'h1357_2468);
+    @(posedge fabric_clk);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= REG_STATUS;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    do @(posedge fabric_clk); while (!ahb_hreadyout);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    @(posedge fabric_clk);
+    #0.7;
+    fabric_rst_n = 1'b0;
+    edges = 0;
+    repeat (4) begin
+      @(posedge fabric_clk);
+      edges++;
+      #0.1;
+      if (edges >= 2 && ahb_hreadyout) fail("ahb_hreadyout is 1 during fabric reset");
+    end
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b1;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= REG_ID;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    do @(posedge fabric_clk); while (!ahb_hreadyout);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    do @(posedge fabric_clk); while (!ahb_hreadyout);
+    if (ahb_hresp) fail("first transfer after fabric reset got ERROR");
+    if (ahb_hrdata != ID_VALUE) fail($sformatf("first read after fabric reset returned %h instead of ID", ahb_hrdata));
+    expect_register(REG_REBUILD_FIRST, 32'h1357_2468, "REBUILD_FIRST across a fabric reset");
+    $display("raim_tb: fabric reset checked");
+
+    // Core reset: ERROR answers, then registers at reset values
+    ahb_write(REG_MARK_FORCE, 32'h2);
+    push_read(pool[0], EXPECT_CLEAN);
+    wait_idle(5000.0, "read before core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+    if (!error) fail("AHB read during core reset got an OKAY response");
+    ahb_access(1'b1, REG_MARK_FORCE, 32'h4, 3'd2, data, error);
+    if (!error) fail("AHB write during core reset got an OKAY response");
+    for (int c = 0; c < 5; c++) flush_count_at_release[c] = chip_flush_slots[c];
+    ready_needs_flush = 1'b1;
+    @(posedge fabric_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+    ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+    if (!error && data != ID_VALUE) fail($sformatf("read right after core reset returned %h with OKAY", data));
+    last_progress_ns = $realtime;
+    wait_trained(20000.0);
+    expect_register(REG_MARK_FORCE, 32'h0, "MARK_FORCE after core reset");
+    expect_register(REG_REBUILD_FIRST, 32'h0, "REBUILD_FIRST after core reset");
+    read_back_pool("read back after core reset");
+  endtask
+
+  // Watchdog
+  initial begin
+    #1;
+    #(real'(watchdog_ns));
+    fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
+  end
+
+  // Test sequence
+  initial begin
+    // Quiet inputs
+    checking = 1'b0;
+    core_in_reset = 1'b0;
+    core_reset_edges = 0;
+    writes_waiting = 0;
+    write_beat = 0;
+    read_beat = 0;
+    next_tag = '0;
+    read_line = '0;
+    read_line_error = 1'b0;
+    reads_accepted = 0;
+    writes_accepted = 0;
+    lines_returned = 0;
+    error_lines = 0;
+    uncertain_errors = 0;
+    ready_percent = 100;
+    last_progress_ns = 0.0;
+    ready_needs_flush = 1'b0;
+    measuring = 1'b0;
+    measured_lines = 0;
+    measured_gaps = 0;
+    skipped_lines = 0;
+    first_line_ns = 0.0;
+    last_line_ns = 0.0;
+    held_valid = 1'b0;
+    held_data = '0;
+    held_tag = '0;
+    held_last = 1'b0;
+    held_error = 1'b0;
+    traffic_on = 1'b0;
+    traffic_write_percent = 0;
+    traffic_delay_max = 0;
+    tx_reset_slice = -1;
+    tx_reset_check = 1'b0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    cache_req_valid <= 1'b0;
+    cache_req_write <= 1'b0;
+    cache_req_line <= '0;
+    cache_req_tag <= '0;
+    cache_wr_valid <= 1'b0;
+    cache_wr_data <= '0;
+    cache_wr_last <= 1'b0;
+    cache_rd_ready <= 1'b1;
+    ahb_hsel <= 1'b0;
+    ahb_haddr <= '0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    ahb_hwdata <= '0;
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int c = 0; c < 5; c++) begin
+      align_start_ns[c] = -1.0e9;
+      corrupt_read_command[c] = 1'b0;
+      corrupt_write[c] = 1'b0;
+      corrupt_write_line[c] = '0;
+      corrupt_lane[c] = 0;
+      flush_count_at_release[c] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.8888;
+    watchdog_ns = 60000;
+
+    // Lane rate, skew and phase of each run
+    case (test_name)
+      "workload":   set_lanes(100.0, 3, 1'b0);
+      "marked":     set_lanes(-100.0, 3, 1'b0);
+      "errors":     set_lanes(200.0, 4, 1'b0);
+      "skew_slow":  set_lanes(-300.0, 12, 1'b1);
+      "skew_fast":  set_lanes(300.0, 12, 1'b1);
+      "reset_core": set_lanes(-200.0, 4, 1'b0);
+      "reset_tx":   set_lanes(150.0, 4, 1'b0);
+      "reset_lane": set_lanes(-150.0, 4, 1'b0);
+      "lane_stop":  set_lanes(250.0, 4, 1'b0);
+      "rebuild":    set_lanes(-250.0, 4, 1'b0);
+      "ordering":   set_lanes(50.0, 4, 1'b0);
+      "ahb":        set_lanes(-50.0, 4, 1'b0);
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    $display("raim_tb: test %s, core period %0.4f ns, lanes at %0.0f ppm", test_name, core_period_ns, ppm);
+
+    check_vectors();
+    start_link();
+
+    case (test_name)
+      "workload":   test_workload(1'b0);
+      "marked":     test_workload(1'b1);
+      "errors":     test_errors();                  // DR-5, DR-9
+      "skew_slow":  test_skew();                    // DR-1, DR-3
+      "skew_fast":  test_skew();                    // DR-1, DR-3
+      "reset_core": test_reset_core();              // DR-8
+      "reset_tx":   test_reset_tx();                // DR-8
+      "reset_lane": test_reset_lane();              // DR-7
+      "lane_stop":  test_lane_stop();               // DR-6
+      "rebuild":    test_rebuild();
+      "ordering":   test_ordering();                // DR-4
+      "ahb":        test_ahb();
+      default: ;
+    endcase
+
+    if (chip_failures > 0) fail("buffer chip model reported a failure");
+    $display("raim_tb: %0d reads and %0d writes accepted, %0d lines returned, %0d with cache_rd_error",
+             reads_accepted, writes_accepted, lines_returned, error_lines);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
