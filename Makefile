@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-THREADS ?= 8
+THREADS := 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
 SLICE_DIR := $(BUILD)/raim_slice
@@ -39,7 +39,7 @@ endef
 
 .PHONY: all synth-slice synth-top equiv-slice floorplan-slice pdn-slice place-slice views-slice \
         floorplan-top pdn-top place-top tool-versions clean-slice clean-top model \
-        place-slice-ci early-slice early-top check-floorplan synth-slice-depths
+        place-slice-ci check-ci-cases early-slice early-top check-floorplan synth-slice-depths
 
 all: place-slice
 
@@ -148,6 +148,36 @@ place-slice-ci: pdn-slice
 	@test $$(grep -c -E '^(constraints|macros|supplies|endpoints):' $(SLICE_DIR)/place_ci.log) -eq 4 \
 	  || { echo "place-slice-ci: FAIL, a stage check did not report"; false; }
 	@echo "place-slice-ci: PASS"
+
+# Bad constraints that the stage checks of place-slice-ci must stop, each with the message expected
+CI_CASES := ci_unmatched_query ci_missing_output_delay
+CI_EXPECT_ci_unmatched_query := ^ERROR: constraint matches nothing: get_ports cfg_retired
+CI_EXPECT_ci_missing_output_delay := ^ERROR: [0-9]+ unconstrained endpoints
+CI_CASE_DIR := $(BUILD)/ci_cases
+
+check-ci-cases: pdn-slice
+	@for name in $(CI_CASES); do \
+	  dir=$(CI_CASE_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  cp $(SLICE_SDC) $$dir/; ln -s $(CURDIR)/$(SLICE_DIR)/pdn.odb $$dir/pdn.odb; \
+	  sed -i -f tests/cases/$$name.sed $$dir/raim_slice.func.sdc; \
+	  if cmp -s constraints/raim_slice.func.sdc $$dir/raim_slice.func.sdc; then \
+	    echo "check-ci-cases: $$name: FAIL, the case changed nothing"; exit 1; \
+	  fi; \
+	  echo "check-ci-cases: $$name: running the stage checks"; \
+	  if DESIGN=raim_slice BUILD_DIR=$$dir SDC_FILE=$$dir/raim_slice.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	    PLACE_STOP=global $(PNR_RUN) flow/slice/place.tcl > $$dir/place_ci.log 2>&1; then \
+	    echo "check-ci-cases: $$name: FAIL, the checks passed a bad input"; exit 1; \
+	  fi; \
+	  case $$name in \
+	    ci_unmatched_query) expect='$(CI_EXPECT_ci_unmatched_query)' ;; \
+	    ci_missing_output_delay) expect='$(CI_EXPECT_ci_missing_output_delay)' ;; \
+	  esac; \
+	  if ! grep -E "$$expect" $$dir/place_ci.log; then \
+	    echo "check-ci-cases: $$name: FAIL, stopped without '$$expect'"; tail -5 $$dir/place_ci.log; exit 1; \
+	  fi; \
+	  echo "check-ci-cases: $$name: stopped as expected"; \
+	done
+	@echo "check-ci-cases: PASS"
 
 # Constraints and taps before routing
 SIGNOFF_JOBS ?= 8

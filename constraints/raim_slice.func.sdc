@@ -56,11 +56,17 @@ set_output_delay -clock tx_clk -min -30 [get_ports phy_tx_data*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {dsk_* wr_* mark_* cfg_*} -filter "direction == input"]
-set core_outputs [get_ports {dsk_* wr_* rd_* err_*} -filter "direction == output"]
+set core_outputs [get_ports {wr_* rd_*} -filter "direction == output"]
+set core_flags [get_ports {dsk_* err_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 400 $core_inputs
 set_input_delay {*}$outside -min 20 $core_inputs
 set_output_delay {*}$outside -max 400 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# Training and error flags, with the larger share of the cycle for the top
+# The top's training and mark logic takes all 40 lanes' flags in the cycle in which they arrive.
+set_output_delay {*}$outside -max 650 $core_flags
+set_output_delay {*}$outside -min 0 $core_flags
 
 # Scan outputs like core outputs
 # Every chain ends on a core clock flop, and nothing observes scan_out in functional mode.

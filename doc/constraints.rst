@@ -118,6 +118,16 @@ The slice keeps 462 ps for the clock to output of its register and the port buff
 macro's write setup of 55 ps, derated by 10%, a word multiplexer of about 40 ps and the skew, that path needs
 271 ps, well inside 400.
 
+The training and error flags (``dsk_`` and ``err_`` outputs) are the exception. The top's link training and
+mark logic combines the flags of all 40 lanes in the cycle in which they arrive, with up to 14 gate levels
+behind the wire from the far slices to the spine, where the two gate levels of the table above were assumed.
+At placement the longest such path took 711 ps from the slice pin to the register, plus 32 ps of setup. The
+flags therefore get an output delay of 650 ps, and the slice keeps 888.8 - 650 - 26.7 = 212 ps for its
+register, its port buffer and the wire to its top edge. The slice met that with all flags out within 151 ps of
+the clock, and the top then met the flag paths with 32 ps to spare. That spare, and not the 100 ps of the
+table, is all the skew that the clock trees may leave between a slice's flag registers and the training
+registers.
+
 The hold budgets are 20 ps for inputs, below the fastest clock to output of a top register at FF
 (about 30 ps), and 0 ps for outputs.
 
@@ -157,6 +167,8 @@ Scan ports
 In ``shift`` mode the scan inputs and outputs are timed against ``scan_clk`` like every other port. In
 ``func`` mode ``scan_in`` is held at 0, and ``scan_out`` is timed like a core output. The stitching must
 therefore end every chain on a core clock flop, and no chain may end on the first stage of a synchronizer.
+At the top that flop is a tail flop beside the scan pins, because a slice's last flop is too far from them
+(see the Scan section of the floorplan guide).
 
 When you time the two levels flat, add the slice crossings to the top's constraints, because the top's files
 see each slice only through its timing view.

@@ -52,8 +52,25 @@ Pins                                                Edge    Place (um from the l
 Top
 ---
 
-The die width is the sum of the slice row: 2 x 4.32 + 8 x 51.84 + 6 x 6.048 + 2 x 5.304 + 30 = 500.256 um. The die height is a 4.32 um strip of port buffers under the slices, the slice height and a top band of 47.52 um. The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 7.44 um above them for the cache-side registers. With the planned slice the die is 500.256 x 174.96 um, 2.86:1. With the slice of the first synthesis
-(162.00 um) it is 500.256 x 213.84 um.
+The die width is the sum of the slice row: 2 x 4.32 + 8 x 51.84 + 6 x 6.048 + 2 x 5.304 + 30 = 500.256 um. The die height is a 4.32 um strip of port buffers under the slices, the slice height and the top band.
+
+The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 7.44 um above them for the cache-side registers, so it is at least 47.52 um high. It must also hold the top's own cells. The floorplan stage takes their area with the scan swap, adds 15% for the repair still to come, divides by a band utilization of 50% and adds the 16 macros with their 1.08 um halos (6,019 um²). Over the 498.096 um of row width this gives the band height that the cells need, and the band is the larger of the two, in whole 2.16 um steps.
+
+=============================  ===========  ============================================
+Figure                         Value        Derivation
+=============================  ===========  ============================================
+Top cells after synthesis      39,103       5,626 um² without slices and macros
+Top cells with scan            6,306 um²    9,336 registers, 9,332 of them swapped
+Band the cells need            41.20 um     (6,306 x 1.15 / 0.5 + 6,019) / 498.096
+Band                           47.52 um     the macro column binds
+Band rows outside the halos    17,651 um²   35.7% used before repair
+=============================  ===========  ============================================
+
+The die is therefore 500.256 x 213.84 um, 2.34:1. A die of 3:1 is out of reach at this width, because the slice
+alone is 162.00 um high (27,468 cells at 58% in the 51.84 um that the PHY lanes fix), and with the strip that
+already exceeds the 166.75 um that 3:1 allows. The cells would need a band higher than the macro column only at about
+48,000 top cells. After placement and repair the top's own cells cover 23.5% of all the rows outside the slices
+and macros, because the channels, the spine and the strip hold repeaters and logic too.
 
 ======================  ==================================  ===========================================
 Item                    Place                               Derivation
@@ -82,7 +99,8 @@ Pins                                                                   Edge    P
 ``rx_clk[5s+4:5s]``, ``rx_rst_n[5s+4:5s]``, ``tx_clk[s]``, ``tx_rst_n[s]``
 ``cache_wr_data[64s+63:64s]``, ``cache_rd_data[64s+63:64s]``           top     above slice s
 ``core_clk``, ``core_rst_n``, ``cache_req_*`` and the cache handshakes  top     between slices 3 and 4
-``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``scan_*``, ``test_mode``  left    anywhere on the edge
+``scan_*``                                                              left    1.08 to 21.6 um above the band's foot
+``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``test_mode``             left    anywhere on the edge
 =====================================================================  ======  ====================================
 
 Power grid
@@ -116,15 +134,17 @@ After the floorplan every plain rising-edge flop is swapped for the SDFH of the 
 
 After a first global placement the chains are stitched by place. The flops of each clock tree are ordered in bands 5.4 um high, alternating direction, and the trees are taken in order of their mean x. The flops outside the core clock tree and those on it are each cut into four even parts, and chain k takes part k of each, so that every chain ends on a core clock flop. Each synchronizer second stage follows its first stage directly, so that no chain ends on a first stage. A DLLx1 lockup latch, clocked by the tree of the flop before it, stands wherever a chain passes from one clock tree to another. Each ``scan_out`` is driven by a buffer behind the last flop. Placement then builds the buffer tree of ``scan_en``.
 
+At the top every chain, its own four and the 32 that run through the slices, ends on a tail flop (``scan_tail_N``, SDFHx1) on the root of the core clock tree. Its functional input is tied low, and it stands with its tie cell and port buffer in a 12.96 um wide region at the left edge of the core, beside the scan pins. A slice's last flop lies up to 470 um from those pins, more than a core cycle allows once 400 ps are taken outside, so in functional mode ``scan_out`` carries only the tail's short path. The slice's chain ends on the slice's own core clock tree, which clocks later than the top's, so a lockup latch (``scan_tail_lockup_N``) clocked by the slice's ``core_clk`` pin stands between the slice and the tail. No chain ends on a synchronizer.
+
 ===========  =============================  ==============================
 Level        Chains                         Ports
 ===========  =============================  ==============================
 slice        4                              ``scan_in[3:0]``, ``scan_out[3:0]``
-top          4 of its own, 32 through the   ``scan_in[35:32]``, ``scan_out[35:32]``
-             slices
+top          4 of its own, and 32 through   ``scan_in[35:32]``, ``scan_out[35:32]`` for its own,
+             the slices, each on a tail     ``scan_in[4s+3:4s]``, ``scan_out[4s+3:4s]`` through slice s
 ===========  =============================  ==============================
 
 Checks
 ------
 
-The placement stage stops on a constraint that matches nothing, an unconstrained endpoint, a macro that is unplaced, off the manufacturing grid, outside the core or overlapping another, and a supply pin or grid shape that is not connected. ``scripts/check_floorplan.tcl`` holds the placed design to this page: the slice utilization (55 to 65%), the pin edges, the channels of at most 10 um, the keep-out and its blockages, the macro orientations, every chain from its ``scan_in`` to its ``scan_out`` with its lockup latches and ends, the ``scan_en`` buffer tree (at most 64 loads a net), and the routing and supply layers against the limits of the level.
+The placement stage stops on a constraint that matches nothing, an unconstrained endpoint, a macro that is unplaced, off the manufacturing grid, outside the core or overlapping another, and a supply pin or grid shape that is not connected. ``scripts/check_floorplan.tcl`` holds the placed design to this page: the slice utilization (55 to 65%), the pin edges, the channels of at most 10 um, the keep-out and its blockages, the macro orientations, every chain from its ``scan_in`` to its ``scan_out`` with its lockup latches and ends (through the slices at the top, 36 chains there), the ``scan_en`` buffer tree (at most 64 loads a net), and the routing and supply layers against the limits of the level.

@@ -340,6 +340,9 @@ proc next_scan_element {net {depth 40}} {
     if {$pin eq "D" && [string match "DLL*" $master]} {
       return $iterm
     }
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match "scan_in*" $pin]} {
+      return $iterm
+    }
   }
   foreach bterm [$net getBTerms] {
     if {[string match "scan_out*" [$bterm getName]]} {
@@ -380,6 +383,7 @@ for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
     continue
   }
   set length 0
+  set segments 0
   set last ""
   set last_tree ""
   set lockup_pending 0
@@ -397,7 +401,20 @@ for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
       break
     }
     dict set visited $name 1
-    if {[[$next getMTerm] getName] eq "D"} {
+    set pin [[$next getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} {
+      # Follow the chain through the block, which ends on the block's own clock tree
+      if {![regexp {\[([0-9]+)\]$} $pin -> index] || [$inst findITerm "scan_out\[$index\]"] eq "NULL"} {
+        fault "chain $bit enters [$inst getName]/$pin, which has no scan_out of that bit"
+        set end_port ""
+        break
+      }
+      set last_tree "block $name"
+      set last "$name/scan_out\[$index\]"
+      set lockup_pending 0
+      incr segments
+      set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+    } elseif {$pin eq "D"} {
       set lockup_pending 1
       set net [[$inst findITerm Q] getNet]
     } else {
@@ -415,7 +432,7 @@ for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
       break
     }
   }
-  if {$length == 0} {
+  if {$length == 0 && $segments == 0} {
     continue
   }
   incr chains
@@ -423,15 +440,17 @@ for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
   if {$end_port ne "scan_out\[$bit\]"} {
     fault "chain from scan_in\[$bit\] ends at '$end_port', not scan_out\[$bit\]"
   }
-  if {[info exists second_stage($last)]} {
+  if {[string match "block *" $last_tree]} {
+    fault "chain $bit ends at $last, with no flop of this level behind it"
+  } elseif {[info exists second_stage($last)]} {
     fault "chain $bit ends on synchronizer first stage $last"
-  }
-  if {[tree_port $tree($last)] ne "core_clk"} {
+  } elseif {[tree_port $tree($last)] ne "core_clk"} {
     fault "chain $bit ends on $last, outside the core clock tree"
   }
-  puts "chain $bit: $length flops, from scan_in\[$bit\] to $end_port"
+  puts "chain $bit: $length flops and $segments block chains, from scan_in\[$bit\] to $end_port, last $last"
 }
-set wanted_chains 4
+# Every slice chain runs on through the top at the top level
+set wanted_chains [expr {$design eq "raim_top" ? 36 : 4}]
 if {$chains != $wanted_chains} {
   fault "$chains chains, not $wanted_chains"
 }

@@ -160,3 +160,44 @@ proc report_clock_slacks {report} {
   puts [read $stream]
   close $stream
 }
+
+# Write the cell count, the threshold mix and the utilization
+proc report_cell_mix {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  array set count {R 0 L 0 SL 0 other 0}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match "TAPCELL*" [$master getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      incr count($vt)
+    } else {
+      incr count(other)
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set cells [expr {$count(R) + $count(L) + $count(SL) + $count(other)}]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set fixed 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set fixed [expr {$fixed + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    }
+  }
+  set free_area [expr {$core_area - $fixed}]
+  set stream [open $report w]
+  puts $stream [format "cells %d" $cells]
+  puts $stream [format "cells RVT %d LVT %d SLVT %d other %d" $count(R) $count(L) $count(SL) $count(other)]
+  puts $stream [format "slvt share %.1f%%" [expr {$cells ? 100.0 * $count(SL) / $cells : 0.0}]]
+  puts $stream [format "cell area %.1f um2" $area]
+  puts $stream [format "utilization %.1f%% of %.0f um2 outside blocks" [expr {100.0 * $area / $free_area}] $free_area]
+  close $stream
+  set stream [open $report]
+  puts -nonewline [read $stream]
+  close $stream
+}

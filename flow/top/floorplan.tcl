@@ -23,11 +23,31 @@ set channel 6.048
 set keepout_width 30.0
 set keepout_height 20.0
 set keepout_gap 5.304
-set band_height 47.52
 set die_width [expr {2 * $edge_margin + 8 * $slice_width + 6 * $channel + 2 * $keepout_gap + $keepout_width}]
-set die_height [expr {$strip_height + $slice_height + $band_height}]
 set core_margin 1.08
-puts [format "top: die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+
+# Size the band from the top's own cells
+# The macro column with its register rows below (6.48 um) and above (7.44 um) sets the least band. The cells, grown
+# by the scan swap and by the repair still to come, must fit the band's rows outside the macro halos at the target
+# utilization, else the band grows in whole 2.16 um steps.
+set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+set macro_halo 1.08
+set band_least [expr {6.48 + $macro_height + 7.44}]
+set band_utilization [env_or TOP_BAND_UTILIZATION 0.5]
+set repair_growth [env_or TOP_REPAIR_GROWTH 1.15]
+set top_cell_area [expr {[std_cell_area] + [scan_area_growth]}]
+set band_row_width [expr {$die_width - 2 * $core_margin}]
+set macro_blocked [expr {16 * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
+set band_needed [expr {($top_cell_area * $repair_growth / $band_utilization + $macro_blocked) / $band_row_width}]
+set band_height [expr {2.16 * ceil(max($band_least, $band_needed) / 2.16 - 1e-9)}]
+set die_height [expr {$strip_height + $slice_height + $band_height}]
+set band_rows_area [expr {$band_row_width * $band_height - $macro_blocked}]
+puts [format "top: own cells with scan %.1f um2, band needs %.2f um, least %.2f um, band %.2f um at %.1f%% before repair" \
+  $top_cell_area $band_needed $band_least $band_height [expr {100.0 * $top_cell_area / $band_rows_area}]]
+puts [format "top: die %.3f x %.3f um (%.2f:1), slices %.3f x %.3f um" $die_width $die_height \
+  [expr {$die_width / $die_height}] $slice_width $slice_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -129,8 +149,6 @@ if {[array size read_return] != 8 || [array size write_buffer] != 8} {
 }
 
 # Place each pair above its slice with the pin edges facing a shared channel
-set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
-set macro_width [um [$macro_master getWidth]]
 set macro_inset 9.936
 set macro_y [expr {$strip_height + $slice_height + 6.48}]
 for {set index 0} {$index < 8} {incr index} {
@@ -199,7 +217,11 @@ set centre_x1 [format %.3f $slice_x(4)]
 set control_pins [concat {core_clk core_rst_n} [port_names {cache_req_* cache_wr_valid cache_wr_ready cache_wr_last}] \
   [port_names {cache_rd_valid cache_rd_ready cache_rd_tag* cache_rd_last cache_rd_error}]]
 set_io_pin_constraint -pin_names $control_pins -region top:$centre_x0-$centre_x1
-set_io_pin_constraint -pin_names [port_names {ahb_* fabric_clk fabric_rst_n scan_* test_mode}] -region left:*
+# Keep the scan pins at the foot of the band, where the chain tails stand
+set band_y0 [expr {$strip_height + $slice_height}]
+set_io_pin_constraint -pin_names [port_names scan_*] \
+  -region left:[format %.3f [expr {$band_y0 + 1.08}]]-[format %.3f [expr {$band_y0 + 21.6}]]
+set_io_pin_constraint -pin_names [port_names {ahb_* fabric_clk fabric_rst_n test_mode}] -region left:*
 place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.08
 
 # Insert taps and end caps

@@ -20,14 +20,30 @@ check_supplies $report_dir/place_grid
 # Place once for the chain order
 global_placement -skip_io -density 0.6
 
-# Stitch chains by place
+# Stitch chains by place and end each on a tail flop
 source $flow_dir/scan/stitch.tcl
+source $flow_dir/scan/tails.tcl
 
 # Place for timing
 global_placement -timing_driven -density 0.6
 check_endpoints $report_dir/place_unconstrained.txt
+
+# Repair slew, load, fanout and long wires
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100 -case_ports
+
+# Repair setup at SS in RVT and LVT
+repair_timing -setup
+
+# Repair what still misses with SLVT as well
+# The specification allows SLVT on at most 32% of the cells, so only the paths that RVT and LVT leave failing get it.
+if {[worst_slack -max] < 0} {
+  unset_dont_use [get_lib_cells *_SL]
+  repair_timing -setup
+  set_dont_use [get_lib_cells *_SL]
+}
+
+# Legalize and save
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -38,5 +54,7 @@ estimate_parasitics -placement
 report_clock_slacks $report_dir/place_slack.txt
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_paths.txt
 report_design_area
+report_cell_mix $report_dir/place_cells.txt

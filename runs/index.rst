@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one layout run of a level. WNS and TNS are setup figures at SS over all clocks, with ideal clocks, 5%
+derates and the constraints' uncertainty (0.0 is a lockup latch that borrows exactly what it needs). Hold is the worst hold slack of the same session. Overflow is the final
+density overflow of global placement. Area is the cell area of the level's own cells. The commit is the one the
+run was made from. Records of runs that decided something are linked in the last column.
+
+================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
+Run                               Commit   Stage     WNS (ps)  TNS (ps)     Hold (ps)   Overflow  DRC         Area (um²)  Record
+================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
+raim_slice, no timing repair      fb73564  placed    +60.7     0            not read    0.100     not routed  4,840
+raim_top, no timing repair        fb73564  placed    -595.9    -94,199.8    not read    0.099     not routed  7,421       2026-12-20-top-placed-without-repair.rst
+raim_slice, repair                898ee7f  placed    +96.6     0            +15.7       0.100     not routed  4,842       2026-12-20-placement-repair.rst
+raim_top, repair in RVT and LVT   898ee7f  placed    -227.9    -16,908.5    +6.4        0.100     not routed  7,767       2026-12-20-placement-repair.rst
+raim_top, repair with SLVT        898ee7f  placed    -66.0     -224.7       +6.4        0.100     not routed  7,602       2026-12-20-placement-repair.rst
+raim_slice, flags at 650 ps       5fbe833  placed    +61.2     0            +11.5       0.100     not routed  4,843       2026-12-20-slice-flag-budget.rst
+raim_top, slice flags at 650 ps   5fbe833  placed    0.0       0            +11.3       0.099     not routed  7,964       2026-12-20-slice-flag-budget.rst
+================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
+
+.. image:: ../doc/images/raim_top_placed.png
+   :alt: raim_top after placement, the eight slices along the bottom and the macro pairs in the band
+
+.. image:: ../doc/images/raim_slice_placed.png
+   :alt: raim_slice after placement
