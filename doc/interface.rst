@@ -647,8 +647,15 @@ is written into the read-return buffer in cycles 9 to 12.
      - top
      - one word a cycle into read-return macro ``s``; line error register
 
-A slot is a read answer when some unmarked channel has all eight frames
-matching READ with the expected sequence number. Other slots are dropped.
+A channel answers a slot when all eight of its frames match READ with the
+expected sequence number and none of them is an ALIGN frame. An ALIGN frame
+carries no CRC, and at some slot counts its residue happens to equal ``K``
+of a READ. A slot is a read answer when more than half of the unmarked
+channels answer it. Other slots are dropped. One channel that is out of
+step, such as a chip that has just retrained, can therefore neither make nor
+hide a read answer. An answer slot is dropped, and its read never returned,
+only when three or more channels are marked or do not answer, and such a
+line could not be rebuilt anyway.
 
 Resets
 ------

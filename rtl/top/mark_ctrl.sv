@@ -65,13 +65,29 @@ module mark_ctrl (
   assign slot_valid = |err_valid;
 
   // Classify the slot
+  // ALIGN frames carry no CRC, and some slot counts give the residue of a
+  // READ, so a channel with an ALIGN frame never counts as answering. More
+  // than half of the unmarked channels must answer, so that one channel out
+  // of step can neither make nor hide a read answer.
   logic [4:0] unusable;
   logic [4:0] rebuild;
+  logic [4:0] answering;
+  logic [2:0] answer_count;
+  logic [2:0] unmarked_count;
   logic       slot_read;
   logic       two_unusable;
 
   assign unusable = mark | erased_any | align_any | chip_error_any;
-  assign slot_read = mark_seq_valid && (|(read_ok_all & ~mark));
+  assign answering = read_ok_all & ~align_any & ~mark;
+
+  always_comb begin
+    answer_count = '0;
+    for (int c = 0; c < 5; c++) begin
+      answer_count = answer_count + {2'd0, answering[c]};
+    end
+  end
+
+  assign slot_read = mark_seq_valid && ({answer_count, 1'b0} > {1'b0, unmarked_count});
 
   always_comb begin
     rebuild = '0;
@@ -122,11 +138,25 @@ module mark_ctrl (
   end
 
   // Combine the mark reasons
+  logic [4:0] mark_next;
+  logic [2:0] unmarked_next;
+
+  assign mark_next = channel_down | retraining | chip_error | seqr_mark | mark_force;
+
+  always_comb begin
+    unmarked_next = '0;
+    for (int c = 0; c < 5; c++) begin
+      unmarked_next = unmarked_next + {2'd0, !mark_next[c]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark <= '0;
+      unmarked_count <= 3'd5;
     end else begin
-      mark <= channel_down | retraining | chip_error | seqr_mark | mark_force;
+      mark <= mark_next;
+      unmarked_count <= unmarked_next;
     end
   end
 
