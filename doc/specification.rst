@@ -132,10 +132,26 @@ in the synthesized, placed and routed databases.
 Elastic buffer sizing
 ---------------------
 
-``ELASTIC_DEPTH`` is the sizing parameter that moves the area most. It is
-planned at 16 and accepted from 12 to 24 in steps of 4. The tolerated skew
-between lanes, lane and channel skew together, is ``ELASTIC_DEPTH - 4``
-words, so 12 words at the planned depth.
+``ELASTIC_DEPTH`` is the sizing parameter that moves the area most. It was
+planned at 16 and is accepted from 12 to 24 in steps of 4. The tolerated
+skew between lanes, lane and channel skew together, is
+``ELASTIC_DEPTH - 4`` words.
+
+The first synthesis of the slice gave these counts, and the design is set
+to the depth nearest the estimate of 24,000 cells a slice.
+
+=============  ===========  ==============
+Depth          Slice cells  Tolerated skew
+=============  ===========  ==============
+12 (chosen)    26,609       8 words
+16             27,468       12 words
+20             29,090       16 words
+24             29,552       20 words
+=============  ===========  ==============
+
+The depth is ``SLICE_ELASTIC_DEPTH`` in the package ``raim_code_pkg``, which
+both levels read, so that the slice is instantiated with no parameter
+override.
 
 The lane clocks differ in phase and wander, but not in long-term rate,
 because the buffer chips transmit from a reference shared with the

@@ -6,6 +6,10 @@ module raim_tb;
   import raim_pkg::*;
 
   // Register offsets
+  // Elastic buffer depth of the specification, and the skew it tolerates
+  localparam int ELASTIC_DEPTH = 12;
+  localparam int MAX_SKEW_WORDS = ELASTIC_DEPTH - 4;
+
   localparam logic [11:0] REG_ID            = 12'h000;
   localparam logic [11:0] REG_CTRL          = 12'h004;
   localparam logic [11:0] REG_STATUS        = 12'h008;
@@ -1595,8 +1599,8 @@ module raim_tb;
       "workload":   set_lanes(100.0, 3, 1'b0);
       "marked":     set_lanes(-100.0, 3, 1'b0);
       "errors":     set_lanes(200.0, 4, 1'b0);
-      "skew_slow":  set_lanes(-300.0, 12, 1'b1);
-      "skew_fast":  set_lanes(300.0, 12, 1'b1);
+      "skew_slow":  set_lanes(-300.0, MAX_SKEW_WORDS, 1'b1);
+      "skew_fast":  set_lanes(300.0, MAX_SKEW_WORDS, 1'b1);
       "reset_core": set_lanes(-200.0, 4, 1'b0);
       "reset_tx":   set_lanes(150.0, 4, 1'b0);
       "reset_lane": set_lanes(-150.0, 4, 1'b0);

@@ -3,7 +3,7 @@
 package raim_code_pkg;
 
   // Elastic buffer depth, the sizing parameter of both levels
-  localparam int SLICE_ELASTIC_DEPTH = 16;
+  localparam int SLICE_ELASTIC_DEPTH = 12;
 
   // Slot types in the CRC initial value
   localparam logic [2:0] TYPE_READ    = 3'd1;
