@@ -6,8 +6,9 @@ design work, and reviewed a second time after the first fixes. Each finding
 is a concrete case that the plan got wrong, worked through step by step. The
 plan was fixed for every finding, and the fix is part of the specification
 and of the interface specification. The last column says whether the run
-that covers a finding has been seen to pass. A run that is named but has not
-yet passed leaves the finding open.
+that covers a finding has been seen to pass, on commit ``ef5032e`` with
+sign-off's bench check. A run that is named but has not yet passed leaves
+the finding open.
 
 Bench runs are named by their ``test=`` plusarg. The model variants are
 described in *Protocol models*.
@@ -33,7 +34,7 @@ described in *Protocol models*.
        buffer entries.
      - ``test=skew_slow`` and ``test=skew_fast`` at ``ELASTIC_DEPTH - 4``
        words of skew, and the same runs at depths 12 and 24
-     - Fixed. Run open.
+     - Fixed. ``skew_slow`` and ``skew_fast`` pass at depths 12 and 16; depth 24 not run.
    * - DR-2
      - high
      - Nothing is sent downstream to align the chips after reset, so their
@@ -42,7 +43,7 @@ described in *Protocol models*.
        slice and sent until upstream ALIGN returns.
      - Every bench run, because the chip model locks only on downstream
        ALIGN (first ``test=workload``)
-     - Fixed. Run open.
+     - Fixed. Every run passes.
    * - DR-3
      - high
      - Identical ALIGN frames let deskew align only modulo five words. With
@@ -51,7 +52,7 @@ described in *Protocol models*.
      - ALIGN carries a slot count, and deskew matches the counts.
      - ``test=skew_slow`` and ``test=skew_fast``, with more than five words
        between lanes
-     - Fixed. Run open.
+     - Fixed. ``skew_slow`` and ``skew_fast`` pass.
    * - DR-4
      - high
      - A write of A and a read of A share one command group. The read reaches
@@ -60,7 +61,7 @@ described in *Protocol models*.
        read is never framed ahead of an earlier write to its line.
      - Command-ordering model (``NO_GROUP_CLOSE``), and ``test=ordering`` case
        ``M1``, also with the write's data late
-     - Fixed. Model passes, run open.
+     - Fixed. Model and ``ordering`` pass.
    * - DR-5
      - high
      - Channel 2 is marked and one slice has single-bit errors on channel 0
@@ -72,7 +73,7 @@ described in *Protocol models*.
        correct data.
      - ``test=errors`` with exactly this pattern, and the reference model test of
        the same pattern
-     - Fixed. Model test passes, run open.
+     - Fixed. Model test and ``errors`` pass.
    * - DR-6
      - high
      - A chip stops mid-line without ``rx_rst_n``. The lockstep pop waits
@@ -81,7 +82,7 @@ described in *Protocol models*.
        is declared down before any overflow, leaves the pop and marks its
        channel.
      - ``test=lane_stop``, with reads continuing through the rebuild
-     - Fixed. Run open.
+     - Fixed. ``lane_stop`` passes, after the stall rule was added.
    * - DR-7
      - high
      - ``rx_rst_n`` pulses mid-traffic. The lane loses its frame position and
@@ -91,7 +92,7 @@ described in *Protocol models*.
        the pop. It returns only through retraining, and the mark clears at a
        line boundary.
      - ``test=reset_lane``, checking every line and the lane's return
-     - Fixed. Run open.
+     - Fixed. ``reset_lane`` passes.
    * - DR-8
      - high
      - ``tx_rst_n`` or ``core_rst_n`` mid-slot. The FIFO sides reset apart,
@@ -103,7 +104,7 @@ described in *Protocol models*.
        first group not released.
      - ``test=reset_tx`` and ``test=reset_core`` (cases ``M2`` to ``M7``), and the
        command-ordering model
-     - Fixed. Model passes, runs open.
+     - Fixed. Model, ``reset_tx`` and ``reset_core`` pass.
    * - DR-9
      - high
      - A bit error on one downstream lane drops a read command at one chip.
@@ -114,7 +115,7 @@ described in *Protocol models*.
        Unmarked lines are parity-checked. A chip stores a WRITE frame that
        fails its CRC as uncorrectable.
      - ``test=errors``, corrupting one downstream command on one lane
-     - Fixed. Run open.
+     - Fixed. ``errors`` passes.
    * - DR-10
      - medium
      - ``phy_tx_data`` against the clock pin: a 350 ps tree with 5% derate,
@@ -125,7 +126,7 @@ described in *Protocol models*.
        300 ps.
      - Placed and routed timing of the ``phy_tx_`` outputs at SS, at the
        slice and at the top
-     - Fixed. Run open.
+     - Fixed. After placement at SS: slice ``tx_clk`` +209.6 ps, top +311.9 ps (estimates). Routed timing not run.
    * - DR-11
      - medium
      - The macro Liberty gives about 3 mW for each free-running clock port.
@@ -136,7 +137,7 @@ described in *Protocol models*.
        run over the macros, the feed pitch is stated, and the band grid is
        sized for about 6 mW a macro.
      - Sign-off IR check at the top with the activity of ``test=workload``
-     - Fixed. Run open.
+     - Fixed in the plan. Not run: no routed top yet.
    * - DR-12
      - medium
      - A core tree down the spine and back up to the slice pins, plus
@@ -146,7 +147,7 @@ described in *Protocol models*.
        M7. The plan is 300 ps to each slice pin and 250 ps inside.
      - The project's insertion and skew script on flat timing of both
        levels
-     - Fixed. Run open.
+     - Fixed in the plan. Not run: no clock tree yet.
    * - DR-13
      - low
      - A 350 ps lane tree is about 210 ps at FF, so each of the 640 receive
@@ -156,13 +157,13 @@ described in *Protocol models*.
        counted in the slice area.
      - Hold at FF on the ``phy_rx_`` inputs after the clock tree, with the
        padding cell count in the run record
-     - Fixed. Run open.
+     - Fixed in the plan. Not run: no clock tree yet.
    * - DR-14
      - low
      - The plan counted 85 PHY pins a slice, but there are 172.
      - Corrected in the plan.
      - Slice pin placement check (``scripts/check_floorplan.tcl``)
-     - Fixed. Run open.
+     - Fixed. The floorplan check passes on the placed slice.
    * - DR-15
      - high
      - A channel's mark clears when its retraining ends, while the chip
@@ -173,7 +174,7 @@ described in *Protocol models*.
        done and every read framed before its last write-back has returned.
      - Rebuild model (``NO_WRITE_HOLD``, ``CLEAR_MARK_AT_FRAMING``), and
        ``test=rebuild`` cases ``M10`` and ``M12``
-     - Fixed. Model passes, run open.
+     - Fixed. Model and ``reset_lane``, ``lane_stop`` and ``rebuild`` pass.
    * - DR-16
      - high
      - A chip that rejects a downstream frame has no way to say so, so a
@@ -182,7 +183,7 @@ described in *Protocol models*.
        ERROR slots, and its channel stays marked until it is retrained.
      - ``test=errors``, corrupting one downstream command, and the command-ordering
        model (a damaged group puts the chip in error mode until ALIGN)
-     - Fixed. Model passes, run open.
+     - Fixed. Model and ``errors`` pass.
    * - DR-17
      - high
      - The rebuild reads an uncorrectable line and writes it back as valid
@@ -191,7 +192,7 @@ described in *Protocol models*.
        channels 0 and 1.
      - Rebuild model (``NO_POISON_WRITEBACK``), and ``test=rebuild`` case
        ``M11``
-     - Fixed. Model passes, run open.
+     - Fixed. Model and ``rebuild`` pass.
    * - DR-18
      - high
      - ALIGN does not tell a chip whether to keep or drop its pending
@@ -201,7 +202,7 @@ described in *Protocol models*.
        core reset, and kept when a transmit reset restarts that training.
      - Command-ordering model (``NO_FLUSH``, ``RETRAIN_DROPS_FLUSH``), and
        ``test=reset_core`` cases ``M4`` and ``M6``
-     - Fixed. Model passes, run open.
+     - Fixed. Model, ``reset_core`` and ``reset_lane`` pass.
    * - DR-19
      - medium
      - A single-bit error fails the frame's CRC, so the frame is erased
@@ -211,7 +212,7 @@ described in *Protocol models*.
        only when its CRC signature explains the residue, and corrections are
        applied before the XOR.
      - Reference model tests and ``test=errors``
-     - Fixed. Model tests pass, run open.
+     - Fixed. Model tests and ``errors`` pass.
    * - DR-20
      - high
      - A stopped lane's buffer supplies words that were never written to a
@@ -220,4 +221,4 @@ described in *Protocol models*.
      - The slice takes a frame with any word popped before it was written as
        an erasure.
      - ``test=lane_stop`` and the reference model test of stale words
-     - Fixed. Model test passes, run open.
+     - Fixed. Model test and ``lane_stop`` pass.

@@ -67,7 +67,7 @@ training logic at the spine takes about 160 ps. The constraints assume two gate 
 ``link_train`` ANDs the started flags and compares the write counts of all 40 lanes in the same cycle (up to 14
 levels). Repair cannot make up the difference. The path needs either a register for each slice's flags and
 counts at the top's edge of that slice, ahead of the training logic, or a larger share of the cycle for the
-top on these ports. The second is recorded in ``2026-12-20-slice-flag-budget.rst``.
+top on these ports. The second is recorded in the record Slice flag budget.
 
 Unchecked
 ---------

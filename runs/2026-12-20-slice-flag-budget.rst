@@ -2,7 +2,7 @@ Slice flag budget
 =================
 
 After timing repair the top still missed ``core_clk`` by 66 ps, on paths from the slices' training and error
-flags into ``link_train`` and ``mark_ctrl`` (see ``2026-12-20-placement-repair.rst``). This run gave those flags
+flags into ``link_train`` and ``mark_ctrl`` (see the record Timing repair at placement). This run gave those flags
 a larger share of the cycle at the top.
 
 Diagnosis

@@ -34,7 +34,7 @@ Fix
 
 Timing repair was added to both placement stages, and every scan chain of the top now ends on a tail flop beside
 the scan pins (see the Scan section of the floorplan guide). The next run is recorded in
-``2026-12-20-placement-repair.rst``.
+the record Timing repair at placement.
 
 =====================  ============  ====================
 Figure                 This run      After the RTL cuts,

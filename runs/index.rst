@@ -16,6 +16,8 @@ raim_top, repair in RVT and LVT   898ee7f  placed    -227.9    -16,908.5    +6.4
 raim_top, repair with SLVT        898ee7f  placed    -66.0     -224.7       +6.4        0.100     not routed  7,602       2026-12-20-placement-repair.rst
 raim_slice, flags at 650 ps       5fbe833  placed    +61.2     0            +11.5       0.100     not routed  4,843       2026-12-20-slice-flag-budget.rst
 raim_top, slice flags at 650 ps   5fbe833  placed    0.0       0            +11.3       0.099     not routed  7,964       2026-12-20-slice-flag-budget.rst
+raim_slice, depth 12              ef5032e  placed    +60.0     0            +16.2       0.099     not routed  4,636
+raim_top, depth 12                ef5032e  placed    0.0       0            +6.3        0.099     not routed  7,909
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_placed.png
