@@ -1188,14 +1188,49 @@ module raim_tb;
     check_chip_commands("after transmit reset");
   endtask
 
+  // Reset one lane mid-traffic and wait for its channel to come back
+  task automatic reset_one_lane(input int lane);
+    int channel;
+    logic [11:0] down_register;
+    logic [31:0] down_bit;
+    logic [31:0] data;
+
+    channel = lane % 5;
+    down_register = lane < 32 ? REG_LANE_DOWN_LO : REG_LANE_DOWN_HI;
+    down_bit = 32'h1 << (lane % 32);
+    $display("raim_tb: reset of lane %0d at %0.3f ns", lane, $realtime);
+    rx_rst_n[lane] = 1'b0;
+    wait_register(down_register, down_bit, down_bit, 500.0, "lane down in reset");
+    ahb_read(REG_STATUS, data);
+    if (!data[8 + channel]) fail($sformatf("channel %0d not marked while lane %0d is in reset", channel, lane));
+    #10;
+    rx_rst_n[lane] = 1'b1;
+
+    // Check the lane stays down until its channel has retrained
+    ahb_read(down_register, data);
+    if ((data & down_bit) == 0) fail($sformatf("lane %0d no longer down right after its reset, before its channel retrained", lane));
+    ahb_read(REG_STATUS, data);
+    if (!data[8 + channel]) fail($sformatf("channel %0d unmarked right after the reset of lane %0d", channel, lane));
+
+    // Automatic retraining brings the lane back
+    wait_register(REG_STATUS, 32'h1F00, 32'h0, 10000.0, "lane return after reset");
+    check_no_faults("lane returned");
+    ahb_read(REG_IRQ_STATUS, data);
+    if (!data[0]) fail("IRQ_STATUS.lane_down not set by a lane reset");
+    ahb_write(REG_IRQ_STATUS, 32'h1);
+  endtask
+
   // Lane reset mid-traffic (DR-7)
   task automatic test_reset_lane();
     int lane;
     int channel;
+    int second_lane;
+    int second_channel;
     int corrected [5];
     int erased [5];
     int uncorrectable;
     logic [31:0] data;
+    logic [31:0] down_bit;
 
     make_pool(64, 32'h0070_0000, 1'b0);
     write_pool(64);
@@ -1207,25 +1242,23 @@ module raim_tb;
     #(real'($urandom_range(0, 5000)) / 1000.0);
     lane = $urandom_range(0, 39);
     channel = lane % 5;
-    $display("raim_tb: reset of lane %0d at %0.3f ns", lane, $realtime);
-    rx_rst_n[lane] = 1'b0;
-    wait_register(lane < 32 ? REG_LANE_DOWN_LO : REG_LANE_DOWN_HI, 32'h1 << (lane % 32), 32'h1 << (lane % 32), 500.0, "lane down in reset");
-    ahb_read(REG_STATUS, data);
-    if (!data[8 + channel]) fail($sformatf("channel %0d not marked while lane %0d is in reset", channel, lane));
-    #10;
-    rx_rst_n[lane] = 1'b1;
+    reset_one_lane(lane);
 
-    // Automatic retraining brings the lane back
-    wait_register(REG_STATUS, 32'h1F00, 32'h0, 10000.0, "lane return after reset");
-    check_no_faults("lane returned");
-    ahb_read(REG_IRQ_STATUS, data);
-    if (!data[0]) fail("IRQ_STATUS.lane_down not set by a lane reset");
+    // Reset a lane of a second channel, channel 3 unless the first was on it
+    second_channel = 3;
+    if (channel == 3) begin
+      second_channel = $urandom_range(0, 3);
+      if (second_channel == 3) second_channel = 4;
+    end
+    second_lane = 5 * $urandom_range(0, 7) + second_channel;
+    #300;
+    reset_one_lane(second_lane);
     #1000;
     stop_traffic();
     wait_idle(20000.0, "traffic after lane reset");
     #400;
 
-    // The returned channel is used again, not rebuilt
+    // The returned channels are used again, not rebuilt
     read_counters(corrected, erased, uncorrectable);
     read_back_pool("read back after lane reset");
     check_no_faults("after lane reset");
@@ -1236,7 +1269,31 @@ module raim_tb;
       read_counters(after_corrected, after_erased, after_uncorrectable);
       if (after_erased[channel] != erased[channel])
         fail($sformatf("channel %0d frames still erased after the lane returned", channel));
+      if (after_erased[second_channel] != erased[second_channel])
+        fail($sformatf("channel %0d frames still erased after the lane returned", second_channel));
     end
+
+    // Hold a lane in reset through a full training, which must fail and be retried
+    lane = 5 * $urandom_range(0, 7) + 2;
+    down_bit = 32'h1 << (lane % 32);
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    $display("raim_tb: full training with lane %0d held in reset at %0.3f ns", lane, $realtime);
+    rx_rst_n[lane] = 1'b0;
+    wait_register(lane < 32 ? REG_LANE_DOWN_LO : REG_LANE_DOWN_HI, down_bit, down_bit, 500.0, "lane down before training");
+    ahb_write(REG_CTRL, CTRL_RESET | 32'h1);
+    wait_register(REG_STATUS, 32'h2, 32'h2, 3000.0, "training failure with a lane held in reset");
+    ahb_read(REG_STATUS, data);
+    if (data[0]) fail($sformatf("STATUS.trained set while lane %0d is held in reset", lane));
+    ahb_read(REG_IRQ_STATUS, data);
+    if (!data[2]) fail("IRQ_STATUS.training_failure not set by a failed training");
+    ahb_read(lane < 32 ? REG_LANE_DOWN_LO : REG_LANE_DOWN_HI, data);
+    if ((data & down_bit) == 0) fail($sformatf("lane %0d not down while held in reset through a training", lane));
+    #200;
+    rx_rst_n[lane] = 1'b1;
+    wait_trained(20000.0);
+    wait_register(REG_STATUS, 32'h1F03, 32'h1, 5000.0, "training after the held lane reset");
+    read_back_pool("read back after the retried training");
+    check_no_faults("after the retried training");
   endtask
 
   // One channel's lane clocks stop mid-line (DR-6)
@@ -1245,7 +1302,12 @@ module raim_tb;
     logic [31:0] data;
     logic [31:0] down_lo;
     logic [31:0] down_hi;
+    int corrected [5];
+    int erased [5];
+    int uncorrectable;
+    int no_change [5];
 
+    for (int c = 0; c < 5; c++) no_change[c] = 0;
     make_pool(64, 32'h0080_0000, 1'b0);
     write_pool(64);
     wait_idle(20000.0, "first writes");
@@ -1275,6 +1337,9 @@ module raim_tb;
         #20;
       end
     end
+
+    // Count nothing while the stopped channel is marked and rebuilt
+    read_counters(corrected, erased, uncorrectable);
     #1500;
 
     // Restart and retrain the channel
@@ -1287,6 +1352,7 @@ module raim_tb;
     wait_idle(20000.0, "traffic after clock stop");
     read_back_pool("read back after clock stop");
     check_no_faults("after clock stop");
+    expect_counter_change(corrected, erased, uncorrectable, no_change, no_change, 0, "clock stop and retraining");
   endtask
 
   // Rebuild sequencer with live writes and reads to the same lines
