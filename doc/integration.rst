@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``raim_top`` is a hard block of about 500 x 175 um in ASAP7 that routes on
+``raim_top`` is a hard block of about 500 x 207 um in ASAP7 that routes on
 M1 to M7 and takes its supply on M7. The processor die carries two copies.
 Its PHY pins face the PHYs along the bottom edge, the cache side and the
 core clock enter on the top edge, and AHB-Lite and scan enter on the left.
@@ -12,8 +12,11 @@ interface*, and the sizes and places in *Floorplan*.
 Views
 -----
 
-The repository's Makefile builds every view from a clean checkout, from the
-routed database of the top.
+These are the views that the block is handed over with. The Makefile
+builds them from a clean checkout. At present it builds the slice's LEF and
+its Liberty at SS, TT and FF from the placed slice (``make views-slice``);
+the top's views, the GDS, the netlists with their parasitics and the final
+SDC follow once both levels are routed.
 
 .. list-table::
    :header-rows: 1
