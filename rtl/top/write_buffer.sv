@@ -90,12 +90,18 @@ module write_buffer (
   end
 
   // Place word c of macro s at bits 256s + 64c
+  // Write each word through a constant part-select. Yosys writes a variable
+  // offset here as a select at a negative index, which Verilator takes as index zero.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_data <= '0;
     end else if (data_valid) begin
       for (int s = 0; s < 8; s++) begin
-        slot_data[256*s + 64*data_word +: 64] <= read_data[64*s +: 64];
+        for (int c = 0; c < 4; c++) begin
+          if (data_word == 2'(c)) begin
+            slot_data[256*s + 64*c +: 64] <= read_data[64*s +: 64];
+          end
+        end
       end
     end
   end
