@@ -723,6 +723,56 @@ module raim_tb;
     end
   endtask
 
+  // Downstream frames the chips failed, outside transmit resets
+  int phase_corrected [5];
+  int phase_erased [5];
+  int phase_uncorrectable;
+  int phase_chip_faults [5];
+
+  function automatic int chip_fault_count(int c);
+    return chip_poisoned[c] + chip_dropped_groups[c] + chip_unknown_slots[c];
+  endfunction
+
+  // Start a phase with no injected fault
+  task automatic start_clean_phase();
+    read_counters(phase_corrected, phase_erased, phase_uncorrectable);
+    for (int c = 0; c < 5; c++) phase_chip_faults[c] = chip_fault_count(c);
+  endtask
+
+  // Check that the phase left no mark, lane down, count or failed frame
+  task automatic end_clean_phase(input string what);
+    int no_change [5];
+    for (int c = 0; c < 5; c++) no_change[c] = 0;
+    check_no_faults(what);
+    expect_counter_change(phase_corrected, phase_erased, phase_uncorrectable, no_change, no_change, 0, what);
+    for (int c = 0; c < 5; c++)
+      if (chip_fault_count(c) != phase_chip_faults[c])
+        fail($sformatf("%s: chip %0d failed %0d downstream frames or slots", what, c, chip_fault_count(c) - phase_chip_faults[c]));
+  endtask
+
+  // Retrain each channel in turn and read every lane once it has rejoined
+  task automatic retrain_each_channel(input string what);
+    logic [31:0] data;
+    real start;
+    for (int c = 0; c < 5; c++) begin
+      start_clean_phase();
+      // Vary the start pointer between retrainings
+      #(real'($urandom_range(0, 30000)) / 1000.0);
+      ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << (8 + c)));
+      start = $realtime;
+      forever begin
+        ahb_read(REG_STATUS, data);
+        if (data[8 + c] || data[16 + c]) break;
+        if ($realtime - start > 1000.0) fail($sformatf("%s: channel %0d never marked or retraining after retrain_ch", what, c));
+      end
+      wait_register(REG_STATUS, 32'h1F_1F00, 32'h0, 5000.0, $sformatf("%s: channel %0d rejoin", what, c));
+      for (int k = 0; k < 2; k++) push_read(pool[$urandom_range(0, pool.size() - 1)], EXPECT_CLEAN);
+      wait_idle(5000.0, $sformatf("%s: reads after channel %0d rejoined", what, c));
+      end_clean_phase($sformatf("%s: channel %0d retrained", what, c));
+    end
+    $display("raim_tb: %s: every channel retrained and rejoined clean", what);
+  endtask
+
   // Line format against the model's vectors
   logic [79:0] vectors [0:4095];
 
@@ -817,6 +867,7 @@ module raim_tb;
     logic [31:0] data;
 
     make_pool(512, 32'h0, 1'b0);
+    start_clean_phase();
     write_pool(128);
     wait_idle(20000.0, "first writes");
     $display("raim_tb: 128 lines written");
@@ -877,6 +928,7 @@ module raim_tb;
     end else begin
       check_no_faults("workload");
       check_counters_zero("workload");
+      end_clean_phase("workload");
       check_chip_commands("workload");
     end
   endtask
@@ -1043,11 +1095,13 @@ module raim_tb;
     traffic_write_percent = 30;
     traffic_delay_max = 3;
     make_pool(64, 32'h0030_0000, 1'b0);
+    start_clean_phase();
     run_traffic(300);
     wait_idle(20000.0, "traffic at maximum skew");
     read_back_pool("read back at maximum skew");
     check_no_faults("maximum skew");
     check_counters_zero("maximum skew");
+    end_clean_phase("maximum skew");
     expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS at maximum skew");
   endtask
 
@@ -1120,6 +1174,8 @@ module raim_tb;
     core_rst_n = 1'b1;
     last_progress_ns = $realtime;
     wait_trained(20000.0);
+    check_no_faults("right after core reset");
+    start_clean_phase();
     wait_idle(10000.0, "first read after core reset");
     if (ready_needs_flush) fail("cache ready never rose after core reset");
 
@@ -1138,11 +1194,14 @@ module raim_tb;
     candidates.delete();
     recent_writes.delete();
 
+    start_clean_phase();
     traffic_on = 1'b1;
     run_traffic(200);
     wait_idle(20000.0, "traffic after core reset");
     read_back_pool("read back after core reset");
     check_no_faults("after core reset");
+    end_clean_phase("traffic after core reset");
+    retrain_each_channel("after core reset");
   endtask
 
   // Transmit reset of one slice mid-traffic (DR-8)
@@ -1166,8 +1225,10 @@ module raim_tb;
 
   task automatic test_reset_tx();
     make_pool(64, 32'h0060_0000, 1'b0);
+    start_clean_phase();
     write_pool(64);
     wait_idle(20000.0, "first writes");
+    end_clean_phase("writes before transmit reset");
     traffic_write_percent = 40;
     traffic_delay_max = 6;
     traffic_background();
@@ -1260,8 +1321,10 @@ module raim_tb;
 
     // The returned channels are used again, not rebuilt
     read_counters(corrected, erased, uncorrectable);
+    start_clean_phase();
     read_back_pool("read back after lane reset");
     check_no_faults("after lane reset");
+    end_clean_phase("read back after lane reset");
     begin
       int after_corrected [5];
       int after_erased [5];
@@ -1409,6 +1472,7 @@ module raim_tb;
     wait_register(REG_STATUS, 32'h1F00, 32'h0, 2000.0, "mark release after rebuild");
     ahb_read(REG_REBUILD_POS, data);
     $display("raim_tb: rebuild done at %0.1f ns, REBUILD_POS %h", $realtime, data);
+    if (data != base + 32'd24) fail($sformatf("REBUILD_POS is %h after the rebuild, expected %h", data, base + 32'd24));
 
     // Every line now reads from all five chips with the parity check
     make_pool(24, base, 1'b1);
@@ -1416,6 +1480,7 @@ module raim_tb;
     read_back_pool("read back after rebuild");
     push_read(poisoned_line, EXPECT_ERROR);
     wait_idle(5000.0, "read of the poisoned line");
+    check_no_faults("after rebuild");
   endtask
 
   // Requests that meet on one line (DR-4)
@@ -1453,7 +1518,25 @@ module raim_tb;
     run_traffic(400);
     wait_idle(20000.0, "dense mix");
     ready_percent = 100;
+    start_clean_phase();
     read_back_pool("read back after dense mix");
+    end_clean_phase("dense mix");
+
+    // Hold the read return: exactly 32 reads are taken, then all return in order
+    begin
+      int accepted;
+      wait_idle(5000.0, "reads before the held return");
+      ready_percent = 0;
+      accepted = reads_accepted;
+      for (int k = 0; k < 40; k++) push_read(pool[k % 4], EXPECT_CLEAN);
+      #900;
+      if (reads_accepted - accepted != 32)
+        fail($sformatf("%0d reads taken while the read return was held, expected the 32 read-return lines", reads_accepted - accepted));
+      if (cache_req_ready) fail("cache_req_ready is 1 with every read-return line taken");
+      ready_percent = 100;
+      wait_idle(10000.0, "reads after the held return");
+      $display("raim_tb: read-return pool of 32 lines held and released");
+    end
   endtask
 
   // AHB registers and resets of the fabric and core
@@ -1520,6 +1603,20 @@ module raim_tb;
     if (ahb_irq) fail("ahb_irq still set after clearing");
     read_back_pool("read back after a one-line rebuild");
 
+    // Rebuild more lines than the read-return pool holds
+    make_pool(34, 32'h00C1_0000, 1'b1);
+    start_clean_phase();
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    ahb_write(REG_REBUILD_FIRST, pool[0]);
+    ahb_write(REG_REBUILD_LAST, pool[33]);
+    ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << 24) | (32'd1 << 28));
+    wait_register(REG_IRQ_STATUS, 32'h8, 32'h8, 10000.0, "long rebuild done");
+    expect_register(REG_REBUILD_POS, pool[33] + 32'd1, "REBUILD_POS after a long rebuild");
+    wait_register(REG_STATUS, 32'h1F04, 32'h0, 2000.0, "mark release after a long rebuild");
+    ahb_write(REG_IRQ_STATUS, 32'h8);
+    end_clean_phase("long rebuild");
+    make_pool(16, 32'h00C0_0000, 1'b1);
+
     // Fabric reset in a data phase, then a transfer in the first cycle after it
     ahb_write(REG_REBUILD_FIRST, 32'h1357_2468);
     @(posedge fabric_clk);
@@ -1577,9 +1674,14 @@ module raim_tb;
     if (!error && data != ID_VALUE) fail($sformatf("read right after core reset returned %h with OKAY", data));
     last_progress_ns = $realtime;
     wait_trained(20000.0);
+    check_no_faults("right after core reset");
+    check_counters_zero("right after core reset");
+    start_clean_phase();
     expect_register(REG_MARK_FORCE, 32'h0, "MARK_FORCE after core reset");
     expect_register(REG_REBUILD_FIRST, 32'h0, "REBUILD_FIRST after core reset");
     read_back_pool("read back after core reset");
+    end_clean_phase("read back after core reset");
+    retrain_each_channel("after core reset");
   endtask
 
   // Watchdog
