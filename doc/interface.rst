@@ -526,7 +526,8 @@ model implements it.
   (within 16) is a repeat after a resend and is ignored. A newer one is
   executed and sets the next expected number after it.
 * A frame whose CRC fails is dropped. A COMMAND slot in which any frame
-  fails its CRC is dropped whole, and none of its commands is executed.
+  fails its CRC, or carries a codeword with a non-zero syndrome, is dropped
+  whole, and none of its commands is executed.
 * A WRITE slot is stored for the write command of its sequence number, also
   when that command was ignored as a repeat, because a resend repeats the
   WRITE slots of a group whose data was cut. A WRITE slot with a failed frame

@@ -228,8 +228,10 @@ package buffer_chip_pkg;
         if (!writes[k].repeated) chip_missing_data[c_index]++;
       writes.delete();
 
+      // A frame that passes its CRC by chance, as garbage can after a
+      // transmit reset, still fails its check bits: drop the group then too
       damaged = 1'b0;
-      for (int s = 0; s < 8; s++) if (!ok[s]) damaged = 1'b1;
+      for (int s = 0; s < 8; s++) if (!ok[s] || (syndrome(frames[s][71:0]) != 8'h00)) damaged = 1'b1;
       if (error_mode) begin
         chip_ignored_groups[c_index]++;
         return;
@@ -244,8 +246,6 @@ package buffer_chip_pkg;
         command = frames[s][63:0];
         op = command[63:62];
         seq = command[61:57];
-        if (syndrome(frames[s][71:0]) != 8'h00)
-          report($sformatf("command frame of slot %0d lane %0d has check bits that do not match", count, s));
         if (command[56:32] != 25'h0)
           report($sformatf("command of slot %0d lane %0d has non-zero bits [56:32]", count, s));
         if (op == OP_NOP) continue;
