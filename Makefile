@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth-slice synth-top equiv-slice floorplan-slice pdn-slice place-slice views-slice \
+.PHONY: all synth-slice synth-top equiv-slice floorplan-slice pdn-slice place-slice cts-slice route-slice gds-slice views-slice \
         floorplan-top pdn-top place-top tool-versions clean-slice clean-top model \
         place-slice-ci check-ci-cases early-slice early-top check-floorplan synth-slice-depths
 
@@ -85,6 +85,9 @@ equiv-slice: synth-slice
 SLICE_STAGE_ENV = DESIGN=raim_slice BUILD_DIR=$(SLICE_DIR) NETLIST=$(SLICE_DIR)/synth.v \
   SDC_FILE=constraints/raim_slice.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
+# Stream the final layout with the kit's cell layouts
+GDS_MERGE = PLATFORM_DIR=$(PLATFORM_DIR) $(or $(PYTHON_EXE),python3) flow/common/merge_gds.py
+
 floorplan-slice: synth-slice
 	$(call stage,$(SLICE_DIR)/floorplan.stamp,flow/slice/floorplan.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/synth.v,\
 	  $(SLICE_DIR)/floorplan.odb,\
@@ -104,6 +107,40 @@ place-slice: pdn-slice
 	  || { tail -20 $(SLICE_DIR)/place.log; false; })
 	@grep -A12 -E '^clock +wns_ps' $(SLICE_DIR)/place.log
 	$(call picture,$(SLICE_DIR)/placed.def,$(SLICE_DIR)/placed.png,0.05,)
+
+# Slice clock trees, routing and GDS
+cts-slice: place-slice
+	$(call stage,$(SLICE_DIR)/cts.stamp,flow/slice/cts.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/placed.odb,\
+	  $(SLICE_DIR)/cts.odb,\
+	  $(SLICE_STAGE_ENV) $(PNR_RUN) flow/slice/cts.tcl > $(SLICE_DIR)/cts.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/cts.log; false; })
+	@for report in setup hold shift_hold_SS shift_hold_FF cells; do cat $(SLICE_DIR)/reports/cts_$$report.txt; done
+
+route-slice: cts-slice
+	$(call stage,$(SLICE_DIR)/route.stamp,flow/slice/route.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/cts.odb,\
+	  $(SLICE_DIR)/routed.odb,\
+	  $(SLICE_STAGE_ENV) $(PNR_RUN) flow/slice/route.tcl > $(SLICE_DIR)/route.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/route.log; false; })
+	@for report in setup hold shift_hold_SS shift_hold_FF; do cat $(SLICE_DIR)/reports/route_$$report.txt; done
+	@grep -E '^Total +[0-9]+ +[0-9]+ |^(antenna|drc) ' $(SLICE_DIR)/route.log
+
+gds-slice: route-slice
+	$(call stage,$(SLICE_DIR)/finish.stamp,flow/slice/finish.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/routed.odb,\
+	  $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds,\
+	  { $(SLICE_STAGE_ENV) $(PNR_RUN) flow/slice/finish.tcl > $(SLICE_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/finish.log; false; }; } && \
+	  { $(GDS_MERGE) $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds > $(SLICE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/gds.log; false; }; } && \
+	  for mode in func shift; do for corner in SS FF; do \
+	    $(SLICE_STAGE_ENV) MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/common/timing.tcl \
+	      > $(SLICE_DIR)/final_timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/final_timing_$${mode}_$$corner.log; exit 1; }; \
+	  done; done)
+	@for report in func_SS_setup func_FF_hold shift_SS_hold shift_FF_hold; do \
+	  echo "$$report"; cat $(SLICE_DIR)/reports/final_$$report.txt; done
+	@cat $(SLICE_DIR)/reports/final_cells.txt
+	@tail -1 $(SLICE_DIR)/gds.log
+	$(call picture,$(SLICE_DIR)/final.def,$(SLICE_DIR)/final.png,0.05,)
 
 # Slice views for the top, one corner a session
 views-slice: place-slice

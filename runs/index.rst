@@ -6,6 +6,11 @@ derates and the constraints' uncertainty (0.0 is a lockup latch that borrows exa
 density overflow of global placement. Area is the cell area of the level's own cells. The commit is the one the
 run was made from. Records of runs that decided something are linked in the last column.
 
+From the clock tree stage on, clocks are propagated, and hold is the worst of the functional mode at FF and
+scan shift at SS and FF. Overflow is then that of global routing in tracks. Routed and final rows use extracted
+wires, and final rows one session for each mode and corner. The hold margin row was read in the functional
+mode alone.
+
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 Run                               Commit   Stage     WNS (ps)  TNS (ps)     Hold (ps)   Overflow  DRC         Area (um²)  Record
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
@@ -18,6 +23,11 @@ raim_slice, flags at 650 ps       5fbe833  placed    +61.2     0            +11.
 raim_top, slice flags at 650 ps   5fbe833  placed    0.0       0            +11.3       0.099     not routed  7,964       2026-12-20-slice-flag-budget.rst
 raim_slice, depth 12              ef5032e  placed    +60.0     0            +16.2       0.099     not routed  4,636
 raim_top, depth 12                ef5032e  placed    0.0       0            +6.3        0.099     not routed  7,909
+raim_slice, functional trees      e025606  final     +38.0     0            -202.4      0         0           4,781       2026-12-20-slice-routed.rst
+raim_slice, hold margin 15 ps     e025606  final     +37.5     0            +7.9        0         0           4,813       2026-12-20-slice-routed.rst
+raim_slice, clock trees           e025606  cts       +39.7     0            +10.0       not read  not routed  4,769       2026-12-20-slice-routed.rst
+raim_slice, routed                e025606  routed    +48.2     0            +7.4        0         0           4,769       2026-12-20-slice-routed.rst
+raim_slice, final                 e025606  final     +48.0     0            +7.4        0         0           4,769       2026-12-20-slice-routed.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_placed.png

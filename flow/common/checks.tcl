@@ -2,8 +2,8 @@
 
 set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
-# Read constraints and fail on any query that matches nothing
-proc read_sdc_strict {file} {
+# Read constraints, into a mode if one is named, and fail on any query that matches nothing
+proc read_sdc_strict {file {mode ""}} {
   global query_commands unmatched_queries
   set unmatched_queries {}
   foreach command $query_commands {
@@ -17,7 +17,8 @@ proc read_sdc_strict {file} {
       return $result
     }]
   }
-  set status [catch {read_sdc $file} message]
+  set option [expr {$mode eq "" ? {} : [list -mode $mode]}]
+  set status [catch {read_sdc {*}$option $file} message]
   foreach command $query_commands {
     rename $command {}
     rename strict_$command $command
@@ -129,13 +130,14 @@ proc check_supplies {report} {
   puts "supplies: every supply pin connected, VDD and VSS grids whole"
 }
 
-# Write setup slack per clock
-proc report_clock_slacks {report} {
+# Write setup slack per clock, or hold slack with min, at one corner if one is named
+proc report_clock_slacks {report {delay max} {corner ""}} {
+  set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
   set stream [open $report w]
   puts $stream [format "%-16s %10s %12s %10s" clock wns_ps tns_ps failing]
   foreach clock [get_clocks *] {
     set name [get_name $clock]
-    set ends [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths -path_group $name -path_delay $delay {*}$option -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
     set worst ""
     set tns 0.0
     set failing 0
@@ -200,4 +202,72 @@ proc report_cell_mix {report} {
   set stream [open $report]
   puts -nonewline [read $stream]
   close $stream
+}
+
+# Print insertion delay and skew per clock at each corner
+# The derates are taken off first, so that the skew is the tree's own, and the session times without them after.
+proc report_clock_trees {corners} {
+  unset_timing_derate
+  foreach corner $corners {
+    puts "clock trees at $corner"
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1
+  }
+}
+
+# Return the router's rule violations, written to a report
+proc count_drc {report} {
+  drt::check_drc -output_file $report
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  if {$category eq "NULL" || $category eq ""} {
+    fail "the rule check stored no markers"
+  }
+  return [$category getMarkerCount]
+}
+
+# Read each mode's constraints, the first mode into the corners and each other mode into scenes of its own
+proc read_modes {modes corners} {
+  set main [lindex $modes 0]
+  foreach {mode file} $modes {
+    read_sdc_strict $file $mode
+    if {$mode ne $main} {
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [kit_liberty_files $corner]
+      }
+    }
+  }
+  set_mode $main
+}
+
+# Read each mode's constraints again once the trees are built
+# The port delays follow the mean clock arrival, which only a built tree gives.
+proc reread_modes {modes} {
+  set ::clock_tree_built 1
+  foreach {mode file} $modes {
+    read_sdc -mode $mode $file
+  }
+  set_mode [lindex $modes 0]
+}
+
+# Return the worst slack over every scene of every mode
+proc worst_slack_all {delay} {
+  set worst ""
+  foreach scene [sta::scenes] {
+    set slack [worst_slack -$delay -scene [$scene name]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Write setup at SS and hold at FF in the functional mode, and hold at both corners in shift
+proc report_stage_slacks {stage} {
+  global report_dir
+  report_clock_slacks $report_dir/${stage}_setup.txt max SS
+  report_clock_slacks $report_dir/${stage}_hold.txt min FF
+  set_mode shift
+  report_clock_slacks $report_dir/${stage}_shift_hold_SS.txt min shift_SS
+  report_clock_slacks $report_dir/${stage}_shift_hold_FF.txt min shift_FF
+  set_mode func
 }

@@ -31,20 +31,35 @@ proc read_stage {name corner} {
   read_db $build_dir/$name.odb
 }
 
-# Read the Liberty of one corner
-proc read_kit_liberty {corner} {
+# Return the Liberty files of one corner
+proc kit_liberty_files {corner} {
   global platform_dir
   set lib_dir $platform_dir/lib/NLDM
+  set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {SIMPLE AO OA} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  read_liberty $lib_dir/fakeregfile_128x64.lib
-  foreach lib [env_list EXTRA_LIBS] {
-    read_liberty $lib
+  lappend files $lib_dir/fakeregfile_128x64.lib
+  return [concat $files [env_list EXTRA_LIBS]]
+}
+
+# Read the Liberty of one corner, into a named timing corner if one is given
+proc read_kit_liberty {corner {timing_corner ""}} {
+  set option [expr {$timing_corner eq "" ? {} : [list -corner $timing_corner]}]
+  foreach file [kit_liberty_files $corner] {
+    read_liberty {*}$option $file
+  }
+}
+
+# Read the Liberty of several corners, each as a timing corner of its own
+proc read_kit_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_kit_liberty $corner $corner
   }
 }
 

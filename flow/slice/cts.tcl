@@ -1,0 +1,58 @@
+# Slice clock trees
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/checks.tcl
+
+# Read both corners and both modes
+# Hold is repaired in scan shift as well, where scan_clk reaches every register through the clock muxes.
+set corners {SS FF}
+set modes [list func [env_or SDC_FILE constraints/raim_slice.func.sdc] \
+  shift [env_or SHIFT_SDC_FILE constraints/raim_slice.shift.sdc]]
+read_kit_corners $corners
+read_db $build_dir/placed.odb
+read_modes $modes $corners
+set_layout_rules M6
+
+# Buffer the input ports
+# Sign-off wants a buffer between every switching input and its logic, and the repairs leave these in place.
+buffer_ports -inputs
+# The core clock port feeds its clock mux directly, and buffer_ports leaves clock inputs out.
+insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name core_clk_port
+detailed_placement
+
+# Build the trees
+# With the shift mode loaded, scan_clk gets a tree to the clock muxes that is balanced with the trees behind them.
+estimate_parasitics -placement
+clock_tree_synthesis
+
+# Time the built trees
+reread_modes $modes
+estimate_parasitics -placement
+report_clock_slacks $report_dir/cts_slack_before.txt
+
+# Repair setup in RVT and LVT
+repair_timing -setup -setup_margin [env_or SETUP_MARGIN 10]
+
+# Repair what still misses with SLVT as well
+if {[worst_slack_all max] < 0} {
+  unset_dont_use [get_lib_cells *_SL]
+  repair_timing -setup
+  set_dont_use [get_lib_cells *_SL]
+}
+
+# Repair hold in both modes at both corners
+# The margin covers the few picoseconds by which hold inside the slice reads worse in flat timing with the top.
+repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10]
+
+# Legalize and save
+detailed_placement
+check_placement -verbose
+save_stage cts
+
+# Report timing with the trees
+estimate_parasitics -placement
+report_stage_slacks cts
+report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > $report_dir/cts_paths.txt
+report_cell_mix $report_dir/cts_cells.txt
+report_clock_trees $corners
