@@ -11,15 +11,19 @@ macros for the write and read-return buffers.
 
 <img src="doc/images/raim_top_placed.png" width="560" alt="raim_top after placement: eight slices along the bottom edge, split by the keep-out, macro pairs in the band above">
 
-The design is not signed off. It has been carried through placement at both
-levels; clock trees, routing, GDS and sign-off have not been run yet.
+The design is not signed off. Both levels are placed, and the slice has
+been carried through clock trees and routing to GDS, where sign-off's
+layout, timing and deck checks pass; the top has no clock tree or routing
+yet.
 
 ## Targets and results
 
-Figures come from commit `ef5032e`. Placement figures are at SS with ideal
-clocks, 5% derates and the specification's uncertainty, after timing repair;
-the macros have a typical-only timing view, so figures that touch them are
-estimates. The run records are in [runs/](runs/index.rst).
+Placement figures come from commit `ef5032e`, routed slice figures from
+commit `e025606` with the stages of `0bf7757`. Placement figures are at SS
+with ideal clocks, 5% derates and the specification's uncertainty, after
+timing repair; the macros have a typical-only timing view, so top figures
+that touch them are estimates. The run records are in
+[runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,10 +36,12 @@ estimates. The run records are in [runs/](runs/index.rst).
 | Slice utilization | 58% | 58.8% (57.3% sized before scan) | placement |
 | Channels between slices | at most 10 um | met | `make check-floorplan` |
 | Die | about 3:1 | 500.3 x 207.4 um, 2.41:1 | top floorplan |
-| Core insertion and skew | 595 ps, 100 ps | not measured: no clock tree yet | |
-| Lane and transmit insertion and skew | 350 ps, 80 ps | not measured | |
-| Gray buses | 150 ps skew, 500 ps to the synchronizer | not measured: not routed | |
-| Static IR drop | 1% slice, 2% top | not measured | |
+| Routed slice, setup at SS and hold at FF | no negative slack | +48.0 ps and +7.4 ps; sign-off reads +66.4 ps and +5.3 ps | `make gds-slice`, sign-off layout, timing and decks |
+| Routed slice, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass | same |
+| Core insertion and skew | 595 ps, 100 ps across all partitions | inside the slice 265 to 292 ps, skew 33 ps; the top has no tree yet | routed slice |
+| Lane and transmit insertion and skew | 350 ps, 80 ps | lane trees 138 to 178 ps, tx_clk 96 to 115 ps, skew at most 31 ps (slice) | routed slice |
+| Gray buses | 150 ps skew, 500 ps to the synchronizer | not measured: the report script is not written yet | |
+| Static IR drop | 1% slice, 2% top | not measured: sign-off power and ir not run | |
 
 ## What is closed and what is open
 
@@ -48,15 +54,22 @@ Closed at this commit:
   twelve runs pass under sign-off's bench check (seeds 1 to 5 also pass).
 * Synthesis, equivalence of the slice netlist with its RTL, floorplan, power
   grid, scan swap and stitch, and timing-driven placement of both levels.
+* The slice's clock trees, routing and GDS (`make gds-slice`).
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
 
-* Mutants do not run yet: the RTL as the mutant flow reads it fails the
-  workload run before any mutant is drawn.
+* The top's mutant draw catches 20 of 30 (85% needed) and 13 of 20 in
+  control logic (70% needed); most survivors sit in one slice or one lane
+  that no fault run reaches. The slice's draw passes (27 of 30, 18 of 20).
 * The cell counts lie above the plan (slice +11%, top 2.5 times), so the
   die is 2.41:1 rather than about 3:1.
-* Clock trees, routing, GDS, the hand-off views, coverage and every layout
-  and timing sign-off check are not run yet.
+* Retraining a channel right after a transmit-reset training leaves all
+  five channels marked. The failing case is kept in
+  `tests/cases/reset_tx_retrain.patch`; the cause is not found.
+* The top's clock tree, routing and GDS, the hand-off views built from the
+  routed levels, coverage, flat timing and the own scripts for Gray buses,
+  insertion, scan shift and four-state reset are not run yet. The slice's
+  core tree is 15 to 42 ps over the 250 ps planned inside a slice.
 
 ## Using the repository
 
