@@ -58,7 +58,7 @@ Closed at this commit:
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
 
-* The top's mutant draw catches 20 of 30 (85% needed) and 13 of 20 in
+* The top's mutant draw catches 21 of 30 (85% needed) and 13 of 20 in
   control logic (70% needed); most survivors sit in one slice or one lane
   that no fault run reaches. The slice's draw passes (27 of 30, 18 of 20).
 * The cell counts lie above the plan (slice +11%, top 2.5 times), so the
