@@ -564,12 +564,22 @@ and waits until every outstanding read has returned. A training after a core
 reset keeps ``flush`` set until it ends, also when a transmit reset restarts
 it, so that no chip answers a read from before the core reset.
 
-After a transmit reset alone, only the downstream direction is retrained.
-The top sends ALIGN without ``flush`` on all 40 downstream lanes and leaves
-the upstream lanes in the pop, so that read answers already on their way are
-kept. The upstream ALIGN slots that the chips return pass through the pop
-and are dropped as slots that are not read answers. Training ends when every
-lane has delivered an upstream ALIGN.
+After a transmit reset alone, the downstream direction is retrained first.
+The top sends ALIGN without ``flush`` or ``seq_load`` on all 40 downstream
+lanes and leaves the upstream lanes in the pop, so that read answers already
+on their way are kept. The upstream ALIGN slots that the chips return pass
+through the pop and are dropped as slots that are not read answers. Once
+every live lane has delivered an upstream ALIGN, all answers sent before the
+reset have been popped.
+
+The reset moves the downstream slot count against the pop, and the chips
+take their upstream count from it again, so the count of the popped slot is
+no longer known. The top therefore recounts the live lanes. It keeps sending
+the same ALIGN and deskews the live lanes as in a full training, with a new
+target ``T``. Lanes that were down stay down and are not waited for. The
+chips keep their pending answers and send them once ALIGN ends. Training
+ends when every live lane has started. A retrain request made during the
+recount is carried out after it.
 
 Credit pop
 ~~~~~~~~~~
@@ -686,8 +696,8 @@ register uses synchronous reset from that synchronizer.
      - Clears both sides of slice ``s``'s five transmit FIFOs, each side's
        reset synchronized into the other. While in reset or empty each FIFO
        sends 0x0000, which is not a valid frame. After release the downstream
-       direction of every channel retrains without ``flush`` and sending
-       resumes from the first group not released.
+       direction of every channel retrains without ``flush``, the live lanes
+       are recounted, and sending resumes from the first group not released.
 
 No port accepts a transfer while the logic behind it is in reset.
 

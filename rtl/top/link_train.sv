@@ -84,6 +84,7 @@ module link_train #(
 
   logic [4:0]  settle_count;
   logic        full_training;
+  logic        recount;
   logic        link_live;
   logic [15:0] target;
   logic [5:0]  start_ptr;
@@ -96,6 +97,7 @@ module link_train #(
   logic        pop;
 
   logic [39:0] live;
+  logic [39:0] start_lanes;
   logic [4:0]  retrain_pending;
   logic [4:0]  retrain_group;
   logic [4:0]  reset_seen;
@@ -128,6 +130,9 @@ module link_train #(
     end
   end
 
+  // Lanes that must start, only the live ones in a recount
+  assign start_lanes = recount ? live : '1;
+
   // Trust started flags only once they have held for four cycles
   // A lane's started flag reaches the core about two cycles ahead of the
   // write count loaded with its start pointer, and a previous training's
@@ -145,7 +150,7 @@ module link_train #(
         channel_started_history[k] <= '0;
       end
     end else begin
-      all_started_history <= {all_started_history[1:0], &lane_started};
+      all_started_history <= {all_started_history[1:0], &(lane_started | ~start_lanes)};
       channel_started_history[0] <= channel_started;
       channel_started_history[1] <= channel_started_history[0];
       channel_started_history[2] <= channel_started_history[1];
@@ -153,7 +158,7 @@ module link_train #(
   end
 
   assign arm_settled = (arm_count == 4'(ARM_SETTLE_CYCLES - 1));
-  assign all_started = arm_settled && (&lane_started) && (&all_started_history);
+  assign all_started = arm_settled && (&(lane_started | ~start_lanes)) && (&all_started_history);
   assign channel_started_stable = channel_started & channel_started_history[0] & channel_started_history[1] & channel_started_history[2];
 
   // Mask of the lanes of a set of channels
@@ -197,7 +202,7 @@ module link_train #(
 
   always_comb begin
     if (train_state == TRAIN_ARM) begin
-      pop_lanes = '1;
+      pop_lanes = start_lanes;
     end else begin
       pop_lanes = live;
     end
@@ -275,7 +280,7 @@ module link_train #(
     if (!rst_n) begin
       live_1 <= '0;
     end else begin
-      live_1 <= live & ~lane_reset;
+      live_1 <= live & ~lane_reset & {40{link_live}};
     end
   end
 
@@ -358,8 +363,10 @@ module link_train #(
   assign slot_lead_bad = (slot_lead == 16'd0) || (slot_lead > 16'(MAX_SLOT_LEAD));
 
   // Training requests
-  // A transmit reset during a full training restarts it. Otherwise only the
-  // downstream direction retrains, with the pop left running.
+  // A transmit reset during a full training restarts it. Otherwise the
+  // downstream direction retrains first, with the pop left running, and the
+  // live lanes are then recounted. A retrain request waits for the recount,
+  // because the chips still hold answers that seq_load would drop.
   logic [7:0]  tx_reset_prev;
   logic        tx_reset_rise;
   logic        full_restart;
@@ -381,7 +388,7 @@ module link_train #(
   end
 
   assign tx_reset_rise = |(slice_tx_reset & ~tx_reset_prev);
-  assign full_restart = full_training && (tx_reset_rise || ctrl_retrain);
+  assign full_restart = full_training && (tx_reset_rise || (ctrl_retrain && !recount));
   assign downstream_request = link_live && tx_reset_rise;
 
   // Collect upstream ALIGN frames lane by lane
@@ -442,6 +449,7 @@ module link_train #(
       settle_count <= '0;
       drain_count <= '0;
       retrain_queued <= 1'b0;
+      recount <= 1'b0;
       downstream_start <= '0;
       dsk_clear <= 1'b0;
       tx_rewind <= 1'b0;
@@ -451,7 +459,7 @@ module link_train #(
     end else begin
       dsk_clear <= 1'b0;
       tx_rewind <= 1'b0;
-      if (ctrl_retrain && link_live) begin
+      if (ctrl_retrain && (link_live || recount)) begin
         retrain_queued <= 1'b1;
       end
       if (full_restart) begin
@@ -470,7 +478,9 @@ module link_train #(
           TRAIN_START: begin
             dsk_clear <= 1'b1;
             settle_count <= '0;
-            retrain_queued <= 1'b0;
+            if (!recount) begin
+              retrain_queued <= 1'b0;
+            end
             train_state <= TRAIN_SETTLE;
           end
           TRAIN_SETTLE: begin
@@ -481,9 +491,10 @@ module link_train #(
           end
           TRAIN_ARM: begin
             if (full_done) begin
-              train_state <= TRAIN_UP;
+              train_state <= retrain_queued ? TRAIN_DRAIN : TRAIN_UP;
               train_align_all <= 1'b0;
               train_flush <= 1'b0;
+              recount <= 1'b0;
               link_up <= 1'b1;
             end else if (full_fail) begin
               train_state <= TRAIN_START;
@@ -506,12 +517,15 @@ module link_train #(
               drain_count <= drain_count + 5'd1;
             end
           end
+          // Recount the live lanes once the answers sent before the reset
+          // have been popped. The chips take their upstream count from the
+          // moved downstream count again, and a channel retraining needs the
+          // count of the popped slot.
           TRAIN_DOWNSTREAM: begin
             drain_count <= '0;
             if (downstream_done) begin
-              train_state <= retrain_queued ? TRAIN_DRAIN : TRAIN_UP;
-              train_align_all <= 1'b0;
-              link_up <= 1'b1;
+              train_state <= TRAIN_START;
+              recount <= 1'b1;
             end else if (downstream_fail) begin
               downstream_start <= slot_count;
             end
@@ -525,7 +539,7 @@ module link_train #(
   end
 
   assign hold_commands = (train_state == TRAIN_DRAIN);
-  assign train_seq_load = (train_state != TRAIN_DOWNSTREAM);
+  assign train_seq_load = (train_state != TRAIN_DOWNSTREAM) && !recount;
 
   // Channel retraining requests
   logic [4:0] auto_request;
@@ -535,7 +549,7 @@ module link_train #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= '0;
-    end else if (full_training) begin
+    end else if (full_training && !recount) begin
       reset_seen <= '0;
     end else begin
       reset_seen <= channel_reset;
@@ -557,7 +571,7 @@ module link_train #(
       hold_writes <= 1'b0;
     end else if (channel_abort) begin
       channel_state <= CHANNEL_IDLE;
-      if (full_training) begin
+      if (full_training && !recount) begin
         retrain_pending <= '0;
       end else begin
         retrain_pending <= retrain_pending | retrain_group | ctrl_retrain_ch | auto_request;
@@ -671,7 +685,10 @@ module link_train #(
   always_comb begin
     live_next = live;
     lane_down_next = lane_down;
-    if (full_training) begin
+    if (full_training && recount) begin
+      live_next = live & ~lane_reset;
+      lane_down_next = lane_down | lane_reset;
+    end else if (full_training) begin
       live_next = '0;
       lane_down_next = lane_reset;
       if (full_done) begin
@@ -692,7 +709,7 @@ module link_train #(
         lane_down_next = lane_down_next | lanes_of(retrain_group);
       end
     end
-    if (full_restart) begin
+    if (full_restart && !recount) begin
       live_next = '0;
     end
   end
