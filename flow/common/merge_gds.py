@@ -2,6 +2,7 @@
 
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -26,6 +27,10 @@ def main():
     cell_lefs = sorted(glob.glob(os.path.join(platform_dir, "lef/asap7sc7p5t_28_*_1x_220121a.lef")))
     if not cell_gds or not cell_lefs:
         fail(f"no cell layouts or cell LEFs in {platform_dir}")
+    # Hardened blocks add their own layouts and abstracts
+    # Relative paths would count from the DEF's folder.
+    cell_gds += [os.path.abspath(path) for path in os.environ.get("EXTRA_GDS", "").split()]
+    cell_lefs += [os.path.abspath(path) for path in os.environ.get("EXTRA_LEFS", "").split()]
     technology = db.Technology()
     technology.load(os.path.join(platform_dir, "KLayout/asap7.lyt"))
     options = technology.load_layout_options
@@ -46,10 +51,14 @@ def main():
             layout.prune_cell(cell.cell_index(), -1)
 
     # Fail on a cell without a layout
+    # The register-file macros of the kit have an abstract and no layout, so they stay empty cells, named in
+    # ALLOW_EMPTY.
+    allowed = re.compile(os.environ.get("ALLOW_EMPTY", "^$"))
     empty = sorted(
         layout.cell(index).name
         for index in top.each_child_cell()
-        if layout.cell(index).is_empty() or layout.cell(index).is_ghost_cell()
+        if (layout.cell(index).is_empty() or layout.cell(index).is_ghost_cell())
+        and not allowed.fullmatch(layout.cell(index).name)
     )
     if empty:
         fail(f"{len(empty)} cells have no layout: {' '.join(empty[:10])}")

@@ -44,6 +44,10 @@ proc kit_liberty_files {corner} {
     lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   lappend files $lib_dir/fakeregfile_128x64.lib
+  # Hardened blocks' views, one a corner, with CORNER in the path standing for the corner
+  foreach pattern [env_list BLOCK_LIBS] {
+    lappend files [string map [list CORNER $corner] $pattern]
+  }
   return [concat $files [env_list EXTRA_LIBS]]
 }
 

@@ -5,11 +5,13 @@ source $flow_dir/common/setup.tcl
 source $flow_dir/common/scan.tcl
 
 set corner [env_or CORNER SS]
-set stage [env_or VIEW_STAGE placed]
+set stage [env_or VIEW_STAGE final]
 read_kit_liberty $corner
 read_db $build_dir/$stage.odb
 
 # Read the constraints without port drivers and with the reset removal checks
+# A stage after the tree is timed with propagated clocks, so that the arcs carry the insertion inside the block.
+set ::clock_tree_built [expr {$stage in {cts global_route routed final}}]
 set ::env(SDC_FOR_VIEW) 1
 read_sdc [env_or SDC_FILE constraints/$design.func.sdc]
 set_layout_rules [env_or TOP_LAYER M6]
@@ -54,7 +56,13 @@ proc reset_ports {} {
 }
 
 # Write the abstract and the timing model of this corner
-estimate_parasitics -placement
+# A routed stage carries its extracted parasitics; a placed one is estimated.
+set spef [env_or VIEW_SPEF ""]
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 set model $build_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $model

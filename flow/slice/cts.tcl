@@ -23,8 +23,16 @@ detailed_placement
 
 # Build the trees
 # With the shift mode loaded, scan_clk gets a tree to the clock muxes that is balanced with the trees behind them.
+# Trees are built in SLVT buffers. In RVT the slice's core tree took 265 to 292 ps at SS, and the top's 590 ps
+# to its own registers, against 595 ps for the two together.
 estimate_parasitics -placement
-clock_tree_synthesis
+set tree_buffers [env_or CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+unset_dont_use $tree_buffers
+# The builder spends skew on data paths unless bounded. The specification allows 100 ps across the top and all
+# slices together, so each level's tree keeps to 40 ps.
+clock_tree_synthesis -buf_list $tree_buffers -root_buf [env_or CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL] \
+  -max_skew [env_or CTS_MAX_SKEW 40]
+set_dont_use $tree_buffers
 
 # Time the built trees
 reread_modes $modes

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/checks.tcl
+source $flow_dir/finish/port_nets.tcl
 
 # Read both corners with the built trees
 set corners {SS FF}
@@ -38,7 +39,9 @@ if {$drc_count != 0 || $antenna_count != 0} {
 }
 
 # Save the final layout
+rename_port_named_nets
 save_stage final
+write_verilog $build_dir/final.v
 
 # Report the cells
 report_cell_mix $report_dir/final_cells.txt
