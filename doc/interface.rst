@@ -245,6 +245,7 @@ Outcomes where requests meet
 * On a line with no unusable channel, in any slice, the five corrected
   codewords do not XOR to zero (parity check).
 * The line was stored poisoned (see Rebuild sequencer).
+* No answer to the read was taken in time (see Read pipeline).
 
 A frame is an erasure when its CRC residue does not match a read answer with
 the expected sequence number, when its syndrome is uncorrectable, when a
@@ -498,6 +499,9 @@ Ordering rules of the top
 * A write command is framed only when its whole line is in the write buffer.
 * A read is never framed ahead of an earlier accepted write to the same line.
 * A group is closed before a read whose line matches a write already in it.
+* A command is not framed while its sequence number equals that of the oldest
+  read still waiting for its answer, because an answer is recognized by its
+  sequence number alone.
 * A command group and the write-buffer lines of its WRITE slots are released
   together, once the group's last slot has been sent with no transmit reset
   between. After a transmit reset, sending resumes, after training, from the
@@ -615,6 +619,20 @@ slot ``T`` will be popped, and arms the eight lanes. When all eight have
 started, they rejoin the pop, and the mark clears at the next line boundary
 unless another reason holds it.
 
+Channels that are waiting to retrain are retrained together as one group. A
+channel whose lane is still in reset is left out of the group until the
+reset ends. A lane reset on a channel of the group while its lanes are
+armed takes the group's lanes down and starts the group again, without a
+training failure, once the reset has ended.
+
+The start pointer assumes that the pop keeps running on the lanes of the
+other channels. When the group leaves no live lane, for example when every
+channel retrains at once or the other channels' lanes are down, the pop
+stops. The top then clears the pop and the frame position, sets the start
+pointer to 0 and the popped slot to ``T``, as in a full training, and pops
+again once the group has started. If the last live lanes go down while a
+group is armed, the group starts again in this way.
+
 Read pipeline
 -------------
 
@@ -664,9 +682,18 @@ carries no CRC, and at some slot counts its residue happens to equal ``K``
 of a READ. A slot is a read answer when more than half of the unmarked
 channels answer it. Other slots are dropped. One channel that is out of
 step, such as a chip that has just retrained, can therefore neither make nor
-hide a read answer. An answer slot is dropped, and its read never returned,
-only when three or more channels are marked or do not answer, and such a
-line could not be rebuilt anyway.
+hide a read answer. An answer slot is dropped only when three or more
+channels are marked or do not answer, and such a line could not be rebuilt
+anyway.
+
+Every accepted read is returned. While the link is trained and a framed read
+is outstanding, the top counts the core cycles since the last answer was
+taken, or since the read was framed. After 256 cycles with no answer, the
+oldest outstanding read is returned with ``cache_rd_error`` and the next one
+is expected. A late answer to it is then dropped for its sequence number. A
+dropped answer slot ends this way, and so does a read in flight through a
+retraining that cleared its chip's pending answers. The count restarts
+while the link trains.
 
 Resets
 ------
@@ -691,7 +718,11 @@ register uses synchronous reset from that synchronizer.
    * - ``rx_rst_n[i]``
      - Clears lane ``i``'s receiver and the write side of its elastic buffer.
        The lane is down and its channel marked. With ``auto_retrain`` the
-       channel retrains after the reset ends.
+       channel retrains after the reset ends. A reset during a retraining of
+       its channel starts that retraining again after the reset ends. During
+       a transmit-reset training or its recount, the lane stays down and its
+       channel retrains after the recount. During a full training, a lane
+       that misses slot ``T`` in reset fails the training, which is retried.
    * - ``tx_rst_n[s]``
      - Clears both sides of slice ``s``'s five transmit FIFOs, each side's
        reset synchronized into the other. While in reset or empty each FIFO

@@ -37,6 +37,8 @@ module cmd_framing #(
   input  logic          rrb_release,
   output logic          rd_framed,
   output logic [4:0]    rd_framed_seq,
+  input  logic          rd_waiting,
+  input  logic [4:0]    rd_waiting_seq,
 
   // link training
   input  logic          train_align_all,
@@ -367,8 +369,11 @@ module cmd_framing #(
   logic        read_conflict;
   frame_t      frame_pick;
 
+  // Keep the oldest unanswered read's sequence number unique. An answer is
+  // taken by its number alone, so a newer command with the same number
+  // could answer a read whose own answer was lost.
   assign unreleased = next_seq - release_seq;
-  assign room = (unreleased < 5'(MAX_UNRELEASED)) && !hold_commands;
+  assign room = (unreleased < 5'(MAX_UNRELEASED)) && !hold_commands && !(rd_waiting && (next_seq == rd_waiting_seq));
   assign read_fresh = rq_nonempty && head_match_valid && (head_match_ptr == rq_head);
   assign read_oldest = rq_nonempty && (head_before == wb_frame);
   assign write_ready = (wb_frame != wb_tail) && (wb_frame != wb_data) && !hold_writes;

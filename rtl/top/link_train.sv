@@ -99,7 +99,9 @@ module link_train #(
   logic [39:0] live;
   logic [39:0] start_lanes;
   logic [4:0]  retrain_pending;
+  logic [4:0]  retrain_ready;
   logic [4:0]  retrain_group;
+  logic        group_alone;
   logic [4:0]  reset_seen;
 
   logic [15:0] slot_lead;
@@ -192,6 +194,10 @@ module link_train #(
   assign target_timeout = !slots_past_target[15] && (slots_past_target >= 16'(TRAIN_TIMEOUT));
   assign target_popped = !pops_past_target[15] && (pops_past_target >= 16'd2);
 
+  // Channel retraining events used by the pop
+  logic channel_clear;
+  logic channel_restart;
+
   // Credit pop
   // A live lane allows a pop while pops issued < its write count + 3. Pops
   // never pass that bound, so the test reduces to an inequality against the
@@ -203,6 +209,8 @@ module link_train #(
   always_comb begin
     if (train_state == TRAIN_ARM) begin
       pop_lanes = start_lanes;
+    end else if (group_alone && (channel_state == CHANNEL_ARM)) begin
+      pop_lanes = lanes_of(retrain_group);
     end else begin
       pop_lanes = live;
     end
@@ -219,7 +227,7 @@ module link_train #(
 
   assign full_training = (train_state == TRAIN_START) || (train_state == TRAIN_SETTLE) || (train_state == TRAIN_ARM);
   assign link_live = !full_training;
-  assign pop_enable = ((train_state == TRAIN_ARM) && all_started) || (link_live && (|live));
+  assign pop_enable = ((train_state == TRAIN_ARM) && all_started) || (link_live && (|live)) || (group_alone && channel_joined);
   assign pop = pop_enable && credit_ok;
 
   always_ff @(posedge clk) begin
@@ -240,6 +248,11 @@ module link_train #(
     end else if (train_state == TRAIN_START) begin
       pop_count <= '0;
       pop_lag <= 6'(PTR_MOD - POP_CREDIT);
+    end else if (channel_clear) begin
+      pop_count <= '0;
+      pop_lag <= 6'(PTR_MOD - POP_CREDIT);
+      pop_slot <= target;
+      pop_word <= '0;
     end else if (train_state == TRAIN_SETTLE) begin
       pop_slot <= slot_count + 16'(TARGET_LEAD);
       pop_word <= '0;
@@ -427,11 +440,23 @@ module link_train #(
   assign full_done = !full_restart && (train_state == TRAIN_ARM) && all_started;
   assign full_fail = !full_restart && (train_state == TRAIN_ARM) && !all_started && target_timeout;
 
+  // A channel whose lane is still in reset waits for the reset to end
+  assign retrain_ready = retrain_pending & ~channel_reset;
+
+  // A lane reset in the group, or the loss of the last live lane while the
+  // pop runs, starts the group again. The lost lanes stopped the pop, so the
+  // start pointer taken from it no longer meets slot T.
+  assign channel_restart = !channel_abort
+                           && ((channel_state == CHANNEL_SCALE) || (channel_state == CHANNEL_REDUCE) || (channel_state == CHANNEL_ARM))
+                           && ((|(lane_reset & lanes_of(retrain_group))) || (!group_alone && !(|live)));
+
   assign channel_abort = (train_state != TRAIN_UP) || downstream_request || ctrl_retrain || retrain_queued;
-  assign channel_start = !channel_abort && (channel_state == CHANNEL_IDLE) && (|retrain_pending);
-  assign channel_arm_start = !channel_abort && (channel_state == CHANNEL_REDUCE) && (ptr_offset < 11'(PTR_MOD));
-  assign channel_joined = !channel_abort && (channel_state == CHANNEL_ARM) && arm_settled && (&group_started);
-  assign channel_fail = !channel_abort && (((channel_state == CHANNEL_ARM) && !channel_joined && target_timeout) || ((channel_state == CHANNEL_SCALE) && slot_lead_bad));
+  assign channel_start = !channel_abort && (channel_state == CHANNEL_IDLE) && (|retrain_ready);
+  assign channel_clear = !channel_abort && !channel_restart && (channel_state == CHANNEL_SCALE) && group_alone;
+  assign channel_arm_start = !channel_abort && !channel_restart && (channel_state == CHANNEL_REDUCE) && (ptr_offset < 11'(PTR_MOD));
+  assign channel_joined = !channel_abort && !channel_restart && (channel_state == CHANNEL_ARM) && arm_settled && (&group_started);
+  assign channel_fail = !channel_abort && !channel_restart
+                        && (((channel_state == CHANNEL_ARM) && !channel_joined && target_timeout) || ((channel_state == CHANNEL_SCALE) && !group_alone && slot_lead_bad));
 
   always_comb begin
     logic [6:0] sum;
@@ -457,7 +482,7 @@ module link_train #(
       train_align_all <= 1'b1;
       link_up <= 1'b0;
     end else begin
-      dsk_clear <= 1'b0;
+      dsk_clear <= channel_clear;
       tx_rewind <= 1'b0;
       if (ctrl_retrain && (link_live || recount)) begin
         retrain_queued <= 1'b1;
@@ -562,6 +587,7 @@ module link_train #(
       channel_state <= CHANNEL_IDLE;
       retrain_pending <= '0;
       retrain_group <= '0;
+      group_alone <= 1'b0;
       retrain_done <= '0;
       slot_lead <= '0;
       snap_pop_count <= '0;
@@ -577,13 +603,18 @@ module link_train #(
         retrain_pending <= retrain_pending | retrain_group | ctrl_retrain_ch | auto_request;
       end
       retrain_group <= '0;
+      group_alone <= 1'b0;
       retrain_done <= {5{full_done || downstream_done}};
       train_align_mask <= '0;
       hold_writes <= 1'b0;
     end else begin
       retrain_done <= '0;
       retrain_pending <= retrain_pending | ctrl_retrain_ch | auto_request;
-      if (channel_fail) begin
+      if (channel_restart) begin
+        retrain_pending <= retrain_pending | retrain_group | ctrl_retrain_ch | auto_request;
+        retrain_group <= '0;
+        channel_state <= CHANNEL_IDLE;
+      end else if (channel_fail) begin
         retrain_group <= '0;
         train_align_mask <= '0;
         hold_writes <= 1'b0;
@@ -592,8 +623,9 @@ module link_train #(
         case (channel_state)
           CHANNEL_IDLE: begin
             if (channel_start) begin
-              retrain_group <= retrain_pending;
-              retrain_pending <= ctrl_retrain_ch | auto_request;
+              retrain_group <= retrain_ready;
+              group_alone <= !(|(live & ~down_now & ~lane_reset & ~lanes_of(retrain_ready)));
+              retrain_pending <= (retrain_pending & channel_reset) | ctrl_retrain_ch | auto_request;
               train_align_mask <= retrain_pending;
               hold_writes <= 1'b1;
               slot_lead <= slot_count + 16'(TARGET_LEAD) - pop_slot;
@@ -602,8 +634,16 @@ module link_train #(
               channel_state <= CHANNEL_SCALE;
             end
           end
+          // A group that leaves no lane live has no running pop to meet, so
+          // it clears the pop and starts its lanes at pointer 0, as a full
+          // training does.
           CHANNEL_SCALE: begin
-            ptr_offset <= {slot_lead[8:0], 2'b00} + {2'b00, slot_lead[8:0]} - {8'd0, snap_pop_word};
+            if (group_alone) begin
+              snap_pop_count <= '0;
+              ptr_offset <= '0;
+            end else begin
+              ptr_offset <= {slot_lead[8:0], 2'b00} + {2'b00, slot_lead[8:0]} - {8'd0, snap_pop_word};
+            end
             channel_state <= CHANNEL_REDUCE;
           end
           CHANNEL_REDUCE: begin
@@ -661,7 +701,7 @@ module link_train #(
         start_ptr <= '0;
         arm <= '1;
       end
-    end else if (channel_abort) begin
+    end else if (channel_abort || channel_restart) begin
       arm <= '0;
     end else if (channel_start) begin
       target <= slot_count + 16'(TARGET_LEAD);
@@ -699,13 +739,13 @@ module link_train #(
       live_next = live & ~down_now & ~lane_reset;
       lane_down_next = lane_down | down_now | lane_reset;
       if (channel_start) begin
-        live_next = live_next & ~lanes_of(retrain_pending);
+        live_next = live_next & ~lanes_of(retrain_ready);
       end
       if (channel_joined) begin
         live_next = live_next | (lanes_of(retrain_group) & ~lane_reset);
         lane_down_next = lane_down_next & ~(lanes_of(retrain_group) & ~lane_reset);
       end
-      if (channel_fail) begin
+      if (channel_fail || channel_restart) begin
         lane_down_next = lane_down_next | lanes_of(retrain_group);
       end
     end

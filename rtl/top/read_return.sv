@@ -4,6 +4,7 @@ module read_return (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          test_mode,
+  input  logic          link_up,
 
   // reads accepted and framed
   input  logic          rd_accept,
@@ -43,6 +44,8 @@ module read_return (
   output logic          uncorrectable_line
 );
 
+  localparam int ANSWER_TIMEOUT = 256;
+
   // Tracker pointers, with a wrap bit where two are compared
   logic [5:0] alloc_ptr;
   logic [5:0] frame_ptr;
@@ -81,10 +84,31 @@ module read_return (
 
   // Take read answers (cycle 6)
   logic       answer;
+  logic       answer_taken;
+  logic       answer_lost;
+  logic [7:0] answer_wait;
   logic [5:0] answer_next;
   logic [5:0] frame_next;
 
-  assign answer = mark_valid && mark_read;
+  // Give up on the oldest read once no answer has been taken for
+  // ANSWER_TIMEOUT cycles of a running link. Its answer slot was dropped, or
+  // its chips lost it in a retraining, and every later answer would be
+  // refused for the wrong sequence number. The line returns with
+  // cache_rd_error and skips the write window.
+  assign answer_taken = mark_valid && mark_read;
+  assign answer_lost = link_up && mark_seq_valid && !answer_taken && (answer_wait == 8'(ANSWER_TIMEOUT - 1));
+  assign answer = answer_taken || answer_lost;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_wait <= '0;
+    end else if (!link_up || !mark_seq_valid || answer) begin
+      answer_wait <= '0;
+    end else begin
+      answer_wait <= answer_wait + 8'd1;
+    end
+  end
+
   assign answer_next = answer_ptr + {5'd0, answer};
   assign frame_next = frame_ptr + {5'd0, rd_framed};
 
@@ -117,7 +141,7 @@ module read_return (
       line_valid_8 <= 1'b0;
       line_8 <= '0;
     end else begin
-      line_valid_7 <= answer;
+      line_valid_7 <= answer_taken;
       line_7 <= answer_ptr[4:0];
       line_valid_8 <= line_valid_7;
       line_8 <= line_7;
@@ -180,7 +204,7 @@ module read_return (
       line_error <= '0;
     end else begin
       if (answer) begin
-        line_error[answer_ptr[4:0]] <= mark_error;
+        line_error[answer_ptr[4:0]] <= mark_error || answer_lost;
       end
       if (write_valid && (write_beat == 2'd0) && slice_error) begin
         line_error[write_line] <= 1'b1;
@@ -196,6 +220,9 @@ module read_return (
     end else begin
       if (write_valid && (write_beat == 2'd3)) begin
         line_filled[write_line] <= 1'b1;
+      end
+      if (answer_lost) begin
+        line_filled[answer_ptr[4:0]] <= 1'b1;
       end
       if (out_take && cache_rd_last) begin
         line_filled[free_line] <= 1'b0;
