@@ -20,3 +20,6 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(EQCHECK) --version; $(SIM
 # Tool scripts that the stages depend on
 SYNTH_SCRIPT = tools/synth.tcl
 EQUIV_SCRIPT = tools/eqcheck.sh
+
+# Four-state simulation of one testbench
+SIM_RUN = SIM=$(SIM) sh tools/sim.sh
