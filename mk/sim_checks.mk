@@ -1,0 +1,153 @@
+# Scan shift and four-state reset simulations
+
+.PHONY: check-scan-slice check-scan-top check-reset-x check-reset-x-slice-rtl check-reset-x-top-rtl \
+        check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models
+
+SIM_DIR := $(BUILD)/sim_checks
+SIM_THREADS := 4
+SIM_TB_DIR := tests/cases
+
+# Cell models
+# The kit models only its RVT cells. The LVT and SLVT cells have the same function, so their models are copies
+# with the suffix changed, written outside the repository.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+RVT_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+SIM_CELL_DIR := $(BUILD)/sim_checks/cells
+OTHER_VT_MODELS := $(foreach vt,L SL,$(addprefix $(SIM_CELL_DIR)/$(vt)_,$(notdir $(RVT_MODELS))))
+CELL_MODELS = $(RVT_MODELS) $(OTHER_VT_MODELS)
+MACRO_MODELS := rtl/macro/fakeregfile_128x64.sv
+
+$(SIM_CELL_DIR)/L_%: $(CELL_MODEL_DIR)/%
+	@mkdir -p $(dir $@)
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SIM_CELL_DIR)/SL_%: $(CELL_MODEL_DIR)/%
+	@mkdir -p $(dir $@)
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+sim-cell-models: $(OTHER_VT_MODELS)
+
+# Trace every chain of a netlist, then shift a pattern through all of them
+# $(1) work folder, $(2) top module, $(3) netlists, the top's first, $(4) defines
+define scan_check
+	@dir=$(1); rm -rf $$dir; mkdir -p $$dir; \
+	for netlist in $(3); do \
+	  [ -f $$netlist ] || { echo "scan: FAIL, no netlist $$netlist"; exit 1; }; \
+	done; \
+	echo "scan: tracing the chains of $(2) in $(3)"; \
+	python3 scripts/scan_chains.py $(3) --top $(2) --cells $(CELL_MODELS) $(MACRO_MODELS) \
+	  --report $$dir/chains.txt --include $$dir/chains.svh > $$dir/chains.log 2>&1; status=$$?; \
+	cat $$dir/chains.log; \
+	[ $$status -eq 0 ] || { echo "scan: FAIL, the chains of $(2) are broken"; exit 1; }; \
+	echo "scan: shifting through every chain of $(2), log in $$dir/shift.log"; \
+	LIBRARIES="$(CELL_MODELS) $(MACRO_MODELS)" INCLUDES=$$dir DEFINES="$(4)" THREADS=$(SIM_THREADS) \
+	  $(SIM_RUN) scan_shift_tb $$dir/shift.log $(SIM_TB_DIR)/scan_shift_tb.sv $(3); status=$$?; \
+	grep -E '^scan shift' $$dir/shift.log; \
+	[ $$status -eq 0 ] && grep -q '^scan shift: all [0-9]* chains passed' $$dir/shift.log \
+	  || { echo "scan: FAIL, the shift through $(2) failed"; exit 1; }; \
+	echo "scan: $(2) PASS"
+endef
+
+check-scan-slice: $(OTHER_VT_MODELS)
+	$(call scan_check,$(SIM_DIR)/scan_slice,raim_slice,$(SLICE_DIR)/final.v,)
+
+check-scan-top: $(OTHER_VT_MODELS)
+	$(call scan_check,$(SIM_DIR)/scan_top,raim_top,$(TOP_DIR)/final.v $(SLICE_DIR)/final.v,SCAN_TOP)
+
+# Run the reset testbench from unknown state and check the control outputs
+# $(1) work folder, $(2) name, $(3) sources, $(4) defines
+define reset_x_check
+	@dir=$(1); rm -rf $$dir; mkdir -p $$dir; \
+	for source in $(3); do \
+	  [ -f $$source ] || { echo "reset x: FAIL, no source $$source"; exit 1; }; \
+	done; \
+	echo "reset x: $(2), log in $$dir/sim.log"; \
+	LIBRARIES="$(CELL_MODELS) $(MACRO_MODELS)" DEFINES="$(4)" THREADS=$(SIM_THREADS) \
+	  $(SIM_RUN) reset_x_tb $$dir/sim.log $(SIM_TB_DIR)/reset_x_tb.sv $(3); status=$$?; \
+	grep -E '^reset x' $$dir/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^reset x: all [0-9]* sampled control outputs known' $$dir/sim.log \
+	  || { echo "reset x: FAIL, $(2)"; exit 1; }; \
+	echo "reset x: $(2) PASS"
+endef
+
+RESET_X_SLICE_SOURCES = $(SLICE_RTL)
+RESET_X_TOP_SOURCES = $(TOP_RTL)
+BENCH_CHIP = tb/raim_pkg.sv tb/buffer_chip_pkg.sv tb/buffer_chip.sv
+
+check-reset-x: $(OTHER_VT_MODELS)
+	$(call reset_x_check,$(SIM_DIR)/reset_slice_rtl,raim_slice RTL,$(RESET_X_SLICE_SOURCES),)
+	$(call reset_x_check,$(SIM_DIR)/reset_top_rtl,raim_top RTL,$(BENCH_CHIP) $(RESET_X_TOP_SOURCES),RESET_X_TOP)
+
+check-reset-x-slice-rtl: $(OTHER_VT_MODELS)
+	$(call reset_x_check,$(SIM_DIR)/reset_slice_rtl,raim_slice RTL,$(RESET_X_SLICE_SOURCES),)
+
+check-reset-x-top-rtl: $(OTHER_VT_MODELS)
+	$(call reset_x_check,$(SIM_DIR)/reset_top_rtl,raim_top RTL,$(BENCH_CHIP) $(RESET_X_TOP_SOURCES),RESET_X_TOP)
+
+check-reset-x-slice-netlist: $(OTHER_VT_MODELS)
+	$(call reset_x_check,$(SIM_DIR)/reset_slice_synth,raim_slice synthesized,$(SLICE_DIR)/synth.v,)
+	$(call reset_x_check,$(SIM_DIR)/reset_slice_final,raim_slice final,$(SLICE_DIR)/final.v,)
+
+# The top's netlists hold the slices as instances of the slice's final netlist
+check-reset-x-top-netlist: $(OTHER_VT_MODELS)
+	$(call reset_x_check,$(SIM_DIR)/reset_top_synth,raim_top synthesized,$(BENCH_CHIP) $(TOP_DIR)/synth.v $(SLICE_DIR)/final.v,RESET_X_TOP)
+	$(call reset_x_check,$(SIM_DIR)/reset_top_final,raim_top final,$(BENCH_CHIP) $(TOP_DIR)/final.v $(SLICE_DIR)/final.v,RESET_X_TOP)
+
+# Bad inputs that each check must fail on, with the message expected
+SCAN_CASES := scan_break_chain scan_stopped_clock
+SCAN_EXPECT_scan_break_chain := ^FAIL: chain [0-9]+: broken after
+SCAN_EXPECT_scan_stopped_clock := ^scan shift: chain [0-9]+: FAIL, .* [1-9][0-9]* unknown
+RESET_X_CASES := reset_x_unreset_valid
+RESET_X_FILE_reset_x_unreset_valid := rtl/top/read_return.sv
+RESET_X_EXPECT_reset_x_unreset_valid := ^reset x: cache_rd_valid: FAIL, unknown
+
+check-sim-cases: $(OTHER_VT_MODELS)
+	@for name in $(SCAN_CASES); do \
+	  dir=$(SIM_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  [ -f $(SLICE_DIR)/final.v ] || { echo "check-sim-cases: FAIL, no netlist $(SLICE_DIR)/final.v"; exit 1; }; \
+	  sed -f $(SIM_TB_DIR)/$$name.sed $(SLICE_DIR)/final.v > $$dir/final.v; \
+	  if cmp -s $(SLICE_DIR)/final.v $$dir/final.v; then \
+	    echo "check-sim-cases: $$name: FAIL, the case changed nothing"; exit 1; \
+	  fi; \
+	  echo "check-sim-cases: $$name: running the scan check on a changed slice netlist"; \
+	  if $(MAKE) --no-print-directory check-scan-slice SLICE_DIR=$$dir SIM_DIR=$$dir/run > $$dir/check.log 2>&1; then \
+	    echo "check-sim-cases: $$name: FAIL, the scan check passed a bad netlist"; exit 1; \
+	  fi; \
+	  case $$name in \
+	    scan_break_chain) expect='$(SCAN_EXPECT_scan_break_chain)' ;; \
+	    scan_stopped_clock) expect='$(SCAN_EXPECT_scan_stopped_clock)' ;; \
+	  esac; \
+	  if ! grep -E "$$expect" $$dir/check.log; then \
+	    echo "check-sim-cases: $$name: FAIL, failed without '$$expect'"; tail -5 $$dir/check.log; exit 1; \
+	  fi; \
+	  echo "check-sim-cases: $$name: failed as expected"; \
+	done
+	@for name in $(RESET_X_CASES); do \
+	  dir=$(SIM_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  case $$name in \
+	    reset_x_unreset_valid) file=$(RESET_X_FILE_reset_x_unreset_valid); expect='$(RESET_X_EXPECT_reset_x_unreset_valid)' ;; \
+	  esac; \
+	  sources=""; \
+	  for source in $(TOP_RTL); do \
+	    if [ $$source = $$file ]; then \
+	      sed -f $(SIM_TB_DIR)/$$name.sed $$source > $$dir/rtl/$$(basename $$source); \
+	      if cmp -s $$source $$dir/rtl/$$(basename $$source); then \
+	        echo "check-sim-cases: $$name: FAIL, the case changed nothing"; exit 1; \
+	      fi; \
+	      sources="$$sources $$dir/rtl/$$(basename $$source)"; \
+	    else \
+	      sources="$$sources $$source"; \
+	    fi; \
+	  done; \
+	  echo "check-sim-cases: $$name: running the reset check on changed top RTL"; \
+	  if $(MAKE) --no-print-directory check-reset-x-top-rtl SIM_DIR=$$dir/run \
+	    RESET_X_TOP_SOURCES="$$sources" > $$dir/check.log 2>&1; then \
+	    echo "check-sim-cases: $$name: FAIL, the reset check passed a bad design"; exit 1; \
+	  fi; \
+	  if ! grep -E "$$expect" $$dir/check.log; then \
+	    echo "check-sim-cases: $$name: FAIL, failed without '$$expect'"; tail -5 $$dir/check.log; exit 1; \
+	  fi; \
+	  echo "check-sim-cases: $$name: failed as expected"; \
+	done
+	@echo "check-sim-cases: PASS"
