@@ -1,0 +1,76 @@
+# Flat timing across the hierarchy
+
+source [file join [file dirname [file normalize [info script]]] physical_common.tcl]
+
+set mode [env_or MODE func]
+puts "flat timing: reading $design in $mode at SS and FF"
+load_level {SS FF} $mode
+require_parasitics SS
+require_parasitics FF
+
+# Return {clock {wns tns failing endpoints}} over the worst path to each endpoint
+proc clock_slacks {delay corner} {
+  set worst [dict create]
+  foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 10000000 -endpoint_path_count 1] {
+    set clock [get_property $end endpoint_clock]
+    set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    set pin [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {![dict exists $worst $clock $pin] || $slack < [dict get $worst $clock $pin]} {
+      dict set worst $clock $pin $slack
+    }
+  }
+  set result [dict create]
+  dict for {clock ends} $worst {
+    set slacks [dict values $ends]
+    set tns 0.0
+    set failing 0
+    foreach slack $slacks {
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr failing
+      }
+    }
+    dict set result $clock [list [tcl::mathfunc::min {*}$slacks] $tns $failing [llength $slacks]]
+  }
+  return $result
+}
+
+# Time setup at SS and hold at FF, per capture clock
+set setup [clock_slacks max SS]
+set hold [clock_slacks min FF]
+set lines [list [format "%-16s %10s %12s %8s %8s   %10s %12s %8s %8s" clock setup_wns setup_tns failing ends hold_wns hold_tns failing ends]]
+set negative 0
+foreach clock [lsort [lsort -unique [concat [dict keys $setup] [dict keys $hold]]]] {
+  set row [list $clock]
+  foreach table [list $setup $hold] {
+    if {[dict exists $table $clock]} {
+      lassign [dict get $table $clock] wns tns failing ends
+      lappend row [format "%10.1f %12.1f %8d %8d" $wns $tns $failing $ends]
+      incr negative $failing
+    } else {
+      lappend row [format "%10s %12s %8s %8s" - - - -]
+    }
+  }
+  lappend lines [format "%-16s %s   %s" {*}$row]
+}
+set setup_worst [worst_slack -max -corner SS]
+set hold_worst [worst_slack -min -corner FF]
+lappend lines [format "summary: %s in %s, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d failing endpoints" \
+  $design $mode $setup_worst $hold_worst $negative]
+write_report $check_dir/flat_timing_$mode.txt $lines
+report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock_expanded > $check_dir/flat_timing_${mode}_setup_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_expanded > $check_dir/flat_timing_${mode}_hold_paths.txt
+
+if {[dict size $setup] == 0 || [dict size $hold] == 0} {
+  puts "FAIL: no timed endpoints"
+  puts "check_flat_timing: $design $mode FAIL"
+  exit 1
+}
+if {$negative > 0 || $setup_worst < 0 || $hold_worst < 0} {
+  puts "FAIL: negative slack in $mode, paths in $check_dir/flat_timing_${mode}_*_paths.txt"
+  puts "check_flat_timing: $design $mode FAIL"
+  exit 1
+}
+puts "check_flat_timing: $design $mode PASS"
+exit 0
