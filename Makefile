@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all synth-slice synth-top equiv-slice floorplan-slice pdn-slice place-slice cts-slice route-slice gds-slice views-slice \
-        floorplan-top pdn-top place-top tool-versions clean-slice clean-top model \
+        floorplan-top pdn-top place-top cts-top route-top eco-top gds-top signoff tool-versions clean-slice clean-top model \
         place-slice-ci check-ci-cases early-slice early-top check-floorplan synth-slice-depths
 
 all: place-slice
@@ -125,7 +125,7 @@ route-slice: cts-slice
 	@grep -E '^Total +[0-9]+ +[0-9]+ |^(antenna|drc) ' $(SLICE_DIR)/route.log
 
 gds-slice: route-slice
-	$(call stage,$(SLICE_DIR)/finish.stamp,flow/slice/finish.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/routed.odb,\
+	$(call stage,$(SLICE_DIR)/finish.stamp,flow/slice/finish.tcl flow/finish/port_nets.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/routed.odb,\
 	  $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds,\
 	  { $(SLICE_STAGE_ENV) $(PNR_RUN) flow/slice/finish.tcl > $(SLICE_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/finish.log; false; }; } && \
@@ -143,11 +143,12 @@ gds-slice: route-slice
 	$(call picture,$(SLICE_DIR)/final.def,$(SLICE_DIR)/final.png,0.05,)
 
 # Slice views for the top, one corner a session
-views-slice: place-slice
-	$(call stage,$(SLICE_DIR)/views.stamp,flow/common/views.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/placed.odb,\
+views-slice: gds-slice
+	$(call stage,$(SLICE_DIR)/views.stamp,flow/common/views.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/final.odb $(SLICE_DIR)/final_func_SS.spef,\
 	  $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF),\
 	  for corner in SS TT FF; do \
-	    $(SLICE_STAGE_ENV) CORNER=$$corner $(PNR_RUN) flow/common/views.tcl > $(SLICE_DIR)/views_$$corner.log 2>&1 \
+	    $(SLICE_STAGE_ENV) CORNER=$$corner VIEW_STAGE=final VIEW_SPEF=$(SLICE_DIR)/final_func_SS.spef \
+	      $(PNR_RUN) flow/common/views.tcl > $(SLICE_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(SLICE_DIR)/views_$$corner.log; exit 1; }; \
 	  done)
 
@@ -174,6 +175,52 @@ place-top: pdn-top
 	  || { tail -20 $(TOP_DIR)/place.log; false; })
 	@grep -E '^(core_clk|fabric_clk) |^(worst slack|tns) ' $(TOP_DIR)/place.log
 	$(call picture,$(TOP_DIR)/placed.def,$(TOP_DIR)/placed.png,0.25,$(SLICE_VIEW_LEF))
+
+# Top clock trees, routing and GDS
+TOP_LATE_ENV = $(TOP_STAGE_ENV) BLOCK_LIBS=$(SLICE_DIR)/raim_slice_CORNER.lib
+TOP_VIEWS = $(SLICE_DIR)/raim_slice_SS.lib $(SLICE_DIR)/raim_slice_FF.lib $(SLICE_VIEW_LEF)
+
+cts-top: place-top
+	$(call stage,$(TOP_DIR)/cts.stamp,flow/top/cts.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/placed.odb $(TOP_VIEWS),\
+	  $(TOP_DIR)/cts.odb,\
+	  $(TOP_LATE_ENV) $(PNR_RUN) flow/top/cts.tcl > $(TOP_DIR)/cts.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/cts.log; false; })
+	@for report in setup hold shift_hold_SS shift_hold_FF cells; do cat $(TOP_DIR)/reports/cts_$$report.txt; done
+
+route-top: cts-top
+	$(call stage,$(TOP_DIR)/route.stamp,flow/top/route.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/cts.odb $(TOP_VIEWS),\
+	  $(TOP_DIR)/routed.odb,\
+	  $(TOP_LATE_ENV) $(PNR_RUN) flow/top/route.tcl > $(TOP_DIR)/route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/route.log; false; })
+	@for report in setup hold shift_hold_SS shift_hold_FF; do cat $(TOP_DIR)/reports/route_$$report.txt; done
+	@grep -E '^Total +[0-9]+ +[0-9]+ |^(antenna|drc) ' $(TOP_DIR)/route.log
+
+eco-top: route-top
+	$(call stage,$(TOP_DIR)/eco.stamp,flow/top/eco.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/routed.odb $(TOP_VIEWS),\
+	  $(TOP_DIR)/eco.odb,\
+	  $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco.log; false; })
+	@for report in setup hold shift_hold_SS shift_hold_FF; do cat $(TOP_DIR)/reports/eco_$$report.txt; done
+	@grep -E '^drc ' $(TOP_DIR)/eco.log
+
+gds-top: eco-top
+	$(call stage,$(TOP_DIR)/finish.stamp,flow/top/finish.tcl flow/finish/port_nets.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(SLICE_DIR)/final.gds,\
+	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.gds,\
+	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/finish.tcl > $(TOP_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/finish.log; false; }; } && \
+	  { EXTRA_GDS=$(SLICE_DIR)/final.gds EXTRA_LEFS="$(SLICE_VIEW_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+	    ALLOW_EMPTY='fakeregfile_128x64' $(GDS_MERGE) $(TOP_DIR)/final.def $(TOP_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/gds.log; false; }; } && \
+	  for mode in func shift; do for corner in SS FF; do \
+	    $(TOP_LATE_ENV) TOP_LAYER=M7 MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/common/timing.tcl \
+	      > $(TOP_DIR)/final_timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/final_timing_$${mode}_$$corner.log; exit 1; }; \
+	  done; done)
+	@for report in func_SS_setup func_FF_hold shift_SS_hold shift_FF_hold; do \
+	  echo "$$report"; cat $(TOP_DIR)/reports/final_$$report.txt; done
+	@cat $(TOP_DIR)/reports/final_cells.txt
+	@tail -1 $(TOP_DIR)/gds.log
+	$(call picture,$(TOP_DIR)/final.def,$(TOP_DIR)/final.png,0.25,$(SLICE_VIEW_LEF))
 
 # Slice flow through global placement, for CI
 # The stage stops on a query that matches nothing, an illegal macro, an open supply or an unconstrained endpoint.
@@ -266,6 +313,25 @@ synth-slice-depths:
 	    || { tail -20 $$dir/synth.log; exit 1; }; \
 	  echo "depth $$depth: $$(grep -E '^(cells|registers|area|worst slack)' $$dir/synth_results.txt | tr '\n' ' ')"; \
 	done
+
+# Checks of the project's own
+include $(sort $(wildcard mk/*.mk))
+
+# Every level to GDS, sign-off of each, then the project's own checks
+# Each step runs whatever failed before it, and the summary lists the steps that failed.
+OWN_CHECKS := check-physical-slice check-physical check-scan-slice check-scan-top check-reset-x \
+  check-physical-cases check-sim-cases
+
+signoff:
+	@failed=""; \
+	step() { echo "=== $$*"; "$$@" || failed="$$failed [$$*]"; }; \
+	step $(MAKE) gds-slice views-slice; \
+	step signoff run signoff/raim_slice.toml -j $(SIGNOFF_JOBS); \
+	step $(MAKE) gds-top; \
+	step signoff run signoff/raim_top.toml -j $(SIGNOFF_JOBS); \
+	for check in $(OWN_CHECKS); do step $(MAKE) $$check; done; \
+	echo "failed steps:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 # Protocol models, outside CI
 model:

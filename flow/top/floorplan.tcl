@@ -27,14 +27,16 @@ set die_width [expr {2 * $edge_margin + 8 * $slice_width + 6 * $channel + 2 * $k
 set core_margin 1.08
 
 # Size the band from the top's own cells
-# The macro column with its register rows below (6.48 um) and above (7.44 um) sets the least band. The cells, grown
-# by the scan swap and by the repair still to come, must fit the band's rows outside the macro halos at the target
-# utilization, else the band grows in whole 2.16 um steps.
+# The macro column with its register rows below (6.48 um) and above (20.40 um) sets the least band. Wires along the
+# die run in the band alone, since the slices leave the top only M7, and over a macro only M6 runs horizontally.
+# With 7.44 um above the macros, global routing foretold 139% demand over the write-buffer macro left of the centre.
+# The cells, grown by the scan swap and by the repair still to come, must fit the band's rows outside the macro
+# halos at the target utilization, else the band grows in whole 2.16 um steps.
 set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
 set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 set macro_halo 1.08
-set band_least [expr {6.48 + $macro_height + 7.44}]
+set band_least [expr {6.48 + $macro_height + [env_or TOP_ROWS_ABOVE_MACROS 20.40]}]
 set band_utilization [env_or TOP_BAND_UTILIZATION 0.5]
 set repair_growth [env_or TOP_REPAIR_GROWTH 1.15]
 set top_cell_area [expr {[std_cell_area] + [scan_area_growth]}]
@@ -186,12 +188,21 @@ foreach row [$block getRows] {
 }
 
 # Block cells and routing below M6 in the keep-out
-create_blockage -region [list $keepout_x0 0 $keepout_x1 $keepout_height]
+# The blockage ends half a row above the keep-out's top edge. Ended at 20 um, it stood 11 nm from the end of the
+# M2 supply rail below it, and the router flagged the rail's end-of-line keep-out at both corners.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set row_origin [um [[[lindex [$block getRows] 0] getBBox] yMin]]
+set blockage_top [expr {$row_origin + $row_height * (floor(($keepout_height - $row_origin) / $row_height) + 0.5)}]
+if {$blockage_top < $keepout_height} {
+  set blockage_top [expr {$blockage_top + $row_height}]
+}
+create_blockage -region [list $keepout_x0 0 $keepout_x1 $blockage_top]
 set tech [[ord::get_db] getTech]
 foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [dbu $keepout_x0] 0 [dbu $keepout_x1] [dbu $keepout_height]
+    [dbu $keepout_x0] 0 [dbu $keepout_x1] [dbu $blockage_top]
 }
+puts [format "top: keep-out %.3f to %.3f um, blocked up to %.3f um" $keepout_x0 $keepout_x1 $blockage_top]
 
 # Place PHY pins under their slice and cache data above it
 for {set index 0} {$index < 8} {incr index} {

@@ -24,8 +24,11 @@ global_placement -skip_io -density 0.6
 source $flow_dir/scan/stitch.tcl
 source $flow_dir/scan/tails.tcl
 
-# Place for timing
-global_placement -timing_driven -density 0.6
+# Place for timing and for room to route
+# Over the slices the top routes on M7 alone, so every wire that runs along the die stays in the band, and the
+# control units that reach all eight slices crowd its horizontal layers near the centre.
+set routability [expr {[env_or PLACE_ROUTABILITY 1] ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density [env_or PLACE_DENSITY 0.6]
 check_endpoints $report_dir/place_unconstrained.txt
 
 # Repair slew, load, fanout and long wires
@@ -58,3 +61,10 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_paths.txt
 report_design_area
 report_cell_mix $report_dir/place_cells.txt
+
+# Foretell global routing with the route stage's layer reserves
+set_global_routing_layer_adjustment M2 [env_or ADJUST_M2 0.4]
+set_global_routing_layer_adjustment M3 [env_or ADJUST_M3 0.25]
+set_global_routing_layer_adjustment M4-M7 [env_or ADJUST_UPPER 0.2]
+set routable [check_routability -allow_congestion -report_file $report_dir/place_routability.rpt]
+puts "routability: [expr {$routable ? {clean} : {congested}}]"

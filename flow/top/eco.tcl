@@ -1,0 +1,35 @@
+# Top timing ECO on the routed layout
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/checks.tcl
+
+# Read both corners and both modes with the slice views of each corner
+set slice_dir [env_or SLICE_DIR build/raim_slice]
+set ::env(BLOCK_LIBS) $slice_dir/raim_slice_CORNER.lib
+set corners {SS FF}
+set modes [list func [env_or SDC_FILE constraints/raim_top.func.sdc] \
+  shift [env_or SHIFT_SDC_FILE constraints/raim_top.shift.sdc]]
+read_kit_corners $corners
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_modes $modes $corners
+set_layout_rules M7
+
+# Repair on extracted wires, reroute the changed nets and extract again
+# Routing in detail lost about 30 ps of setup against the global routes on the paths from the far slices into
+# link_train, and the repair before it could not foresee that.
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_timing -setup_margin [env_or ECO_SETUP_MARGIN 5] -hold_margin [env_or ECO_HOLD_MARGIN 5] \
+  -extract_args $extract_args -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+save_stage eco
+
+# Count what the router left
+set drc_count [count_drc $report_dir/eco_drc.rpt]
+puts "drc violations after the timing ECO: $drc_count"
+
+# Report extracted timing
+extract_parasitics {*}$extract_args
+report_stage_slacks eco
+report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > $report_dir/eco_paths.txt
+report_cell_mix $report_dir/eco_cells.txt

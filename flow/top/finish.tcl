@@ -1,0 +1,49 @@
+# Top finishing
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/finish/port_nets.tcl
+
+# Read both corners with the built trees and the slice views of each corner
+set slice_dir [env_or SLICE_DIR build/raim_slice]
+set ::env(BLOCK_LIBS) $slice_dir/raim_slice_CORNER.lib
+set corners {SS FF}
+read_kit_corners $corners
+read_db $build_dir/[env_or FINISH_FROM eco].odb
+set ::clock_tree_built 1
+read_sdc_strict [env_or SDC_FILE constraints/raim_top.func.sdc]
+set_layout_rules M7
+
+# Fill the rows
+# Each threshold has its own implant, so each gets its own fillers. Decap cells are left out, because after
+# routing their metal can break spacing to the wires.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+
+# Connect the supply pins of fill, clock and repair cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Check placement, supplies, rules and antennas
+check_placement -verbose
+check_supplies $report_dir/final_grid
+set drc_count [count_drc $report_dir/final_drc.rpt]
+set antenna_count [check_antennas -report_file $report_dir/final_antenna.rpt]
+puts "drc violations: $drc_count"
+puts "antenna nets: $antenna_count"
+if {$drc_count != 0 || $antenna_count != 0} {
+  fail "the final layout has $drc_count rule violations and $antenna_count antenna nets"
+}
+
+# Save the final layout
+rename_port_named_nets
+save_stage final
+write_verilog $build_dir/final.v
+
+# Report the cells
+report_cell_mix $report_dir/final_cells.txt
