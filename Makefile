@@ -196,12 +196,15 @@ route-top: cts-top
 	@grep -E '^Total +[0-9]+ +[0-9]+ |^(antenna|drc) ' $(TOP_DIR)/route.log
 
 eco-top: route-top
-	$(call stage,$(TOP_DIR)/eco.stamp,flow/top/eco.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/routed.odb $(TOP_VIEWS),\
+	$(call stage,$(TOP_DIR)/eco.stamp,flow/top/eco.tcl flow/top/eco_shift.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/routed.odb $(TOP_VIEWS),\
 	  $(TOP_DIR)/eco.odb,\
-	  $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP_DIR)/eco.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/eco.log; false; })
-	@for report in setup hold shift_hold_SS shift_hold_FF; do cat $(TOP_DIR)/reports/eco_$$report.txt; done
-	@grep -E '^drc ' $(TOP_DIR)/eco.log
+	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco.log; false; }; } && \
+	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco_shift.tcl > $(TOP_DIR)/eco_shift.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_shift.log; false; }; })
+	@for report in setup hold shift_hold_SS shift_hold_FF; do cat $(TOP_DIR)/reports/eco_all_$$report.txt; done
+	@cat $(TOP_DIR)/reports/eco_shift_hold_FF.txt
+	@grep -E '^drc ' $(TOP_DIR)/eco.log $(TOP_DIR)/eco_shift.log
 
 gds-top: eco-top
 	$(call stage,$(TOP_DIR)/finish.stamp,flow/top/finish.tcl flow/finish/port_nets.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(SLICE_DIR)/final.gds,\

@@ -25,4 +25,8 @@ foreach sdc_held {core_clk rx_clk* tx_clk* fabric_clk scan_clk test_mode scan_en
 set_input_delay {*}$outside -max 2000 $tester_inputs
 set_input_delay {*}$outside -min 1000 $tester_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Only scan_out is strobed while the chains shift, so the functional outputs get a minimum delay of 1 ns outside,
+# which asks no hold of them. With 0 ns, the phy_tx_data outputs of the slices' early transmit trees were padded
+# for hold and then missed functional setup by up to 50 ps.
+set_output_delay {*}$outside -min 1000 [delete_from_list [all_outputs] [get_ports scan_out*]]

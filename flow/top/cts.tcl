@@ -89,10 +89,11 @@ if {[worst_slack_all max] < 0} {
   set_dont_use [get_lib_cells *_SL]
 }
 
-# Repair hold in both modes at both corners
-# Some pads placed here on estimated wires keep 75 to 170 ps of hold slack once routed. Leaving all hold to the
-# routed layout was tried, and the pads that the timing ECO then placed cost more setup (-93.6 ps against -61.4).
-repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10]
+# Repair hold in both modes at both corners, with no margin
+# Pads placed here on estimated wires kept 75 to 170 ps of hold slack once routed, and with a 10 ps margin they
+# cost 61.4 ps of setup on the AHB crossings and cache inputs. Leaving all hold to the routed layout cost more
+# (-93.6 ps). The timing ECO adds what the routed layout still needs.
+repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0]
 
 # Legalize and save
 detailed_placement

@@ -22,14 +22,14 @@ set_layout_rules M7
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 repair_routed_timing -setup_margin [env_or ECO_SETUP_MARGIN 5] -hold_margin [env_or ECO_HOLD_MARGIN 5] \
   -extract_args $extract_args -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
-save_stage eco
+save_stage eco_all
 
 # Count what the router left
-set drc_count [count_drc $report_dir/eco_drc.rpt]
-puts "drc violations after the timing ECO: $drc_count"
+set drc_count [count_drc $report_dir/eco_all_drc.rpt]
+puts "drc violations after the timing ECO in all scenes: $drc_count"
 
 # Report extracted timing
 extract_parasitics {*}$extract_args
-report_stage_slacks eco
-report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > $report_dir/eco_paths.txt
-report_cell_mix $report_dir/eco_cells.txt
+report_stage_slacks eco_all
+report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > $report_dir/eco_all_paths.txt
+report_cell_mix $report_dir/eco_all_cells.txt

@@ -31,7 +31,7 @@ report_stage_slacks global
 if {[worst_slack_all max] < 0 || [worst_slack_all min] < 0} {
   global_route -start_incremental
   repair_timing -setup
-  repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10]
+  repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0]
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
