@@ -35,11 +35,18 @@ output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
-# scan shift
+# scan shift; only scan_out is strobed while the chains shift
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [1.0, 2.0]
+output_ns = [1.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
@@ -50,9 +57,69 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
 
-# hardened slice, views written from the placed slice
+# lockup latches that scan stitching adds where a chain passes from one clock tree to the next, and at the
+# tail of each chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_tail_lockup_*"]
+reason = "a chain that changes clock tree passes a lockup latch, so that shift holds across the two trees"
+
+# AHB address and transfer-type bits that a word register file does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the slave takes only 32-bit transfers, so the two low address bits carry no register select, and SEQ and NONSEQ transfers are served alike, so only htrans[1] decides whether a transfer is active (Scampi-RAIM interface, AHB-Lite registers)"
+
+# hardened slice, views written from the routed slice
 [[macro]]
 name = "raim_slice"
 lef = "build/raim_slice/raim_slice.lef"
 lib = { slow = "build/raim_slice/raim_slice_SS.lib", typical = "build/raim_slice/raim_slice_TT.lib", fast = "build/raim_slice/raim_slice_FF.lib" }
 gds = "build/raim_slice/final.gds"
+
+# state codes that no transition assigns
+[[coverage.exclude]]
+module = "ahb_slave"
+text = ["default: begin"]
+reason = "bus_state_t has five states in a 3-bit code and every assignment to state names one of them, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "link_train"
+text = ["default: begin"]
+reason = "train_state_t has six and channel_state_t five states in 3-bit codes, every assignment names one of them, so no input reaches either default arm"
+
+[[coverage.exclude]]
+module = "cmd_framing"
+text = ["default: begin"]
+reason = "frame_exec is set only when frame_pick is not FRAME_NONE, so the executed frame_op is always READ, WRITE or CLOSE and the default arm is never taken"
+
+# clock-domain crossings, as the specification lists them under Clocks and modes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ack", "u_ahb_regs.core_irq", "u_ahb_regs.u_slave.req"]
+reason = "AHB request and acknowledge handshake and the interrupt, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n", "core_rst_n"]
+reason = "each reset input is asserted asynchronously and released through a reset synchronizer in its domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_regs.core_alive"]
+reason = "the core domain's out-of-reset flag enters the fabric domain through a two-stage synchronizer, and the slave answers ERROR until it is set (Scampi-RAIM interface, AHB-Lite registers)"
+
+[[crossing]]
+scheme = "other"
+from = ["tx_rst_n", "rx_rst_n", "slice_core_reset_n"]
+reason = "slice reset inputs; the slice releases each through reset synchronizers in every domain that it resets, which its own crossing check covers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_slave.req_write", "u_ahb_regs.u_slave.req_word", "u_ahb_regs.u_slave.req_wdata"]
+reason = "AHB request fields, held from the request until its acknowledge and taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.ack_rdata"]
+reason = "read data, held from the acknowledge until the next request and taken when the synchronized acknowledge rises"
