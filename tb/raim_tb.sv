@@ -825,7 +825,11 @@ module raim_tb;
   endtask
 
   // Settings of each run
-  task automatic set_lanes(input real run_ppm, input int skew_max, input bit extreme);
+  localparam int SKEW_RANDOM = 0;
+  localparam int SKEW_PAIR   = 1;
+  localparam int SKEW_ALL    = 2;
+
+  task automatic set_lanes(input real run_ppm, input int skew_max, input int extreme);
     int low_lane;
     int high_lane;
     ppm = run_ppm;
@@ -848,12 +852,16 @@ module raim_tb;
       high_lane = (low_lane + 5 * $urandom_range(1, 7)) % 40;
       rx_skew_words[low_lane] = 0;
       rx_skew_words[high_lane] = skew_max;
+      // Every other lane trails, so that each lane in turn sets the pop
+      if (extreme == SKEW_ALL)
+        for (int i = 0; i < 40; i++) if (i != low_lane) rx_skew_words[i] = skew_max;
       for (int i = 0; i < 40; i++) begin
         lane_group[i] = $urandom_range(2, 7);
         if (rx_skew_words[i] == 0) lane_group[i] = 0;
         if (rx_skew_words[i] == skew_max) lane_group[i] = 1;
       end
-      $display("raim_tb: lane %0d leads and lane %0d trails by %0d words", low_lane, high_lane, skew_max);
+      $display("raim_tb: lane %0d leads and %s trails by %0d words", low_lane,
+               extreme == SKEW_ALL ? "every other lane" : $sformatf("lane %0d", high_lane), skew_max);
     end
     for (int i = 0; i < 40; i++) rx_phase_ns[i] = group_phase_ns[lane_group[i]];
   endtask
@@ -1047,6 +1055,24 @@ module raim_tb;
     expect_counter_change(corrected, erased, uncorrectable, add_corrected, add_erased, 0, "after chip error retrain");
     $display("raim_tb: DR-9 dropped command reported and retrained");
 
+    // DR-9: a chip error on channel 1 cleared by a full retraining
+    corrupt_lane[1] = 0;
+    corrupt_read_command[1] = 1'b1;
+    for (int k = 36; k < 40; k++) push_read(pool[k], EXPECT_CLEAN);
+    wait_idle(5000.0, "corrupted command on channel 1");
+    if (chip_dropped_groups[1] != 1) fail("chip 1 did not drop the corrupted command group");
+    wait_register(REG_STATUS, 32'h0200, 32'h0200, 2000.0, "chip error mark on channel 1");
+    for (int k = 44; k < 52; k++) push_read(pool[k], EXPECT_CLEAN);
+    ahb_write(REG_CTRL, CTRL_RESET | 32'h1);
+    wait_register(REG_STATUS, 32'h1F03, 32'h1, 5000.0, "full retraining after a chip error");
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    #300;
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a chip error was retrained");
+    check_no_faults("after a chip error was retrained");
+    for (int k = 40; k < 44; k++) push_read(pool[k], EXPECT_CLEAN);
+    wait_idle(5000.0, "reads after the full retraining");
+    $display("raim_tb: DR-9 chip error cleared by a full retraining");
+
     // DR-5: channel 2 marked, single-bit errors on channel 0 and parity in one slice
     ahb_write(REG_MARK_FORCE, 32'h4);
     wait_register(REG_STATUS, 32'h1F00, 32'h0400, 2000.0, "MARK_FORCE channel 2");
@@ -1204,26 +1230,57 @@ module raim_tb;
     retrain_each_channel("after core reset");
   endtask
 
-  // Transmit reset of one slice mid-traffic (DR-8)
+  // Transmit reset of every slice mid-traffic (DR-8)
   int tx_reset_slice;
   bit tx_reset_check;
 
+  // A transmit FIFO sends 0x0000 from the third edge of a reset, and after release until it has
+  // refilled. Its read side leaves reset two edges after release and takes at least four words
+  // through the encoder and both synchronizers, so the first six edges must still be quiet.
+  localparam int TX_RESET_EDGES = 3;
+  localparam int TX_QUIET_EDGES = 6;
+
   for (genvar s = 0; s < 8; s++) begin : gen_tx_check
-    int edges;
-    initial edges = 0;
+    int  reset_edges;
+    int  quiet_edges;
+    bit  in_reset;
+    initial begin
+      reset_edges = 0;
+      quiet_edges = 0;
+    end
     always @(negedge tx_clk[s]) begin
-      if (tx_reset_check && tx_reset_slice == s && !tx_rst_n[s]) begin
-        edges++;
-        for (int c = 0; c < 5; c++)
-          if (edges >= 2 && phy_tx_data[16*(5*s+c) +: 16] != 16'h0000)
-            fail($sformatf("lane %0d sends %h during transmit reset", 5*s+c, phy_tx_data[16*(5*s+c) +: 16]));
+      in_reset = (tx_reset_check && tx_reset_slice == s && !tx_rst_n[s]) || (checking && !core_rst_n);
+      if (in_reset) begin
+        reset_edges++;
+        if (reset_edges >= TX_RESET_EDGES) quiet_edges = TX_QUIET_EDGES;
       end else begin
-        edges = 0;
+        reset_edges = 0;
       end
+      if (reset_edges >= TX_RESET_EDGES || (!in_reset && quiet_edges > 0)) begin
+        for (int c = 0; c < 5; c++)
+          if (phy_tx_data[16*(5*s+c) +: 16] != 16'h0000)
+            fail($sformatf("lane %0d sends %h %s", 5*s+c, phy_tx_data[16*(5*s+c) +: 16],
+                           in_reset ? "during a reset" : "while its transmit FIFO refills after a reset"));
+      end
+      if (!in_reset && quiet_edges > 0) quiet_edges--;
     end
   end
 
+  task automatic reset_one_slice(input int slice);
+    tx_reset_slice = slice;
+    tx_reset_check = 1'b1;
+    $display("raim_tb: transmit reset of slice %0d at %0.3f ns", slice, $realtime);
+    tx_rst_n[slice] = 1'b0;
+    #12.3;
+    tx_rst_n[slice] = 1'b1;
+    #(real'(TX_QUIET_EDGES) + 1.0);
+    tx_reset_check = 1'b0;
+    #100;
+    wait_register(REG_STATUS, 32'h3, 32'h1, 5000.0, $sformatf("downstream training after the transmit reset of slice %0d", slice));
+  endtask
+
   task automatic test_reset_tx();
+    int first;
     make_pool(64, 32'h0060_0000, 1'b0);
     start_clean_phase();
     write_pool(64);
@@ -1232,16 +1289,13 @@ module raim_tb;
     traffic_write_percent = 40;
     traffic_delay_max = 6;
     traffic_background();
-    #900;
-    #(real'($urandom_range(0, 5000)) / 1000.0);
-    tx_reset_slice = $urandom_range(0, 7);
-    tx_reset_check = 1'b1;
-    $display("raim_tb: transmit reset of slice %0d at %0.3f ns", tx_reset_slice, $realtime);
-    tx_rst_n[tx_reset_slice] = 1'b0;
-    #12.3;
-    tx_rst_n[tx_reset_slice] = 1'b1;
-    tx_reset_check = 1'b0;
-    #1500;
+    first = $urandom_range(0, 7);
+    for (int k = 0; k < 8; k++) begin
+      #(real'($urandom_range(300, 900)));
+      #(real'($urandom_range(0, 5000)) / 1000.0);
+      reset_one_slice((first + 3 * k) % 8);
+    end
+    #600;
     stop_traffic();
     wait_idle(20000.0, "traffic after transmit reset");
     read_back_pool("read back after transmit reset");
@@ -1351,7 +1405,9 @@ module raim_tb;
     if (!data[2]) fail("IRQ_STATUS.training_failure not set by a failed training");
     ahb_read(lane < 32 ? REG_LANE_DOWN_LO : REG_LANE_DOWN_HI, data);
     if ((data & down_bit) == 0) fail($sformatf("lane %0d not down while held in reset through a training", lane));
-    #200;
+    // A retrain request during the retried training starts it again
+    ahb_write(REG_CTRL, CTRL_RESET | 32'h1);
+    #300;
     rx_rst_n[lane] = 1'b1;
     wait_trained(20000.0);
     wait_register(REG_STATUS, 32'h1F03, 32'h1, 5000.0, "training after the held lane reset");
@@ -1416,7 +1472,57 @@ module raim_tb;
     read_back_pool("read back after clock stop");
     check_no_faults("after clock stop");
     expect_counter_change(corrected, erased, uncorrectable, no_change, no_change, 0, "clock stop and retraining");
+
+    // Pause each channel's lane clocks for six words. At this run's skew six words stay inside
+    // the skew limit, so only the stall rule can take the paused lanes down.
+    for (int k = 1; k <= 5; k++) pause_channel((channel + k) % 5);
+    read_back_pool("read back after lane clock pauses");
+    check_no_faults("after lane clock pauses");
   endtask
+
+  task automatic pause_channel(input int channel);
+    logic [39:0] expected_down;
+    logic [31:0] down_lo;
+    logic [31:0] down_hi;
+    logic [31:0] data;
+    expected_down = '0;
+    for (int s = 0; s < 8; s++) expected_down[5*s + channel] = 1'b1;
+    $display("raim_tb: lane clocks of channel %0d pause at %0.3f ns", channel, $realtime);
+    for (int s = 0; s < 8; s++) rx_stopped[5*s + channel] = 1'b1;
+    #6.0;
+    for (int s = 0; s < 8; s++) rx_stopped[5*s + channel] = 1'b0;
+    #40;
+    ahb_read(REG_LANE_DOWN_LO, down_lo);
+    ahb_read(REG_LANE_DOWN_HI, down_hi);
+    if ({down_hi[7:0], down_lo} != expected_down)
+      fail($sformatf("lanes down %h after a pause of channel %0d, expected %h", {down_hi[7:0], down_lo}, channel, expected_down));
+    ahb_read(REG_STATUS, data);
+    if (data[12:8] != 5'(1 << channel)) fail($sformatf("channels %b marked after a pause of channel %0d", data[12:8], channel));
+    ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << (8 + channel)));
+    wait_register(REG_STATUS, 32'h1F_1F00, 32'h0, 5000.0, $sformatf("channel %0d return after a pause", channel));
+  endtask
+
+  // Rebuild helpers; the sequencer reads every line and the last one again
+  int sequencer_reads;
+  int return_lines [4] = '{7, 15, 24, 31};
+
+  task automatic start_rebuild(input logic [31:0] first, input logic [31:0] last, input int channel);
+    ahb_write(REG_IRQ_STATUS, 32'h8);
+    ahb_write(REG_REBUILD_FIRST, first);
+    ahb_write(REG_REBUILD_LAST, last);
+    ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << 24) | (32'(channel) << 28));
+    sequencer_reads += int'(last - first) + 2;
+  endtask
+
+  task automatic wait_rebuild(input real timeout_ns, input string what);
+    wait_register(REG_IRQ_STATUS, 32'h8, 32'h8, timeout_ns, what);
+    wait_register(REG_STATUS, 32'h1F04, 32'h0, 2000.0, {what, ": mark release"});
+  endtask
+
+  // Read-return line that the next read takes, counted from the last core reset
+  function automatic int return_line_next();
+    return (reads_accepted + sequencer_reads) & 31;
+  endfunction
 
   // Rebuild sequencer with live writes and reads to the same lines
   task automatic test_rebuild();
@@ -1449,6 +1555,7 @@ module raim_tb;
     ahb_write(REG_REBUILD_LAST, base + 32'd23);
     ahb_write(REG_IRQ_STATUS, 32'h1F);
     ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << 24) | (32'd3 << 28));
+    sequencer_reads += 25;
     ahb_write(REG_MARK_FORCE, 32'h0);
     $display("raim_tb: rebuild of lines %h to %h onto channel 3 started", base, base + 32'd23);
 
@@ -1481,6 +1588,29 @@ module raim_tb;
     push_read(poisoned_line, EXPECT_ERROR);
     wait_idle(5000.0, "read of the poisoned line");
     check_no_faults("after rebuild");
+
+    // Write-backs wait while held cache writes fill the write buffer
+    start_rebuild(base, base + 32'd3, 1);
+    for (int k = 0; k < 32; k++) push_write(base + 32'd64 + 32'(k), random_line(), k == 0 ? 600 : 0);
+    wait_rebuild(10000.0, "rebuild behind a full write buffer");
+    wait_idle(20000.0, "writes that filled the write buffer");
+    make_pool(32, base + 32'd64, 1'b1);
+    for (int k = 0; k < 4; k++) pool.push_back(base + 32'(k));
+    read_back_pool("read back after a rebuild behind a full write buffer");
+
+    // Sequencer reads on several read-return lines, with cache reads taken behind them
+    foreach (return_lines[k]) begin
+      int ahead;
+      ahead = (return_lines[k] - return_line_next()) & 31;
+      for (int r = 0; r < ahead; r++) push_read(base + 32'(r % 8), EXPECT_CLEAN);
+      wait_idle(5000.0, "reads ahead of a sequencer read");
+      start_rebuild(base + 32'd8 + 32'(k), base + 32'd8 + 32'(k), 2);
+      #5;
+      for (int r = 0; r < 3; r++) push_read(base + 32'(r), EXPECT_CLEAN);
+      wait_rebuild(5000.0, $sformatf("sequencer read on read-return line %0d", return_lines[k]));
+      wait_idle(5000.0, "cache reads behind a sequencer read");
+    end
+    check_no_faults("after sequencer reads on several read-return lines");
   endtask
 
   // Requests that meet on one line (DR-4)
@@ -1603,6 +1733,15 @@ module raim_tb;
     if (ahb_irq) fail("ahb_irq still set after clearing");
     read_back_pool("read back after a one-line rebuild");
 
+    // A rebuild whose first line lies above its last has nothing to read
+    ahb_write(REG_REBUILD_FIRST, pool[5]);
+    ahb_write(REG_REBUILD_LAST, pool[4]);
+    ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << 24) | (32'd4 << 28));
+    wait_register(REG_IRQ_STATUS, 32'h8, 32'h8, 2000.0, "empty rebuild done");
+    wait_register(REG_STATUS, 32'h1F04, 32'h0, 2000.0, "mark release after an empty rebuild");
+    expect_register(REG_REBUILD_POS, pool[5], "REBUILD_POS after an empty rebuild");
+    ahb_write(REG_IRQ_STATUS, 32'h8);
+
     // Rebuild more lines than the read-return pool holds
     make_pool(34, 32'h00C1_0000, 1'b1);
     start_clean_phase();
@@ -1655,12 +1794,29 @@ module raim_tb;
     expect_register(REG_REBUILD_FIRST, 32'h1357_2468, "REBUILD_FIRST across a fabric reset");
     $display("raim_tb: fabric reset checked");
 
-    // Core reset: ERROR answers, then registers at reset values
-    ahb_write(REG_MARK_FORCE, 32'h2);
+    // With channel 4 held marked, a read answered by two of the four unmarked channels is dropped
     push_read(pool[0], EXPECT_CLEAN);
-    wait_idle(5000.0, "read before core reset");
+    wait_idle(5000.0, "read before the dropped answer");
+    ahb_write(REG_MARK_FORCE, 32'h10);
+    wait_register(REG_STATUS, 32'h1F00, 32'h1000, 2000.0, "MARK_FORCE channel 4");
+    begin
+      int returned;
+      returned = lines_returned;
+      flip_up(0, pool[5], 2, (80'h1 << 10) | (80'h1 << 40));
+      flip_up(1, pool[5], 6, 80'h1 << 75);
+      push_read(pool[5], EXPECT_CLEAN);
+      #200;
+      if (lines_returned != returned || expect_queue.size() != 1)
+        fail("a read answered by two of four unmarked channels was returned");
+      $display("raim_tb: read answered by two channels dropped");
+    end
+
+    // Core reset: ERROR answers, then registers at reset values
     @(negedge core_clk);
     core_rst_n = 1'b0;
+    request_queue.delete();
+    expect_queue.delete();
+    read_beat = 0;
     ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error);
     if (!error) fail("AHB read during core reset got an OKAY response");
     ahb_access(1'b1, REG_MARK_FORCE, 32'h4, 3'd2, data, error);
@@ -1727,6 +1883,7 @@ module raim_tb;
     traffic_delay_max = 0;
     tx_reset_slice = -1;
     tx_reset_check = 1'b0;
+    sequencer_reads = 0;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     rx_rst_n = '0;
@@ -1764,18 +1921,18 @@ module raim_tb;
 
     // Lane rate, skew and phase of each run
     case (test_name)
-      "workload":   set_lanes(100.0, 3, 1'b0);
-      "marked":     set_lanes(-100.0, 3, 1'b0);
-      "errors":     set_lanes(200.0, 4, 1'b0);
-      "skew_slow":  set_lanes(-300.0, MAX_SKEW_WORDS, 1'b1);
-      "skew_fast":  set_lanes(300.0, MAX_SKEW_WORDS, 1'b1);
-      "reset_core": set_lanes(-200.0, 4, 1'b0);
-      "reset_tx":   set_lanes(150.0, 4, 1'b0);
-      "reset_lane": set_lanes(-150.0, 4, 1'b0);
-      "lane_stop":  set_lanes(250.0, 4, 1'b0);
-      "rebuild":    set_lanes(-250.0, 4, 1'b0);
-      "ordering":   set_lanes(50.0, 4, 1'b0);
-      "ahb":        set_lanes(-50.0, 4, 1'b0);
+      "workload":   set_lanes(100.0, 3, SKEW_RANDOM);
+      "marked":     set_lanes(-100.0, 3, SKEW_RANDOM);
+      "errors":     set_lanes(200.0, 4, SKEW_RANDOM);
+      "skew_slow":  set_lanes(-300.0, MAX_SKEW_WORDS, SKEW_ALL);
+      "skew_fast":  set_lanes(300.0, MAX_SKEW_WORDS, SKEW_PAIR);
+      "reset_core": set_lanes(-200.0, 4, SKEW_RANDOM);
+      "reset_tx":   set_lanes(150.0, 4, SKEW_RANDOM);
+      "reset_lane": set_lanes(-150.0, 4, SKEW_RANDOM);
+      "lane_stop":  set_lanes(250.0, 2, SKEW_RANDOM);
+      "rebuild":    set_lanes(-250.0, 4, SKEW_RANDOM);
+      "ordering":   set_lanes(50.0, 4, SKEW_RANDOM);
+      "ahb":        set_lanes(-50.0, 4, SKEW_RANDOM);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
