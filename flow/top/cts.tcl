@@ -15,8 +15,10 @@ read_db $build_dir/placed.odb
 read_modes $modes $corners
 set_layout_rules M7
 
-# Buffer the input ports
-buffer_ports -inputs
+# Buffer the ports
+# Sign-off wants a buffer between every switching port and its logic. Outputs driven straight by a slice pin
+# got none from the repairs (64 phy_tx_data bits in the first routed top).
+buffer_ports -inputs -outputs
 # The core clock port feeds its clock mux directly, and buffer_ports leaves clock inputs out.
 insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name core_clk_port
 detailed_placement
