@@ -31,6 +31,7 @@ module raim_tb;
   localparam int EXPECT_CLEAN     = 0;
   localparam int EXPECT_ERROR     = 1;
   localparam int EXPECT_UNCERTAIN = 2;
+  localparam int EXPECT_CLEAN_OR_ERROR = 3;
 
   // DUT ports
   logic         core_clk;
@@ -371,6 +372,8 @@ module raim_tb;
                      read_line == expected.data ? "data is the written data" : differences(read_line, expected.data)));
     if (expected.mode == EXPECT_CLEAN && read_line != expected.data)
       fail($sformatf("line %h returned wrong data (%s)", expected.line, differences(read_line, expected.data)));
+    if (expected.mode == EXPECT_CLEAN_OR_ERROR && !read_line_error && read_line != expected.data)
+      fail($sformatf("line %h returned wrong data without cache_rd_error (%s)", expected.line, differences(read_line, expected.data)));
     if (expected.mode == EXPECT_UNCERTAIN) begin
       if (read_line_error)
         uncertain_errors++;
@@ -640,6 +643,7 @@ module raim_tb;
   bit          traffic_on;
   int          traffic_write_percent;
   int          traffic_delay_max;
+  int          traffic_read_mode;
 
   task automatic make_pool(input int count, input logic [31:0] base, input bit contiguous);
     pool.delete();
@@ -656,7 +660,7 @@ module raim_tb;
         if ($urandom_range(0, 99) < traffic_write_percent)
           push_write(pool[$urandom_range(0, pool.size() - 1)], random_line(), $urandom_range(0, traffic_delay_max));
         else
-          push_read(pool[$urandom_range(0, pool.size() - 1)], EXPECT_CLEAN);
+          push_read(pool[$urandom_range(0, pool.size() - 1)], traffic_read_mode);
         sent++;
       end
     end
@@ -1300,6 +1304,7 @@ module raim_tb;
     wait_idle(20000.0, "traffic after transmit reset");
     read_back_pool("read back after transmit reset");
     check_no_faults("after transmit reset");
+    retrain_each_channel("after transmit reset");
     check_chip_commands("after transmit reset");
   endtask
 
@@ -1413,6 +1418,87 @@ module raim_tb;
     wait_register(REG_STATUS, 32'h1F03, 32'h1, 5000.0, "training after the held lane reset");
     read_back_pool("read back after the retried training");
     check_no_faults("after the retried training");
+
+    test_lane_burst();
+  endtask
+
+  // Counts at the start of a lane burst
+  int burst_uncorrectable;
+  int burst_error_lines;
+
+  task automatic reset_lanes_in_turn(input int first, input int count, input int low_cycles, input int gap_cycles);
+    $display("raim_tb: lanes %0d to %0d reset in turn, %0d core cycles low and %0d apart, at %0.3f ns",
+             first, first + count - 1, low_cycles, gap_cycles, $realtime);
+    @(posedge core_clk);
+    for (int lane = first; lane < first + count; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+      repeat (low_cycles) @(posedge core_clk);
+      rx_rst_n[lane] = 1'b1;
+      repeat (gap_cycles) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_lane_burst();
+    logic [31:0] data;
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    ahb_read(REG_UNCORRECTABLE, data);
+    burst_uncorrectable = int'(data[15:0]);
+    burst_error_lines = error_lines;
+  endtask
+
+  task automatic end_lane_burst(input string what);
+    logic [31:0] data;
+    int errors;
+    wait_register(REG_STATUS, 32'h1F_1F03, 32'h1, 20000.0, {what, ": every channel back"});
+    read_back_pool({what, ": read back"});
+    check_no_faults(what);
+
+    // Check the interrupts and the count of uncorrectable lines
+    errors = error_lines - burst_error_lines;
+    ahb_read(REG_IRQ_STATUS, data);
+    if (!data[0]) fail($sformatf("%s: IRQ_STATUS.lane_down not set", what));
+    if (data[2]) fail($sformatf("%s: IRQ_STATUS.training_failure set by lane resets that only retrain channels", what));
+    if (data[1] != (errors > 0))
+      fail($sformatf("%s: IRQ_STATUS.uncorrectable is %0d with %0d lines returned with cache_rd_error", what, data[1], errors));
+    ahb_read(REG_UNCORRECTABLE, data);
+    if (int'(data[15:0]) != burst_uncorrectable + errors)
+      fail($sformatf("%s: UNCORRECTABLE went from %0d to %0d with %0d lines returned with cache_rd_error",
+                     what, burst_uncorrectable, data[15:0], errors));
+
+    // Check that writes held through the retraining reached every chip
+    for (int c = 0; c < 5; c++)
+      if (chip_writes[c] != writes_accepted)
+        fail($sformatf("%s: chip %0d executed %0d writes for %0d accepted", what, c, chip_writes[c], writes_accepted));
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    $display("raim_tb: %s: every channel retrained and every line read back", what);
+  endtask
+
+  // Lane resets in bursts across every channel (DR-7)
+  task automatic test_lane_burst();
+    make_pool(32, 32'h00D0_0000, 1'b0);
+    write_pool(32);
+    wait_idle(20000.0, "writes before the lane bursts");
+
+    // Reset two slices, so every channel, with no traffic
+    start_lane_burst();
+    reset_lanes_in_turn(0, 10, 8, 24);
+    end_lane_burst("lanes 0 to 9 reset in turn");
+
+    // Reset every lane under reads and writes. A read may return with cache_rd_error while two
+    // or more channels are marked, but a line returned without it must hold the written data.
+    start_lane_burst();
+    traffic_write_percent = 30;
+    traffic_delay_max = 4;
+    traffic_read_mode = EXPECT_CLEAN_OR_ERROR;
+    traffic_background();
+    #300;
+    reset_lanes_in_turn(0, 40, 8, 24);
+    stop_traffic();
+    wait_idle(20000.0, "traffic through a reset of every lane in turn");
+    traffic_read_mode = EXPECT_CLEAN;
+    $display("raim_tb: %0d lines returned with cache_rd_error through the reset of every lane",
+             error_lines - burst_error_lines);
+    end_lane_burst("every lane reset in turn");
   endtask
 
   // One channel's lane clocks stop mid-line (DR-6)
@@ -1881,6 +1967,7 @@ module raim_tb;
     traffic_on = 1'b0;
     traffic_write_percent = 0;
     traffic_delay_max = 0;
+    traffic_read_mode = EXPECT_CLEAN;
     tx_reset_slice = -1;
     tx_reset_check = 1'b0;
     sequencer_reads = 0;
@@ -1933,6 +2020,7 @@ module raim_tb;
       "rebuild":    set_lanes(-250.0, 4, SKEW_RANDOM);
       "ordering":   set_lanes(50.0, 4, SKEW_RANDOM);
       "ahb":        set_lanes(-50.0, 4, SKEW_RANDOM);
+      "lane_burst": set_lanes(120.0, 4, SKEW_RANDOM);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -1956,6 +2044,7 @@ module raim_tb;
       "rebuild":    test_rebuild();
       "ordering":   test_ordering();                // DR-4
       "ahb":        test_ahb();
+      "lane_burst": test_lane_burst();              // DR-7
       default: ;
     endcase
 
