@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all synth-slice synth-top equiv-slice floorplan-slice pdn-slice place-slice cts-slice route-slice gds-slice views-slice \
-        floorplan-top pdn-top place-top cts-top route-top eco-top gds-top signoff tool-versions clean-slice clean-top model \
+        floorplan-top pdn-top place-top cts-top route-top eco-top gds-top signoff doc-images tool-versions clean-slice clean-top model \
         place-slice-ci check-ci-cases early-slice early-top check-floorplan synth-slice-depths
 
 all: place-slice
@@ -320,9 +320,16 @@ synth-slice-depths:
 # Checks of the project's own
 include $(sort $(wildcard mk/*.mk))
 
+# Layout pictures of the final levels for the documents
+doc-images:
+	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_final.png,0.6,$(SLICE_VIEW_LEF))
+	$(call picture,$(SLICE_DIR)/final.def,doc/images/raim_slice_final.png,0.3,)
+	@rm -f doc/images/*_picture.log
+
 # Every level to GDS, sign-off of each, then the project's own checks
 # Each step runs whatever failed before it, and the summary lists the steps that failed.
 OWN_CHECKS := check-physical-slice check-physical check-scan-slice check-scan-top check-reset-x \
+  check-reset-x-slice-netlist check-reset-x-top-netlist \
   check-physical-cases check-sim-cases
 
 signoff:
