@@ -68,14 +68,18 @@ Ports                     Clock                    Input min/max   Output       
 ``cache_*``               ``core_clk``             0 / 400         0 / 400        mean
 ``ahb_*``                 ``fabric_clk``           0 / 1000        0 / 1000       mean
 ``scan_out`` (func)       ``core_clk``                             0 / 400        mean
-every port (shift)        ``scan_clk``             1000 / 2000     0 / 2000       mean
+``scan_out`` (shift)      ``scan_clk``                             0 / 2000       mean
+other ports (shift)       ``scan_clk``             1000 / 2000     1000 / 2000    mean
 ========================  =======================  ==============  =============  ===========
 
 In the slice, the lane data bits ``phy_rx_data[16C+15:16C]`` are timed against ``rx_clk_C``, and all of
 ``phy_tx_data`` against ``tx_clk``, with the same values as at the top.
 
 In ``shift`` mode the tester drives every input 1000 to 2000 ps after the scan clock edge and strobes every
-output 2000 ps before the next one. The clock, mode and reset pins are left out of that group.
+output 2000 ps before the next one. The clock, mode and reset pins are left out of that group. Only ``scan_out``
+is strobed while the chains shift, so at the top the other outputs carry a minimum delay of 1000 ps, which asks
+no hold of them. With 0 ps there, the slices' ``phy_tx_data`` outputs, launched by their short transmit trees
+well before the mean scan clock arrival, were padded for hold and then missed functional setup by up to 50 ps.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 3 fF. When you write a block's timing
 view, set the environment variable ``SDC_FOR_VIEW`` to 1. The port drivers are then left out, because the timing

@@ -6,8 +6,9 @@ design work, and reviewed a second time after the first fixes. Each finding
 is a concrete case that the plan got wrong, worked through step by step. The
 plan was fixed for every finding, and the fix is part of the specification
 and of the interface specification. The last column says whether the run
-that covers a finding has been seen to pass, on commit ``ef5032e`` with
-sign-off's bench check. A run that is named but has not yet passed leaves
+that covers a finding has been seen to pass: bench runs with sign-off's
+bench check on the bench and RTL of the README's table, layout figures on
+the final layouts of the stage scripts of ``d1731b5``. A run that is named but has not yet passed leaves
 the finding open.
 
 Bench runs are named by their ``test=`` plusarg. The model variants are
@@ -126,7 +127,7 @@ described in *Protocol models*.
        300 ps.
      - Placed and routed timing of the ``phy_tx_`` outputs at SS, at the
        slice and at the top
-     - Fixed. After placement at SS: slice ``tx_clk`` +209.6 ps, top +311.9 ps (estimates). Routed timing not run.
+     - Fixed. Routed at SS: the slice's ``phy_tx_data`` outputs meet their budget by 227.8 ps, and the top's ``tx_clk`` paths by 116.2 ps or more (top timing with the slice views, ``make gds-top``).
    * - DR-11
      - medium
      - The macro Liberty gives about 3 mW for each free-running clock port.
@@ -137,7 +138,7 @@ described in *Protocol models*.
        run over the macros, the feed pitch is stated, and the band grid is
        sized for about 6 mW a macro.
      - Sign-off IR check at the top with the activity of ``test=workload``
-     - Fixed in the plan. Not run: no routed top yet.
+     - Fixed. Sign-off's power and ir checks on the routed top, with the activity of ``test=workload``: see the README's table.
    * - DR-12
      - medium
      - A core tree down the spine and back up to the slice pins, plus
@@ -147,7 +148,7 @@ described in *Protocol models*.
        M7. The plan is 300 ps to each slice pin and 250 ps inside.
      - The project's insertion and skew script on flat timing of both
        levels
-     - Fixed in the plan. Not run: no clock tree yet.
+     - Fixed. ``make check-clocks`` on the routed levels: core insertion 366.9 to 445.9 ps at SS with 79.0 ps of skew across the top and all slices.
    * - DR-13
      - low
      - A 350 ps lane tree is about 210 ps at FF, so each of the 640 receive
@@ -157,7 +158,7 @@ described in *Protocol models*.
        counted in the slice area.
      - Hold at FF on the ``phy_rx_`` inputs after the clock tree, with the
        padding cell count in the run record
-     - Fixed in the plan. Not run: no clock tree yet.
+     - Fixed. Routed slice: lane trees at most 149 ps at SS, hold on ``phy_rx_data`` at FF +38.9 ps, with 160 hold buffers on the 80 inputs (1,280 in the eight slices).
    * - DR-14
      - low
      - The plan counted 85 PHY pins a slice, but there are 172.

@@ -38,7 +38,7 @@ Inside the slice the lane receivers and transmit FIFOs sit along the bottom edge
 ==================================================  ======  ==================================
 Pins                                                Edge    Place (um from the left edge)
 ==================================================  ======  ==================================
-``phy_rx_data``, ``phy_tx_data`` bits of lane c,     bottom  10.368 c to 10.368 (c + 1)
+Lane c's ``phy_rx_data``, ``phy_tx_data``,          bottom  10.368 c to 10.368 (c + 1)
 ``rx_clk[c]``, ``rx_rst_n[c]``
 ``tx_clk``, ``tx_rst_n``                            bottom  20.736 to 31.104
 ``dsk_*``, ``err_*``                                top     0 to 12
@@ -54,7 +54,7 @@ Top
 
 The die width is the sum of the slice row: 2 x 4.32 + 8 x 51.84 + 6 x 6.048 + 2 x 5.304 + 30 = 500.256 um. The die height is a 4.32 um strip of port buffers under the slices, the slice height and the top band.
 
-The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 7.44 um above them for the cache-side registers, so it is at least 47.52 um high. It must also hold the top's own cells. The floorplan stage takes their area with the scan swap, adds 15% for the repair still to come, divides by a band utilization of 50% and adds the 16 macros with their 1.08 um halos (6,019 um²). Over the 498.096 um of row width this gives the band height that the cells need, and the band is the larger of the two, in whole 2.16 um steps.
+The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 20.40 um above them for the cache-side registers and the wires along the die, so it is at least 60.48 um high. Over the slices the top routes on M7 alone, which runs vertically, and over a macro only M6 runs horizontally, so every wire along the die stays in the band. With 7.44 um above the macros, global routing stopped with 7,533 tracks over capacity next to slice 3's write-buffer macro (runs record *Top to GDS*). It must also hold the top's own cells. The floorplan stage takes their area with the scan swap, adds 15% for the repair still to come, divides by a band utilization of 50% and adds the 16 macros with their 1.08 um halos (6,019 um²). Over the 498.096 um of row width this gives the band height that the cells need, and the band is the larger of the two, in whole 2.16 um steps.
 
 =============================  ===========  ============================================
 Figure                         Value        Derivation
@@ -62,11 +62,11 @@ Figure                         Value        Derivation
 Top cells after synthesis      39,103       5,626 um² without slices and macros
 Top cells with scan            6,306 um²    9,336 registers, 9,332 of them swapped
 Band the cells need            41.20 um     (6,306 x 1.15 / 0.5 + 6,019) / 498.096
-Band                           47.52 um     the macro column binds
+Band                           60.48 um     the macro column binds
 Band rows outside the halos    17,651 um²   35.7% used before repair
 =============================  ===========  ============================================
 
-The die is therefore 500.256 x 213.84 um, 2.34:1. A die of 3:1 is out of reach at this width, because the slice
+The die is therefore 500.256 x 220.32 um, 2.27:1 (110,216 um²). A die of 3:1 is out of reach at this width, because the slice
 alone is 162.00 um high (27,468 cells at 58% in the 51.84 um that the PHY lanes fix), and with the strip that
 already exceeds the 166.75 um that 3:1 allows. The cells would need a band higher than the macro column only at about
 48,000 top cells. After placement and repair the top's own cells cover 23.5% of all the rows outside the slices
@@ -83,7 +83,7 @@ Write-buffer macro s    slice x + 32.544, orientation R0    pins on its left edg
 Macro row               y = slice top + 6.48                on the M4 pin tracks
 ======================  ==================================  ===========================================
 
-The two macros over a slice face each other across a logic channel of 15.248 um, which holds the registers and hold buffers on their 208 pins each. Between neighbouring pairs there are 25.92 um of rows for the top's logic, and the spine above the keep-out, between slices 3 and 4, is 40.6 um wide. The keep-out has no rows, a placement blockage, and routing blockages on M1 to M5, so only M6 and M7 cross it.
+The two macros over a slice face each other across a logic channel of 15.248 um, which holds the registers and hold buffers on their 208 pins each. Between neighbouring pairs there are 25.92 um of rows for the top's logic, and the spine above the keep-out, between slices 3 and 4, is 40.6 um wide. The keep-out has no rows, a placement blockage, and routing blockages on M1 to M5, so only M6 and M7 cross it. The blockages end half a row above the keep-out's 20 um edge, at 20.115 um, because an edge at 20 um stood 11 nm from the end of the M2 supply rail below it and broke the rail's end-of-line keep-out.
 
 The floorplan stage pairs each macro with its slice by its data pins. A macro whose write data comes from slice
 s within four cells is read-return macro s. One whose read data reaches slice s within eight cells is
@@ -95,11 +95,13 @@ Top pins
 =====================================================================  ======  ====================================
 Pins                                                                   Edge    Place
 =====================================================================  ======  ====================================
-``phy_rx_data[80s+79:80s]``, ``phy_tx_data[80s+79:80s]``,               bottom  under slice s
-``rx_clk[5s+4:5s]``, ``rx_rst_n[5s+4:5s]``, ``tx_clk[s]``, ``tx_rst_n[s]``
+``phy_rx_data[80s+79:80s]``, ``phy_tx_data[80s+79:80s]``,              bottom  under slice s
+``rx_clk[5s+4:5s]``, ``rx_rst_n[5s+4:5s]``,
+``tx_clk[s]``, ``tx_rst_n[s]``
 ``cache_wr_data[64s+63:64s]``, ``cache_rd_data[64s+63:64s]``           top     above slice s
-``core_clk``, ``core_rst_n``, ``cache_req_*`` and the cache handshakes  top     between slices 3 and 4
-``scan_*``                                                              left    1.08 to 21.6 um above the band's foot
+``core_clk``, ``core_rst_n``, ``cache_req_*``                          top     between slices 3 and 4
+and the cache handshakes
+``scan_*``                                                             left    1.08 to 21.6 um above the band's foot
 ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``test_mode``             left    anywhere on the edge
 =====================================================================  ======  ====================================
 

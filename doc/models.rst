@@ -123,6 +123,12 @@ the training's slot counts (an epoch number stands for the target count
 ``T``), IDLE slots, timing and credit, more than one reset of each kind, and
 a core reset during a transmit reset.
 
+Two rules that came later are not in the model yet: no command is framed
+with the sequence number of the oldest unanswered read, and a read whose
+answer is lost returns with ``cache_rd_error`` after 256 cycles of a running
+link. Only the bench (``test=reset_lane``) covers them, and the 256-cycle
+limit is an estimate that no model or proof bounds.
+
 Decisions
 ---------
 

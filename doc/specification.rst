@@ -365,7 +365,7 @@ models*.
 Floorplan and clocking
 ----------------------
 
-The block is about 500 x 175 um, close to 3:1. The eight slices stand in a
+The block is 500.256 x 220.32 um, 2.27:1. The planned 3:1 is out of reach, because the slices that the PHY lanes fix at 51.84 um wide are 155.52 um high at 58% utilization (see the floorplan guide). The eight slices stand in a
 row along the bottom edge, each under the PHY lanes that it serves, above a
 4.32 um strip of port buffers. A 30 x 20 um keep-out at the centre of the
 bottom edge holds the PHYs' shared transmit PLL and supply clamp. It bars
@@ -374,7 +374,7 @@ to 7. The 172 PHY pins of slice ``s`` (80 receive data, five lane clocks,
 five lane resets, 80 transmit data, a transmit clock and its reset) lie
 together under it.
 
-Above the slices a band of about 48 um holds the macros. Over slice ``s``
+Above the slices a band of 60.48 um holds the macros, with 20.40 um of rows above them for the wires that run along the die. Over slice ``s``
 stand read-return macro ``s`` and write-buffer macro ``s``, mirrored so that
 their pin edges face a shared logic channel, with cache bits
 ``[64s+63:64s]`` on the top edge above them. Command framing, the rebuild
@@ -395,7 +395,11 @@ The core clock enters at the top centre. It branches in the band, at the
 height of the slice pins, as a balanced tree on M7 and M6 to the eight slice
 ``core_clk`` pins, the spine, the top's registers and the macros. A tree
 that ran down the spine and back up to the slice pins would use about 585 ps
-of the 595 ps limit before any detour, so the tree branches in the band. Each lane and transmit clock enters on the bottom edge, passes one
+of the 595 ps limit before any detour, so the tree branches in the band.
+Both levels build their trees in SLVT buffers. The routed tree reaches the
+slice pins at about 220 ps at SS, and the slice's own tree takes 210 to
+240 ps more, so the top's registers and the slices' registers meet at 367
+to 446 ps. Each lane and transmit clock enters on the bottom edge, passes one
 buffer in the top and is built inside its slice, so the PHY budgets see
 short trees.
 
@@ -449,7 +453,10 @@ that model.
        fast
    * - ``test=reset_core``, ``test=reset_tx``, ``test=reset_lane``
      - Each reset alone in mid-traffic, with an access in the first cycle
-       after it ends
+       after it ends. ``reset_tx`` also retrains each channel after the
+       transmit-reset training, and ``reset_lane`` ends with bursts of lane
+       resets 24 cycles apart, on lanes 0 to 9 and then on all 40 under
+       traffic
    * - ``test=lane_stop``
      - One channel's lane clocks stop mid-line while reads continue
    * - ``test=rebuild``

@@ -28,6 +28,17 @@ raim_slice, hold margin 15 ps     e025606  final     +37.5     0            +7.9
 raim_slice, clock trees           e025606  cts       +39.7     0            +10.0       not read  not routed  4,769       2026-12-20-slice-routed.rst
 raim_slice, routed                e025606  routed    +48.2     0            +7.4        0         0           4,769       2026-12-20-slice-routed.rst
 raim_slice, final                 e025606  final     +48.0     0            +7.4        0         0           4,769       2026-12-20-slice-routed.rst
+raim_slice, SLVT trees            dd501f6  final     +45.4     0            +9.3        0         0           4,722       2026-12-20-top-routed.rst
+raim_top, RVT trees               dd501f6  cts       0.0       0            +9.4        not read  not routed  8,603       2026-12-20-top-routed.rst
+raim_top, SLVT trees              dd501f6  global    failed    failed       not read    7,533     not routed  8,437       2026-12-20-top-routed.rst
+raim_top, band 60.48 um           dd501f6  routed    -40.1     -368.9       +9.9        116       2           8,620       2026-12-20-top-routed.rst
+raim_top, timing ECO              55a79ae  eco       -45.0     -2,125.7     +9.4        116       0           not read    2026-12-20-top-routed.rst
+raim_top, skew bound 20           55a79ae  final     -61.4     -2,250.8     -2.6        55        0           9,176       2026-12-20-top-routed.rst
+raim_top, hold left to the ECO    55a79ae  final     -93.6     -13,500.2    +5.6        not read  0           not read    2026-12-20-top-routed.rst
+raim_top, hold margin 0           55a79ae  final     -7.7      -34.7        -9.9        not read  0           not read    2026-12-20-top-routed.rst
+raim_top, shift hold ECO          55a79ae  final     -50.1     -5,756.4     +7.3        not read  0           not read    2026-12-20-top-routed.rst
+raim_top, outputs free in shift   d1731b5  final     -7.7      -7.7         +7.4        247       0           9,126       2026-12-20-top-routed.rst
+raim_top, output buffers          fc556f7  final     -31.7     -1,909.5     +5.0        not read  0           not read    2026-12-20-top-routed.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_placed.png
