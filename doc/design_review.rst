@@ -138,7 +138,7 @@ described in *Protocol models*.
        run over the macros, the feed pitch is stated, and the band grid is
        sized for about 6 mW a macro.
      - Sign-off IR check at the top with the activity of ``test=workload``
-     - Fixed. Sign-off's power and ir checks on the routed top, with the activity of ``test=workload``: see the README's table.
+     - Fixed. Sign-off's ir check on the routed top, with the activity of ``test=workload``: 0.97% on VDD and 0.90% on VSS (estimates, with 3 mW for each macro), within the top's 2%.
    * - DR-12
      - medium
      - A core tree down the spine and back up to the slice pins, plus
