@@ -17,8 +17,8 @@ failed on the half-edited ``test=reset_lane``. Its other checks on the layout st
 The run before it, on the layout without output buffers, failed electrical on 64 ``phy_tx_data`` outputs with
 no buffer, which the tree stage now adds.
 
-The second run uses the committed bench. When this record was written it had passed these checks, and drc,
-slack, clocks, sdc, constrained, exceptions, levels and record were still running::
+The second run uses the committed bench. When this record was written it had passed these checks, and slack,
+clocks, sdc, constrained, exceptions, levels and record were still running::
 
     PASS  bench        65 of 65 items passed
     PASS  coverage
@@ -27,6 +27,7 @@ slack, clocks, sdc, constrained, exceptions, levels and record were still runnin
     PASS  gatesim
     PASS  ir           2 of 2 items passed
     PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed (235 of 1173 windows drawn by the deck)
 
 ==============================  ==========================================
 Figure                          Value

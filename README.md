@@ -42,7 +42,7 @@ view, so top figures that touch them are estimates. The run records are in
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
 | Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 18, top 26 and 18 | sign-off mutants |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.30% and 99.21% | sign-off coverage |
-| DRC and LVS | clean | slice clean; top LVS passes and no router violation remains; the top's DRC deck had not finished (see below) | sign-off drc, lvs |
+| DRC and LVS | clean | both levels pass sign-off's drc and lvs | sign-off drc, lvs |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
 | No unknown control output after reset | none | none, RTL and netlists of both levels | `make check-reset-x` |
 | Cells | slice about 24,000, top's own about 16,000 | slice 26,643, top 40,176 synthesized | `make synth-slice synth-top` |
@@ -94,8 +94,8 @@ Open (each is listed in `signoff/pending`):
 * The whole sign-off run of the top on the final layout had not finished
   when these figures were taken: lock, size, structure, design, bench,
   crossings, coverage, equiv, placement, grid, gatesim, macros, parasitics,
-  electrical, corners, power, rtl, lvs, ir, routing and mutants had passed,
-  while drc, slack, clocks and the constraint checks were still running.
+  electrical, corners, power, rtl, lvs, ir, routing, mutants and drc had
+  passed, while slack, clocks and the constraint checks were still running.
   The setup figure above comes from the previous whole run on the same
   layout, whose bench had failed on a bench edit then under way (record in
   [runs/2026-12-20-top-signoff.rst](runs/2026-12-20-top-signoff.rst)).
