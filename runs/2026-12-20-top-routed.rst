@@ -38,7 +38,8 @@ Core insertion, flat              not measured    366.9 to 445.9
 ================================  ==============  ==============
 
 The flat figures come from ``make check-clocks`` on the final layout: core 366.9 to 445.9 ps with 79.0 ps of
-skew over 44,865 sinks, lane trees and transmit trees 140 to 161 ps with at most 20 ps of skew. All are within
+skew over 44,865 sinks, lane trees at most 197.2 ps with 21.4 ps of skew and transmit trees at most 160.6 ps
+with 19.9 ps. All are within
 the specification's limits (595 and 100 ps, 350 and 80 ps).
 
 Congestion

@@ -33,7 +33,7 @@ view, so top figures that touch them are estimates. The run records are in
 | Top setup and hold, both modes | no negative slack | setup -24.9 ps on 118 ends, all on the `cache_wr_valid` input; hold +5.0 ps | sign-off of `raim_top` |
 | Flat timing of top and slices | no negative slack | setup -61.5 ps (625 ends), hold +0.8 ps; scan shift hold -223.2 ps (1,328 ends) | `make check-flat-timing` |
 | Core insertion and skew, all partitions | 595 ps, 100 ps | 366.9 to 445.9 ps, 79.0 ps | `make check-clocks` |
-| Lane and transmit insertion and skew | 350 ps, 80 ps | at most 160.6 ps, skew at most 19.9 ps | same |
+| Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 197.2 ps with 21.4 ps of skew, transmit at most 160.6 ps with 19.9 ps | same |
 | Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 44.4 ps skew and 196.6 ps delay | `make check-gray` |
 | SLVT share | at most 32% | slice 0.6%, top 4.8%, whole 1.5% | `make check-slvt` |
 | Slice utilization | 58% | 59.9% routed (57.3% sized before scan) | `make check-utilization` |
