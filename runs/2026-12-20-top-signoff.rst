@@ -17,17 +17,17 @@ failed on the half-edited ``test=reset_lane``. Its other checks on the layout st
 The run before it, on the layout without output buffers, failed electrical on 64 ``phy_tx_data`` outputs with
 no buffer, which the tree stage now adds.
 
-The second run uses the committed bench. When this record was written it had passed these checks, and slack,
-clocks, sdc, constrained, exceptions, levels and record were still running::
+The second run uses the committed bench and took 84 minutes. It ended SIGNOFF FAIL with 24 checks passed and
+slack open (the pending row). Its timing audit of the functional mode at SS had not finished after 60 minutes,
+so clocks, sdc, constrained and exceptions gave no result, and record found no row for the top::
 
     PASS  bench        65 of 65 items passed
-    PASS  coverage
-    PASS  crossings
-    PASS  mutants
-    PASS  gatesim
-    PASS  ir           2 of 2 items passed
-    PASS  routing      6 of 6 items passed
     PASS  drc          3 of 3 items passed (235 of 1173 windows drawn by the deck)
+    PASS  ir           2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    ERROR sdc          0 of 1 items passed
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    SIGNOFF FAIL raim_top (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions, record; open: slack
 
 ==============================  ==========================================
 Figure                          Value

@@ -91,13 +91,12 @@ Open (each is listed in `signoff/pending`):
   differently with only the slice as synthesis reads it; the
   command-ordering model does not hold the two read-return rules of
   `cad7363`, and their 256-cycle limit is an estimate.
-* The whole sign-off run of the top on the final layout had not finished
-  when these figures were taken: lock, size, structure, design, bench,
-  crossings, coverage, equiv, placement, grid, gatesim, macros, parasitics,
-  electrical, corners, power, rtl, lvs, ir, routing, mutants and drc had
-  passed, while slack, clocks and the constraint checks were still running.
-  The setup figure above comes from the previous whole run on the same
-  layout, whose bench had failed on a bench edit then under way (record in
+* The whole sign-off run of the top on the final layout ended SIGNOFF FAIL
+  with 24 checks passed (drc, lvs, ir, routing, bench, coverage, mutants,
+  gatesim, crossings, levels among them) and slack open. Its timing audit
+  of the functional mode at SS had not finished after 60 minutes, so
+  clocks, sdc, constrained and exceptions gave no result, and record has
+  no row for the top yet; each is listed in `signoff/pending` (record in
   [runs/2026-12-20-top-signoff.rst](runs/2026-12-20-top-signoff.rst)).
 * Cell counts lie above the estimates: slice 26,643 (about 24,000 planned),
   the top's own 40,176 (about 16,000 planned, within the specification's
