@@ -11,24 +11,26 @@ Every x position of a slice, macro pair and channel is a multiple of 0.432 um, t
 Slice
 -----
 
-The slice width follows from the die width of about 500 um. Two edge margins of 4.32 um, six slice channels of 6.048 um, the 30 um keep-out and two gaps of 5.304 um beside it leave 414.72 um for eight slices, so each slice is 51.84 um wide (120 steps of 0.432 um).
+Nothing outside the block fixes the slice width, because the PHY lanes follow the block's bottom edge wherever the slices put them. The width is therefore chosen so that the whole die comes out at about 3:1, and the height so that the routed slice is at 58% utilization.
 
-The slice height follows from the cell area. The floorplan stage sums the area of the synthesized cells, adds the growth of the scan swap (each flop becomes an SDFH of the same drive, 0.073 um² more for a DFFHQNx1) and divides by the utilization of 58%. The result, over a core width of 51.408 um, gives the number of rows, rounded up to a multiple of eight. With the planned 24,000 cells and 3,600 um² of cells:
+The floorplan stage sums the area of the synthesized cells and adds the growth of the scan swap (each flop becomes an SDFH of the same drive, 0.073 um² more for a DFFHQNx1). Between the scan swap and the routed slice the cells grow again by the clock trees, hold buffers and timing repair. The first routed slice grew from 4,519.0 um² to 4,722.2 um² (4.5%), so the core is sized for 1.045 times the area with scan at 58%.
 
-=========================  ==================  =====================
-Figure                     Value               Derivation
-=========================  ==================  =====================
-Core area                  6,207 um²           3,600 / 0.58
-Rows                       448                 6,207 / 51.408 / 0.27, rounded up to 8
-Core height                120.96 um           448 x 0.27
-Slice                      51.84 x 123.12 um   core plus 1.08 um above and below
-=========================  ==================  =====================
+For each width that is a multiple of 0.432 um, the stage takes the rows, in whole multiples of eight, that give 58% within half a point, and it keeps the width whose die is closest to 3:1. The top adds 85.536 um to the eight slice widths (margins, channels and keep-out) and 64.8 um to the slice height (the 4.32 um strip and the 60.48 um band), as derived under Top.
 
-The first synthesis of the slice RTL gave 27,468 cells and 4,195 um² (7,042 flops to swap), so the stage
-derived 4,708 um² with scan, 592 rows and a slice of 51.84 x 162.00 um at 57.3%. After placement and repair the
-slice holds 4,840 um² of movable cells, 58.9% of its core.
+=============================  ===================  =============================================
+Figure                         Value                Derivation
+=============================  ===================  =============================================
+Slice cells after synthesis    26,643               4,032.0 um², RTL of ``cad7363``
+Cells with scan                4,519.0 um²          the scan swap of 6,710 registers
+Cells once routed              4,722.4 um²          x 1.045
+Core                           62.64 x 129.60 um    480 rows, 8,118 um² at 58.2%
+Slice                          63.072 x 131.76 um   core plus 0.216 um at the sides and 1.08 um above and below
+Die                            about 3.00:1         (85.536 + 8 x 63.072) / (64.8 + 131.76)
+=============================  ===================  =============================================
 
-The floorplan stage prints the size that it derived and the utilization that it reached. The slice core stops 1.08 um short of the top and bottom edges, so the M5 straps end before the pins on those edges. Taps stand at most 25 um apart in every row.
+The routed slice (``make gds-slice`` on the stage scripts of this page) holds 4,744.1 um² of cells, 58.4% of its core. The first cut of the slice was 51.84 um wide, taken from a die width of 500 um, and 155.52 um high, which made the die 2.27:1.
+
+The floorplan stage prints the size that it derived and the utilization that it expects. The slice core stops 1.08 um short of the top and bottom edges, so the M5 straps end before the pins on those edges. Taps stand at most 25 um apart in every row.
 
 Slice pins
 ----------
@@ -38,14 +40,14 @@ Inside the slice the lane receivers and transmit FIFOs sit along the bottom edge
 ==================================================  ======  ==================================
 Pins                                                Edge    Place (um from the left edge)
 ==================================================  ======  ==================================
-Lane c's ``phy_rx_data``, ``phy_tx_data``,          bottom  10.368 c to 10.368 (c + 1)
+Lane c's ``phy_rx_data``, ``phy_tx_data``,          bottom  12.614 c to 12.614 (c + 1), a fifth each
 ``rx_clk[c]``, ``rx_rst_n[c]``
-``tx_clk``, ``tx_rst_n``                            bottom  20.736 to 31.104
+``tx_clk``, ``tx_rst_n``                            bottom  25.229 to 37.843, the middle fifth
 ``dsk_*``, ``err_*``                                top     0 to 12
-``rd_*``                                            top     4 to 25.92, under the read-return macro
-``core_clk``, ``core_rst_n``                        top     23.92 to 27.92
-``wr_*``                                            top     25.92 to 47.84, under the write-buffer macro
-``mark_*``, ``cfg_*``, ``scan_*``                   top     39.84 to 51.84
+``rd_*``                                            top     4 to 31.536, under the read-return macro
+``core_clk``, ``core_rst_n``                        top     29.536 to 33.536
+``wr_*``                                            top     31.536 to 59.072, under the write-buffer macro
+``mark_*``, ``cfg_*``, ``scan_*``                   top     51.072 to 63.072
 ``VDD``, ``VSS``                                    M6      the M6 straps
 ==================================================  ======  ==================================
 

@@ -10,21 +10,47 @@ read_verilog [env_or NETLIST $build_dir/synth.v]
 link_design raim_slice
 read_sdc [env_or SDC_FILE constraints/raim_slice.func.sdc]
 
-# Size the slice from the netlist
+# Size the slice from the netlist and the die's aspect
+# The cells grow by the tree, hold buffers and repair between the scan swap and routing (4.5% in the last routed
+# slice), so the core is sized for 58% after routing. Each candidate width, a multiple of 0.432 um, gets the rows
+# that hold that area, and the pair whose die comes closest to 3:1 wins. The top adds 85.536 um to eight slice
+# widths and 64.8 um (strip and band) to the slice height.
 set row_height 0.27
 set site_width 0.054
 set utilization [env_or SLICE_UTILIZATION 0.58]
+set repair_growth [env_or SLICE_REPAIR_GROWTH 1.045]
+set die_aspect [env_or DIE_ASPECT 3.0]
+set top_extra_width 85.536
+set top_extra_height [env_or TOP_EXTRA_HEIGHT 64.8]
 set cell_area [expr {[std_cell_area] + [scan_area_growth]}]
-set slice_width 51.84
+set routed_area [expr {$cell_area * $repair_growth}]
 set margin_x 0.216
 set margin_y 1.08
+set best ""
+for {set steps 100} {$steps <= 200} {incr steps} {
+  set width [expr {0.432 * $steps}]
+  set core_width [expr {$width - 2 * $margin_x}]
+  # Round to whole 2.16 um steps so that the slice lands on the top's pin and row grid
+  set candidate_rows [expr {8 * int(round($routed_area / $utilization / $core_width / $row_height / 8.0))}]
+  set routed_utilization [expr {$routed_area / ($core_width * $candidate_rows * $row_height)}]
+  if {abs($routed_utilization - $utilization) > 0.005} {
+    continue
+  }
+  set height [expr {$candidate_rows * $row_height + 2 * $margin_y}]
+  set aspect [expr {($top_extra_width + 8 * $width) / ($top_extra_height + $height)}]
+  if {$best eq "" || abs($aspect - $die_aspect) < abs([lindex $best 3] - $die_aspect)} {
+    set best [list $width $candidate_rows $height $aspect $routed_utilization]
+  }
+}
+if {$best eq ""} {
+  fail "no slice width gives [expr {100 * $utilization}]% after routing"
+}
+lassign $best slice_width rows slice_height aspect routed_utilization
 set core_width [expr {$slice_width - 2 * $margin_x}]
-set rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_height))}]
-# Round to whole 2.16 um steps so that the slice lands on the top's pin and row grid
-set rows [expr {8 * int(ceil($rows / 8.0))}]
-set slice_height [expr {$rows * $row_height + 2 * $margin_y}]
-puts [format "slice: cells with scan %.1f um2, %d rows, %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $rows $slice_width $slice_height [expr {100.0 * $cell_area / ($core_width * $rows * $row_height)}]]
+puts [format "slice: cells with scan %.1f um2, %.1f um2 once routed, %d rows, %.3f x %.3f um, die about %.2f:1" \
+  $cell_area $routed_area $rows $slice_width $slice_height $aspect]
+puts [format "slice: utilization %.1f%% with scan, %.1f%% once routed" \
+  [expr {100.0 * $cell_area / ($core_width * $rows * $row_height)}] [expr {100.0 * $routed_utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $slice_width $slice_height] \

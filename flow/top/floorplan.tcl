@@ -151,7 +151,12 @@ if {[array size read_return] != 8 || [array size write_buffer] != 8} {
 }
 
 # Place each pair above its slice with the pin edges facing a shared channel
-set macro_inset 9.936
+# The pair is centred over its slice, on the 0.432 um grid, with a logic channel of at least 13.248 um between the
+# two macros for the registers and hold buffers on their pins.
+set pair_channel 13.248
+set macro_inset [expr {0.432 * floor(($slice_width - 2 * $macro_width - $pair_channel) / 2.0 / 0.432 + 1e-9)}]
+puts [format "top: macros %.3f um in from the slice edges, %.3f um apart" $macro_inset \
+  [expr {$slice_width - 2 * $macro_inset - 2 * $macro_width}]]
 set macro_y [expr {$strip_height + $slice_height + 6.48}]
 for {set index 0} {$index < 8} {incr index} {
   set x $slice_x($index)
