@@ -17,7 +17,7 @@ phys_check_command = mkdir -p $(dir $(3)); \
 	echo "$(notdir $(basename $(1))): $(2), log in $(3)"; \
 	$(PHYS_ENV) DESIGN=$(2) CHECK_DIR=$(patsubst %/,%,$(dir $(3))) $(4) $(PNR_RUN) $(1) > $(3) 2>&1; status=$$?; \
 	grep -v -E '^(read |generated-by|wrote |\[INFO|\[WARNING| )' $(3); \
-	grep -q -E '^check_[a-z_]+: $(2)( [a-z]+)? PASS$$' $(3) && [ $$status -eq 0 ]
+	grep -q -E '^check_[a-z_]+: $(2)( [A-Za-z]+)* PASS$$' $(3) && [ $$status -eq 0 ]
 
 define phys_check
 	@$(call phys_check_command,$(1),$(2),$(3),$(4))
@@ -55,10 +55,10 @@ check-utilization:
 # Flat timing of the top with every slice's netlist and parasitics, both modes
 check-flat-timing:
 	@failed=0; \
-	for mode in func shift; do \
-	  { $(call phys_check_command,scripts/check_flat_timing.tcl,raim_top,$(PHYS_DIR)/raim_top/flat_timing_$$mode.log,MODE=$$mode); } \
+	for mode in func shift; do for corner in SS FF; do \
+	  { $(call phys_check_command,scripts/check_flat_timing.tcl,raim_top,$(PHYS_DIR)/raim_top/flat_timing_$${mode}_$$corner.log,MODE=$$mode CORNER=$$corner); } \
 	    || failed=1; \
-	done; \
+	done; done; \
 	[ $$failed -eq 0 ] || { echo "check-flat-timing: FAIL"; exit 1; }
 
 # Flat loader on a stand-in top that holds one slice, under the slice's constraints
@@ -73,10 +73,10 @@ $(STAND_IN_DIR)/stand_in.v: $(PHYS_SLICE_DIR)/final.v scripts/slice_stand_in.py
 
 check-flat-stand-in: $(STAND_IN_DIR)/stand_in.v
 	@failed=0; \
-	for mode in func shift; do \
-	  { $(call phys_check_command,scripts/check_flat_timing.tcl,raim_top,$(STAND_IN_DIR)/flat_timing_$$mode.log,MODE=$$mode $(STAND_IN_ENV)); } \
+	for mode in func shift; do for corner in SS FF; do \
+	  { $(call phys_check_command,scripts/check_flat_timing.tcl,raim_top,$(STAND_IN_DIR)/flat_timing_$${mode}_$$corner.log,MODE=$$mode CORNER=$$corner $(STAND_IN_ENV)); } \
 	    || failed=1; \
-	done; \
+	done; done; \
 	[ $$failed -eq 0 ] || { echo "check-flat-stand-in: FAIL"; exit 1; }
 
 check-physical-slice: check-gray-slice check-clocks-slice check-slvt-slice check-utilization-slice
@@ -130,6 +130,9 @@ check-physical-cases: $(STAND_IN_DIR)/stand_in.v
 	$(call phys_case,phys_channels_wide,^channel u_slice_1 to u_slice_2: 10.048 um  FAIL,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PHYS_PYTHON) scripts/check_cells.py utilization --slice-def $(PHYS_SLICE_DIR)/final.def \
 	  --top-def tests/cases/phys_channels_wide.def)
+	$(call phys_case,phys_aspect_tall,^die .* aspect 2.50:1  FAIL outside 2.8 to 3.2,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PHYS_PYTHON) scripts/check_cells.py utilization --slice-def $(PHYS_SLICE_DIR)/final.def \
+	  --top-def tests/cases/phys_aspect_tall.def)
 	$(call phys_case,phys_flat_slow_cell,^FAIL: negative slack in func,\
 	  $(call phys_script,phys_flat_slow_cell,raim_top,MODE=func $(STAND_IN_ENV)) scripts/check_flat_timing.tcl)
 	@echo "check-physical-cases: PASS"

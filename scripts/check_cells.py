@@ -8,7 +8,8 @@ import sys
 
 SLVT_LIMIT = 32.0
 UTILIZATION_TARGET = 58.0
-UTILIZATION_BAND = (55.0, 65.0)
+UTILIZATION_BAND = (57.0, 59.0)
+ASPECT_BAND = (2.8, 3.2)
 CHANNEL_LIMIT = 10.0
 KEEPOUT_WIDTH = 30.0
 BLOCKS = {"raim_slice", "fakeregfile_128x64"}
@@ -216,6 +217,13 @@ def check_channels(top, slice_layout):
     if keepout_gaps != 1:
         print(f"FAIL: {keepout_gaps} gaps hold the keep-out centre at x {centre:.3f} um, not 1")
         faults += 1
+    die_width = (top["die"][2] - top["die"][0]) / units
+    die_height = (top["die"][3] - top["die"][1]) / units
+    aspect = die_width / die_height
+    low, high = ASPECT_BAND
+    verdict = "pass" if low <= aspect <= high else f"FAIL outside {low:.1f} to {high:.1f}"
+    faults += verdict != "pass"
+    print(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.2f}:1  {verdict}")
     return faults
 
 

@@ -3,10 +3,11 @@
 source [file join [file dirname [file normalize [info script]]] physical_common.tcl]
 
 set mode [env_or MODE func]
-puts "flat timing: reading $design in $mode at SS and FF"
-load_level {SS FF} $mode
-require_parasitics SS
-require_parasitics FF
+set corner [env_or CORNER SS]
+# Load one corner a session, since with two loaded a generated clock's latency mixes their delays.
+puts "flat timing: reading $design in $mode at $corner"
+load_level [list $corner] $mode
+require_parasitics $corner
 
 # Return {clock {wns tns failing endpoints}} over the worst path to each endpoint
 proc clock_slacks {delay corner} {
@@ -36,9 +37,9 @@ proc clock_slacks {delay corner} {
   return $result
 }
 
-# Time setup at SS and hold at FF, per capture clock
-set setup [clock_slacks max SS]
-set hold [clock_slacks min FF]
+# Time setup and hold at this corner, per capture clock
+set setup [clock_slacks max $corner]
+set hold [clock_slacks min $corner]
 set lines [list [format "%-16s %10s %12s %8s %8s   %10s %12s %8s %8s" clock setup_wns setup_tns failing ends hold_wns hold_tns failing ends]]
 set negative 0
 foreach clock [lsort [lsort -unique [concat [dict keys $setup] [dict keys $hold]]]] {
@@ -54,23 +55,24 @@ foreach clock [lsort [lsort -unique [concat [dict keys $setup] [dict keys $hold]
   }
   lappend lines [format "%-16s %s   %s" {*}$row]
 }
-set setup_worst [worst_slack -max -corner SS]
-set hold_worst [worst_slack -min -corner FF]
-lappend lines [format "summary: %s in %s, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d failing endpoints" \
-  $design $mode $setup_worst $hold_worst $negative]
-write_report $check_dir/flat_timing_$mode.txt $lines
-report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock_expanded > $check_dir/flat_timing_${mode}_setup_paths.txt
-report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_expanded > $check_dir/flat_timing_${mode}_hold_paths.txt
+set setup_worst [worst_slack -max -corner $corner]
+set hold_worst [worst_slack -min -corner $corner]
+lappend lines [format "summary: %s in %s at %s, setup WNS %.1f ps, hold WNS %.1f ps, %d failing endpoints" \
+  $design $mode $corner $setup_worst $hold_worst $negative]
+set name flat_timing_${mode}_$corner
+write_report $check_dir/$name.txt $lines
+report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded > $check_dir/${name}_setup_paths.txt
+report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded > $check_dir/${name}_hold_paths.txt
 
 if {[dict size $setup] == 0 || [dict size $hold] == 0} {
   puts "FAIL: no timed endpoints"
-  puts "check_flat_timing: $design $mode FAIL"
+  puts "check_flat_timing: $design $mode $corner FAIL"
   exit 1
 }
 if {$negative > 0 || $setup_worst < 0 || $hold_worst < 0} {
-  puts "FAIL: negative slack in $mode, paths in $check_dir/flat_timing_${mode}_*_paths.txt"
-  puts "check_flat_timing: $design $mode FAIL"
+  puts "FAIL: negative slack in $mode at $corner, paths in $check_dir/${name}_*_paths.txt"
+  puts "check_flat_timing: $design $mode $corner FAIL"
   exit 1
 }
-puts "check_flat_timing: $design $mode PASS"
+puts "check_flat_timing: $design $mode $corner PASS"
 exit 0

@@ -54,15 +54,18 @@ proc load_flat {corners} {
   global slice_dir top_dir slice_instances
   set top_netlist [env_or TOP_NETLIST $top_dir/final.v]
   set top_module [env_or TOP_MODULE raim_top]
-  set top_spef [env_or TOP_SPEF $top_dir/final_func_SS.spef]
   set slice_netlist [env_or SLICE_NETLIST $slice_dir/final.v]
   set slice_instances [env_or SLICE_INSTANCES $slice_instances]
   set spef_files {}
+  set top_spef_files {}
   foreach corner $corners {
     lappend spef_files [env_or SLICE_SPEF_$corner $slice_dir/final_func_$corner.spef]
+    lappend top_spef_files [env_or TOP_SPEF $top_dir/final_func_$corner.spef]
   }
   # A stand-in top without parasitics of its own names none, and only that may skip them.
-  set top_spef_files [expr {$top_spef eq "none" ? {} : [list $top_spef]}]
+  if {[lindex $top_spef_files 0] eq "none"} {
+    set top_spef_files {}
+  }
   require_files $top_netlist $slice_netlist {*}$spef_files {*}$top_spef_files
   read_kit_lefs
   read_kit_corners $corners
@@ -79,14 +82,14 @@ proc load_flat {corners} {
       exit 1
     }
   }
-  foreach corner $corners spef $spef_files {
-    foreach file $top_spef_files {
-      read_spef -corner $corner $file
+  foreach corner $corners spef $spef_files top_spef [expr {$top_spef_files eq "" ? [lrepeat [llength $corners] ""] : $top_spef_files}] {
+    if {$top_spef ne ""} {
+      read_spef -corner $corner $top_spef
     }
     foreach instance $slice_instances {
       read_spef -corner $corner -path $instance $spef
     }
-    puts "parasitics at $corner from [expr {$top_spef_files eq "" ? "no top file" : $top_spef_files}] and $spef for [llength $slice_instances] slices"
+    puts "parasitics at $corner from [expr {$top_spef eq "" ? "no top file" : $top_spef}] and $spef for [llength $slice_instances] slices"
   }
 }
 
