@@ -142,15 +142,20 @@ gds-slice: route-slice
 	@tail -1 $(SLICE_DIR)/gds.log
 	$(call picture,$(SLICE_DIR)/final.def,$(SLICE_DIR)/final.png,0.05,)
 
-# Slice views for the top, one corner a session
+# Slice views for the top, LEF once, Liberty one mode and corner a session
+# The flow extracts at SS and FF only. ASAP7 has one set of extraction rules, so both hold the same values, and
+# the typical view reads the SS file.
 views-slice: gds-slice
-	$(call stage,$(SLICE_DIR)/views.stamp,flow/common/views.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/final.odb $(SLICE_DIR)/final_func_SS.spef,\
-	  $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF),\
-	  for corner in SS TT FF; do \
-	    $(SLICE_STAGE_ENV) CORNER=$$corner VIEW_STAGE=final VIEW_SPEF=$(SLICE_DIR)/final_func_SS.spef \
-	      $(PNR_RUN) flow/common/views.tcl > $(SLICE_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(SLICE_DIR)/views_$$corner.log; exit 1; }; \
-	  done)
+	$(call stage,$(SLICE_DIR)/views.stamp,flow/views/abstract.tcl flow/views/liberty.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE_DIR)/final.odb $(foreach mode,func shift,$(SLICE_DIR)/final_$(mode)_SS.spef $(SLICE_DIR)/final_$(mode)_FF.spef),\
+	  $(SLICE_VIEW_LEF) $(foreach corner,SS TT FF,$(SLICE_DIR)/raim_slice_$(corner).lib $(SLICE_DIR)/raim_slice_shift_$(corner).lib),\
+	  { $(SLICE_STAGE_ENV) VIEW_STAGE=final $(PNR_RUN) flow/views/abstract.tcl > $(SLICE_DIR)/views_lef.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/views_lef.log; false; }; } && \
+	  for mode in func shift; do for corner in SS TT FF; do \
+	    spef=$(SLICE_DIR)/final_$${mode}_$$([ $$corner = FF ] && echo FF || echo SS).spef; \
+	    $(SLICE_STAGE_ENV) MODE=$$mode CORNER=$$corner VIEW_STAGE=final VIEW_SPEF=$$spef \
+	      $(PNR_RUN) flow/views/liberty.tcl > $(SLICE_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; done)
 
 # Top layout stages
 TOP_STAGE_ENV = DESIGN=raim_top BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v SLICE_DIR=$(SLICE_DIR) \

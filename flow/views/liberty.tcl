@@ -1,9 +1,12 @@
-# Block views for the parent level
+# Block timing view of one mode at one corner
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/scan.tcl
 
+# Read one corner only
+# With several corners loaded, every view gets the slow corner's clock to output, which hides hold at the parent.
+set mode [env_or MODE func]
 set corner [env_or CORNER SS]
 set stage [env_or VIEW_STAGE final]
 read_kit_liberty $corner
@@ -13,14 +16,38 @@ read_db $build_dir/$stage.odb
 # A stage after the tree is timed with propagated clocks, so that the arcs carry the insertion inside the block.
 set ::clock_tree_built [expr {$stage in {cts global_route routed final}}]
 set ::env(SDC_FOR_VIEW) 1
-read_sdc [env_or SDC_FILE constraints/$design.func.sdc]
+set sdc_file [expr {$mode eq "func" ? [env_or SDC_FILE constraints/$design.func.sdc] : "constraints/$design.$mode.sdc"}]
+read_sdc $sdc_file
 set_layout_rules [env_or TOP_LAYER M6]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Collect the pins of hardened blocks that carry recovery checks, by block master
+proc block_reset_pins {} {
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![$master isBlock] || [dict exists $pins $name]} {
+      continue
+    }
+    dict set pins $name {}
+    foreach cell [get_lib_cells -quiet */$name] {
+      foreach arcs [$cell timing_arc_sets] {
+        if {[$arcs role] eq "recovery"} {
+          dict lappend pins $name [[$arcs to] name]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
 # Return the input ports whose every load, through buffers, is an asynchronous set or reset pin
+# A hardened block's pin counts as such a load where the block's own view checks recovery on it.
 proc reset_ports {} {
   global buffer_pattern
+  set block_resets [block_reset_pins]
   set block [ord::get_db_block]
   set ports {}
   foreach bterm [$block getBTerms] {
@@ -39,7 +66,10 @@ proc reset_ports {} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isSequential] && [[$iterm getMTerm] getName] in {RESETN SETN}} {
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isSequential] && $pin in {RESETN SETN}} {
+          incr resets
+        } elseif {[$master isBlock] && $pin in [dict get $block_resets [$master getName]]} {
           incr resets
         } elseif {[regexp $buffer_pattern [$master getName]]} {
           lappend pending [[$inst findITerm Y] getNet]
@@ -55,17 +85,18 @@ proc reset_ports {} {
   return $ports
 }
 
-# Write the abstract and the timing model of this corner
-# A routed stage carries its extracted parasitics; a placed one is estimated.
+# Write the timing model of this mode and corner
+# A routed stage carries the extracted parasitics of this corner; a placed one is estimated.
 set spef [env_or VIEW_SPEF ""]
 if {$spef ne ""} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
 }
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-set model $build_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner $model
+set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set model [env_or VIEW_LIB $build_dir/$library.lib]
+file mkdir [file dirname $model]
+write_timing_model -library_name $library $model
 
 # Restore recovery and removal checks on the reset pins
 # The model writes the reset synchronizers' recovery check as a setup check on the block pin. The parent's reset
@@ -92,10 +123,10 @@ foreach line $lines {
   lappend output $line
 }
 if {$changed == 0} {
-  fail "the model of $design has no check on its reset pins [join $resets]"
+  fail "the $mode model of $design has no check on its reset pins [join $resets]"
 }
 set stream [open $model w]
 puts -nonewline $stream [join $output \n]
 close $stream
 puts "views: $changed checks on [llength $resets] reset pins made recovery and removal: [join $resets]"
-puts "views: $build_dir/$design.lef and ${design}_$corner.lib from $stage"
+puts "views: $model, $mode mode at $corner from $stage[expr {$spef eq "" ? "" : " with $spef"}]"
