@@ -43,11 +43,11 @@ endef
 
 all: place-slice
 
-# Draw a layout picture from a DEF
-# $(1) DEF, $(2) picture, $(3) um a pixel, $(4) block LEFs
+# Draw a layout picture from a DEF, without the supply grid
+# $(1) DEF, $(2) picture, $(3) um a pixel, $(4) block LEFs, $(5) 0 to leave out the signal wires
 define picture
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_RESOLUTION=$(3) EXTRA_LEFS="$(4)" \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init flow/common/picture.tcl > $(basename $(2))_picture.log 2>&1 \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_RESOLUTION=$(3) EXTRA_LEFS="$(4)" PICTURE_WIRES=$(or $(5),1) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init flow/finish/picture.tcl > $(basename $(2))_picture.log 2>&1 \
 	  && echo "picture: $(2)" || { tail -5 $(basename $(2))_picture.log; false; }
 endef
 
@@ -182,8 +182,8 @@ place-top: pdn-top
 	$(call picture,$(TOP_DIR)/placed.def,$(TOP_DIR)/placed.png,0.25,$(SLICE_VIEW_LEF))
 
 # Top clock trees, routing and GDS
-TOP_LATE_ENV = $(TOP_STAGE_ENV) BLOCK_LIBS=$(SLICE_DIR)/raim_slice_CORNER.lib
-TOP_VIEWS = $(SLICE_DIR)/raim_slice_SS.lib $(SLICE_DIR)/raim_slice_FF.lib $(SLICE_VIEW_LEF)
+TOP_LATE_ENV = $(TOP_STAGE_ENV) BLOCK_LIBS=$(SLICE_DIR)/raim_slice_CORNER.lib BLOCK_LIBS_shift=$(SLICE_DIR)/raim_slice_shift_CORNER.lib
+TOP_VIEWS = $(foreach corner,SS FF,$(SLICE_DIR)/raim_slice_$(corner).lib $(SLICE_DIR)/raim_slice_shift_$(corner).lib) $(SLICE_VIEW_LEF)
 
 cts-top: place-top
 	$(call stage,$(TOP_DIR)/cts.stamp,flow/top/cts.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/placed.odb $(TOP_VIEWS),\
@@ -327,8 +327,9 @@ include $(sort $(wildcard mk/*.mk))
 
 # Layout pictures of the final levels for the documents
 doc-images:
-	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_final.png,0.6,$(SLICE_VIEW_LEF))
-	$(call picture,$(SLICE_DIR)/final.def,doc/images/raim_slice_final.png,0.3,)
+	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_floorplan.png,0.4,$(SLICE_VIEW_LEF),0)
+	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_routed.png,0.2,$(SLICE_VIEW_LEF))
+	$(call picture,$(SLICE_DIR)/final.def,doc/images/raim_slice_routed.png,0.1,)
 	@rm -f doc/images/*_picture.log
 
 # Every level to GDS, sign-off of each, then the project's own checks

@@ -232,7 +232,7 @@ proc read_modes {modes corners} {
     read_sdc_strict $file $mode
     if {$mode ne $main} {
       foreach corner $corners {
-        define_scene ${mode}_$corner -mode $mode -liberty [kit_liberty_files $corner]
+        define_scene ${mode}_$corner -mode $mode -liberty [kit_liberty_files $corner $mode]
       }
     }
   }

@@ -31,8 +31,8 @@ proc read_stage {name corner} {
   read_db $build_dir/$name.odb
 }
 
-# Return the Liberty files of one corner
-proc kit_liberty_files {corner} {
+# Return the Liberty files of one corner, with the block views of a mode where it has its own
+proc kit_liberty_files {corner {mode ""}} {
   global platform_dir
   set lib_dir $platform_dir/lib/NLDM
   set files {}
@@ -45,7 +45,11 @@ proc kit_liberty_files {corner} {
   }
   lappend files $lib_dir/fakeregfile_128x64.lib
   # Hardened blocks' views, one a corner, with CORNER in the path standing for the corner
-  foreach pattern [env_list BLOCK_LIBS] {
+  set patterns [env_list BLOCK_LIBS]
+  if {$mode ne "" && [info exists ::env(BLOCK_LIBS_$mode)]} {
+    set patterns $::env(BLOCK_LIBS_$mode)
+  }
+  foreach pattern $patterns {
     lappend files [string map [list CORNER $corner] $pattern]
   }
   return [concat $files [env_list EXTRA_LIBS]]
@@ -60,11 +64,19 @@ proc read_kit_liberty {corner {timing_corner ""}} {
 }
 
 # Read the Liberty of several corners, each as a timing corner of its own
-proc read_kit_corners {corners} {
+proc read_kit_corners {corners {mode ""}} {
   define_corners {*}$corners
   foreach corner $corners {
-    read_kit_liberty $corner $corner
+    foreach file [kit_liberty_files $corner $mode] {
+      read_liberty -corner $corner $file
+    }
   }
+}
+
+# Name the slice views of each mode for the top
+proc use_slice_views {slice_dir} {
+  set ::env(BLOCK_LIBS) $slice_dir/raim_slice_CORNER.lib
+  set ::env(BLOCK_LIBS_shift) $slice_dir/raim_slice_shift_CORNER.lib
 }
 
 proc env_list {name} {

@@ -9,7 +9,7 @@ set mode [env_or MODE func]
 set corner [env_or CORNER SS]
 set stage [env_or TIMING_STAGE final]
 set sdc_file [expr {$mode eq "func" ? [env_or SDC_FILE constraints/$design.func.sdc] : "constraints/$design.$mode.sdc"}]
-read_kit_corners [list $corner]
+read_kit_corners [list $corner] $mode
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file

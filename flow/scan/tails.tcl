@@ -63,8 +63,8 @@ proc place_in_tails {inst bterm} {
 }
 
 # End each chain on a tail flop and drive its port from the tail
-# In functional mode scan_out is timed like a core output, and a slice's last flop lies up to 470 um from these
-# pins. The tail loads a constant in functional mode, so scan_out then only carries the tail's own short path.
+# In functional mode scan_out is timed like a core output, and a slice's last flop lies up to 580 um from these
+# pins. The tail loads a constant in functional mode, so scan_out then only carries the path from the tail.
 set tails 0
 set tail_lockups 0
 set report [open $report_dir/scan_tails.txt w]
@@ -132,8 +132,18 @@ for {set bit 0} {[$block findBTerm "scan_out\[$bit\]"] ne "NULL"} {incr bit} {
   set port_net [odb::dbNet_create $block "scan_out_${bit}_net"]
   [$out_buffer findITerm Y] connect $port_net
   $out_port connect $port_net
-  foreach inst [list $tail $tie $out_buffer] {
-    place_in_tails $inst $out_port
+  # Keep a slice chain's tail by its lockup latch, since the latch passes the slice's bit late in the cycle
+  # With the tail at the pins, the latch drove 570 um of wire on the 3:1 die and missed setup by 42 ps.
+  if {$lockup_clock ne ""} {
+    foreach inst [list $tail $tie] {
+      $inst setLocation [$pin_box xMin] [expr {[$pin_box yMin] + [dbu 2.16]}]
+      $inst setPlacementStatus PLACED
+    }
+    place_in_tails $out_buffer $out_port
+  } else {
+    foreach inst [list $tail $tie $out_buffer] {
+      place_in_tails $inst $out_port
+    }
   }
   puts $report "scan_out\[$bit\] tail scan_tail_$bit after $from[expr {$lockup_clock ne "" ? " and scan_tail_lockup_$bit" : ""}]"
   incr tails

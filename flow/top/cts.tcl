@@ -6,7 +6,7 @@ source $flow_dir/common/checks.tcl
 
 # Read both corners and both modes, with the slice views of each corner
 set slice_dir [env_or SLICE_DIR build/raim_slice]
-set ::env(BLOCK_LIBS) $slice_dir/raim_slice_CORNER.lib
+use_slice_views $slice_dir
 set corners {SS FF}
 set modes [list func [env_or SDC_FILE constraints/raim_top.func.sdc] \
   shift [env_or SHIFT_SDC_FILE constraints/raim_top.shift.sdc]]

@@ -8,8 +8,8 @@ source $flow_dir/common/checks.tcl
 # With both modes and corners loaded the first ECO read shift hold at FF as met, while this scene alone missed
 # by up to 9.9 ps on 155 inputs of the slices.
 set slice_dir [env_or SLICE_DIR build/raim_slice]
-set ::env(BLOCK_LIBS) $slice_dir/raim_slice_CORNER.lib
-read_kit_corners FF
+use_slice_views $slice_dir
+read_kit_corners FF shift
 read_db $build_dir/eco_all.odb
 set ::clock_tree_built 1
 read_sdc_strict [env_or SHIFT_SDC_FILE constraints/raim_top.shift.sdc]

@@ -7,7 +7,7 @@ source $flow_dir/finish/port_nets.tcl
 
 # Read both corners with the built trees and the slice views of each corner
 set slice_dir [env_or SLICE_DIR build/raim_slice]
-set ::env(BLOCK_LIBS) $slice_dir/raim_slice_CORNER.lib
+use_slice_views $slice_dir
 set corners {SS FF}
 read_kit_corners $corners
 read_db $build_dir/[env_or FINISH_FROM eco].odb

@@ -15,8 +15,30 @@ foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : {}}] {
 read_def $::env(PICTURE_DEF)
 
 # Show cells and pins without the supply grid
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
+# Display controls need the full window, so the grid is taken out of this session's copy instead.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
+}
+
+# Leave out the signal wires for a floorplan picture
+if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.05}] $::env(PICTURE_FILE)
 puts "picture: $::env(PICTURE_FILE)"
