@@ -3,6 +3,10 @@
 include = "signoff/raim_top.limits.toml"
 design = "designs/raim_top.json"
 
+# The timing audit of the functional mode at SS times every pair of the 51 clocks twice and ran past 60 minutes on
+# the first routed top, so every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/raim_top/synth.v"
 def = "build/raim_top/final.def"
