@@ -61,8 +61,32 @@ lappend lines [format "summary: %s in %s at %s, setup WNS %.1f ps, hold WNS %.1f
   $design $mode $corner $setup_worst $hold_worst $negative]
 set name flat_timing_${mode}_$corner
 write_report $check_dir/$name.txt $lines
+file delete -force $check_dir/${name}_mark_paths.txt
 report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded > $check_dir/${name}_setup_paths.txt
 report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded > $check_dir/${name}_hold_paths.txt
+
+# Report the line mark's paths across the partition boundary, with both ends' clock arrivals
+# In cycle 5 the top ORs the eight slices' flags into the line mark, and in cycle 6 every slice registers it.
+if {$mode eq "func"} {
+  set mark_lines [list [format "%-34s %10s %10s" "mark paths at $corner" setup hold]]
+  foreach {label pattern} {"slice flags to the top" u_slice_*/err_* "top mark to the slices" u_slice_*/mark_*} {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      puts "FAIL: no pins match $pattern"
+      puts "check_flat_timing: $design $mode $corner FAIL"
+      exit 1
+    }
+    set row [list $label]
+    foreach delay {max min} {
+      set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -corner $corner]
+      lappend row [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+      report_checks -through $pins -path_delay $delay -corner $corner -format full_clock_expanded \
+        >> $check_dir/${name}_mark_paths.txt
+    }
+    lappend mark_lines [format "%-34s %10s %10s" {*}$row]
+  }
+  write_report $check_dir/${name}_mark.txt $mark_lines
+}
 
 if {[dict size $setup] == 0 || [dict size $hold] == 0} {
   puts "FAIL: no timed endpoints"

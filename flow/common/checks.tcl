@@ -226,13 +226,16 @@ proc count_drc {report} {
 }
 
 # Read each mode's constraints, the first mode into the corners and each other mode into scenes of its own
+# Every scene takes the functional block views. A session cannot hold two views of one block: read into the
+# same corner, the shift view replaced the functional one in the functional scenes too. Sessions of one mode
+# alone (the shift ECO and the final timing) read that mode's views.
 proc read_modes {modes corners} {
   set main [lindex $modes 0]
   foreach {mode file} $modes {
     read_sdc_strict $file $mode
     if {$mode ne $main} {
       foreach corner $corners {
-        define_scene ${mode}_$corner -mode $mode -liberty [kit_liberty_files $corner $mode]
+        define_scene ${mode}_$corner -mode $mode -liberty [kit_liberty_files $corner]
       }
     }
   }
