@@ -8,6 +8,7 @@
     "rtl/common/gray_ptr.sv",
     "rtl/common/sync_gray.sv",
     "rtl/common/sram_128x64.sv",
+    "rtl/common/skid_buffer.sv",
     "rtl/slice/raim_code_pkg.sv",
     "rtl/slice/raim_lane_rx.sv",
     "rtl/slice/raim_elastic_buffer.sv",

@@ -186,7 +186,8 @@ A read request takes one of the 32 read-return lines and a write request one
 of the 32 write-buffer lines, so ``cache_req_ready`` is 0 while the kind of
 line that the next request needs is used up. The block cannot tell the kind
 before the request, so ``cache_req_ready`` is 0 whenever either pool is
-empty. Requests are taken in order.
+empty. A request takes its line at its transfer, also while it still waits
+in the input buffer (see Port timing). Requests are taken in order.
 
 The data of write requests arrive on the write-data channel in the order of
 the write requests, four beats a line, beat ``c`` holding channel ``c``.
@@ -194,6 +195,59 @@ the write requests, four beats a line, beat ``c`` holding channel ``c``.
 ``cache_wr_ready`` is 1 only while an accepted write request still waits for
 data, so a beat is never taken ahead of its request. A write is sent to the
 buffer chips only once all four beats are in.
+
+Port timing
+~~~~~~~~~~~
+
+Every cache input goes into a register at the port, and ``cache_req_ready``
+and ``cache_wr_ready`` are register outputs, so each ready depends only on
+transfers before the current cycle. The request and write-data channels each
+pass a two-entry input buffer. It holds what the port has taken until the
+request framing accepts it, so both channels take one transfer a cycle, back
+to back, and at most two requests and two beats wait in the buffers.
+
+``cache_req_ready`` is 1 when the link has trained since the last core reset,
+the request buffer has an entry free, and both pools keep a free line after
+every request taken so far. Requests waiting in the buffer count as taken,
+and so does a request of the rebuild sequencer that may be granted in the
+same cycle. A line that a read return or a sent write frees counts one cycle
+later. ``cache_wr_ready`` is 1 when the write-data buffer has an entry free
+and a write request taken at the port still owes beats.
+
+The table counts core clock edges from the edge of the transfer (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After a transfer of
+     - Effect
+     - Earliest edge
+   * - A request
+     - The framing accepts the request, and it takes its place in the
+       request order
+     - 1
+   * - A write request, while no other write owes beats
+     - ``cache_wr_ready`` rises, so the first beat can transfer at edge 1
+     - 0
+   * - A beat
+     - The beat is written into the write buffer
+     - 1
+   * - The last beat that is owed
+     - ``cache_wr_ready`` falls
+     - 0
+   * - The request or beat that fills its buffer, or the request that takes
+       the last line of a pool
+     - The ready of that channel falls
+     - 0
+
+A request waits longer while the framing grants a request of the rebuild
+sequencer, and a beat waits until its write request has been accepted and
+every earlier line has its data. A ready falls at edge 0 whenever its
+condition above ends with the transfer.
+
+Where this document speaks of a request accepted, or of its place in the
+request order, it means the framing's acceptance at edge 1 or later, not the
+port transfer.
 
 Read return
 ~~~~~~~~~~~
@@ -231,8 +285,10 @@ Outcomes where requests meet
    * - Write while a channel retrains
      - The write is held until training ends, then sent to all five chips.
    * - Request in the cycle after ``core_rst_n`` is released
-     - Not accepted. ``cache_req_ready`` and ``cache_wr_ready`` stay 0 until
-       the link has trained.
+     - Not accepted. ``cache_req_ready`` and ``cache_wr_ready`` are 0 in
+       reset and stay 0 until the link has trained. A request held valid from
+       the first cycle after the reset is taken once ``cache_req_ready``
+       rises.
 
 ``cache_rd_error``
 ~~~~~~~~~~~~~~~~~~
@@ -711,8 +767,9 @@ register uses synchronous reset from that synchronizer.
      - Clears every core-domain register: requests, write buffer, outstanding
        reads, marks, counters and configuration. Cache ready outputs and
        ``cache_rd_valid`` are 0. AHB transfers get ERROR. After release the
-       link trains with ``flush`` set. Lines not yet returned are lost and
-       writes not yet sent are dropped.
+       link trains with ``flush`` set. Lines not yet returned are lost,
+       writes not yet sent are dropped, and so are the requests and beats
+       waiting in the input buffers.
    * - ``fabric_rst_n``
      - Clears the AHB slave. Core-domain registers keep their values.
    * - ``rx_rst_n[i]``

@@ -85,6 +85,11 @@ Units
      - Eight 16-bit words with Gray pointers both ways, and output flops at
        the bottom edge
    * - top
+     - cache input buffers (2)
+     - ``core_clk``
+     - Two-entry skid buffers on the request and write-data channels, which
+       register every cache input at the port
+   * - top
      - request and command framing
      - ``core_clk``
      - Request queue, write-buffer allocation, command groups, sequence
@@ -93,7 +98,8 @@ Units
      - write buffer
      - ``core_clk``
      - Eight macros, 32 lines. Macro ``s`` holds slice ``s``'s four words of
-       every line
+       every line. Beats are written from the input buffer's output register
+       or the read-return output register
    * - top
      - read-return buffer
      - ``core_clk``
@@ -313,6 +319,29 @@ the port buffer after it. On the receive side the 100 ps minimum input
 delay has to cover the lane tree at FF (about 120 ps for the 200 ps tree
 planned at SS) plus the flop's hold time, so each receive input needs a few
 tens of picoseconds of hold padding, which the slice area includes.
+
+Every cache input goes straight into a register of a two-entry skid buffer
+(``skid_buffer``), and ``cache_req_ready`` and ``cache_wr_ready`` leave
+registers. The buffer's data registers load on enables that come from
+registers alone, so the 400 ps input budget drives the data inputs of two
+registers a bit and the few gates in front of the ready registers, and no
+wide enable. A 400 ps budget cannot also drive a 512-way enable: with
+``cache_wr_valid`` on the enable of the write buffer's beat register, the
+routed top of ``cad7363`` missed setup at SS by 24.9 ps on 118 ends (run
+record *Top sign-off*), and flat timing missed by 61.5 ps (run record *Top
+to GDS*, section Flat timing). The buffer's output register takes the place
+of that beat register. Each buffer keeps one transfer a cycle and adds one
+cycle between a transfer at the port and its effect (*Scampi-RAIM
+interface*, section Port timing). A request takes its pool line at the
+port, so ``cache_req_ready`` still falls when a pool is used up. The
+read-return channel is unchanged, because its ``cache_rd_ready`` input met
+setup in that run.
+
+The ready registers are held low until it is safe. Both are 0 in a core
+reset and stay 0 until the link has trained, so no transfer is taken while
+the logic behind it is in reset, and a request that the cache holds valid
+from the first cycle after the reset is taken once ``cache_req_ready``
+rises.
 
 Every core-side slice port is registered inside the slice. The slice keeps
 888.8 - 26.7 - 400 = 462 ps of each such path, enough for a port register

@@ -7,17 +7,27 @@ module cmd_framing #(
   input  logic          clk,
   input  logic          rst_n,
 
-  // cache request
+  // cache request, from the input buffer
   input  logic          cache_req_valid,
   output logic          cache_req_ready,
   input  logic          cache_req_write,
   input  logic [31:0]   cache_req_line,
   input  logic [4:0]    cache_req_tag,
 
-  // cache write data handshake (data goes straight to the write buffer)
+  // cache write data handshake, from the input buffer (data goes to the write buffer)
   input  logic          cache_wr_valid,
   output logic          cache_wr_ready,
   input  logic          cache_wr_last,
+
+  // transfers at the cache ports, and when the input buffers may take the next
+  input  logic          port_req_valid,
+  input  logic          port_req_ready,
+  input  logic          port_req_write,
+  output logic          port_req_allow,
+  input  logic          port_wr_valid,
+  input  logic          port_wr_ready,
+  input  logic          port_wr_last,
+  output logic          port_wr_allow,
 
   // rebuild sequencer requests and write-back beats
   input  logic          seq_req_valid,
@@ -118,56 +128,93 @@ module cmd_framing #(
 
   // ------------------------------------------------------------------
   // Request acceptance
+  // A cache request takes its line when the port takes it, a cycle or more
+  // before the framing accepts it from the input buffer, so that
+  // cache_req_ready still falls as soon as either pool is used up. A
+  // sequencer request takes its line when it is granted.
 
   logic        link_seen;
   logic        req_ready_q;
   logic        seq_grant_q;
   logic        seq_turn;
   logic [5:0]  rr_used;
+  logic [1:0]  held_writes;
+  logic [1:0]  held_reads;
 
   logic        accept_cache;
   logic        accept_seq;
   logic        accept;
   logic        accept_write;
+  logic        port_write;
+  logic        port_read;
   logic [5:0]  wb_used;
-  logic        wb_free1;
-  logic        wb_free2;
-  logic        rr_free1;
-  logic        rr_free2;
-  logic        pools_next;
-  logic        seq_pool_next;
+  logic [5:0]  wb_taken;
+  logic [5:0]  rr_taken;
+  logic [3:1]  wb_room;
+  logic [3:1]  rr_room;
   logic        seq_turn_next;
+  logic        seq_asks;
+  logic        seq_asks_write;
+  logic        seq_asks_read;
+  logic        seq_pool_next;
   logic        seq_grant_next;
+  logic        wb_open;
+  logic        rr_open;
 
   assign accept_cache = cache_req_valid && req_ready_q;
   assign accept_seq = seq_req_valid && seq_grant_q;
   assign accept = accept_cache || accept_seq;
   assign accept_write = req_ready_q ? cache_req_write : seq_req_write;
 
-  assign wb_used = wb_alloc - wb_head;
-  assign wb_free1 = wb_used < 6'd32;
-  assign wb_free2 = wb_used < 6'd31;
-  assign rr_free1 = rr_used < 6'd32;
-  assign rr_free2 = rr_used < 6'd31;
+  assign port_write = port_req_valid && port_req_ready && port_req_write;
+  assign port_read = port_req_valid && port_req_ready && !port_req_write;
 
-  // Check the pools after this cycle's accept; releases show a cycle later
-  always_comb begin
-    if (!accept) begin
-      pools_next = wb_free1 && rr_free1;
-      seq_pool_next = seq_req_write ? wb_free1 : rr_free1;
-    end else if (accept_write) begin
-      pools_next = wb_free2 && rr_free1;
-      seq_pool_next = seq_req_write ? wb_free2 : rr_free1;
-    end else begin
-      pools_next = wb_free1 && rr_free2;
-      seq_pool_next = seq_req_write ? wb_free1 : rr_free2;
-    end
-  end
+  // Count the lines taken before this cycle's port transfer; releases show a cycle later
+  assign wb_used = wb_alloc - wb_head;
+  assign wb_taken = wb_used + {4'd0, held_writes} + {5'd0, accept_seq && seq_req_write};
+  assign rr_taken = rr_used + {4'd0, held_reads} + {5'd0, accept_seq && !seq_req_write};
+
+  // Find room for one, two or three more lines, so that the port transfer only selects
+  assign wb_room[1] = wb_taken < 6'd32;
+  assign wb_room[2] = wb_taken < 6'd31;
+  assign wb_room[3] = wb_taken < 6'd30;
+  assign rr_room[1] = rr_taken < 6'd32;
+  assign rr_room[2] = rr_taken < 6'd31;
+  assign rr_room[3] = rr_taken < 6'd30;
 
   // Alternate with the cache while both have requests
   assign seq_turn_next = accept_cache || (seq_turn && !accept_seq);
-  assign seq_grant_next = link_seen && seq_req_valid && !accept_seq && seq_pool_next
-                          && (seq_turn_next || !cache_req_valid);
+  assign seq_asks = link_seen && seq_req_valid && !accept_seq && (seq_turn_next || !cache_req_valid);
+  assign seq_asks_write = seq_asks && seq_req_write;
+  assign seq_asks_read = seq_asks && !seq_req_write;
+
+  always_comb begin
+    if (seq_req_write) begin
+      seq_pool_next = port_write ? wb_room[2] : wb_room[1];
+    end else begin
+      seq_pool_next = port_read ? rr_room[2] : rr_room[1];
+    end
+  end
+
+  assign seq_grant_next = seq_asks && seq_pool_next;
+
+  // Open the port only while both pools keep a line beside a sequencer request
+  // A sequencer request that its pool refuses leaves that pool full, so the
+  // port stays shut either way, and its room need not wait for the grant.
+  always_comb begin
+    case ({port_write, seq_asks_write})
+      2'b00: wb_open = wb_room[1];
+      2'b11: wb_open = wb_room[3];
+      default: wb_open = wb_room[2];
+    endcase
+    case ({port_read, seq_asks_read})
+      2'b00: rr_open = rr_room[1];
+      2'b11: rr_open = rr_room[3];
+      default: rr_open = rr_room[2];
+    endcase
+  end
+
+  assign port_req_allow = link_seen && wb_open && rr_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,20 +224,54 @@ module cmd_framing #(
       seq_turn <= 1'b0;
       wb_alloc <= '0;
       rr_used <= '0;
+      held_writes <= '0;
+      held_reads <= '0;
     end else begin
       link_seen <= link_seen || link_up;
-      req_ready_q <= link_seen && pools_next && !seq_grant_next;
+      req_ready_q <= link_seen && !seq_grant_next;
       seq_grant_q <= seq_grant_next;
       seq_turn <= seq_turn_next;
       if (accept && accept_write) begin
         wb_alloc <= wb_alloc + 6'd1;
       end
       rr_used <= rr_used + {5'd0, accept && !accept_write} - {5'd0, rrb_release};
+      held_writes <= held_writes + {1'b0, port_write} - {1'b0, accept_cache && cache_req_write};
+      held_reads <= held_reads + {1'b0, port_read} - {1'b0, accept_cache && !cache_req_write};
     end
   end
 
   assign cache_req_ready = req_ready_q;
   assign seq_req_ready = seq_grant_q;
+
+  // Open the write-data port only while a write taken at the port owes data
+  logic [5:0]  owed_lines;
+  logic [5:0]  owed_next;
+  logic        owed_many;
+  logic        port_line_in;
+
+  assign port_line_in = port_wr_valid && port_wr_ready && port_wr_last;
+  assign owed_many = owed_lines > 6'd1;
+
+  always_comb begin
+    case ({port_write, port_line_in})
+      2'b10: owed_next = owed_lines + 6'd1;
+      2'b01: owed_next = owed_lines - 6'd1;
+      default: owed_next = owed_lines;
+    endcase
+    case ({port_write, port_line_in})
+      2'b10: port_wr_allow = 1'b1;
+      2'b01: port_wr_allow = owed_many;
+      default: port_wr_allow = owed_lines != 6'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_lines <= '0;
+    end else begin
+      owed_lines <= owed_next;
+    end
+  end
 
   // Register the accepted request
   logic        acc_valid;

@@ -223,6 +223,19 @@ module raim_top (
   logic [31:0]   rebuild_pos;
   logic          rebuild_done;
 
+  // Cache inputs behind the input buffers
+  logic          req_allow;
+  logic          req_valid;
+  logic          req_ready;
+  logic          req_write;
+  logic [31:0]   req_line;
+  logic [4:0]    req_tag;
+  logic          wr_allow;
+  logic          wr_valid;
+  logic          wr_ready;
+  logic [511:0]  wr_data;
+  logic          wr_last;
+
   // Registers and status
   logic          ctrl_retrain;
   logic [4:0]    ctrl_retrain_ch;
@@ -754,18 +767,57 @@ module raim_top (
     .uncorrectable_line (uncorrectable_line)
   );
 
+  // Cache inputs, registered at the ports
+  // Every cache input goes straight into a register of these buffers, so
+  // that no input port reaches the enable of a wide register.
+  skid_buffer #(
+    .WIDTH (38)
+  ) u_cache_req_buffer (
+    .clk       (core_clock),
+    .rst_n     (core_reset_n),
+    .allow     (req_allow),
+    .in_valid  (cache_req_valid),
+    .in_ready  (cache_req_ready),
+    .in_data   ({cache_req_write, cache_req_line, cache_req_tag}),
+    .out_valid (req_valid),
+    .out_ready (req_ready),
+    .out_data  ({req_write, req_line, req_tag})
+  );
+
+  skid_buffer #(
+    .WIDTH (513)
+  ) u_cache_wr_buffer (
+    .clk       (core_clock),
+    .rst_n     (core_reset_n),
+    .allow     (wr_allow),
+    .in_valid  (cache_wr_valid),
+    .in_ready  (cache_wr_ready),
+    .in_data   ({cache_wr_last, cache_wr_data}),
+    .out_valid (wr_valid),
+    .out_ready (wr_ready),
+    .out_data  ({wr_last, wr_data})
+  );
+
   // Requests and command framing
   cmd_framing u_cmd_framing (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
-    .cache_req_valid  (cache_req_valid),
-    .cache_req_ready  (cache_req_ready),
-    .cache_req_write  (cache_req_write),
-    .cache_req_line   (cache_req_line),
-    .cache_req_tag    (cache_req_tag),
-    .cache_wr_valid   (cache_wr_valid),
-    .cache_wr_ready   (cache_wr_ready),
-    .cache_wr_last    (cache_wr_last),
+    .cache_req_valid  (req_valid),
+    .cache_req_ready  (req_ready),
+    .cache_req_write  (req_write),
+    .cache_req_line   (req_line),
+    .cache_req_tag    (req_tag),
+    .cache_wr_valid   (wr_valid),
+    .cache_wr_ready   (wr_ready),
+    .cache_wr_last    (wr_last),
+    .port_req_valid   (cache_req_valid),
+    .port_req_ready   (cache_req_ready),
+    .port_req_write   (cache_req_write),
+    .port_req_allow   (req_allow),
+    .port_wr_valid    (cache_wr_valid),
+    .port_wr_ready    (cache_wr_ready),
+    .port_wr_last     (cache_wr_last),
+    .port_wr_allow    (wr_allow),
     .seq_req_valid    (seq_req_valid),
     .seq_req_ready    (seq_req_ready),
     .seq_req_write    (seq_req_write),
@@ -824,7 +876,7 @@ module raim_top (
     .beat_from_seq  (wb_beat_from_seq),
     .beat_line      (wb_beat_line),
     .beat_index     (wb_beat_index),
-    .cache_wr_data  (cache_wr_data),
+    .cache_wr_data  (wr_data),
     .seqr_beat_data (seqr_beat_data),
     .fill_req       (wb_fill_req),
     .fill_line      (wb_fill_line),

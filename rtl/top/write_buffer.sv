@@ -22,24 +22,15 @@ module write_buffer (
   output logic [2047:0] slot_data
 );
 
-  // Register the beat ahead of the macros
-  logic         beat_valid;
+  // Write each beat from the register that holds it
+  // Cache beats wait in the input buffer's output register and sequencer
+  // beats in the read-return output register, so a beat reaches the macros
+  // from a register without one of its own here.
   logic [6:0]   beat_addr;
   logic [511:0] beat_data;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_addr <= '0;
-      beat_data <= '0;
-    end else begin
-      beat_valid <= beat_write;
-      if (beat_write) begin
-        beat_addr <= {beat_line, beat_index};
-        beat_data <= beat_from_seq ? seqr_beat_data : cache_wr_data;
-      end
-    end
-  end
+  assign beat_addr = {beat_line, beat_index};
+  assign beat_data = beat_from_seq ? seqr_beat_data : cache_wr_data;
 
   // Read the four words of a line, one a cycle
   logic         fill_busy;
@@ -111,7 +102,7 @@ module write_buffer (
   sram_128x64 u_wb_0 (
     .clk       (clk),
     .test_mode (test_mode),
-    .wr_en     (beat_valid),
+    .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[63:0]),
     .wr_mask   ({64{1'b1}}),
@@ -123,7 +114,7 @@ module write_buffer (
   sram_128x64 u_wb_1 (
     .clk       (clk),
     .test_mode (test_mode),
-    .wr_en     (beat_valid),
+    .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[127:64]),
     .wr_mask   ({64{1'b1}}),
@@ -135,7 +126,7 @@ module write_buffer (
   sram_128x64 u_wb_2 (
     .clk       (clk),
     .test_mode (test_mode),
-    .wr_en     (beat_valid),
+    .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[191:128]),
     .wr_mask   ({64{1'b1}}),
@@ -147,7 +138,7 @@ module write_buffer (
   sram_128x64 u_wb_3 (
     .clk       (clk),
     .test_mode (test_mode),
-    .wr_en     (beat_valid),
+    .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[255:192]),
     .wr_mask   ({64{1'b1}}),
@@ -159,7 +150,7 @@ module write_buffer (
   sram_128x64 u_wb_4 (
     .clk       (clk),
     .test_mode (test_mode),
-    .wr_en     (beat_valid),
+    .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[319:256]),
     .wr_mask   ({64{1'b1}}),
@@ -171,7 +162,7 @@ module write_buffer (
   sram_128x64 u_wb_5 (
     .clk       (clk),
     .test_mode (test_mode),
-    .wr_en     (beat_valid),
+    .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[383:320]),
     .wr_mask   ({64{1'b1}}),
@@ -183,7 +174,7 @@ module write_buffer (
   sram_128x64 u_wb_6 (
     .clk       (clk),
     .test_mode (test_mode),
-    .wr_en     (beat_valid),
+    .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[447:384]),
     .wr_mask   ({64{1'b1}}),
@@ -195,7 +186,7 @@ module write_buffer (
   sram_128x64 u_wb_7 (
     .clk       (clk),
     .test_mode (test_mode),
-    .wr_en     (beat_valid),
+    .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[511:448]),
     .wr_mask   ({64{1'b1}}),
