@@ -448,6 +448,23 @@ about 3 mW for each free-running clock port, and sign-off adds 3 mW for
 each SRAM. With both ports gated by their accesses the band grid is sized
 for about 6 mW a macro, about 99 mW for the sixteen macros at the worst.
 
+Test
+----
+
+Every register of the top and the slices is a scan flop on one of the 36
+chains, and shift runs with ``test_mode`` and ``scan_en`` at 1, every
+register on ``scan_clk``. The sixteen macros are in no chain. While
+``scan_en`` is 1, both clock gates of every macro are held closed: the
+wrapper ``sram_128x64`` forces the enable and the test enable of each gate
+to 0, so no ``scan_clk`` edge reaches a macro during shift, and the shift
+loses nothing that a chain observes. The data pins of the read-return
+macros are driven by the slices' decoder registers, which shift on the same
+edges. With the gates open on ``test_mode``, flat timing of ``cad7363`` in
+shift mode missed hold on those pins by 223.2 ps at FF on 1,328 ends (run
+record *Top to GDS*, section Flat timing). With ``scan_en`` at 0 and
+``test_mode`` at 1 each gate opens on ``test_mode`` as before, so a capture
+cycle still clocks the macros.
+
 Verification
 ------------
 

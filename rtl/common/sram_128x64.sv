@@ -3,6 +3,7 @@
 module sram_128x64 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -14,19 +15,30 @@ module sram_128x64 (
 
   logic write_clock;
   logic read_clock;
+  logic write_enable;
+  logic read_enable;
+  logic test_enable;
+
+  // Hold both clock gates closed while the scan chains shift
+  // The macro is in no chain, so a shift loses nothing here, and with no
+  // scan_clk edge at the macro the shifting registers that drive its inputs
+  // need no hold padding against it.
+  assign write_enable = wr_en && !scan_en;
+  assign read_enable = rd_en && !scan_en;
+  assign test_enable = test_mode && !scan_en;
 
   // Gate each port clock by its own access
   clock_gate u_write_clock_gate (
     .clk         (clk),
-    .enable      (wr_en),
-    .test_enable (test_mode),
+    .enable      (write_enable),
+    .test_enable (test_enable),
     .gated_clk   (write_clock)
   );
 
   clock_gate u_read_clock_gate (
     .clk         (clk),
-    .enable      (rd_en),
-    .test_enable (test_mode),
+    .enable      (read_enable),
+    .test_enable (test_enable),
     .gated_clk   (read_clock)
   );
 

@@ -738,6 +738,7 @@ module raim_top (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .link_up         (link_up),
     .rd_accept       (rd_accept),
     .rd_accept_tag   (rd_accept_tag),
@@ -872,6 +873,7 @@ module raim_top (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .beat_write     (wb_beat_write),
     .beat_from_seq  (wb_beat_from_seq),
     .beat_line      (wb_beat_line),
@@ -961,6 +963,6 @@ module raim_top (
   logic unused_top;
 
   assign scan_out[35:32] = 4'd0;
-  assign unused_top = ^{scan_en, scan_in[35:32], lane_locked, slot_issue};
+  assign unused_top = ^{scan_in[35:32], lane_locked, slot_issue};
 
 endmodule

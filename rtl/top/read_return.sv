@@ -4,6 +4,7 @@ module read_return (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          test_mode,
+  input  logic          scan_en,
   input  logic          link_up,
 
   // reads accepted and framed
@@ -263,6 +264,7 @@ module read_return (
     sram_128x64 u_macro (
       .clk       (clk),
       .test_mode (test_mode),
+      .scan_en   (scan_en),
       .wr_en     (write_valid),
       .wr_addr   ({write_line, write_beat}),
       .wr_data   (slice_rd_data[256*s + 64*write_beat +: 64]),

@@ -4,6 +4,7 @@ module write_buffer (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          test_mode,
+  input  logic          scan_en,
 
   // beat writes from the cache or the rebuild sequencer
   input  logic          beat_write,
@@ -102,6 +103,7 @@ module write_buffer (
   sram_128x64 u_wb_0 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[63:0]),
@@ -114,6 +116,7 @@ module write_buffer (
   sram_128x64 u_wb_1 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[127:64]),
@@ -126,6 +129,7 @@ module write_buffer (
   sram_128x64 u_wb_2 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[191:128]),
@@ -138,6 +142,7 @@ module write_buffer (
   sram_128x64 u_wb_3 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[255:192]),
@@ -150,6 +155,7 @@ module write_buffer (
   sram_128x64 u_wb_4 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[319:256]),
@@ -162,6 +168,7 @@ module write_buffer (
   sram_128x64 u_wb_5 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[383:320]),
@@ -174,6 +181,7 @@ module write_buffer (
   sram_128x64 u_wb_6 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[447:384]),
@@ -186,6 +194,7 @@ module write_buffer (
   sram_128x64 u_wb_7 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_en     (beat_write),
     .wr_addr   (beat_addr),
     .wr_data   (beat_data[511:448]),
