@@ -200,11 +200,15 @@ Port timing
 ~~~~~~~~~~~
 
 Every cache input goes into a register at the port, and ``cache_req_ready``
-and ``cache_wr_ready`` are register outputs, so each ready depends only on
-transfers before the current cycle. The request and write-data channels each
+and ``cache_wr_ready`` come from registers, so each ready depends only on
+transfers before the current cycle and on the core reset. The request and write-data channels each
 pass a two-entry input buffer. It holds what the port has taken until the
 request framing accepts it, so both channels take one transfer a cycle, back
 to back, and at most two requests and two beats wait in the buffers.
+
+Both readies fall as soon as ``core_rst_n`` is asserted, without waiting
+for a clock edge, so no transfer is taken while the logic behind the port is
+in reset.
 
 ``cache_req_ready`` is 1 when the link has trained since the last core reset,
 the request buffer has an entry free, and both pools keep a free line after
@@ -212,7 +216,8 @@ every request taken so far. Requests waiting in the buffer count as taken,
 and so does a request of the rebuild sequencer that may be granted in the
 same cycle. A line that a read return or a sent write frees counts one cycle
 later. ``cache_wr_ready`` is 1 when the write-data buffer has an entry free
-and a write request taken at the port still owes beats.
+and a write request taken at the port still owes beats. Outside reset each
+ready is a register output.
 
 The table counts core clock edges from the edge of the transfer (edge 0).
 

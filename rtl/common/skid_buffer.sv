@@ -46,7 +46,10 @@ module skid_buffer #(
     end
   end
 
-  assign in_ready = ready_q;
+  // Drop ready as soon as the reset asserts, ahead of the next edge
+  // The registers reset only at that edge, and a transfer taken in between
+  // would be lost with the entries that it clears.
+  assign in_ready = ready_q && rst_n;
 
   // Load the data registers on enables from registers alone
   // The input data goes straight into both registers, and valid bits say
