@@ -45,9 +45,9 @@ Lane c's ``phy_rx_data``, ``phy_tx_data``,          bottom  12.614 c to 12.614 (
 ``tx_clk``, ``tx_rst_n``                            bottom  25.229 to 37.843, the middle fifth
 ``dsk_*``, ``err_*``                                top     0 to 12
 ``rd_*``                                            top     4 to 31.536, under the read-return macro
-``core_clk``, ``core_rst_n``                        top     29.536 to 33.536
+``core_clk``, ``scan_clk``, ``core_rst_n``          top     29.536 to 33.536
 ``wr_*``                                            top     31.536 to 59.072, under the write-buffer macro
-``mark_*``, ``cfg_*``, ``scan_*``                   top     51.072 to 63.072
+``mark_*``, ``cfg_*``, other ``scan_*``             top     51.072 to 63.072
 ``VDD``, ``VSS``                                    M6      the M6 straps
 ==================================================  ======  ==================================
 

@@ -79,8 +79,9 @@ set half [expr {$slice_width / 2.0}]
 set_io_pin_constraint -pin_names [port_names {dsk_* err_*}] -region top:0-12
 set_io_pin_constraint -pin_names [port_names rd_*] -region top:4-[format %.3f $half]
 set_io_pin_constraint -pin_names [port_names wr_*] -region top:[format %.3f $half]-[format %.3f [expr {$slice_width - 4}]]
-set_io_pin_constraint -pin_names [port_names {mark_* cfg_* scan_*}] -region top:[format %.3f [expr {$slice_width - 12}]]-[format %.3f $slice_width]
-set_io_pin_constraint -pin_names {core_clk core_rst_n} -region top:[format %.3f [expr {$half - 2}]]-[format %.3f [expr {$half + 2}]]
+set_io_pin_constraint -pin_names [port_names {mark_* cfg_* scan_mode scan_en scan_in* scan_out*}] -region top:[format %.3f [expr {$slice_width - 12}]]-[format %.3f $slice_width]
+# The top drives scan_clk from the same clock net as core_clk, so the two pins stand together
+set_io_pin_constraint -pin_names {core_clk scan_clk core_rst_n} -region top:[format %.3f [expr {$half - 2}]]-[format %.3f [expr {$half + 2}]]
 place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 0.5
 
 # Insert taps and end caps

@@ -23,6 +23,18 @@ buffer_ports -inputs -outputs
 insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name core_clk_port
 detailed_placement
 
+# Take the slices' scan clock pins off the core clock while the trees are built
+# The functional views give these pins no insertion, so the builder would balance them as plain sinks, about
+# 270 ps after the core clock pins beside them. In shift mode each slice runs on this pin, so each one joins its
+# slice's core clock pin once the tree stands, and the slices shift on the same arrivals as they run.
+set slice_scan_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "raim_slice"} {
+    [$inst findITerm scan_clk] disconnect
+    lappend slice_scan_clocks $inst
+  }
+}
+
 # Build the trees
 # The slices' views give the insertion inside each slice as its clock pin's tree path, so the builder
 # reaches the slice pins that much earlier than the top's own registers.
@@ -30,6 +42,10 @@ detailed_placement
 estimate_parasitics -placement
 set tree_buffers [env_or CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
 unset_dont_use $tree_buffers
+foreach inst $slice_scan_clocks {
+  [$inst findITerm scan_clk] connect [[$inst findITerm core_clk] getNet]
+}
+puts "slice scan clocks: [llength $slice_scan_clocks] joined to their core clock pins"
 # The builder spends skew on data paths unless bounded. With 40 ps allowed, as in the slice, the top's registers
 # stood 35 to 50 ps ahead of the slices' registers, and the worst routed paths ran from a slice into the top.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf [env_or CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL] \
