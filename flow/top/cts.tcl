@@ -42,10 +42,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 estimate_parasitics -placement
 set tree_buffers [env_or CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
 unset_dont_use $tree_buffers
-foreach inst $slice_scan_clocks {
-  [$inst findITerm scan_clk] connect [[$inst findITerm core_clk] getNet]
-}
-puts "slice scan clocks: [llength $slice_scan_clocks] joined to their core clock pins"
 # The builder spends skew on data paths unless bounded. With 40 ps allowed, as in the slice, the top's registers
 # stood 35 to 50 ps ahead of the slices' registers, and the worst routed paths ran from a slice into the top.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf [env_or CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL] \
@@ -112,6 +108,21 @@ if {[worst_slack_all max] < 0} {
 # cost 61.4 ps of setup on the AHB crossings and cache inputs. Leaving all hold to the routed layout cost more
 # (-93.6 ps). The timing ECO adds what the routed layout still needs.
 repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0]
+
+# Join each slice's scan clock pin to its core clock pin
+# Joined right after the tree was built, the pins ended on other leaves of the tree, 78 ps after the top's
+# registers where the core clock pins stood 92 ps ahead of them.
+foreach inst $slice_scan_clocks {
+  [$inst findITerm scan_clk] connect [[$inst findITerm core_clk] getNet]
+}
+foreach inst $slice_scan_clocks {
+  set core_net [[$inst findITerm core_clk] getNet]
+  set scan_net [[$inst findITerm scan_clk] getNet]
+  if {$scan_net ne $core_net} {
+    fail "[$inst getName]/scan_clk is on [$scan_net getName], not on [$core_net getName]"
+  }
+}
+puts "slice scan clocks: [llength $slice_scan_clocks] on their core clock pins' nets"
 
 # Legalize and save
 detailed_placement
