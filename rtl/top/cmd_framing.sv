@@ -556,8 +556,10 @@ module cmd_framing #(
   // ------------------------------------------------------------------
   // Group builder: one command a cycle from the table into the group
   // register, from send_seq up to the last closed group
+  // Each position holds {op, sequence number, line}, and the zero bits
+  // [56:32] of the command are added where the slot is built.
 
-  logic [63:0] group_cmd [8];
+  logic [38:0] group_cmd [8];
   logic        group_valid;
   logic [2:0]  group_pos;
   logic [3:0]  group_writes;
@@ -577,6 +579,7 @@ module cmd_framing #(
   assign build_step = !group_valid && (send_seq != closed_seq);
   assign build_hungry = !group_valid && (send_seq == closed_seq);
   assign build_writes = group_writes + {3'd0, cmd_write[send_index]};
+  assign group_first_seq = group_cmd[0][36:32];
 
   // Slot issue, defined with the schedule below
   logic        issue;
@@ -592,7 +595,6 @@ module cmd_framing #(
       group_write_total <= '0;
       group_end_seq <= '0;
       group_end_wb <= '0;
-      group_first_seq <= '0;
       send_seq <= '0;
       wb_built <= '0;
       for (int p = 0; p < 8; p++) begin
@@ -609,13 +611,11 @@ module cmd_framing #(
     end else if (build_step) begin
       // Clear the unused positions to NOP with the first command
       if (group_pos == 3'd0) begin
-        group_first_seq <= send_seq;
         for (int p = 1; p < 8; p++) begin
           group_cmd[p] <= '0;
         end
       end
-      group_cmd[group_pos] <= {cmd_write[send_index] ? OP_WRITE : OP_READ, send_seq, 25'd0,
-                               cmd_line[send_index]};
+      group_cmd[group_pos] <= {cmd_write[send_index] ? OP_WRITE : OP_READ, send_seq, cmd_line[send_index]};
       send_seq <= send_seq + 5'd1;
       if (cmd_last[send_index]) begin
         group_valid <= 1'b1;
@@ -814,8 +814,8 @@ module cmd_framing #(
       wr_next_seq[6*s +: 6] = {chip_next_seq, train_seq_load};
       wr_poison[s] = present_write && write_poison;
       if (present_command) begin
-        wr_seq[5*s +: 5] = group_cmd[s][61:57];
-        wr_data[256*s +: 256] = {192'd0, group_cmd[s]};
+        wr_seq[5*s +: 5] = group_cmd[s][36:32];
+        wr_data[256*s +: 256] = {192'd0, group_cmd[s][38:32], 25'd0, group_cmd[s][31:0]};
       end else if (present_write) begin
         wr_seq[5*s +: 5] = write_seq;
         wr_data[256*s +: 256] = wb_slot_data[256*s +: 256];
