@@ -8,7 +8,7 @@ fifth carries its XOR parity, so that a line survives the loss of any one
 channel. Each channel is an eight-lane link at 16 Gb/s a lane, driven by
 PHYs outside the block. A line is 40 lane frames of 80 bits, one frame on
 every lane, and each frame is sent as five 16-bit lane words. The block is
-about 208,000 placed cells and sixteen SRAM macros, and the processor die
+about 235,000 cells and sixteen SRAM macros, and the processor die
 carries two copies.
 
 Everything seen at the ports and registers, the line format, the protocol
@@ -25,9 +25,10 @@ The design has two levels. ``raim_slice`` is a hardened partition that
 Slice ``s`` serves lane ``s`` of all five channels, which is top-level lane
 ``i = 5s + c`` for channel ``c``. The top holds the slices, the sixteen
 macros and the control that all lanes share. The locked limits, the sign-off
-configurations and the scripts use these names. The estimate is 24,000
-cells a slice and 16,000 for the top's own logic, 8 x 24,000 + 16,000 =
-208,000 placed cells, beside the sixteen macros.
+configurations and the scripts use these names. The plan is 24,000 cells a
+slice and 43,000 for the top's own logic, 8 x 24,000 + 43,000 = 235,000
+cells, beside the sixteen macros. The top's figure is taken from its
+synthesis below.
 
 A line leaves the cache as four 512-bit beats. Beat ``c`` goes to data
 channel ``c``, and the 64 bits ``[64s+63:64s]`` of every beat go to slice
@@ -134,6 +135,106 @@ the wrappers ``clock_gate``, ``clock_mux``, ``sync_bit`` and ``reset_sync``.
 Each Gray pointer register and the first stage of its synchronizer are named
 wrapper instances, so that the Gray bus report finds all 160 buses by query
 in the synthesized, placed and routed databases.
+
+Size of the top
+---------------
+
+The top's own logic was planned at 16,000 cells. Synthesis of commit
+``6dd1bd5`` at SS with the flow's settings (``make synth-top``) gives 42,554
+cells and 9,741 registers, besides the sixteen macros and eight slices. The
+table splits them by unit. It comes from a copy of that synthesis run in
+which the borders of these units were kept, so that each cell belongs to one
+unit. Kept borders stop some optimization across them, so its total is 2.4%
+above the flat run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Registers
+     - Largest registers (bits)
+   * - request and command framing
+     - ``u_cmd_framing``
+     - 17,187
+     - 3,738
+     - line table 1,024, read queue 1,024 and 192, command table 512,
+       command group 312, line sequence numbers 160
+   * - link training and deskew
+     - ``u_link_train``
+     - 7,533
+     - 1,114
+     - words ahead of the pop 240, previous write counts 240, stall
+       counters 120
+   * - write buffer
+     - ``u_write_buffer``
+     - 6,760
+     - 2,060
+     - slot register 2,048, and 16 clock gates
+   * - read-return buffer
+     - ``u_read_return``
+     - 4,717
+     - 1,019
+     - return register 512, line tags 160, line sequence numbers 160, and
+       16 clock gates
+   * - write-data input buffer
+     - ``u_cache_wr_buffer``
+     - 3,627
+     - 1,029
+     - two entries of 513
+   * - channel-mark control
+     - ``u_mark_ctrl``
+     - 1,661
+     - 320
+     - frame counters 160, flags of read answers 80
+   * - AHB-Lite registers
+     - ``u_ahb_regs``
+     - 1,032
+     - 265
+     - rebuild range 64, write and read data 128
+   * - rebuild sequencer
+     - ``u_rebuild_seq``
+     - 641
+     - 105
+     - line addresses 96
+   * - request input buffer
+     - ``u_cache_req_buffer``
+     - 281
+     - 79
+     - two entries of 38
+   * - top glue (clock muxes, reset synchronizers, slice reset registers)
+     - ``raim_top``
+     - 134
+     - 12
+     -
+   * - Total with the unit borders kept
+     -
+     - 43,573
+     - 9,741
+     -
+   * - Total of the flat synthesis
+     -
+     - 42,554
+     - 9,741
+     -
+
+The plan of 16,000 counted the top's functions but not the width of their
+registers. The top holds 9,741 register bits, most of them in tables and
+data registers that are as wide as a line or a slot, and in ASAP7 each bit
+costs a flop, an inverter that restores its output polarity and, for most
+bits, an AO32 gate that loads or resets it. Flops, those inverters and AO32
+gates make 27,844 of the 42,554 cells, so the plan is now 43,000 cells.
+
+Nothing was padded and no function was cut. A synthesis run that may drop
+constant and equal registers found 200 bits of the command group register
+that are always 0 (bits 56 to 32 of every command) and a copy of its first
+sequence number, which commit ``6dd1bd5`` takes out. The other equal
+registers that it finds are left as they are: the eight slice reset
+registers, which are copies placed near each slice, and two pairs of single
+registers in the channel-mark control and link training. Together with the
+input buffers of the cache ports, the top went from 40,205 cells and 9,348
+registers at ``cad7363`` to 42,554 and 9,741.
 
 Elastic buffer sizing
 ---------------------
