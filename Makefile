@@ -330,7 +330,7 @@ doc-images:
 # Each step runs whatever failed before it, and the summary lists the steps that failed.
 OWN_CHECKS := check-physical-slice check-physical check-scan-slice check-scan-top check-reset-x \
   check-reset-x-slice-netlist check-reset-x-top-netlist \
-  check-physical-cases check-sim-cases
+  check-physical-cases check-sim-cases check-bench-seeds
 
 signoff:
 	@failed=""; \

@@ -1,7 +1,7 @@
-# Scan shift and four-state reset simulations
+# Scan shift and four-state reset simulations, and bench runs beside sign-off's
 
 .PHONY: check-scan-slice check-scan-top check-reset-x check-reset-x-slice-rtl check-reset-x-top-rtl \
-        check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models
+        check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models check-bench-seeds
 
 SIM_DIR := $(BUILD)/sim_checks
 SIM_THREADS := 4
@@ -93,6 +93,47 @@ check-reset-x-slice-netlist: $(OTHER_VT_MODELS)
 check-reset-x-top-netlist: $(OTHER_VT_MODELS)
 	$(call reset_x_check,$(SIM_DIR)/reset_top_synth,raim_top synthesized,$(BENCH_CHIP) $(TOP_DIR)/synth.v $(SLICE_DIR)/final.v,RESET_X_TOP)
 	$(call reset_x_check,$(SIM_DIR)/reset_top_final,raim_top final,$(BENCH_CHIP) $(TOP_DIR)/final.v $(SLICE_DIR)/final.v,RESET_X_TOP)
+
+# Bench runs outside sign-off
+# Sign-off builds the bench in Verilator and runs each test once, at seed 1. These runs use the same
+# simulator and options, so that a run left out of sign-off, such as the simulator's default seed, or a
+# bench case on a changed design, behaves as sign-off's would.
+BENCH_FILES := tb/raim_pkg.sv tb/buffer_chip_pkg.sv tb/buffer_chip.sv tb/raim_tb.sv
+BENCH_PERIOD_NS := 0.8888
+BENCH_SEEDS_TEST := lane_stop
+
+# Build the bench
+# $(1) work folder, $(2) design sources
+define bench_build
+	@mkdir -p $(1); \
+	for source in $(2); do \
+	  [ -f $$source ] || { echo "bench: FAIL, no source $$source"; exit 1; }; \
+	done; \
+	echo "bench: building in $(1)"; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module raim_tb --Mdir $(1)/obj -o bench -j $(SIM_THREADS) \
+	  --output-groups $(SIM_THREADS) --output-split-cfuncs 1000 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(addprefix -v ,$(RVT_MODELS)) \
+	  $(2) $(MACRO_MODELS) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; echo "bench: FAIL, the bench did not build"; exit 1; }
+endef
+
+# Run one test of a built bench from the project's root; a pass ends on BENCH PASS with no failure
+# $(1) work folder, $(2) log name, $(3) plusargs
+define bench_run
+	@echo "bench: $(3), log in $(1)/$(2).log"; \
+	timeout 600 $(1)/obj/bench $(3) +period_ns=$(BENCH_PERIOD_NS) > $(1)/$(2).log 2>&1; status=$$?; \
+	{ grep -E '^raim_tb' $(1)/$(2).log | tail -3; grep -E '^(BENCH|FIGURE)' $(1)/$(2).log; }; \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/$(2).log && ! grep -q 'BENCH FAIL' $(1)/$(2).log \
+	  || { echo "bench: FAIL, $(3)"; exit 1; }; \
+	echo "bench: $(3) PASS"
+endef
+
+# The lane-stop run at the simulator's default seed and at sign-off's seed
+check-bench-seeds:
+	$(call bench_build,$(SIM_DIR)/bench,$(TOP_RTL))
+	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_default_seed,+test=$(BENCH_SEEDS_TEST))
+	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_seed_1,+verilator+seed+1 +test=$(BENCH_SEEDS_TEST))
 
 # Bad inputs that each check must fail on, with the message expected
 SCAN_CASES := scan_break_chain scan_stopped_clock

@@ -202,12 +202,14 @@ package buffer_chip_pkg;
       align_mode = 1'b1;
       error_mode = 1'b0;
       if (flush) begin
+        chip_dropped_answers[c_index] += answers.size();
         answers.delete();
         writes.delete();
         expected_seq = '0;
         chip_flush_slots[c_index]++;
       end else if (seq_load) begin
         // Sequence load: drop held answers, take the top's next number
+        chip_dropped_answers[c_index] += answers.size();
         answers.delete();
         expected_seq = load_seq;
       end

@@ -270,6 +270,7 @@ package raim_pkg;
   int chip_corrupted [5];
   int chip_flips [5];
   int chip_answers [5];
+  int chip_dropped_answers [5];
   int chip_error_slots [5];
 
   // Failures found inside the chip models

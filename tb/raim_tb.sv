@@ -1510,9 +1510,11 @@ module raim_tb;
     int corrected [5];
     int erased [5];
     int uncorrectable;
-    int no_change [5];
+    int reference_chip;
+    int missed_reads;
+    int dropped_answers;
+    int unanswered_frames;
 
-    for (int c = 0; c < 5; c++) no_change[c] = 0;
     make_pool(64, 32'h0080_0000, 1'b0);
     write_pool(64);
     wait_idle(20000.0, "first writes");
@@ -1543,8 +1545,11 @@ module raim_tb;
       end
     end
 
-    // Count nothing while the stopped channel is marked and rebuilt
+    // Take the counts while the stopped channel is marked and rebuilt
     read_counters(corrected, erased, uncorrectable);
+    reference_chip = (channel + 1) % 5;
+    missed_reads = chip_reads[reference_chip] - chip_reads[channel];
+    dropped_answers = chip_dropped_answers[channel];
     #1500;
 
     // Restart and retrain the channel
@@ -1555,9 +1560,39 @@ module raim_tb;
     #1000;
     stop_traffic();
     wait_idle(20000.0, "traffic after clock stop");
+
+    // Reads go on while the channel retrains, and its chip drops its pending answers when the
+    // sequence number is loaded and misses the reads framed while it receives ALIGN. The mark
+    // clears once the lanes have started, so the answers of those reads can come back after it
+    // with that channel's frames erased and the line rebuilt. Only these frames may be counted.
+    missed_reads = chip_reads[reference_chip] - chip_reads[channel] - missed_reads;
+    dropped_answers = chip_dropped_answers[channel] - dropped_answers;
+    unanswered_frames = 8 * (missed_reads + dropped_answers);
+    begin
+      int after_corrected [5];
+      int after_erased [5];
+      int after_uncorrectable;
+      read_counters(after_corrected, after_erased, after_uncorrectable);
+      $display("raim_tb: chip %0d missed %0d reads and dropped %0d answers in the retraining, ERASED[%0d] rose by %0d",
+               channel, missed_reads, dropped_answers, channel, after_erased[channel] - erased[channel]);
+      if (after_erased[channel] - erased[channel] > unanswered_frames)
+        fail($sformatf("retraining: ERASED[%0d] rose by %0d, more than the %0d frames of the %0d reads that chip %0d did not answer",
+                       channel, after_erased[channel] - erased[channel], unanswered_frames, missed_reads + dropped_answers, channel));
+      for (int c = 0; c < 5; c++) begin
+        if (after_corrected[c] != corrected[c])
+          fail($sformatf("retraining: CORRECTED[%0d] went from %0d to %0d, expected +0", c, corrected[c], after_corrected[c]));
+        if (c != channel && after_erased[c] != erased[c])
+          fail($sformatf("retraining: ERASED[%0d] went from %0d to %0d, expected +0", c, erased[c], after_erased[c]));
+      end
+      if (after_uncorrectable != uncorrectable)
+        fail($sformatf("retraining: UNCORRECTABLE went from %0d to %0d, expected +0", uncorrectable, after_uncorrectable));
+    end
+
+    // Count nothing once the chip is back in step
+    start_clean_phase();
     read_back_pool("read back after clock stop");
     check_no_faults("after clock stop");
-    expect_counter_change(corrected, erased, uncorrectable, no_change, no_change, 0, "clock stop and retraining");
+    end_clean_phase("read back after clock stop and retraining");
 
     // Pause each channel's lane clocks for six words. At this run's skew six words stay inside
     // the skew limit, so only the stall rule can take the paused lanes down.

@@ -86,8 +86,7 @@ Open (each is listed in `signoff/pending`):
 * The die is 2.27:1, not about 3:1 (`die-aspect`): the slices at 58% are
   155.52 um high in the 51.84 um that their PHY lanes fix, and the band
   needs 60.48 um for the wires along the die.
-* Weaknesses found by probes: `test=lane_stop` fails at the simulator's
-  default seed (seeds 1 to 10 pass); a dropped-read case behaved
+* Weaknesses found by probes: a dropped-read case behaved
   differently with only the slice as synthesis reads it; the
   command-ordering model does not hold the two read-return rules of
   `cad7363`, and their 256-cycle limit is an estimate.
