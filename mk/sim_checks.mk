@@ -1,7 +1,8 @@
 # Scan shift and four-state reset simulations, and bench runs beside sign-off's
 
 .PHONY: check-scan-slice check-scan-top check-reset-x check-reset-x-slice-rtl check-reset-x-top-rtl \
-        check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models check-bench-seeds
+        check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models check-bench-seeds \
+        check-bench-case
 
 SIM_DIR := $(BUILD)/sim_checks
 SIM_THREADS := 4
@@ -142,6 +143,9 @@ SCAN_EXPECT_scan_stopped_clock := ^scan shift: chain [0-9]+: FAIL, .* [1-9][0-9]
 RESET_X_CASES := reset_x_unreset_valid
 RESET_X_FILE_reset_x_unreset_valid := rtl/top/read_return.sv
 RESET_X_EXPECT_reset_x_unreset_valid := ^reset x: cache_rd_valid: FAIL, unknown
+BENCH_CASES := read_pipeline_extra_cycle
+BENCH_TEST_read_pipeline_extra_cycle := workload
+BENCH_EXPECT_read_pipeline_extra_cycle := ^BENCH FAIL: read pipeline: line [0-9a-f]+ offered
 
 check-sim-cases: $(OTHER_VT_MODELS)
 	@for name in $(SCAN_CASES); do \
@@ -191,4 +195,33 @@ check-sim-cases: $(OTHER_VT_MODELS)
 	  fi; \
 	  echo "check-sim-cases: $$name: failed as expected"; \
 	done
+	@for name in $(BENCH_CASES); do \
+	  dir=$(SIM_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  case $$name in \
+	    read_pipeline_extra_cycle) test='$(BENCH_TEST_read_pipeline_extra_cycle)'; \
+	      expect='$(BENCH_EXPECT_read_pipeline_extra_cycle)' ;; \
+	  esac; \
+	  cp -r rtl $$dir/rtl; \
+	  ( cd $$dir && patch -s -p1 < $(CURDIR)/$(SIM_TB_DIR)/$$name.patch ) \
+	    || { echo "check-sim-cases: $$name: FAIL, the patch does not apply"; exit 1; }; \
+	  if diff -rq rtl $$dir/rtl > /dev/null; then \
+	    echo "check-sim-cases: $$name: FAIL, the case changed nothing"; exit 1; \
+	  fi; \
+	  sources=""; \
+	  for source in $(TOP_RTL); do sources="$$sources $$dir/$$source"; done; \
+	  echo "check-sim-cases: $$name: running test=$$test of the bench on changed RTL"; \
+	  if $(MAKE) --no-print-directory check-bench-case SIM_DIR=$$dir/run BENCH_CASE_SOURCES="$$sources" \
+	    BENCH_CASE_TEST=$$test > $$dir/check.log 2>&1; then \
+	    echo "check-sim-cases: $$name: FAIL, the bench passed a bad design"; exit 1; \
+	  fi; \
+	  if ! grep -E "$$expect" $$dir/check.log; then \
+	    echo "check-sim-cases: $$name: FAIL, failed without '$$expect'"; tail -5 $$dir/check.log; exit 1; \
+	  fi; \
+	  echo "check-sim-cases: $$name: failed as expected"; \
+	done
 	@echo "check-sim-cases: PASS"
+
+# One bench test on the sources of a case, at sign-off's seed
+check-bench-case:
+	$(call bench_build,$(SIM_DIR)/bench,$(BENCH_CASE_SOURCES))
+	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_CASE_TEST),+verilator+seed+1 +test=$(BENCH_CASE_TEST))

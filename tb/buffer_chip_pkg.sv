@@ -71,6 +71,8 @@ package buffer_chip_pkg;
     // Upstream slots by upstream slot index
     int          gen_tag [64];
     int          gen_kind [64];
+    bit          gen_answer [64];
+    logic [31:0] gen_line [64];
     logic [79:0] gen_frame [64][8];
     int          last_gen;
     bit          gen_any;
@@ -79,6 +81,8 @@ package buffer_chip_pkg;
     // Upstream lane transmitters
     int          up_slot [8];
     int          up_kind [8];
+    bit          up_answer [8];
+    logic [31:0] up_line [8];
     logic [79:0] up_frame [8];
     logic [22:0] tx_state [8];
 
@@ -97,6 +101,8 @@ package buffer_chip_pkg;
         has_latest[s] = 1'b0;
         up_slot[s] = -1;
         up_kind[s] = KIND_NONE;
+        up_answer[s] = 1'b0;
+        up_line[s] = '0;
         up_frame[s] = '0;
         tx_state[s] = '0;
         for (int k = 0; k < 3; k++) history[s][k] = '0;
@@ -111,6 +117,8 @@ package buffer_chip_pkg;
       for (int k = 0; k < 64; k++) begin
         gen_tag[k] = -1;
         gen_kind[k] = KIND_NONE;
+        gen_answer[k] = 1'b0;
+        gen_line[k] = '0;
       end
       chip_locked = 1'b0;
       ever_locked = 1'b0;
@@ -523,6 +531,7 @@ package buffer_chip_pkg;
       index = u % 64;
       count = up_offset + u[15:0];
       gen_tag[index] = u;
+      gen_answer[index] = 1'b0;
       if (!ever_locked) begin
         gen_kind[index] = KIND_NONE;
         return;
@@ -548,6 +557,8 @@ package buffer_chip_pkg;
       late = count - (answers.size() > 0 ? answers[0].earliest : count);
       if (answers.size() > 0 && late < 16'h8000) begin
         answer = answers.pop_front();
+        gen_answer[index] = 1'b1;
+        gen_line[index] = answer.line;
         for (int s = 0; s < 8; s++) begin
           frame = make_frame(TYPE_READ, answer.seq, answer.codewords[72*s +: 72]);
           for (int k = 0; k < up_flips[c_index].size(); k++) begin
@@ -577,9 +588,24 @@ package buffer_chip_pkg;
       up_slot[s] = u;
       if (gen_tag[index] == u) begin
         up_kind[s] = gen_kind[index];
+        up_answer[s] = gen_answer[index];
+        up_line[s] = gen_line[index];
         up_frame[s] = gen_frame[index][s];
       end else begin
         up_kind[s] = KIND_NONE;
+        up_answer[s] = 1'b0;
+      end
+    endfunction
+
+    // Note when the last word of a read answer reaches the block, at the next rising lane clock edge
+    function void note_arrival(logic [31:0] line, int u);
+      real arrival;
+      arrival = $realtime + 0.5 * rx_period_ns;
+      if (!answer_slot.exists(line) || answer_slot[line] < u) begin
+        answer_slot[line] = u;
+        answer_arrival_ns[line] = arrival;
+      end else if (answer_slot[line] == u && arrival > answer_arrival_ns[line]) begin
+        answer_arrival_ns[line] = arrival;
       end
     endfunction
 
@@ -604,6 +630,7 @@ package buffer_chip_pkg;
           return up_frame[s][16*k +: 16];
         end
         KIND_DATA: begin
+          if (up_answer[s] && k == 4) note_arrival(up_line[s], u);
           step = prbs_word(tx_state[s]);
           tx_state[s] = step[38:16];
           return up_frame[s][16*k +: 16] ^ step[15:0];

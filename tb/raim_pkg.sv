@@ -273,6 +273,11 @@ package raim_pkg;
   int chip_dropped_answers [5];
   int chip_error_slots [5];
 
+  // Arrival of the last word of each line's latest read answer at the block, over every lane that
+  // carried it, with the upstream slot that carried it
+  real answer_arrival_ns [logic [31:0]];
+  int  answer_slot [logic [31:0]];
+
   // Failures found inside the chip models
   int chip_failures = 0;
 

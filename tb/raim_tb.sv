@@ -240,6 +240,7 @@ module raim_tb;
     logic [4:0]    tag;
     logic [2047:0] data;
     int            mode;
+    real           accept_ns;
   } expect_t;
 
   typedef struct {
@@ -286,6 +287,37 @@ module raim_tb;
   int          skipped_lines;
   real         first_line_ns;
   real         last_line_ns;
+
+  // Read pipeline latency (Scampi-RAIM specification and Scampi-RAIM interface, sections Read pipeline)
+  // Cycle 1 is the cycle whose edge pops a line's last lane word, and the line must be in the
+  // read-return buffer by the edge that ends cycle 12, 11 core cycles later. Neither edge is seen at
+  // the ports, so the bench times each cache read from the lane clock edge that takes the last word
+  // of its answer, on the latest lane, to the core edge that offers its first beat. The interface
+  // gives no figure for the receive path up to the pop or for the read-out after cycle 12, so they
+  // are allowed what the design took when this check was written: up to 9.4 ns (11 cycles) and 2
+  // cycles. One more cycle in the pipeline crosses the 24 cycles on about half the lines.
+  localparam int READ_LATENCY_CYCLES = 24;
+
+  bit          latency_check;
+  bit          sequencer_busy;
+  real         sequencer_idle_ns;
+  bit          offer_seen;
+  real         port_held_ns;
+  int          latency_lines;
+  real         latency_max_ns;
+
+  function automatic void check_read_latency(expect_t expected);
+    real latency;
+    // Skip a read with no answer of its own, and a line that waited behind a held beat
+    if (!answer_arrival_ns.exists(expected.line) || answer_arrival_ns[expected.line] < expected.accept_ns) return;
+    if (port_held_ns > answer_arrival_ns[expected.line] || sequencer_idle_ns > answer_arrival_ns[expected.line]) return;
+    latency = $realtime - core_period_ns - answer_arrival_ns[expected.line];
+    if (latency > real'(READ_LATENCY_CYCLES) * core_period_ns)
+      fail($sformatf("read pipeline: line %h offered %0.3f ns after the last word of its answer, more than %0d core cycles",
+                     expected.line, latency, READ_LATENCY_CYCLES));
+    if (latency_lines == 0 || latency > latency_max_ns) latency_max_ns = latency;
+    latency_lines++;
+  endfunction
 
   // Previous read-return cycle, for the hold rule
   bit          held_valid;
@@ -349,6 +381,7 @@ module raim_tb;
       expected.tag = next_tag;
       expected.data = reference_line(request.line);
       expected.mode = request.mode;
+      expected.accept_ns = $realtime;
       expect_queue.push_back(expected);
       next_tag = next_tag + 5'd1;
       reads_accepted++;
@@ -448,6 +481,13 @@ module raim_tb;
       // Read return
       if (cache_rd_valid && core_rst_n && expect_queue.size() == 0)
         fail("cache_rd_valid with no read outstanding");
+      // Read pipeline latency, while the sequencer's lines do not share the read-out
+      if (!core_rst_n) offer_seen = 1'b0;
+      if (cache_rd_valid && !cache_rd_ready) port_held_ns = $realtime;
+      if (cache_rd_valid && core_rst_n && read_beat == 0 && !offer_seen && expect_queue.size() > 0) begin
+        offer_seen = 1'b1;
+        if (latency_check && !sequencer_busy) check_read_latency(expect_queue[0]);
+      end
       if (cache_rd_valid && cache_rd_ready && core_rst_n) begin
         if (cache_rd_tag != expect_queue[0].tag)
           fail($sformatf("read of line %h returned tag %0d, expected %0d", expect_queue[0].line, cache_rd_tag, expect_queue[0].tag));
@@ -473,6 +513,7 @@ module raim_tb;
         if (read_beat == 4) begin
           finish_line(expect_queue.pop_front());
           read_beat = 0;
+          offer_seen = 1'b0;
         end
       end
     end
@@ -1623,6 +1664,13 @@ module raim_tb;
     wait_register(REG_STATUS, 32'h1F_1F00, 32'h0, 5000.0, $sformatf("channel %0d return after a pause", channel));
   endtask
 
+  // Lines read by the sequencer share the read-out with cache reads, so cache reads answered
+  // before the sequencer has finished are not timed
+  task automatic sequencer_done();
+    sequencer_busy = 1'b0;
+    sequencer_idle_ns = $realtime;
+  endtask
+
   // Rebuild helpers; the sequencer reads every line and the last one again
   int sequencer_reads;
   int return_lines [4] = '{7, 15, 24, 31};
@@ -1631,12 +1679,14 @@ module raim_tb;
     ahb_write(REG_IRQ_STATUS, 32'h8);
     ahb_write(REG_REBUILD_FIRST, first);
     ahb_write(REG_REBUILD_LAST, last);
+    sequencer_busy = 1'b1;
     ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << 24) | (32'(channel) << 28));
     sequencer_reads += int'(last - first) + 2;
   endtask
 
   task automatic wait_rebuild(input real timeout_ns, input string what);
     wait_register(REG_IRQ_STATUS, 32'h8, 32'h8, timeout_ns, what);
+    sequencer_done();
     wait_register(REG_STATUS, 32'h1F04, 32'h0, 2000.0, {what, ": mark release"});
   endtask
 
@@ -1675,6 +1725,7 @@ module raim_tb;
     ahb_write(REG_REBUILD_FIRST, base);
     ahb_write(REG_REBUILD_LAST, base + 32'd23);
     ahb_write(REG_IRQ_STATUS, 32'h1F);
+    sequencer_busy = 1'b1;
     ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << 24) | (32'd3 << 28));
     sequencer_reads += 25;
     ahb_write(REG_MARK_FORCE, 32'h0);
@@ -1693,6 +1744,7 @@ module raim_tb;
       if ($realtime - start > 30000.0) fail("rebuild sequencer did not finish");
       #50;
     end
+    sequencer_done();
     stop_traffic();
     wait_idle(20000.0, "traffic during rebuild");
     ahb_read(REG_STATUS, data);
@@ -1994,6 +2046,12 @@ module raim_tb;
     skipped_lines = 0;
     first_line_ns = 0.0;
     last_line_ns = 0.0;
+    offer_seen = 1'b0;
+    port_held_ns = 0.0;
+    latency_lines = 0;
+    latency_max_ns = 0.0;
+    sequencer_busy = 1'b0;
+    sequencer_idle_ns = 0.0;
     held_valid = 1'b0;
     held_data = '0;
     held_tag = '0;
@@ -2063,6 +2121,8 @@ module raim_tb;
     endcase
     $display("raim_tb: test %s, core period %0.4f ns, lanes at %0.0f ppm", test_name, core_period_ns, ppm);
 
+    latency_check = test_name == "workload" || test_name == "marked" || test_name == "rebuild";
+
     check_vectors();
     start_link();
 
@@ -2084,6 +2144,11 @@ module raim_tb;
     endcase
 
     if (chip_failures > 0) fail("buffer chip model reported a failure");
+    if (latency_check) begin
+      if (latency_lines < 20) fail($sformatf("read pipeline: only %0d lines timed", latency_lines));
+      $display("raim_tb: read pipeline: %0d lines offered at most %0.3f ns after the last word of their answer (bound %0.3f ns)",
+               latency_lines, latency_max_ns, real'(READ_LATENCY_CYCLES) * core_period_ns);
+    end
     $display("raim_tb: %0d reads and %0d writes accepted, %0d lines returned, %0d with cache_rd_error",
              reads_accepted, writes_accepted, lines_returned, error_lines);
     $display("BENCH PASS");
