@@ -8,7 +8,7 @@ fifth carries its XOR parity, so that a line survives the loss of any one
 channel. Each channel is an eight-lane link at 16 Gb/s a lane, driven by
 PHYs outside the block. A line is 40 lane frames of 80 bits, one frame on
 every lane, and each frame is sent as five 16-bit lane words. The block is
-about 208,000 placed cells and sixteen SRAM macros, and the processor die
+about 235,000 cells and sixteen SRAM macros, and the processor die
 carries two copies.
 
 Everything seen at the ports and registers, the line format, the protocol
@@ -25,9 +25,10 @@ The design has two levels. ``raim_slice`` is a hardened partition that
 Slice ``s`` serves lane ``s`` of all five channels, which is top-level lane
 ``i = 5s + c`` for channel ``c``. The top holds the slices, the sixteen
 macros and the control that all lanes share. The locked limits, the sign-off
-configurations and the scripts use these names. The estimate is 24,000
-cells a slice and 16,000 for the top's own logic, 8 x 24,000 + 16,000 =
-208,000 placed cells, beside the sixteen macros.
+configurations and the scripts use these names. The plan is 24,000 cells a
+slice and 43,000 for the top's own logic, 8 x 24,000 + 43,000 = 235,000
+cells, beside the sixteen macros. The top's figure is taken from its
+synthesis below.
 
 A line leaves the cache as four 512-bit beats. Beat ``c`` goes to data
 channel ``c``, and the 64 bits ``[64s+63:64s]`` of every beat go to slice
@@ -85,6 +86,11 @@ Units
      - Eight 16-bit words with Gray pointers both ways, and output flops at
        the bottom edge
    * - top
+     - cache input buffers (2)
+     - ``core_clk``
+     - Two-entry skid buffers on the request and write-data channels, which
+       register every cache input at the port
+   * - top
      - request and command framing
      - ``core_clk``
      - Request queue, write-buffer allocation, command groups, sequence
@@ -93,7 +99,8 @@ Units
      - write buffer
      - ``core_clk``
      - Eight macros, 32 lines. Macro ``s`` holds slice ``s``'s four words of
-       every line
+       every line. Beats are written from the input buffer's output register
+       or the read-return output register
    * - top
      - read-return buffer
      - ``core_clk``
@@ -128,6 +135,106 @@ the wrappers ``clock_gate``, ``clock_mux``, ``sync_bit`` and ``reset_sync``.
 Each Gray pointer register and the first stage of its synchronizer are named
 wrapper instances, so that the Gray bus report finds all 160 buses by query
 in the synthesized, placed and routed databases.
+
+Size of the top
+---------------
+
+The top's own logic was planned at 16,000 cells. Synthesis of commit
+``6dd1bd5`` at SS with the flow's settings (``make synth-top``) gives 42,554
+cells and 9,741 registers, besides the sixteen macros and eight slices. The
+table splits them by unit. It comes from a copy of that synthesis run in
+which the borders of these units were kept, so that each cell belongs to one
+unit. Kept borders stop some optimization across them, so its total is 2.4%
+above the flat run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Registers
+     - Largest registers (bits)
+   * - request and command framing
+     - ``u_cmd_framing``
+     - 17,187
+     - 3,738
+     - line table 1,024, read queue 1,024 and 192, command table 512,
+       command group 312, line sequence numbers 160
+   * - link training and deskew
+     - ``u_link_train``
+     - 7,533
+     - 1,114
+     - words ahead of the pop 240, previous write counts 240, stall
+       counters 120
+   * - write buffer
+     - ``u_write_buffer``
+     - 6,760
+     - 2,060
+     - slot register 2,048, and 16 clock gates
+   * - read-return buffer
+     - ``u_read_return``
+     - 4,717
+     - 1,019
+     - return register 512, line tags 160, line sequence numbers 160, and
+       16 clock gates
+   * - write-data input buffer
+     - ``u_cache_wr_buffer``
+     - 3,627
+     - 1,029
+     - two entries of 513
+   * - channel-mark control
+     - ``u_mark_ctrl``
+     - 1,661
+     - 320
+     - frame counters 160, flags of read answers 80
+   * - AHB-Lite registers
+     - ``u_ahb_regs``
+     - 1,032
+     - 265
+     - rebuild range 64, write and read data 128
+   * - rebuild sequencer
+     - ``u_rebuild_seq``
+     - 641
+     - 105
+     - line addresses 96
+   * - request input buffer
+     - ``u_cache_req_buffer``
+     - 281
+     - 79
+     - two entries of 38
+   * - top glue (clock muxes, reset synchronizers, slice reset registers)
+     - ``raim_top``
+     - 134
+     - 12
+     -
+   * - Total with the unit borders kept
+     -
+     - 43,573
+     - 9,741
+     -
+   * - Total of the flat synthesis
+     -
+     - 42,554
+     - 9,741
+     -
+
+The plan of 16,000 counted the top's functions but not the width of their
+registers. The top holds 9,741 register bits, most of them in tables and
+data registers that are as wide as a line or a slot, and in ASAP7 each bit
+costs a flop, an inverter that restores its output polarity and, for most
+bits, an AO32 gate that loads or resets it. Flops, those inverters and AO32
+gates make 27,844 of the 42,554 cells, so the plan is now 43,000 cells.
+
+Nothing was padded and no function was cut. A synthesis run that may drop
+constant and equal registers found 200 bits of the command group register
+that are always 0 (bits 56 to 32 of every command) and a copy of its first
+sequence number, which commit ``6dd1bd5`` takes out. The other equal
+registers that it finds are left as they are: the eight slice reset
+registers, which are copies placed near each slice, and two pairs of single
+registers in the channel-mark control and link training. Together with the
+input buffers of the cache ports, the top went from 40,205 cells and 9,348
+registers at ``cad7363`` to 42,554 and 9,741.
 
 Elastic buffer sizing
 ---------------------
@@ -314,6 +421,29 @@ delay has to cover the lane tree at FF (about 120 ps for the 200 ps tree
 planned at SS) plus the flop's hold time, so each receive input needs a few
 tens of picoseconds of hold padding, which the slice area includes.
 
+Every cache input goes straight into a register of a two-entry skid buffer
+(``skid_buffer``), and ``cache_req_ready`` and ``cache_wr_ready`` leave
+registers. The buffer's data registers load on enables that come from
+registers alone, so the 400 ps input budget drives the data inputs of two
+registers a bit and the few gates in front of the ready registers, and no
+wide enable. A 400 ps budget cannot also drive a 512-way enable: with
+``cache_wr_valid`` on the enable of the write buffer's beat register, the
+routed top of ``cad7363`` missed setup at SS by 24.9 ps on 118 ends (run
+record *Top sign-off*), and flat timing missed by 61.5 ps (run record *Top
+to GDS*, section Flat timing). The buffer's output register takes the place
+of that beat register. Each buffer keeps one transfer a cycle and adds one
+cycle between a transfer at the port and its effect (*Scampi-RAIM
+interface*, section Port timing). A request takes its pool line at the
+port, so ``cache_req_ready`` still falls when a pool is used up. The
+read-return channel is unchanged, because its ``cache_rd_ready`` input met
+setup in that run.
+
+The ready registers are held low until it is safe. Both are 0 in a core
+reset and stay 0 until the link has trained, so no transfer is taken while
+the logic behind it is in reset, and a request that the cache holds valid
+from the first cycle after the reset is taken once ``cache_req_ready``
+rises.
+
 Every core-side slice port is registered inside the slice. The slice keeps
 888.8 - 26.7 - 400 = 462 ps of each such path, enough for a port register
 and the buffer to the pin. The top gets 400 ps for its wire and its own register.
@@ -418,6 +548,23 @@ the top, because the drops of the two levels add. The macro Liberty gives
 about 3 mW for each free-running clock port, and sign-off adds 3 mW for
 each SRAM. With both ports gated by their accesses the band grid is sized
 for about 6 mW a macro, about 99 mW for the sixteen macros at the worst.
+
+Test
+----
+
+Every register of the top and the slices is a scan flop on one of the 36
+chains, and shift runs with ``test_mode`` and ``scan_en`` at 1, every
+register on ``scan_clk``. The sixteen macros are in no chain. While
+``scan_en`` is 1, both clock gates of every macro are held closed: the
+wrapper ``sram_128x64`` forces the enable and the test enable of each gate
+to 0, so no ``scan_clk`` edge reaches a macro during shift, and the shift
+loses nothing that a chain observes. The data pins of the read-return
+macros are driven by the slices' decoder registers, which shift on the same
+edges. With the gates open on ``test_mode``, flat timing of ``cad7363`` in
+shift mode missed hold on those pins by 223.2 ps at FF on 1,328 ends (run
+record *Top to GDS*, section Flat timing). With ``scan_en`` at 0 and
+``test_mode`` at 1 each gate opens on ``test_mode`` as before, so a capture
+cycle still clocks the macros.
 
 Verification
 ------------
