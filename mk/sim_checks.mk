@@ -1,7 +1,8 @@
-# Scan shift and four-state reset simulations
+# Scan shift and four-state reset simulations, and bench runs beside sign-off's
 
 .PHONY: check-scan-slice check-scan-top check-reset-x check-reset-x-slice-rtl check-reset-x-top-rtl \
-        check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models
+        check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models check-bench-seeds \
+        check-bench-case
 
 SIM_DIR := $(BUILD)/sim_checks
 SIM_THREADS := 4
@@ -94,6 +95,47 @@ check-reset-x-top-netlist: $(OTHER_VT_MODELS)
 	$(call reset_x_check,$(SIM_DIR)/reset_top_synth,raim_top synthesized,$(BENCH_CHIP) $(TOP_DIR)/synth.v $(SLICE_DIR)/final.v,RESET_X_TOP)
 	$(call reset_x_check,$(SIM_DIR)/reset_top_final,raim_top final,$(BENCH_CHIP) $(TOP_DIR)/final.v $(SLICE_DIR)/final.v,RESET_X_TOP)
 
+# Bench runs outside sign-off
+# Sign-off builds the bench in Verilator and runs each test once, at seed 1. These runs use the same
+# simulator and options, so that a run left out of sign-off, such as the simulator's default seed, or a
+# bench case on a changed design, behaves as sign-off's would.
+BENCH_FILES := tb/raim_pkg.sv tb/buffer_chip_pkg.sv tb/buffer_chip.sv tb/raim_tb.sv
+BENCH_PERIOD_NS := 0.8888
+BENCH_SEEDS_TEST := lane_stop
+
+# Build the bench
+# $(1) work folder, $(2) design sources
+define bench_build
+	@mkdir -p $(1); \
+	for source in $(2); do \
+	  [ -f $$source ] || { echo "bench: FAIL, no source $$source"; exit 1; }; \
+	done; \
+	echo "bench: building in $(1)"; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module raim_tb --Mdir $(1)/obj -o bench -j $(SIM_THREADS) \
+	  --output-groups $(SIM_THREADS) --output-split-cfuncs 1000 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(addprefix -v ,$(RVT_MODELS)) \
+	  $(2) $(MACRO_MODELS) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; echo "bench: FAIL, the bench did not build"; exit 1; }
+endef
+
+# Run one test of a built bench from the project's root; a pass ends on BENCH PASS with no failure
+# $(1) work folder, $(2) log name, $(3) plusargs
+define bench_run
+	@echo "bench: $(3), log in $(1)/$(2).log"; \
+	timeout 600 $(1)/obj/bench $(3) +period_ns=$(BENCH_PERIOD_NS) > $(1)/$(2).log 2>&1; status=$$?; \
+	{ grep -E '^raim_tb' $(1)/$(2).log | tail -3; grep -E '^(BENCH|FIGURE)' $(1)/$(2).log; }; \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/$(2).log && ! grep -q 'BENCH FAIL' $(1)/$(2).log \
+	  || { echo "bench: FAIL, $(3)"; exit 1; }; \
+	echo "bench: $(3) PASS"
+endef
+
+# The lane-stop run at the simulator's default seed and at sign-off's seed
+check-bench-seeds:
+	$(call bench_build,$(SIM_DIR)/bench,$(TOP_RTL))
+	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_default_seed,+test=$(BENCH_SEEDS_TEST))
+	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_seed_1,+verilator+seed+1 +test=$(BENCH_SEEDS_TEST))
+
 # Bad inputs that each check must fail on, with the message expected
 SCAN_CASES := scan_break_chain scan_stopped_clock
 SCAN_EXPECT_scan_break_chain := ^FAIL: chain [0-9]+: broken after
@@ -101,6 +143,9 @@ SCAN_EXPECT_scan_stopped_clock := ^scan shift: chain [0-9]+: FAIL, .* [1-9][0-9]
 RESET_X_CASES := reset_x_unreset_valid
 RESET_X_FILE_reset_x_unreset_valid := rtl/top/read_return.sv
 RESET_X_EXPECT_reset_x_unreset_valid := ^reset x: cache_rd_valid: FAIL, unknown
+BENCH_CASES := read_pipeline_extra_cycle
+BENCH_TEST_read_pipeline_extra_cycle := workload
+BENCH_EXPECT_read_pipeline_extra_cycle := ^BENCH FAIL: read pipeline: line [0-9a-f]+ offered
 
 check-sim-cases: $(OTHER_VT_MODELS)
 	@for name in $(SCAN_CASES); do \
@@ -150,4 +195,33 @@ check-sim-cases: $(OTHER_VT_MODELS)
 	  fi; \
 	  echo "check-sim-cases: $$name: failed as expected"; \
 	done
+	@for name in $(BENCH_CASES); do \
+	  dir=$(SIM_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  case $$name in \
+	    read_pipeline_extra_cycle) test='$(BENCH_TEST_read_pipeline_extra_cycle)'; \
+	      expect='$(BENCH_EXPECT_read_pipeline_extra_cycle)' ;; \
+	  esac; \
+	  cp -r rtl $$dir/rtl; \
+	  ( cd $$dir && patch -s -p1 < $(CURDIR)/$(SIM_TB_DIR)/$$name.patch ) \
+	    || { echo "check-sim-cases: $$name: FAIL, the patch does not apply"; exit 1; }; \
+	  if diff -rq rtl $$dir/rtl > /dev/null; then \
+	    echo "check-sim-cases: $$name: FAIL, the case changed nothing"; exit 1; \
+	  fi; \
+	  sources=""; \
+	  for source in $(TOP_RTL); do sources="$$sources $$dir/$$source"; done; \
+	  echo "check-sim-cases: $$name: running test=$$test of the bench on changed RTL"; \
+	  if $(MAKE) --no-print-directory check-bench-case SIM_DIR=$$dir/run BENCH_CASE_SOURCES="$$sources" \
+	    BENCH_CASE_TEST=$$test > $$dir/check.log 2>&1; then \
+	    echo "check-sim-cases: $$name: FAIL, the bench passed a bad design"; exit 1; \
+	  fi; \
+	  if ! grep -E "$$expect" $$dir/check.log; then \
+	    echo "check-sim-cases: $$name: FAIL, failed without '$$expect'"; tail -5 $$dir/check.log; exit 1; \
+	  fi; \
+	  echo "check-sim-cases: $$name: failed as expected"; \
+	done
 	@echo "check-sim-cases: PASS"
+
+# One bench test on the sources of a case, at sign-off's seed
+check-bench-case:
+	$(call bench_build,$(SIM_DIR)/bench,$(BENCH_CASE_SOURCES))
+	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_CASE_TEST),+verilator+seed+1 +test=$(BENCH_CASE_TEST))
