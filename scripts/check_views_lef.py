@@ -142,6 +142,32 @@ def main():
         else:
             print(f"lef: {name} open over {open_area.area() * layout.dbu * layout.dbu:.1f} um2, no layout metal there")
 
+    # List the signal pins by edge, each bus with its layers and its span along the edge
+    groups = {}
+    for pin, info in pins.items():
+        if info["use"] != "SIGNAL" or not info["shapes"]:
+            continue
+        layer, box = info["shapes"][0]
+        if box.left <= 0:
+            edge, place = "left", box.center().y
+        elif box.right >= size[0]:
+            edge, place = "right", box.center().y
+        elif box.bottom <= 0:
+            edge, place = "bottom", box.center().x
+        elif box.top >= size[1]:
+            edge, place = "top", box.center().x
+        else:
+            edge, place = "inside", box.center().x
+            faults.append(f"pin {pin} does not touch an edge")
+        group = groups.setdefault((edge, re.sub(r"\[\d+\]$", "", pin)), {"layers": set(), "places": []})
+        group["layers"].add(layer)
+        group["places"].append(place)
+    print("lef: signal pins by edge, span in um along the edge from the lower left corner")
+    print(f"  {'edge':7s} {'pins':24s} {'count':>5s} {'layers':8s} {'span':>19s}")
+    for (edge, name), group in sorted(groups.items(), key=lambda item: (item[0][0], min(item[1]["places"]))):
+        span = f"{min(group['places']):.3f}-{max(group['places']):.3f}"
+        print(f"  {edge:7s} {name:24s} {len(group['places']):5d} {','.join(sorted(group['layers'])):8s} {span:>19s}")
+
     for fault in faults[:40]:
         print(f"FAIL: {fault}")
     if len(faults) > 40:
