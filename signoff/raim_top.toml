@@ -15,10 +15,41 @@ gds = "build/raim_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/raim_top.func.sdc"]
+corners = ["SS", "TT", "FF"]
 
+# Shift mode is timed on corners of its own, which differ from the kit's only in the slice's shift views
 [[mode]]
 name = "shift"
 sdc = ["constraints/raim_top.shift.sdc"]
+corners = ["SS_shift", "TT_shift", "FF_shift"]
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# The second SIMPLE_RVT_FF file of the kit (250407) stays out, as at the kit's own FF corner
+[[corner]]
+name = "SS_shift"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*"]
+role = "slow"
+
+[[corner]]
+name = "TT_shift"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2[12]*.lib*"]
+role = "typical"
+
+[[corner]]
+name = "FF_shift"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2[12]*.lib*"]
+role = "fast"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -78,7 +109,7 @@ reason = "the slave takes only 32-bit transfers, so the two low address bits car
 [[macro]]
 name = "raim_slice"
 lef = "build/raim_slice/raim_slice.lef"
-lib = { slow = "build/raim_slice/raim_slice_SS.lib", typical = "build/raim_slice/raim_slice_TT.lib", fast = "build/raim_slice/raim_slice_FF.lib" }
+lib = { SS = "build/raim_slice/raim_slice_SS.lib", TT = "build/raim_slice/raim_slice_TT.lib", FF = "build/raim_slice/raim_slice_FF.lib", SS_shift = "build/raim_slice/raim_slice_shift_SS.lib", TT_shift = "build/raim_slice/raim_slice_shift_TT.lib", FF_shift = "build/raim_slice/raim_slice_shift_FF.lib" }
 gds = "build/raim_slice/final.gds"
 
 # state codes that no transition assigns
