@@ -171,8 +171,18 @@ Scan ports
 In ``shift`` mode the scan inputs and outputs are timed against ``scan_clk`` like every other port. In
 ``func`` mode ``scan_in`` is held at 0, and ``scan_out`` is timed like a core output. The stitching must
 therefore end every chain on a core clock flop, and no chain may end on the first stage of a synchronizer.
-At the top that flop is a tail flop beside the scan pins, because a slice's last flop is too far from them
-(see the Scan section of the floorplan guide).
+At the top that flop is a tail flop on the top's core clock tree (see the Scan section of the floorplan guide).
 
-When you time the two levels flat, add the slice crossings to the top's constraints, because the top's files
-see each slice only through its timing view.
+Flat timing
+-----------
+
+When you time the two levels flat, add the slice crossings to the top's constraints
+(``constraints/raim_flat.func.sdc``), because the top's files see each slice only through its timing view.
+``make check-flat-timing`` reads each level's final netlist and parasitics, one corner a session, in both modes.
+
+The flat run reads the top's own SDC, so its port budgets take the register whose clock arrival is nearest the
+mean arrival over every register of the block, the slices' registers included, since the slices are then flat.
+This is the reference that the chip sees, because the chip balances its clock to the block's ``core_clk``
+insertion as a whole, as the top's timing view gives it. The top's own sign-off sees only the top's registers,
+since each slice is a timing view there. The two references differ by the skew that the top's tree leaves
+between the slices' registers and its own, which ``make check-clocks`` reports.

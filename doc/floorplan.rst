@@ -138,7 +138,9 @@ After the floorplan every plain rising-edge flop is swapped for the SDFH of the 
 
 After a first global placement the chains are stitched by place. The flops of each clock tree are ordered in bands 5.4 um high, alternating direction, and the trees are taken in order of their mean x. The flops outside the core clock tree and those on it are each cut into four even parts, and chain k takes part k of each, so that every chain ends on a core clock flop. Each synchronizer second stage follows its first stage directly, so that no chain ends on a first stage. A DLLx1 lockup latch, clocked by the tree of the flop before it, stands wherever a chain passes from one clock tree to another. Each ``scan_out`` is driven by a buffer behind the last flop. Placement then builds the buffer tree of ``scan_en``.
 
-At the top every chain, its own four and the 32 that run through the slices, ends on a tail flop (``scan_tail_N``, SDFHx1) on the root of the core clock tree. Its functional input is tied low, and it stands with its tie cell and port buffer in a 12.96 um wide region at the left edge of the core, beside the scan pins. A slice's last flop lies up to 470 um from those pins, more than a core cycle allows once 400 ps are taken outside, so in functional mode ``scan_out`` carries only the tail's short path. The slice's chain ends on the slice's own core clock tree, which clocks later than the top's, so a lockup latch (``scan_tail_lockup_N``) clocked by the slice's ``core_clk`` pin stands between the slice and the tail. No chain ends on a synchronizer.
+At the top every chain, its own four and the 32 that run through the slices, ends on a tail flop (``scan_tail_N``, SDFHx1) on the core clock tree. Its functional input is tied low, so in functional mode ``scan_out`` carries only the path from the tail. The port buffers stand in a 12.96 um wide region at the left edge of the core, beside the scan pins, and so do the tails of the top's own chains. The slice's chain ends on the slice's own core clock tree, which clocks later than the top's, so a lockup latch (``scan_tail_lockup_N``) clocked by the slice's ``core_clk`` pin stands by the slice's ``scan_out`` pin, and the tail and its tie cell stand beside the latch. The latch passes the slice's last bit late in its open phase, and with the tail at the pins it drove up to 570 um of wire on this die and missed setup (runs record *Outline of 3:1*). No chain ends on a synchronizer.
+
+In shift mode every register of a slice runs on the slice's ``scan_clk`` pin. The top drives that pin from its core clock, which carries scan_clk in test mode, and the tree stage joins it to the same leaf net as the slice's ``core_clk`` pin, so that a slice shifts on the same clock arrivals as it runs. Fed from the scan_clk port, the slices shifted 230 ps ahead of the top's registers (runs record *Top shift clocks*).
 
 ===========  =============================  ==============================
 Level        Chains                         Ports
