@@ -36,26 +36,21 @@ Results
      - 40,837
      - 0.3 s
    * - ``command_order``
-     - one line, three cache requests, groups of two, one transmit reset,
-       one core reset
-     - 33,995
-     - 92,629
-     - 1.0 s
+     - one line, five cache requests, groups of two, sequence numbers
+       modulo 4, one transmit reset, one core reset
+     - 502,997
+     - 1,660,062
+     - 9 s
    * - ``rebuild`` at four requests
      - as above
      - 46,895
      - 156,952
      - 1.2 s
-   * - ``command_order`` at four requests
-     - as above
-     - 196,202
-     - 600,713
-     - 2.7 s
 
 Run times are the slowest seen for the verifier alone on four threads, on
 a shared machine. Compiling each verifier takes about 7 s. The four-request
-runs were made once by changing ``REQUESTS`` and are not part of ``make
-model``. Both found no error.
+run of ``rebuild`` was made once by changing ``REQUESTS`` and is not part of
+``make model``. Every run found no error.
 
 Rebuild model
 -------------
@@ -98,12 +93,15 @@ Command-ordering model
 The model holds one line A, the request queue, the open command group of two
 positions, the unreleased groups, a downstream link two slots deep (the
 transmit FIFOs), a chip, and an upstream link two slots deep. Sequence
-numbers run modulo 8 with a repeat window of 4. A transmit reset damages the
-slots in the link and every slot sent until the reset ends. A damaged
-COMMAND slot reaches the chip with one command position cut, chosen freely.
-A damaged WRITE slot stores the poison pattern. A core reset, at any time
-outside a transmit reset, clears the top, damages the link and makes the
-cache's expected data unknown until its next write.
+numbers run modulo 4 with a repeat window of 2, and the top frames a command
+only while at most one other is unreleased, so that the resent commands
+always fall inside the window. The cache makes five requests, one more than
+there are sequence numbers, so that the numbers wrap. A transmit reset
+damages the slots in the link and every slot sent until the reset ends. A
+damaged COMMAND slot reaches the chip with one command position cut, chosen
+freely. A damaged WRITE slot stores the poison pattern. A core reset, at any
+time outside a transmit reset, clears the top, damages the link and makes
+the cache's expected data unknown until its next write.
 
 It checks these properties.
 

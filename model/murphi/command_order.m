@@ -1,12 +1,12 @@
 -- Command ordering at the buffer chip
 
 const
-  REQUESTS: 3;
+  REQUESTS: 5;
   GROUP: 2;
   LINK: 2;
   UPLINK: 2;
-  SEQS: 8;
-  WINDOW: 4;
+  SEQS: 4;
+  WINDOW: 2;
   TRAININGS: 2;
   POISON: REQUESTS + 1;
 
@@ -128,6 +128,18 @@ begin
   return distance >= 1 & distance <= WINDOW;
 end;
 
+function unreleased(): 0..REQUESTS;
+var count: 0..REQUESTS;
+begin
+  count := open.count;
+  for g: GroupIndex do
+    if g < closed then
+      count := count + groups[g].count;
+    end;
+  end;
+  return count;
+end;
+
 function group_slots(g: GroupIndex): 0..GROUP+1;
 begin
   return 1 + groups[g].writes;
@@ -241,7 +253,7 @@ var answer: Answer;
 begin
   if !is_repeat(command.seq, expected_seq) then
     expected_seq := (command.seq + 1) % SEQS;
-    undefine executed_write[(command.seq + WINDOW + 1) % SEQS];
+    undefine executed_write[(command.seq + SEQS - WINDOW) % SEQS];
     undefine repeated_write[command.seq];
     if command.kind = WR then
       executed_write[command.seq] := true;
@@ -363,6 +375,7 @@ end;
 
 rule "frame head request"
   phase = RUN & queued > 0 & open.count < GROUP
+  & unreleased() < WINDOW
   & (queue[0].kind = WR -> queue[0].data_in)
   & (queue[0].kind = RD & !NO_GROUP_CLOSE -> open.writes = 0)
 ==>
