@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 MODELS := rebuild command_order
 REBUILD_VARIANTS := SEQUENCER_BYPASSES_QUEUE CANCEL_FROM_ANSWER CLEAR_MARK_AT_FRAMING NO_POISON_WRITEBACK NO_WRITE_HOLD
-COMMAND_ORDER_VARIANTS := KEEP_INTACT_COMMANDS CLEAR_UPSTREAM_ON_RETRAIN NO_GROUP_CLOSE NO_FLUSH IGNORE_RESENT_DATA RETRAIN_DROPS_FLUSH RELEASE_AT_COMMAND_SLOT
+COMMAND_ORDER_VARIANTS := KEEP_INTACT_COMMANDS CLEAR_UPSTREAM_ON_RETRAIN NO_GROUP_CLOSE NO_FLUSH IGNORE_RESENT_DATA RETRAIN_DROPS_FLUSH RELEASE_AT_COMMAND_SLOT NO_SEQ_GUARD NO_ANSWER_TIMEOUT EARLY_TIMEOUT
 
 .PHONY: model test vectors variants tools
 
@@ -44,8 +44,10 @@ variants: tools
 	  cc -std=c11 -O2 -mcx16 -o $$file $$file.c -lpthread || exit 1; \
 	  timeout $(TIME_LIMIT) $$file > $$file.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "error trace for the error" $$file.log; then \
-	    echo "model: $$name $$variant fails as expected: $$(grep -v '^$$' $$file.log | grep -A1 'error trace for' | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  reason=$$(grep -v '^$$' $$file.log | grep -A1 'error trace for the error' | tail -1 | sed 's/^[[:space:]]*//'); \
+	  [ -n "$$reason" ] || reason=$$(grep -m1 'liveness property .* violated' $$file.log | sed 's/^[[:space:]]*//; s/:$$//'); \
+	  if [ $$status -eq 1 ] && [ -n "$$reason" ]; then \
+	    echo "model: $$name $$variant fails as expected: $$reason"; \
 	  else \
 	    echo "model: $$name $$variant was not caught (exit $$status)"; \
 	    exit 1; \

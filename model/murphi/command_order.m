@@ -8,6 +8,7 @@ const
   SEQS: 4;
   WINDOW: 2;
   TRAININGS: 2;
+  LOSSES: 1;
   POISON: REQUESTS + 1;
 
   -- rule variants, each false in the specified design
@@ -18,20 +19,28 @@ const
   IGNORE_RESENT_DATA: false;
   RETRAIN_DROPS_FLUSH: false;
   RELEASE_AT_COMMAND_SLOT: false;
+  NO_SEQ_GUARD: false;
+  NO_ANSWER_TIMEOUT: false;
+
+  -- an answer timeout shorter than the longest answer latency
+  EARLY_TIMEOUT: false;
 
 type
   Value: 0..POISON;
   Seq: 0..SEQS-1;
+  Id: 0..REQUESTS-1;
   Kind: enum { RD, WR };
   Phase: enum { RUN, RETRAIN, TRAIN };
   SlotKind: enum { S_ALIGN, S_COMMAND, S_WRITE };
   UpKind: enum { U_ALIGN, U_READ };
   Epoch: 0..TRAININGS;
+  Fate: enum { F_WAITING, F_ANSWERED, F_TIMED_OUT };
   GroupIndex: 0..REQUESTS-1;
   SlotIndex: 0..GROUP;
 
   Request: record
     kind: Kind;
+    id: Id;
     value: Value;
     data_in: boolean;
     expect: Value;
@@ -41,6 +50,7 @@ type
   Command: record
     kind: Kind;
     seq: Seq;
+    id: Id;
     value: Value;
   end;
 
@@ -64,13 +74,16 @@ type
 
   Outstanding: record
     seq: Seq;
+    id: Id;
     expect: Value;
     known: boolean;
+    lost: boolean;
   end;
 
   Answer: record
     kind: UpKind;
     seq: Seq;
+    id: Id;
     value: Value;
     epoch: Epoch;
   end;
@@ -80,6 +93,7 @@ var
   issued: 0..REQUESTS;
   reference: Value;
   reference_known: boolean;
+  fate: array [Id] of Fate;
 
   -- top: request queue, open group, unreleased groups
   queue: array [0..REQUESTS-1] of Request;
@@ -106,6 +120,7 @@ var
   link_count: 0..LINK;
   uplink: array [0..UPLINK-1] of Answer;
   uplink_count: 0..UPLINK;
+  losses: 0..LOSSES;
 
   -- buffer chip
   memory: Value;
@@ -215,6 +230,28 @@ begin
   undefine reads[pending_reads];
 end;
 
+procedure return_head_read(timed_out: boolean);
+begin
+  assert fate[reads[0].id] = F_WAITING "read returned twice";
+  if timed_out then
+    fate[reads[0].id] := F_TIMED_OUT;
+  else
+    fate[reads[0].id] := F_ANSWERED;
+  end;
+  drop_read_head();
+end;
+
+procedure mark_answer_lost(id: Id);
+begin
+  for i: 0..REQUESTS-1 do
+    if i < pending_reads then
+      if reads[i].id = id then
+        reads[i].lost := true;
+      end;
+    end;
+  end;
+end;
+
 procedure release_head_group();
 begin
   for i: 0..REQUESTS-2 do
@@ -261,6 +298,7 @@ begin
       executed_write[command.seq] := false;
       answer.kind := U_READ;
       answer.seq := command.seq;
+      answer.id := command.id;
       answer.value := memory;
       undefine answer.epoch;
       answers[answer_count] := answer;
@@ -292,6 +330,7 @@ begin
   issued := 0;
   reference := 0;
   reference_known := true;
+  undefine fate;
   undefine queue;
   queued := 0;
   clear_open();
@@ -314,6 +353,7 @@ begin
   link_count := 0;
   undefine uplink;
   uplink_count := 0;
+  losses := 0;
   memory := 0;
   expected_seq := 0;
   error_mode := false;
@@ -337,6 +377,7 @@ ruleset kind: Kind do
     request.kind := kind;
     request.data_in := false;
     if kind = WR then
+      undefine request.id;
       request.value := issued + 1;
       reference := issued + 1;
       reference_known := true;
@@ -344,6 +385,8 @@ ruleset kind: Kind do
       undefine request.known;
     else
       undefine request.value;
+      request.id := issued;
+      fate[issued] := F_WAITING;
       request.expect := reference;
       request.known := reference_known;
     end;
@@ -376,6 +419,7 @@ end;
 rule "frame head request"
   phase = RUN & queued > 0 & open.count < GROUP
   & unreleased() < WINDOW
+  & (NO_SEQ_GUARD | pending_reads = 0 | next_seq != reads[0].seq)
   & (queue[0].kind = WR -> queue[0].data_in)
   & (queue[0].kind = RD & !NO_GROUP_CLOSE -> open.writes = 0)
 ==>
@@ -384,13 +428,17 @@ begin
   command.kind := queue[0].kind;
   command.seq := next_seq;
   if queue[0].kind = WR then
+    undefine command.id;
     command.value := queue[0].value;
     open.writes := open.writes + 1;
   else
+    command.id := queue[0].id;
     undefine command.value;
     reads[pending_reads].seq := next_seq;
+    reads[pending_reads].id := queue[0].id;
     reads[pending_reads].expect := queue[0].expect;
     reads[pending_reads].known := queue[0].known;
+    reads[pending_reads].lost := false;
     pending_reads := pending_reads + 1;
   end;
   open.commands[open.count] := command;
@@ -430,6 +478,11 @@ begin
       if i < groups[g].count then
         slot.commands[i].kind := groups[g].commands[i].kind;
         slot.commands[i].seq := groups[g].commands[i].seq;
+        if groups[g].commands[i].kind = RD then
+          slot.commands[i].id := groups[g].commands[i].id;
+        else
+          undefine slot.commands[i].id;
+        end;
         undefine slot.commands[i].value;
       else
         undefine slot.commands[i];
@@ -529,6 +582,7 @@ begin
   next_seq := 0;
   undefine reads;
   pending_reads := 0;
+  undefine fate;
   reference_known := false;
   start_training(TRAIN);
 end;
@@ -612,6 +666,7 @@ begin
   answer.kind := U_ALIGN;
   answer.epoch := owe_epoch;
   undefine answer.seq;
+  undefine answer.id;
   undefine answer.value;
   push_uplink(answer);
   owe_align := false;
@@ -649,16 +704,49 @@ begin
     end;
   elsif phase = TRAIN | (phase = RETRAIN & CLEAR_UPSTREAM_ON_RETRAIN) then
     -- lanes armed for the ALIGN target write nothing before it
-  elsif pending_reads = 0 then
-    error "read answer with no read outstanding";
-  elsif answer.seq != reads[0].seq then
-    error "read answer out of order";
-  else
+  elsif pending_reads > 0 & answer.seq = reads[0].seq then
+    assert answer.id = reads[0].id "answer delivered to the wrong read";
     if reads[0].known then
       assert answer.value = reads[0].expect "read returned stale or poisoned data";
     end;
-    drop_read_head();
+    return_head_read(false);
+  elsif isundefined(fate[answer.id]) then
+    error "read answer with no read outstanding";
+  elsif fate[answer.id] = F_ANSWERED then
+    error "read answered twice";
+  elsif fate[answer.id] = F_WAITING then
+    -- an answer behind a lost one is refused for its number
+    if !reads[0].lost then
+      error "read answer out of order";
+    end;
+    mark_answer_lost(answer.id);
+  else
+    -- a late answer to a read that timed out is refused for its number
   end;
+end;
+
+
+-- Lost answers
+
+rule "answer slot dropped"
+  losses < LOSSES & uplink_count > 0 & uplink[0].kind = U_READ
+==>
+begin
+  losses := losses + 1;
+  if !isundefined(fate[uplink[0].id]) then
+    mark_answer_lost(uplink[0].id);
+  end;
+  drop_uplink_head();
+end;
+
+-- Time out the oldest read only once its answer is lost, which holds while
+-- the limit exceeds every answer latency
+rule "answer timeout"
+  !NO_ANSWER_TIMEOUT & phase = RUN & !tx_in_reset & pending_reads > 0
+  & (reads[0].lost | EARLY_TIMEOUT)
+==>
+begin
+  return_head_read(true);
 end;
 
 
@@ -668,6 +756,13 @@ invariant "quiet link holds the latest write"
   (phase = RUN & queued = 0 & open.count = 0 & closed = 0 & link_count = 0
    & reference_known & core_resets = 0)
   -> memory = reference;
+
+invariant "every read is returned exactly once"
+  (queued = 0 & pending_reads = 0)
+  -> forall i: Id do isundefined(fate[i]) | fate[i] != F_WAITING end;
+
+liveness "no read waits forever"
+  pending_reads = 0;
 
 liveness "every request completes"
   phase = RUN & issued = REQUESTS & queued = 0 & open.count = 0 & closed = 0
