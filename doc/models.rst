@@ -15,7 +15,8 @@ each verifier with ``-O2 -mcx16`` under ``build/model``, runs it with four
 threads and a limit of five minutes, and fails on an error, a time-out or a
 log without ``No error found``. ``make -C model variants`` builds each model
 once for every rule variant listed below, with that one rule broken, and
-fails unless the checker finds the error. Idle queue entries, idle record
+fails unless the checker finds the error or a violated liveness property.
+``make model`` at the top runs both targets. Idle queue entries, idle record
 fields and expired sequence-number entries are undefined, so that states
 that differ only in dead data are stored once.
 
@@ -37,10 +38,10 @@ Results
      - 0.3 s
    * - ``command_order``
      - one line, five cache requests, groups of two, sequence numbers
-       modulo 4, one transmit reset, one core reset
-     - 502,997
-     - 1,660,062
-     - 9 s
+       modulo 4, one transmit reset, one core reset, one lost answer
+     - 1,033,110
+     - 3,363,074
+     - 22 s
    * - ``rebuild`` at four requests
      - as above
      - 46,895
@@ -103,29 +104,152 @@ freely. A damaged WRITE slot stores the poison pattern. A core reset, at any
 time outside a transmit reset, clears the top, damages the link and makes
 the cache's expected data unknown until its next write.
 
+One read answer is dropped on the upstream link at any time, which stands
+for an answer slot that three channels failed. The top takes an answer only
+when its sequence number is that of the oldest outstanding read, refuses any
+other, and frames no command while its number is that of the oldest read
+still waiting. Every read carries an identity that its command and answer
+copy and that only the properties read. The model has no clock, so the
+answer timeout is written as the premise that the limit is longer than every
+answer that can still arrive: it returns the oldest read with
+``cache_rd_error`` once that read's answer is lost, either dropped on the
+link or refused behind a lost one. The variant ``EARLY_TIMEOUT`` lets it
+fire at any time instead, and *Answer time limit* below checks the premise
+against the specifications.
+
 It checks these properties.
 
-* Every read answer that reaches the top has the sequence number of the
-  oldest outstanding read, and no answer arrives with no read outstanding.
+* No answer is delivered to the wrong read. An answer that the top takes
+  is the oldest read's own.
+* An answer that the top refuses belongs to a read that timed out, or to a
+  read behind one whose answer was lost. Any other answer with the wrong
+  sequence number, or with no read outstanding, is an error.
+* Every read is returned exactly once. No read returns twice, and when the
+  top holds no request, every read accepted since the last core reset has
+  returned.
 * Every read returns the data of the last write accepted before it, unless
-  a core reset came between.
+  a core reset came between or it timed out.
 * A WRITE slot always names a write command that the chip executed.
 * When the link is quiet, the chip holds the latest accepted write.
-* From every state, a state is reachable in which every request has
-  completed and the link is trained (liveness).
+* From every state, a state is reachable in which no read is outstanding
+  (no read waits forever), and one in which every request has completed and
+  the link is trained (liveness).
+
+Note that a lost answer also costs the reads behind it. While the oldest
+read waits, the top refuses every later answer, so each read answered in
+that time is lost as well and times out in turn, 256 cycles after the one
+before it. By the same rules, a cache that keeps reading keeps the top in
+this state: each new read is answered while older ones wait, and every read
+returns ``cache_rd_error``, one every 256 cycles, until the reads pause.
+This is reasoned from the rules and was not simulated. The model, with five
+requests, shows only its start.
 
 It leaves out the five chips as separate agents (one chip stands for all
 five, which is exact for a transmit reset because it cuts the same lane of
 every channel), ERROR slots upstream (the chip holds its answers instead),
 the training's slot counts (an epoch number stands for the target count
-``T``), IDLE slots, timing and credit, more than one reset of each kind, and
-a core reset during a transmit reset.
+``T``), IDLE slots, timing and credit, more than one reset of each kind,
+a core reset during a transmit reset, more than one lost answer, answers
+lost inside a chip, channel retraining, and the count of the timeout. The
+top frames at most two unreleased commands, against 15 in the RTL, and the
+ratio of window to sequence numbers, 2 to 4, is that of 16 to 32.
 
-Two rules that came later are not in the model yet: no command is framed
-with the sequence number of the oldest unanswered read, and a read whose
-answer is lost returns with ``cache_rd_error`` after 256 cycles of a running
-link. Only the bench (``test=reset_lane``) covers them, and the 256-cycle
-limit is an estimate that no model or proof bounds.
+Answer time limit
+-----------------
+
+The ``EARLY_TIMEOUT`` variant shows that a timeout that fires while the
+answer can still arrive can deliver that answer to a newer read with the
+same sequence number. The 256-cycle limit of *Scampi-RAIM interface*,
+section Read pipeline, must therefore exceed the longest answer time that
+the specifications allow. The top counts that time from the framing of the
+oldest outstanding read, or from the previous answer if that is later, to
+the cycle in which the answer is taken, and only while the link is trained.
+One slot is five lane words, 5 ns or 5.625 core cycles (specification,
+Throughput). Section names below are those of the interface specification
+unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Size
+     - Core cycles
+     - Source
+   * - Slots sent ahead of the read: at most 15 unreleased commands ahead
+       of it, each a write alone in its group and followed by its WRITE slot
+     - 30 slots
+     - 168.75
+     - Buffer chip behaviour (a resend is recognized within 16 numbers),
+       Slots and commands
+   * - The read's COMMAND slot
+     - 1 slot
+     - 5.63
+     - Slots and commands
+   * - The chip's answer, at least two slots after the command
+     - 2 slots
+     - 11.25
+     - Buffer chip behaviour
+   * - The answer slot
+     - 1 slot
+     - 5.63
+     - Slots and commands
+   * - Elastic buffer of the latest lane, at most the pop loop
+     - 5.3 words
+     - 5.96
+     - Specification, Elastic buffer sizing
+   * - Read pipeline, last word popped to the answer taken
+     - cycles 1 to 6
+     - 6
+     - Read pipeline
+   * - Sum of the terms above
+     -
+     - 203.21
+     -
+   * - Round trip outside the top's schedule: the slices' transmit stages,
+       the PHYs and channels both ways, the chip's own pipeline and the
+       skew of the latest lane
+     - ``F``
+     - not given
+     - none
+   * - Writes held by a channel retraining, from its start until its lanes
+       have started
+     - 16 slots and ``F`` to 80 slots
+     - 90 + ``F`` to 450
+     - Training (``T`` 16 slots ahead, failure 64 slots after ``T``, both
+       also taken by the RTL for a channel), Channel retraining
+
+Without a channel retraining the answer is taken within 203.21 + ``F``
+cycles, so 256 covers it only while ``F`` is at most 52.79 cycles (46.9 ns).
+The RTL frames a command only while fewer than 15 are unreleased, one fewer
+than the window allows, which makes the first term 28 slots and raises the
+bound on ``F`` to 64.04 cycles (56.9 ns). Neither specification gives a
+figure for ``F``. The only bound on it is the training's: a lane that has
+not started 64 slots after ``T`` fails, so any round trip up to about 64
+slots (360 cycles) trains, and at that round trip every read times out.
+
+A channel retraining does not stop the count, because the link stays
+trained, but it holds writes until its lanes have started, and a read framed
+behind a held write waits with them. The hold lasts at least the 16 slots
+to ``T`` and a round trip, and may last until 64 slots after ``T``. A lane
+reset on the channel while its lanes are armed starts the retraining again
+and lengthens the hold further. With the first term at its largest, such a
+read is taken after 293.21 + 2 ``F`` cycles at the earliest, 37 cycles over
+the limit even with no channel delay, and after up to 653.21 + ``F`` cycles
+at the retraining's limit.
+
+256 cycles is therefore too small for the longest answer time that the
+specifications allow, and it has no margin to state. A read that times out
+this way returns ``cache_rd_error`` although its answer was never lost, and
+a sequencer's read that does so writes its line back poisoned (Rebuild
+sequencer). The late answer is then refused for its sequence number. It
+reaches a newer read only when 32 commands have been framed after the timed
+out read, and every read among them has returned, before it arrives, which
+takes a round trip of many slots. The testbench's chip model answers in the
+first upstream slot two counts after the command and adds only the lane
+skew, so the bench runs close to the shortest round trip and cannot show
+either case. The limit holds only with a bound on ``F`` in the interface
+specification and a count that stops while a retraining holds writes, or
+with a larger limit. The RTL is unchanged.
 
 Decisions
 ---------
@@ -188,6 +312,32 @@ specification. The variant name is the switch in the model that breaks it.
        done.
      - Channel retraining, Rebuild sequencer
      - ``NO_WRITE_HOLD``
+
+Two rules came later, from the bench's lane-reset bursts, and the
+command-ordering model checks them with one variant each. A third variant
+breaks the premise of the timeout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Where in the interface specification
+     - Variant
+     - Caught by
+   * - A command is not framed while its sequence number is that of the
+       oldest read still waiting for its answer.
+     - Ordering rules of the top
+     - ``NO_SEQ_GUARD``
+     - answer delivered to the wrong read
+   * - A read whose answer is lost returns with ``cache_rd_error`` after
+       256 cycles.
+     - Read pipeline
+     - ``NO_ANSWER_TIMEOUT``
+     - no read waits forever (liveness)
+   * - The timeout fires only once the answer can no longer arrive.
+     - Read pipeline, and *Answer time limit* above
+     - ``EARLY_TIMEOUT``
+     - answer delivered to the wrong read
 
 The first run of the command-ordering model, written from the specification
 as it then stood, failed on ``RETRAIN_DROPS_FLUSH``: a transmit reset during
