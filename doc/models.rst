@@ -140,9 +140,11 @@ read waits, the top refuses every later answer, so each read answered in
 that time is lost as well and times out in turn, 256 cycles after the one
 before it. By the same rules, a cache that keeps reading keeps the top in
 this state: each new read is answered while older ones wait, and every read
-returns ``cache_rd_error``, one every 256 cycles, until the reads pause.
-This is reasoned from the rules and was not simulated. The model, with five
-requests, shows only its start.
+returns ``cache_rd_error``, one every 256 cycles, until the reads pause. The
+bench case ``lost_answer`` (case ``M14`` below, seed 1) shows it: every one
+of the 53 lines returned after the failed answer carried ``cache_rd_error``,
+and the last of them returned 7,960 ns after the reads stopped. The model,
+with five requests, shows only the start of this.
 
 It leaves out the five chips as separate agents (one chip stands for all
 five, which is exact for a transmit reset because it cuts the same lane of
@@ -246,10 +248,14 @@ reaches a newer read only when 32 commands have been framed after the timed
 out read, and every read among them has returned, before it arrives, which
 takes a round trip of many slots. The testbench's chip model answers in the
 first upstream slot two counts after the command and adds only the lane
-skew, so the bench runs close to the shortest round trip and cannot show
-either case. The limit holds only with a bound on ``F`` in the interface
-specification and a count that stops while a retraining holds writes, or
-with a larger limit. The RTL is unchanged.
+skew, so the bench runs close to the shortest round trip. Even so, the bench
+case ``retrain_hold`` (case ``M13`` below, seed 1), a read framed behind ten
+writes while a lane reset starts the retraining of its channel again,
+returns that read with ``cache_rd_error`` at 1,049.4 ns, 256 cycles after it
+was framed, although nothing was lost. The limit can hold only if the
+interface specification bounds ``F`` and the count stops while a retraining
+holds writes. A larger limit alone cannot cover a retraining that a lane
+reset starts again. The RTL is unchanged.
 
 Decisions
 ---------
@@ -353,7 +359,10 @@ Bench cases
 
 Each counterexample is a testbench case. The sequences below are the
 checker's traces in testbench terms. Line A is any line address, and "the
-chips received" means that the slot left every transmit FIFO.
+chips received" means that the slot left every transmit FIFO. ``M13`` and
+``M14`` follow from *Answer time limit* and the note on lost answers rather
+than from a trace, and are kept as ``tests/cases/answer_timeout.patch``
+until the RTL passes ``M13``.
 
 .. list-table::
    :header-rows: 1
@@ -440,3 +449,18 @@ chips received" means that the slot left every transmit FIFO.
        ``rebuild_go`` for line A before training ends. Clear ``MARK_FORCE``.
      - The write-back waits until the channel has started. After the rebuild
        the replaced chip holds A, and reads return it without error.
+   * - ``M13`` read behind a held retraining
+     - ``test=retrain_hold``
+     - Hold a lane of channel 1 in reset. Write ten lines with their data,
+       then read A, so that A is framed behind writes still to be sent.
+       Release the lane reset, and once channel 1 is retraining, reset the
+       lane again for 300 ns.
+     - A returns its data without ``cache_rd_error``. The RTL fails this:
+       A returns with ``cache_rd_error`` 256 cycles after it was framed.
+   * - ``M14`` lost answer
+     - ``test=lost_answer``
+     - Hold channel 4 marked and read without pause. Fail the next answer
+       to one line on channels 0 and 1, so that its slot is dropped.
+     - That read returns with ``cache_rd_error``, and no line returns wrong
+       data without it. The case prints how many lines return with
+       ``cache_rd_error`` while the reads go on and after they stop.
