@@ -716,7 +716,9 @@ begin
     error "read answered twice";
   elsif fate[answer.id] = F_WAITING then
     -- an answer behind a lost one is refused for its number
-    if !reads[0].lost then
+    if pending_reads = 0 then
+      error "read answer with no read outstanding";
+    elsif !reads[0].lost then
       error "read answer out of order";
     end;
     mark_answer_lost(answer.id);
