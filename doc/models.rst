@@ -141,10 +141,11 @@ that time is lost as well and times out in turn, 256 cycles after the one
 before it. By the same rules, a cache that keeps reading keeps the top in
 this state: each new read is answered while older ones wait, and every read
 returns ``cache_rd_error``, one every 256 cycles, until the reads pause. The
-bench case ``lost_answer`` (case ``M14`` below, seed 1) shows it: every one
-of the 53 lines returned after the failed answer carried ``cache_rd_error``,
-and the last of them returned 7,960 ns after the reads stopped. The model,
-with five requests, shows only the start of this.
+bench case ``lost_answer`` (case ``M14`` below) shows it at seed 1. Every
+line returned after the failed answer carried ``cache_rd_error``, 53 lines
+in Verilator and 56 in the simulator, and the last of them returned 7,960
+and 8,086 ns after the reads stopped. The model, with five requests, shows
+only the start of this.
 
 It leaves out the five chips as separate agents (one chip stands for all
 five, which is exact for a transmit reset because it cuts the same lane of
@@ -249,10 +250,11 @@ out read, and every read among them has returned, before it arrives, which
 takes a round trip of many slots. The testbench's chip model answers in the
 first upstream slot two counts after the command and adds only the lane
 skew, so the bench runs close to the shortest round trip. Even so, the bench
-case ``retrain_hold`` (case ``M13`` below, seed 1), a read framed behind ten
-writes while a lane reset starts the retraining of its channel again,
-returns that read with ``cache_rd_error`` at 1,049.4 ns, 256 cycles after it
-was framed, although nothing was lost. The limit can hold only if the
+case ``retrain_hold`` (case ``M13`` below), a read framed behind ten writes
+while a lane reset starts the retraining of its channel again, returns that
+read with ``cache_rd_error`` 256 cycles after it was framed, although
+nothing was lost (at seed 1, at 1,049.4 ns in Verilator and 1,050.3 ns in
+the simulator). The limit can hold only if the
 interface specification bounds ``F`` and the count stops while a retraining
 holds writes. A larger limit alone cannot cover a retraining that a lane
 reset starts again. The RTL is unchanged.
