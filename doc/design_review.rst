@@ -223,3 +223,111 @@ described in *Protocol models*.
        an erasure.
      - ``test=lane_stop`` and the reference model test of stale words
      - Fixed. Model test and ``lane_stop`` pass.
+
+Review of the changes after RTL freeze
+--------------------------------------
+
+Three changes after RTL freeze were reviewed against the requirements and the plan alone, without the
+implementation: the read-return rules of ``cad7363`` (a channel retraining that restarts on a lane reset, a
+lost answer returned with ``cache_rd_error`` after 256 cycles, and no command framed with the sequence number of
+the oldest unanswered read), the cache input stage with the macro clock gates closed in shift, and the outline of
+3:1. Each finding below names the test or run that settles it and says whether it was run. Findings that stay
+open are listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - ID
+     - Severity
+     - Finding
+     - Response
+     - Covered by
+     - Status
+   * - DR-21
+     - high
+     - The 256-cycle timeout can fire on a healthy link, since neither specification bounds the answer time.
+     - The longest legal answer time is derived term by term in *Protocol models*, section Answer time limit.
+       Without a retraining it is 203.21 cycles plus the round trip outside the block; behind writes that a
+       retraining holds it is at least 293.21 cycles.
+     - Case ``retrain_hold`` of ``tests/cases/answer_timeout.patch``
+     - Open. The case returns a read with ``cache_rd_error`` with no answer lost (``answer-timeout-limit``,
+       ``interface-round-trip``).
+   * - DR-22
+     - high
+     - A late answer after a timeout can be taken for a newer read with the same sequence number.
+     - The command-ordering model's variant ``EARLY_TIMEOUT`` shows exactly this when the timeout fires while
+       the answer can still arrive. It cannot happen while the limit exceeds every answer time.
+     - Command-ordering model, ``EARLY_TIMEOUT``
+     - Open while DR-21 is open.
+   * - DR-23
+     - high
+     - A read can wait forever when the link never runs again (a lane reset held during retraining, a reset
+       that keeps restarting it, a training failure, all lanes down).
+     - The model checks that from every state a state with no outstanding read is reachable, but it leaves out
+       channel retraining.
+     - Command-ordering model (liveness); no bench case holds a lane reset for the rest of a run
+     - Open. Not run for a held or repeated lane reset.
+   * - DR-24
+     - high
+     - The sequence guard could stall the resend after a transmit reset, when the cut slot holds the oldest
+       unanswered read.
+     - The model holds one transmit reset with the guard and the resend, and finds no deadlock.
+     - Command-ordering model; ``test=reset_tx``
+     - Model and ``reset_tx`` pass.
+   * - DR-25
+     - high
+     - One lost answer makes every later answer fail its sequence check, and the new rules were not
+       model-checked.
+     - Both rules are in the command-ordering model with their variants (``NO_SEQ_GUARD``,
+       ``NO_ANSWER_TIMEOUT``). The cascade after one lost answer is confirmed.
+     - Command-ordering model; case ``lost_answer`` of ``tests/cases/answer_timeout.patch``
+     - Model passes. The cascade stays open (``lost-answer-cascade``).
+   * - DR-26
+     - medium
+     - The retraining restart and clear leave open the scope of the clear, the window after set-up, the order
+       of the reset flag and the pointer jump, and a bound on restarts.
+     - Covered in part by the lane-reset burst case, which resets lanes 0 to 9 in mid-traffic.
+     - ``test=reset_lane`` (with the burst), ``test=lane_stop`` at two seeds
+     - Partly run. No case resets a lane in the cycle the mark clears, and restarts are not bounded.
+   * - DR-27
+     - high
+     - ``cache_rd_ready`` is a cache input that drives the 512-bit return register's enable.
+     - Left unchanged, since the routed top of ``cad7363`` met it. It is judged by sign-off's setup check.
+     - Top sign-off, setup on the ``cache_rd_ready`` paths
+     - {DR27}
+   * - DR-28
+     - medium
+     - A usual skid buffer still puts the input valid on the enable of the wide data register.
+     - The buffer loads its data registers on enables from registers alone, so no input port reaches a
+       wide enable (``rtl/common/skid_buffer.sv``).
+     - Top sign-off, setup and hold on the cache inputs
+     - {DR28}
+   * - DR-29
+     - medium
+     - A registered ready stays 1 in the cycle in which the core reset asserts, so a transfer can be counted
+       and then cleared.
+     - Each ready is ANDed with the synchronized core reset, which asserts at once (``ac7b3ad``).
+     - Four-state reset simulation (readies known and 0 in reset); sign-off bench
+     - Fixed. Both pass. No bench case asserts the reset between edges with valid high.
+   * - DR-30
+     - medium
+     - Closing the macro clock gates on ``scan_en`` may not remove the shift paths in timing, and freezes the
+       macros if ``scan_en`` is asserted while ``test_mode`` is 0.
+     - The top's timer disables every macro gate arc on the ``scan_en`` constant. ``scan_en`` must be 0 in
+       functional operation, because every scan flop of the block shifts when it is 1 (*Integration notes*).
+     - Flat timing in shift mode at FF; top sign-off hold in shift
+     - {DR30}
+   * - DR-31
+     - medium
+     - On the wider die the mark paths and other cross-die paths grow, and the list of long paths is
+       incomplete.
+     - The mark paths of cycles 5 and 6 are reported by the flat check, with both ends' clock arrivals.
+     - ``make check-flat-timing`` (mark paths), top sign-off setup
+     - {DR31}
+   * - DR-32
+     - medium
+     - The area margins of the new outline are small, and the band was sized before the input buffers.
+     - The top floorplan sizes the band from the synthesized cells of the final RTL.
+     - Top floorplan stage; ``make check-utilization``
+     - {DR32}

@@ -19,7 +19,10 @@ set_layout_rules M7
 # Repair on extracted wires, reroute the changed nets and extract again
 # Routing in detail lost about 30 ps of setup against the global routes on the paths from the far slices into
 # link_train, and the repair before it could not foresee that.
+# SLVT cells are free here. On the 3:1 die the last misses were wires of 250 to 300 um between the far slices
+# and the top's centre (slice 7 into link_train at -10.9 ps), which RVT and LVT sizing left short.
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+unset_dont_use [get_lib_cells *_SL]
 repair_routed_timing -setup_margin [env_or ECO_SETUP_MARGIN 5] -hold_margin [env_or ECO_HOLD_MARGIN 5] \
   -extract_args $extract_args -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 save_stage eco_all
