@@ -23,10 +23,11 @@ buffer_ports -inputs -outputs
 insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name core_clk_port
 detailed_placement
 
-# Take the slices' scan clock pins off the core clock while the trees are built
-# The functional views give these pins no insertion, so the builder would balance them as plain sinks, about
-# 270 ps after the core clock pins beside them. In shift mode each slice runs on this pin, so each one joins its
-# slice's core clock pin once the tree stands, and the slices shift on the same arrivals as they run.
+# Take the slices' scan clock pins off the scan_clk port while the trees are built
+# In shift mode every register of a slice runs on this pin. Fed from the port, the slices shifted 230 ps ahead
+# of the top's registers, which take scan_clk through the core clock mux and tree. Each pin therefore joins its
+# slice's core clock pin once the tree stands, so that the slices shift on the same arrivals as they run. In
+# functional mode a slice ignores its scan clock, and in test mode the core clock is scan_clk.
 set slice_scan_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "raim_slice"} {
@@ -110,8 +111,8 @@ if {[worst_slack_all max] < 0} {
 repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0]
 
 # Join each slice's scan clock pin to its core clock pin
-# Joined right after the tree was built, the pins ended on other leaves of the tree, 78 ps after the top's
-# registers where the core clock pins stood 92 ps ahead of them.
+# Joined right after the tree was built, the pins ended on other leaves of the tree, 78 ps
+# after the top's registers, where the core clock pins stood 92 ps ahead of them.
 foreach inst $slice_scan_clocks {
   [$inst findITerm scan_clk] connect [[$inst findITerm core_clk] getNet]
 }

@@ -257,9 +257,6 @@ module raim_top (
   logic          chip_error_event;
 
   // Slices
-  // Each slice's scan clock is the top's core clock, which carries scan_clk
-  // in test mode, so that in shift the slices' registers are clocked from the
-  // same tree as the top's and not about 230 ps ahead of them.
   raim_slice u_slice_0 (
     .core_clk       (core_clock),
     .core_rst_n     (slice_core_reset_n[0]),
@@ -304,7 +301,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd0),
-    .scan_clk       (core_clock),
+    .scan_clk       (scan_clk),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
@@ -355,7 +352,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd1),
-    .scan_clk       (core_clock),
+    .scan_clk       (scan_clk),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
@@ -406,7 +403,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd2),
-    .scan_clk       (core_clock),
+    .scan_clk       (scan_clk),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
@@ -457,7 +454,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd3),
-    .scan_clk       (core_clock),
+    .scan_clk       (scan_clk),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
@@ -508,7 +505,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd4),
-    .scan_clk       (core_clock),
+    .scan_clk       (scan_clk),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
@@ -559,7 +556,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd5),
-    .scan_clk       (core_clock),
+    .scan_clk       (scan_clk),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:20]),
@@ -610,7 +607,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd6),
-    .scan_clk       (core_clock),
+    .scan_clk       (scan_clk),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[27:24]),
@@ -661,7 +658,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd7),
-    .scan_clk       (core_clock),
+    .scan_clk       (scan_clk),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:28]),
