@@ -293,7 +293,9 @@ open are listed in ``signoff/pending``.
    * - DR-27
      - high
      - ``cache_rd_ready`` is a cache input that drives the 512-bit return register's enable.
-     - Left unchanged, since the routed top of ``cad7363`` met it. It is judged by sign-off's setup check.
+     - The routed top later missed setup at SS by 55.2 ps on 257 ends from ``cache_rd_ready``. The return
+       register became a two-entry output buffer whose entries load on enables from registers alone
+       (``rtl/top/read_return.sv``).
      - Top sign-off, setup on the ``cache_rd_ready`` paths
      - {DR27}
    * - DR-28

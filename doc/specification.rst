@@ -100,7 +100,7 @@ Units
      - ``core_clk``
      - Eight macros, 32 lines. Macro ``s`` holds slice ``s``'s four words of
        every line. Beats are written from the input buffer's output register
-       or the read-return output register
+       or the read-return output buffer
    * - top
      - read-return buffer
      - ``core_clk``
@@ -421,7 +421,7 @@ delay has to cover the lane tree at FF (about 120 ps for the 200 ps tree
 planned at SS) plus the flop's hold time, so each receive input needs a few
 tens of picoseconds of hold padding, which the slice area includes.
 
-Every cache input goes straight into a register of a two-entry skid buffer
+Every input of the request and write-data channels goes straight into a register of a two-entry skid buffer
 (``skid_buffer``), and ``cache_req_ready`` and ``cache_wr_ready`` leave
 registers. The buffer's data registers load on enables that come from
 registers alone, so the 400 ps input budget drives the data inputs of two
@@ -434,9 +434,23 @@ to GDS*, section Flat timing). The buffer's output register takes the place
 of that beat register. Each buffer keeps one transfer a cycle and adds one
 cycle between a transfer at the port and its effect (*Scampi-RAIM
 interface*, section Port timing). A request takes its pool line at the
-port, so ``cache_req_ready`` still falls when a pool is used up. The
-read-return channel is unchanged, because its ``cache_rd_ready`` input met
-setup in that run.
+port, so ``cache_req_ready`` still falls when a pool is used up.
+
+The read-return channel ends in a two-entry output buffer for the same
+reason. With ``cache_rd_ready`` on the enable of the 512-bit return
+register, the routed top missed setup at SS by 55.2 ps on 257 ends, all from
+that input. Each entry holds one beat with its tag, last and error flags and
+the flag of a sequencer read. An entry is loaded only while the registered
+valid bits show it free, so its enable comes from registers and the macro
+read alone. The outputs leave the entries through one mux whose select is a
+register, copied once for every 16 data bits to keep its fan-out small. A
+transfer moves only the read pointer, the valid bits and the small counters
+that free a line (the freed line and the request framing's count of used
+lines), so ``cache_rd_ready`` reaches no wide enable. With one entry held,
+the other loads in every cycle, so the channel still returns one beat a
+cycle. A beat reaches the port in the cycle after its macro read, as with
+the single return register, so the read pipeline keeps its cycles. A macro
+read whose data finds both entries full is dropped and issued again.
 
 The ready registers are held low until it is safe. Both are 0 in a core
 reset and stay 0 until the link has trained, so no transfer is taken while

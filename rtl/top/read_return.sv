@@ -183,21 +183,32 @@ module read_return (
   logic       issue;
   logic       inflight;
   logic [7:0] inflight_ptr;
-  logic       out_valid;
   logic       out_take;
-  logic       out_stalled;
   logic       data_hit;
-  logic       can_load;
+  logic       buffer_full;
   logic       load;
 
-  assign issue_lead = issue_ptr - out_ptr;
-  assign issue = line_filled[issue_ptr[6:2]] && (issue_lead <= 8'd1) && !out_stalled;
+  // Output buffer entries
+  logic [1:0]   entry_valid;
+  logic         write_entry;
+  logic         read_entry;
+  logic [31:0]  read_select;
+  logic [511:0] entry_data [2];
+  logic [4:0]   entry_tag [2];
+  logic [1:0]   entry_last;
+  logic [1:0]   entry_error;
+  logic [1:0]   entry_seqr;
 
-  assign out_valid = cache_rd_valid || seqr_beat_valid;
-  assign out_take = (cache_rd_valid && cache_rd_ready) || (seqr_beat_valid && seqr_beat_ready);
+  assign issue_lead = issue_ptr - out_ptr;
+  assign issue = line_filled[issue_ptr[6:2]] && (issue_lead <= 8'd1) && !buffer_full;
+
+  // Load an entry only when it is free by the registered occupancy
+  // The entries' enables then come from registers and the macro read, never
+  // from cache_rd_ready. With one entry held, the other loads in every cycle.
+  assign buffer_full = entry_valid[write_entry];
   assign data_hit = inflight && (inflight_ptr == out_ptr);
-  assign can_load = !out_valid || out_take;
-  assign load = data_hit && can_load;
+  assign load = data_hit && !buffer_full;
+  assign out_take = (cache_rd_valid && cache_rd_ready) || (seqr_beat_valid && seqr_beat_ready);
 
   // Line error register
   always_ff @(posedge clk) begin
@@ -232,21 +243,19 @@ module read_return (
     end
   end
 
-  // Issue macro reads ahead of the output register
-  // A read whose data finds the output register still full is dropped and
-  // issued again, so that cache_rd_ready never reaches the macro pins.
+  // Issue macro reads ahead of the output buffer
+  // A read whose data finds both entries full is dropped and issued again,
+  // so that cache_rd_ready never reaches the macro pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_ptr <= '0;
       out_ptr <= '0;
       inflight <= 1'b0;
       inflight_ptr <= '0;
-      out_stalled <= 1'b0;
     end else begin
       inflight <= issue;
       inflight_ptr <= issue_ptr;
-      out_stalled <= out_valid && !out_take;
-      if (data_hit && !can_load) begin
+      if (data_hit && buffer_full) begin
         issue_ptr <= out_ptr;
       end else if (issue) begin
         issue_ptr <= issue_ptr + 8'd1;
@@ -275,31 +284,83 @@ module read_return (
     );
   end
 
-  // Output register
+  // Output buffer control
   logic [4:0] out_line;
+  logic       out_line_seqr;
+  logic [1:0] valid_next;
+  logic [1:0] seqr_next;
+  logic       read_next;
 
   assign out_line = out_ptr[6:2];
+  assign out_line_seqr = line_seqr[out_line];
+  assign read_next = read_entry ^ out_take;
 
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      valid_next[e] = entry_valid[e] && !(out_take && (read_entry == 1'(e)));
+      seqr_next[e] = entry_seqr[e];
+      if (load && (write_entry == 1'(e))) begin
+        valid_next[e] = 1'b1;
+        seqr_next[e] = out_line_seqr;
+      end
+    end
+  end
+
+  // Move only the pointers and valid bits on a pop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_rd_valid <= 1'b0;
       seqr_beat_valid <= 1'b0;
-      cache_rd_data <= '0;
-      cache_rd_tag <= '0;
-      cache_rd_last <= 1'b0;
-      cache_rd_error <= 1'b0;
-    end else if (load) begin
-      cache_rd_valid <= !line_seqr[out_line];
-      seqr_beat_valid <= line_seqr[out_line];
-      cache_rd_data <= macro_rd_data;
-      cache_rd_tag <= line_tag[out_line];
-      cache_rd_last <= (out_ptr[1:0] == 2'd3);
-      cache_rd_error <= line_error[out_line];
-    end else if (out_take) begin
-      cache_rd_valid <= 1'b0;
-      seqr_beat_valid <= 1'b0;
+      entry_valid <= '0;
+      entry_seqr <= '0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
+      read_select <= '0;
+    end else begin
+      cache_rd_valid <= valid_next[read_next] && !seqr_next[read_next];
+      seqr_beat_valid <= valid_next[read_next] && seqr_next[read_next];
+      entry_valid <= valid_next;
+      entry_seqr <= seqr_next;
+      write_entry <= write_entry ^ load;
+      read_entry <= read_next;
+      read_select <= {32{read_next}};
     end
   end
+
+  // Load the line fields of an entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 2; e++) begin
+        entry_tag[e] <= '0;
+      end
+      entry_last <= '0;
+      entry_error <= '0;
+    end else if (load) begin
+      entry_tag[write_entry] <= line_tag[out_line];
+      entry_last[write_entry] <= (out_ptr[1:0] == 2'd3);
+      entry_error[write_entry] <= line_error[out_line];
+    end
+  end
+
+  // Load the data of an entry
+  // The data needs no reset, because the valid bits say which entry holds a beat.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      entry_data[write_entry] <= macro_rd_data;
+    end
+  end
+
+  // Drive the outputs through one mux on the read pointer
+  // The data mux takes its select from 32 copies of the read pointer, each
+  // for 16 bits, because one register driving 512 mux selects misses the
+  // output budget at synthesis.
+  for (genvar g = 0; g < 32; g++) begin : gen_data_mux
+    assign cache_rd_data[16*g +: 16] = read_select[g] ? entry_data[1][16*g +: 16] : entry_data[0][16*g +: 16];
+  end
+
+  assign cache_rd_tag = entry_tag[read_entry];
+  assign cache_rd_last = entry_last[read_entry];
+  assign cache_rd_error = entry_error[read_entry];
 
   assign seqr_beat_data = cache_rd_data;
   assign seqr_beat_last = cache_rd_last;
