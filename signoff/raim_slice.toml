@@ -3,6 +3,10 @@
 include = "signoff/raim_slice.limits.toml"
 design = "designs/raim_slice.json"
 
+# The slice is tested where it stands, in the whole top's bench, whose runs took up to 39.8 s of the usual 40 s
+# on a loaded machine, so every tool gets twice its usual time.
+patience = 2
+
 [files]
 synth = "build/raim_slice/synth.v"
 def = "build/raim_slice/final.def"
