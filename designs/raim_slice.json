@@ -80,6 +80,7 @@
     "files": [
       "rtl/common/clock_gate.sv",
       "rtl/common/sram_128x64.sv",
+      "rtl/common/skid_buffer.sv",
       "rtl/top/link_train.sv",
       "rtl/top/mark_ctrl.sv",
       "rtl/top/read_return.sv",

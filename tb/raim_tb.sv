@@ -452,7 +452,7 @@ module raim_tb;
 
       // Write data
       if (cache_wr_ready && writes_waiting == 0 && core_rst_n)
-        fail("cache_wr_ready is 1 while no accepted write waits for data");
+        fail("cache_wr_ready is 1 while no write taken at the port owes beats");
       if (cache_wr_valid && cache_wr_ready && core_rst_n) begin
         write_beat++;
         if (write_beat == 4) begin
@@ -462,8 +462,9 @@ module raim_tb;
         end
       end
 
-      // Requests
+      // Requests; each read takes a read-return line at its transfer
       if (cache_req_valid && cache_req_ready && core_rst_n) take_request();
+      if (expect_queue.size() > 32) fail($sformatf("%0d reads taken without their lines returned, more than the 32 read-return lines", expect_queue.size()));
 
       // Read return hold rule
       if (held_valid && core_rst_n) begin
@@ -727,12 +728,33 @@ module raim_tb;
     tx_rst_n = '1;
     fabric_rst_n = 1'b1;
     #10.3;
+    for (int c = 0; c < 5; c++) flush_count_at_release[c] = chip_flush_slots[c];
+    ready_needs_flush = 1'b1;
     core_rst_n = 1'b1;
     checking = 1'b1;
     last_progress_ns = $realtime;
     wait_trained(20000.0);
     expect_register(REG_ID, ID_VALUE, "ID");
     $display("raim_tb: link trained at %0.1f ns", $realtime);
+  endtask
+
+  // Check that a cache request is offered in the first core cycle after a reset ends
+  task automatic check_first_cycle_offer(input string what);
+    fork
+      begin
+        @(posedge core_clk);
+        @(posedge core_clk);
+        if (!cache_req_valid) fail($sformatf("no cache request offered in the first core cycle after %s", what));
+      end
+    join_none
+  endtask
+
+  // Release a reset at a falling core edge with a read and a write queued, so that the
+  // read is offered in the first core cycle after it
+  task automatic access_after_release(input string what);
+    push_read(pool[$urandom_range(0, pool.size() - 1)], EXPECT_CLEAN);
+    push_write(pool[$urandom_range(0, pool.size() - 1)], random_line(), 0);
+    check_first_cycle_offer(what);
   endtask
 
   task automatic check_no_faults(input string what);
@@ -1243,6 +1265,7 @@ module raim_tb;
     #25;
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    check_first_cycle_offer("the core reset");
     last_progress_ns = $realtime;
     wait_trained(20000.0);
     check_no_faults("right after core reset");
@@ -1317,7 +1340,9 @@ module raim_tb;
     $display("raim_tb: transmit reset of slice %0d at %0.3f ns", slice, $realtime);
     tx_rst_n[slice] = 1'b0;
     #12.3;
+    @(negedge core_clk);
     tx_rst_n[slice] = 1'b1;
+    access_after_release($sformatf("the transmit reset of slice %0d", slice));
     #(real'(TX_QUIET_EDGES) + 1.0);
     tx_reset_check = 1'b0;
     #100;
@@ -1365,7 +1390,9 @@ module raim_tb;
     ahb_read(REG_STATUS, data);
     if (!data[8 + channel]) fail($sformatf("channel %0d not marked while lane %0d is in reset", channel, lane));
     #10;
+    @(negedge core_clk);
     rx_rst_n[lane] = 1'b1;
+    access_after_release($sformatf("the reset of lane %0d", lane));
 
     // Check the lane stays down until its channel has retrained
     ahb_read(down_register, data);
