@@ -327,7 +327,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # Layout pictures of the final levels for the documents
 doc-images:
-	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_floorplan.png,0.4,$(SLICE_VIEW_LEF),0)
+	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_floorplan.png,0.2,$(SLICE_VIEW_LEF),0)
 	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_routed.png,0.2,$(SLICE_VIEW_LEF))
 	$(call picture,$(SLICE_DIR)/final.def,doc/images/raim_slice_routed.png,0.1,)
 	@rm -f doc/images/*_picture.log

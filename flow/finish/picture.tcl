@@ -30,12 +30,17 @@ foreach net [$block getNets] {
   }
 }
 
-# Leave out the signal wires for a floorplan picture
+# Leave out the signal wires and the fill for a floorplan picture
 if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+      odb::dbInst_destroy $inst
     }
   }
 }
