@@ -36,32 +36,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Remove the buffers that placement put on scan_clk for those pins alone
-# Left in, they drove nothing, and the flat timing stopped on their outputs, which have no wires.
-set removed_buffers 0
-while {1} {
-  set loadless {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(BUF|INV)[A-Za-z0-9]*_ASAP7_75t_} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      lappend loadless $inst
-    }
-  }
-  if {[llength $loadless] == 0} {
-    break
-  }
-  foreach inst $loadless {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed_buffers
-  }
-}
-puts "slice scan clocks: [llength $slice_scan_clocks] pins taken off scan_clk, $removed_buffers buffers left without loads removed"
-
 # Build the trees
 # The slices' views give the insertion inside each slice as its clock pin's tree path, so the builder
 # reaches the slice pins that much earlier than the top's own registers.

@@ -15,6 +15,50 @@ set ::clock_tree_built 1
 read_sdc_strict [env_or SDC_FILE constraints/raim_top.func.sdc]
 set_layout_rules M7
 
+# Remove the buffers that drive nothing, and route again the nets that fed them
+# The tree stage takes the slices' scan clock pins off the scan_clk port, which leaves the buffers that placement
+# put on that port's net for those pins alone. They go here, once timing is closed. Removed at the tree stage
+# instead, they changed the later repairs enough that the routed ECO ended 111.9 ps short on cache_rd_ready.
+set block [ord::get_db_block]
+global_route -start_incremental
+set fed_nets {}
+set removed_buffers 0
+while {1} {
+  set loadless {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)[A-Za-z0-9]*_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend loadless $inst
+    }
+  }
+  if {[llength $loadless] == 0} {
+    break
+  }
+  foreach inst $loadless {
+    set out_net [[$inst findITerm Y] getNet]
+    lappend fed_nets [[[$inst findITerm A] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed_buffers
+  }
+}
+set rerouted 0
+foreach name [lsort -unique $fed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental
+if {$removed_buffers > 0} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/finish_route_drc.rpt
+}
+puts "finish: $removed_buffers buffers without loads removed, $rerouted nets routed again"
+
 # Fill the rows
 # Each threshold has its own implant, so each gets its own fillers. Decap cells are left out, because after
 # routing their metal can break spacing to the wires.
