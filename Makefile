@@ -44,9 +44,9 @@ endef
 all: place-slice
 
 # Draw a layout picture from a DEF, without the supply grid
-# $(1) DEF, $(2) picture, $(3) um a pixel, $(4) block LEFs, $(5) 0 to leave out the signal wires
+# $(1) DEF, $(2) picture, $(3) um a pixel, $(4) block LEFs, $(5) 0 to leave out the signal wires, $(6) more settings
 define picture
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_RESOLUTION=$(3) EXTRA_LEFS="$(4)" PICTURE_WIRES=$(or $(5),1) \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_RESOLUTION=$(3) EXTRA_LEFS="$(4)" PICTURE_WIRES=$(or $(5),1) $(6) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init flow/finish/picture.tcl > $(basename $(2))_picture.log 2>&1 \
 	  && echo "picture: $(2)" || { tail -5 $(basename $(2))_picture.log; false; }
 endef
@@ -330,6 +330,8 @@ doc-images:
 	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_floorplan.png,0.2,$(SLICE_VIEW_LEF),0)
 	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_routed.png,0.2,$(SLICE_VIEW_LEF))
 	$(call picture,$(SLICE_DIR)/final.def,doc/images/raim_slice_routed.png,0.1,)
+	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_clock_tree.png,0.25,$(SLICE_VIEW_LEF),1,PICTURE_CLOCKS=1)
+	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_congestion.png,0.25,$(SLICE_VIEW_LEF),0,PICTURE_CONGESTION=$(TOP_DIR)/reports/route_congestion.rpt)
 	@rm -f doc/images/*_picture.log
 
 # Every level to GDS, sign-off of each, then the project's own checks

@@ -39,6 +39,14 @@ raim_top, hold margin 0           55a79ae  final     -7.7      -34.7        -9.9
 raim_top, shift hold ECO          55a79ae  final     -50.1     -5,756.4     +7.3        not read  0           not read    2026-12-20-top-routed.rst
 raim_top, outputs free in shift   d1731b5  final     -7.7      -7.7         +7.4        247       0           9,126       2026-12-20-top-routed.rst
 raim_top, output buffers          fc556f7  final     -31.7     -1,909.5     +5.0        not read  0           not read    2026-12-20-top-routed.rst
+raim_slice, 3:1 outline           2de5a04  final     +64.6     0            +2.0        0         0           4,744       2026-12-20-outline-3to1.rst
+raim_top, 3:1 outline trial       2de5a04  final     -42.3     -70.2        +7.1        502       0           9,502       2026-12-20-outline-3to1.rst
+raim_top, tails by latches        1ec30b5  routed    0.0       0            +5.9        341       0           not read    2026-12-20-outline-3to1.rst
+raim_top, cache input buffers     ac7b3ad  final     -1,102.1  -321,730.8   +7.4        157       0           11,330      2026-12-20-top-shift-clocks.rst
+raim_top, slice shift clock       00b8e8e  eco       -10.9     -31.3        -98.6       not read  0           not read    2026-12-20-top-shift-clocks.rst
+raim_top, scan pins joined late   67adb94  routed    -55.2     -5,176.4     -11.9       1,811     0           not read    2026-12-20-top-shift-clocks.rst
+raim_top, read-return buffer      383b94c  final     0.0       0            +5.7        659       0           10,101      2026-12-20-top-shift-clocks.rst
+raim_top, buffers removed early   9da6670  eco       -111.9    -2,589.1     +5.0        not read  0           not read    2026-12-20-top-shift-clocks.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_placed.png

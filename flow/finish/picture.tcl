@@ -45,5 +45,32 @@ if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
   }
 }
 
+# Keep only the clock nets' wires for a clock tree picture
+if {[info exists ::env(PICTURE_CLOCKS)] && $::env(PICTURE_CLOCKS)} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Mark the global routing cells over capacity from a congestion report
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+  set layer [[[ord::get_db] getTech] findLayer M1]
+  set stream [open $::env(PICTURE_CONGESTION)]
+  set marked 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set dbu [$block getDbUnitsPerMicron]
+      odb::dbObstruction_create $block $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      incr marked
+    }
+  }
+  close $stream
+  puts "picture: $marked cells over capacity marked"
+}
+
 save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.05}] $::env(PICTURE_FILE)
 puts "picture: $::env(PICTURE_FILE)"
