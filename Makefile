@@ -328,9 +328,9 @@ include $(sort $(wildcard mk/*.mk))
 # Layout pictures of the final levels for the documents
 doc-images:
 	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_floorplan.png,0.2,$(SLICE_VIEW_LEF),0)
-	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_routed.png,0.2,$(SLICE_VIEW_LEF))
-	$(call picture,$(SLICE_DIR)/final.def,doc/images/raim_slice_routed.png,0.1,)
-	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_clock_tree.png,0.25,$(SLICE_VIEW_LEF),1,PICTURE_CLOCKS=1)
+	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_routed.png,0.4,$(SLICE_VIEW_LEF))
+	$(call picture,$(SLICE_DIR)/final.def,doc/images/raim_slice_routed.png,0.2,)
+	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_clock_tree.png,0.4,$(SLICE_VIEW_LEF),1,PICTURE_CLOCKS=1)
 	$(call picture,$(TOP_DIR)/final.def,doc/images/raim_top_congestion.png,0.25,$(SLICE_VIEW_LEF),0,PICTURE_CONGESTION=$(TOP_DIR)/reports/route_congestion.rpt)
 	@rm -f doc/images/*_picture.log
 

@@ -49,8 +49,14 @@ raim_top, read-return buffer      383b94c  final     0.0       0            +5.7
 raim_top, buffers removed early   9da6670  eco       -111.9    -2,589.1     +5.0        not read  0           not read    2026-12-20-top-shift-clocks.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
-.. image:: ../doc/images/raim_top_placed.png
-   :alt: raim_top after placement, the eight slices along the bottom and the macro pairs in the band
+.. image:: ../doc/images/raim_top_routed.png
+   :alt: raim_top routed on the 3:1 outline, the eight slices along the bottom and the routed band above them
 
-.. image:: ../doc/images/raim_slice_placed.png
-   :alt: raim_slice after placement
+.. image:: ../doc/images/raim_top_clock_tree.png
+   :alt: raim_top's clock nets alone, routed, the core tree spread over the band
+
+.. image:: ../doc/images/raim_top_congestion.png
+   :alt: global routing cells of raim_top over capacity, most over the macros of slices 2 and 3
+
+.. image:: ../doc/images/raim_slice_routed.png
+   :alt: raim_slice routed, lane receivers along the bottom edge

@@ -56,15 +56,22 @@ if {[info exists ::env(PICTURE_CLOCKS)] && $::env(PICTURE_CLOCKS)} {
 }
 
 # Mark the global routing cells over capacity from a congestion report
+# The cells are left out so that the marks show, and each mark is drawn three times its size.
 if {[info exists ::env(PICTURE_CONGESTION)]} {
-  set layer [[[ord::get_db] getTech] findLayer M1]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set layer [[[ord::get_db] getTech] findLayer M7]
   set stream [open $::env(PICTURE_CONGESTION)]
   set marked 0
   while {[gets $stream line] >= 0} {
     if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
       set dbu [$block getDbUnitsPerMicron]
-      odb::dbObstruction_create $block $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      set grow [expr {$x1 - $x0}]
+      odb::dbObstruction_create $block $layer [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
+        [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]
       incr marked
     }
   }
