@@ -28,7 +28,7 @@ Slice                          63.072 x 131.76 um   core plus 0.216 um at the si
 Die                            about 3.00:1         (85.536 + 8 x 63.072) / (64.8 + 131.76)
 =============================  ===================  =============================================
 
-The routed slice (``make gds-slice`` on the stage scripts of this page) holds 4,744.1 um² of cells, 58.4% of its core. The first cut of the slice was 51.84 um wide, taken from a die width of 500 um, and 155.52 um high, which made the die 2.27:1.
+The routed slice (``make gds-slice`` at ``c851c37``) holds 4,753.1 um² of cells, 58.5% of its core. The first cut of the slice was 51.84 um wide, taken from a die width of 500 um, and 155.52 um high, which made the die 2.27:1.
 
 The floorplan stage prints the size that it derived and the utilization that it expects. The slice core stops 1.08 um short of the top and bottom edges, so the M5 straps end before the pins on those edges. Taps stand at most 25 um apart in every row.
 
@@ -54,38 +54,34 @@ Lane c's ``phy_rx_data``, ``phy_tx_data``,          bottom  12.614 c to 12.614 (
 Top
 ---
 
-The die width is the sum of the slice row: 2 x 4.32 + 8 x 51.84 + 6 x 6.048 + 2 x 5.304 + 30 = 500.256 um. The die height is a 4.32 um strip of port buffers under the slices, the slice height and the top band.
+The die width is the sum of the slice row: 2 x 4.32 + 8 x 63.072 + 6 x 6.048 + 2 x 5.304 + 30 = 590.112 um. The die height is a 4.32 um strip of port buffers under the slices, the slice height and the top band.
 
-The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 20.40 um above them for the cache-side registers and the wires along the die, so it is at least 60.48 um high. Over the slices the top routes on M7 alone, which runs vertically, and over a macro only M6 runs horizontally, so every wire along the die stays in the band. With 7.44 um above the macros, global routing stopped with 7,533 tracks over capacity next to slice 3's write-buffer macro (runs record *Top to GDS*). It must also hold the top's own cells. The floorplan stage takes their area with the scan swap, adds 15% for the repair still to come, divides by a band utilization of 50% and adds the 16 macros with their 1.08 um halos (6,019 um²). Over the 498.096 um of row width this gives the band height that the cells need, and the band is the larger of the two, in whole 2.16 um steps.
+The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 20.40 um above them for the cache-side registers and the wires along the die, so it is at least 60.48 um high. Over the slices the top routes on M7 alone, which runs vertically, and over a macro only M6 runs horizontally, so every wire along the die stays in the band. With 7.44 um above the macros, global routing of the first cut stopped with 7,533 tracks over capacity next to slice 3's write-buffer macro (runs record *Top to GDS*). The band must also hold the top's own cells. The floorplan stage takes their area with the scan swap, adds 15% for the repair still to come, divides by a band utilization of 50% and adds the 16 macros with their 1.08 um halos (6,019 um²). Over the 587.952 um of row width this gives the band height that the cells need, and the band is the larger of the two, in whole 2.16 um steps.
 
 =============================  ===========  ============================================
 Figure                         Value        Derivation
 =============================  ===========  ============================================
-Top cells after synthesis      39,103       5,626 um² without slices and macros
-Top cells with scan            6,306 um²    9,336 registers, 9,332 of them swapped
-Band the cells need            41.20 um     (6,306 x 1.15 / 0.5 + 6,019) / 498.096
+Top cells after synthesis      44,689       RTL of ``383b94c``, with slices and macros
+Top cells with scan            7,101.9 um²  10,297 registers, the flops swapped
+Band the cells need            38.02 um     (7,101.9 x 1.15 / 0.5 + 6,019) / 587.952
 Band                           60.48 um     the macro column binds
-Band rows outside the halos    17,651 um²   35.7% used before repair
+Band rows outside the halos    29,540 um²   24.0% used before repair
 =============================  ===========  ============================================
 
-The die is therefore 500.256 x 220.32 um, 2.27:1 (110,216 um²). A die of 3:1 is out of reach at this width, because the slice
-alone is 162.00 um high (27,468 cells at 58% in the 51.84 um that the PHY lanes fix), and with the strip that
-already exceeds the 166.75 um that 3:1 allows. The cells would need a band higher than the macro column only at about
-48,000 top cells. After placement and repair the top's own cells cover 23.5% of all the rows outside the slices
-and macros, because the channels, the spine and the strip hold repeaters and logic too.
+The die is therefore 590.112 x 196.56 um, 3.00:1 (115,992 um², against a limit of 118,000 um²). The cells would need a band higher than the macro column only at about 12,800 um² of the top's cells with scan.
 
 ======================  ==================================  ===========================================
 Item                    Place                               Derivation
 ======================  ==================================  ===========================================
-Slice s, s < 4          x = 4.32 + 57.888 s, y = 4.32       slice width plus one 6.048 um channel
-Slice s, s >= 4         x = 270.432 + 57.888 (s - 4)        mirrors slices 0 to 3 about the die centre
-Keep-out                x 235.128 to 265.128, y 0 to 20     30 x 20 um at the centre of the bottom edge
-Read-return macro s     slice x + 9.936, orientation MY     pins on its right edge
-Write-buffer macro s    slice x + 32.544, orientation R0    pins on its left edge
+Slice s, s < 4          x = 4.32 + 69.12 s, y = 4.32        slice width plus one 6.048 um channel
+Slice s, s >= 4         x = 315.36 + 69.12 (s - 4)          mirrors slices 0 to 3 about the die centre
+Keep-out                x 280.056 to 310.056, y 0 to 20     30 x 20 um at the centre of the bottom edge
+Read-return macro s     slice x + 16.416, orientation MY    pins on its right edge
+Write-buffer macro s    slice x + 37.296, orientation R0    pins on its left edge
 Macro row               y = slice top + 6.48                on the M4 pin tracks
 ======================  ==================================  ===========================================
 
-The two macros over a slice face each other across a logic channel of 15.248 um, which holds the registers and hold buffers on their 208 pins each. Between neighbouring pairs there are 25.92 um of rows for the top's logic, and the spine above the keep-out, between slices 3 and 4, is 40.6 um wide. The keep-out has no rows, a placement blockage, and routing blockages on M1 to M5, so only M6 and M7 cross it. The blockages end half a row above the keep-out's 20 um edge, at 20.115 um, because an edge at 20 um stood 11 nm from the end of the M2 supply rail below it and broke the rail's end-of-line keep-out.
+The two macros over a slice are centred over it on the 0.432 um grid and face each other across a logic channel of 13.52 um, which holds the registers and hold buffers on their 208 pins each. Between neighbouring pairs there are 38.88 um of rows for the top's logic, and the spine above the keep-out, between slices 3 and 4, is 40.608 um wide. The keep-out has no rows, a placement blockage, and routing blockages on M1 to M5, so only M6 and M7 cross it. The blockages end half a row above the keep-out's 20 um edge, at 20.115 um, because an edge at 20 um stood 11 nm from the end of the M2 supply rail below it and broke the rail's end-of-line keep-out.
 
 The floorplan stage pairs each macro with its slice by its data pins. A macro whose write data comes from slice
 s within four cells is read-return macro s. One whose read data reaches slice s within eight cells is
@@ -153,4 +149,4 @@ top          4 of its own, and 32 through   ``scan_in[35:32]``, ``scan_out[35:32
 Checks
 ------
 
-The placement stage stops on a constraint that matches nothing, an unconstrained endpoint, a macro that is unplaced, off the manufacturing grid, outside the core or overlapping another, and a supply pin or grid shape that is not connected. ``scripts/check_floorplan.tcl`` holds the placed design to this page: the slice utilization (55 to 65%), the pin edges, the channels of at most 10 um, the keep-out and its blockages, the macro orientations, every chain from its ``scan_in`` to its ``scan_out`` with its lockup latches and ends (through the slices at the top, 36 chains there), the ``scan_en`` buffer tree (at most 64 loads a net), and the routing and supply layers against the limits of the level.
+The placement stage stops on a constraint that matches nothing, an unconstrained endpoint, a macro that is unplaced, off the manufacturing grid, outside the core or overlapping another, and a supply pin or grid shape that is not connected. ``scripts/check_floorplan.tcl`` holds the placed design to this page: the slice utilization (55 to 65%), the pin edges, the channels of at most 10 um, the keep-out and its blockages, the macro orientations, every chain from its ``scan_in`` to its ``scan_out`` with its lockup latches and ends (through the slices at the top, 36 chains there), the ``scan_en`` buffer tree (at most 64 loads a net), and the routing and supply layers against the limits of the level. ``scripts/check_cells.py`` (``make check-utilization``) holds the routed slice to 57 to 59% and the die to 2.8 to 3.2:1, besides the channels and the keep-out.

@@ -236,6 +236,11 @@ registers in the channel-mark control and link training. Together with the
 input buffers of the cache ports, the top went from 40,205 cells and 9,348
 registers at ``cad7363`` to 42,554 and 9,741.
 
+The read-return buffer then took a second entry of its output stage, so that ``cache_rd_ready`` reaches only
+pointers and counters (commit ``402cd3e``). That adds 512 data registers and 32 copies of the read select, and
+the flat synthesis of the top at ``383b94c`` gives 44,689 cells and 10,297 registers, counting the slices and
+macros as one cell each. The table above was not run again for that commit.
+
 Elastic buffer sizing
 ---------------------
 
