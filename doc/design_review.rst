@@ -297,14 +297,14 @@ open are listed in ``signoff/pending``.
        register became a two-entry output buffer whose entries load on enables from registers alone
        (``rtl/top/read_return.sv``).
      - Top sign-off, setup on the ``cache_rd_ready`` paths
-     - {DR27}
+     - Fixed (``402cd3e``). Met on the routed top of ``383b94c`` (worst setup 0.0 ps at SS) and in the flat run.
    * - DR-28
      - medium
      - A usual skid buffer still puts the input valid on the enable of the wide data register.
      - The buffer loads its data registers on enables from registers alone, so no input port reaches a
        wide enable (``rtl/common/skid_buffer.sv``).
      - Top sign-off, setup and hold on the cache inputs
-     - {DR28}
+     - Fixed. No cache input fails on the routed top or in the flat run. Hold pads that the tree stage put on these inputs cost setup in two runs (runs record *Top shift clocks*).
    * - DR-29
      - medium
      - A registered ready stays 1 in the cycle in which the core reset asserts, so a transfer can be counted
@@ -319,17 +319,17 @@ open are listed in ``signoff/pending``.
      - The top's timer disables every macro gate arc on the ``scan_en`` constant. ``scan_en`` must be 0 in
        functional operation, because every scan flop of the block shifts when it is 1 (*Integration notes*).
      - Flat timing in shift mode at FF; top sign-off hold in shift
-     - {DR30}
+     - Fixed. Flat shift hold at FF is +5.5 ps with no failing end, where it was -223.2 ps into the macros.
    * - DR-31
      - medium
      - On the wider die the mark paths and other cross-die paths grow, and the list of long paths is
        incomplete.
      - The mark paths of cycles 5 and 6 are reported by the flat check, with both ends' clock arrivals.
      - ``make check-flat-timing`` (mark paths), top sign-off setup
-     - {DR31}
+     - Run. Flat mark paths: flags to the top +23.8 ps setup at SS and +30.9 ps hold at FF, mark to the slices +167.7 ps and +44.9 ps; core skew across all partitions 79.5 ps.
    * - DR-32
      - medium
      - The area margins of the new outline are small, and the band was sized before the input buffers.
      - The top floorplan sizes the band from the synthesized cells of the final RTL.
      - Top floorplan stage; ``make check-utilization``
-     - {DR32}
+     - Run. Top die 115,992 um² (limit 118,000), slice 8,310 um² (limit 8,500), band rows 24.0% used before repair, routed slice at 58.5%.

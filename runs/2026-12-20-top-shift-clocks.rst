@@ -26,13 +26,30 @@ Fix
 
 Each slice's ``scan_clk`` pin now takes the top's core clock, which carries scan_clk in test mode (``00b8e8e``). The tree builder sees these pins as plain sinks, since the functional views give them no insertion, so they are taken off the net while the trees are built and then join their slice's ``core_clk`` net. The slice places ``scan_clk`` beside ``core_clk``. Inside a slice the shift clock then enters at the same point as the functional core clock.
 
-================================  ====================  ==========================
-Figure                            ``ac7b3ad``           ``00b8e8e``
-================================  ====================  ==========================
-Shift hold at FF before the ECO   -178.1 ps, 1,291 ends  see *Runs*
-Hold buffers of the shift ECO     7,489                 see *Runs*
-Functional setup at SS, final     -1,102.1 ps           see *Runs*
-Top cells, final                  90,869                see *Runs*
-================================  ====================  ==========================
+=================================  =====================  =====================
+Figure                             ``ac7b3ad``            ``383b94c``
+=================================  =====================  =====================
+Shift hold at FF before the ECO    -178.1 ps, 1,291 ends  +4.8 ps
+Hold buffers of the shift ECO      7,489                  396
+Functional setup at SS, final      -1,102.1 ps            0.0 ps
+Shift hold at FF, final            +6.6 ps                +7.2 ps
+Top cells, final                   90,869                 74,019
+=================================  =====================  =====================
 
-The same run missed setup at global routing by 41.1 ps on 971 cache write-data inputs, whose paths into the input buffer's second entry carried seven hold buffers placed at the clock tree stage. The all-scene ECO met them (0.0 ps).
+The first run with the pins joined (``00b8e8e``, with the RTL driving each slice's ``scan_clk`` from the core
+clock) still found -98.6 ps of shift hold at FF on 2,258 ends. The pins had been joined right after the tree
+was built, and ended on other leaves of the tree, 78 ps after the top's registers, where the core clock pins
+stood 92 ps ahead of them. They are now joined when the tree stage ends, and the stage stops if a pin is on
+another net (``dc4e8f0``). With the RTL, the slice's functional bench runs toggled its ``scan_clk`` at the core
+period, which the slice's sign-off refused (*Slice sign-off on the 3:1 outline*), so the RTL drives the pins
+from the port again and only the layout moves them (``5bdbe0e``).
+
+Taking the pins off the port's net left the buffers that placement had put on it for those pins alone. The
+flat check stopped on their outputs, which had no wires. Removed at the tree stage (``9da6670``), they changed
+the later repairs enough that the routed ECO ended at -111.9 ps on 88 ends, from ``cache_rd_ready`` into the
+read pointer copies of the read-return buffer, whose paths carried hold pads from the tree stage. The ECO's
+rounds were each undone. The finish stage now removes them instead, once timing is closed, and routes the nets
+that fed them again: 21 buffers and 5 nets on ``f44ee8e``, whose layout is otherwise that of ``383b94c``
+(setup 0.0 ps at SS, hold +5.7 ps at FF, shift hold +7.2 ps at FF, 73,998 cells).
+
+The run of ``ac7b3ad`` also missed setup at global routing by 41.1 ps on 971 cache write-data inputs, whose paths into the input buffer's second entry carried seven hold buffers placed at the clock tree stage. The all-scene ECO met them (0.0 ps).

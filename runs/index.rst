@@ -47,6 +47,7 @@ raim_top, slice shift clock       00b8e8e  eco       -10.9     -31.3        -98.
 raim_top, scan pins joined late   67adb94  routed    -55.2     -5,176.4     -11.9       1,811     0           not read    2026-12-20-top-shift-clocks.rst
 raim_top, read-return buffer      383b94c  final     0.0       0            +5.7        659       0           10,101      2026-12-20-top-shift-clocks.rst
 raim_top, buffers removed early   9da6670  eco       -111.9    -2,589.1     +5.0        not read  0           not read    2026-12-20-top-shift-clocks.rst
+raim_top, dead buffers at finish  f44ee8e  final     0.0       0            +5.7        659       0           10,099      2026-12-20-top-shift-clocks.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_routed.png
