@@ -9,10 +9,9 @@ get with the block and what it expects of the chip around it. The ports and
 their protocol are given in *Scampi-RAIM interface*, the sizes and places in
 *Floorplan*, and the constraints in *Timing constraints*.
 
-Where a figure depends on the final layout it is written as *figure from
-run X*, where X names the make target and the line of its output that
-gives it. The block's size is the SIZE line of ``raim_top.lef`` (*figure from
-run make views*).
+Figures that depend on the layout come from the layouts of commit ``f44ee8e``
+and from ``make views`` and ``make check-views`` on them. The block is
+590.112 x 196.56 um (the SIZE line of ``raim_top.lef``).
 
 Views
 -----
@@ -170,8 +169,8 @@ the whole block.
      - M7
      - straps over the whole block
 
-The span of each bus along its edge is *figure from run make check-views,
-LEF check of raim_top, pins by edge*. The LEF gives every pin's shape.
+``make check-views`` prints the span of each bus along its edge (the LEF
+check of ``raim_top``, signal pins by edge). The LEF gives every pin's shape.
 
 Lane ``i = 5s + c`` is lane ``s`` of channel ``c``. Connect the PHY of
 buffer-chip channel ``c`` so that its lane ``s`` reaches slice ``s``. The
@@ -182,8 +181,8 @@ Keep-out
 
 A 30 x 20 um area at the centre of the bottom edge is kept for the PHYs'
 shared transmit PLL and supply clamp. Its place is derived in *Floorplan*,
-section Top, and the abstract step prints it (*figure from run make views,
-the keep-out line of the raim_top abstract log*). The block places no cells
+section Top: x 280.056 to 310.056 um and y 0 to 20.115 um, as the abstract
+step of ``make views`` prints it. The block places no cells
 there and routes no wire on M1 to M5 over it. Its own wires cross the area
 on M6 and M7, so the PLL and clamp must use M5 and below inside it, and
 their connections must enter from the bottom edge.
@@ -244,22 +243,20 @@ registers of that clock.
      - Insertion at SS, min to max (ps)
      - At FF (ps)
    * - ``core_clk``
-     - *figure from run make check-views, Liberty check of raim_top func,
-       core_clk, SS*
-     - *same, FF*
+     - 377.1 to 453.6
+     - 247.9 to 297.7
    * - ``rx_clk[i]``
-     - *same, rx_clk rows, SS, least minimum and greatest maximum*
-     - *same, FF*
+     - 154.0 to 193.5
+     - 95.4 to 121.5
    * - ``tx_clk[s]``
-     - *same, tx_clk rows, SS*
-     - *same, FF*
+     - 137.6 to 156.8
+     - 85.7 to 98.2
    * - ``fabric_clk``
-     - *same, fabric_clk, SS*
-     - *same, FF*
-   * - ``scan_clk``
-     - *figure from run make check-views, Liberty check of raim_top shift,
-       scan_clk, SS*
-     - *same, FF*
+     - 160.0 to 170.0
+     - 101.6 to 107.9
+   * - ``scan_clk`` (shift)
+     - 850.4 to 945.1
+     - 529.4 to 595.6
 
 The core clock's insertion is held to 595 ps and its skew across all
 registers of both levels to 100 ps, and each lane and transmit tree to
@@ -391,12 +388,23 @@ Test mode and scan
 static: hold it at 0 in functional mode and at 1 for the whole of a test.
 ``scan_en`` selects the scan input of every scan flop and is held at 1 while
 the chains shift. It has its own buffer tree in each level, so you may drive
-it from a single tester channel.
+it from a single tester channel. It must be 0 whenever the block runs in
+functional mode, because every scan flop shifts while it is 1, and because
+it also holds every macro's clock gates closed, whatever ``test_mode`` is.
+No macro is in a chain, so shift loses nothing by that.
+
+In shift mode each slice runs on its ``scan_clk`` pin. The layout feeds that
+pin from the same leaf of the top's core clock tree as the slice's
+``core_clk`` pin, so that the slices and the top shift on the arrivals with
+which they run. The netlist of the layout therefore differs from the RTL
+there: the RTL connects the pin to the ``scan_clk`` port, which the core
+clock mux passes in test mode.
 
 The block has 36 scan chains. Chains ``4s`` to ``4s+3`` run through slice
 ``s`` and chains 32 to 35 through the top's own logic. Every chain ends on a
-tail flop (``scan_tail_N``) beside the scan pins, on the root of the core
-clock tree, and passes a lockup latch wherever it changes clock tree. Each
+tail flop (``scan_tail_N``) on the core clock tree, beside the scan pins for
+the top's own chains and beside the slice's ``scan_out`` pin for the others,
+and passes a lockup latch wherever it changes clock tree. Each
 SDFH flop stores the inverse of its scan input, so a chain inverts when it
 holds an odd number of flops. The reset synchronizers have asynchronous
 resets and no scan twin, and stay out of the chains.
@@ -409,10 +417,10 @@ resets and no scan twin, and stay out of the chains.
      - Length, lockup latches, inversion
    * - 0 to 31, four through each slice
      - ``scan_in[4s+3:4s]``, ``scan_out[4s+3:4s]``
-     - *figure from run make check-scan-top, chains.txt*
+     - 1,670 or 1,672 flops, 3 or 4 lockup latches, none inverting
    * - 32 to 35, the top's own
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - *same*
+     - 2,574 or 2,575 flops, 1 lockup latch, chain 35 inverting
 
 The tester drives every input 1000 to 2000 ps after the ``scan_clk`` edge and
 strobes every output 2000 ps before the next edge, at 100 MHz. Only shift is
@@ -490,8 +498,9 @@ other than 160 buses (20 in the slice). It writes the table to
    * - ``verdict``
      - ``pass``, or what failed
 
-A summary line gives the count and the worst skew and delay (*figure from
-run make check-gray, summary line*). The report times the late arrivals at
+A summary line gives the count and the worst skew and delay. On the
+release layout it reads 160 buses, 0 out of bounds, worst skew 94.5 ps and
+worst delay 213.1 ps. The report times the late arrivals at
 SS with the 5% late derate only. It does not judge FF or TT, the early
 arrivals, or a bus with logic other than buffers and inverters between the
 pointer and its first stage, which the design does not have.
@@ -501,9 +510,13 @@ delayed and on a bus taken out.
 What was not run
 ----------------
 
-* The views have been built and checked on the routed databases of the
-  earlier outline only. Every figure marked above is to be read from the
-  runs on the final layout.
+* The views' own SDC give each budget's reference as a number rather than
+  a pin, so they carry no common-path credit. Timed alone on the top's
+  netlist, SPEF and SDC with the slice views, shift hold reads -4.5 ps at TT
+  and -12.7 ps at FF (estimates, through the macros' typical view), where
+  the layout's own timing with propagated clocks reads +7.2 ps at FF and the
+  flat run +5.5 ps. Functional mode reads 0.0 ps of setup at SS and +5.7 ps
+  of hold at FF, as the layout does.
 * Flat timing from the views (each level's netlist and SPEF) is a project
   check (``make check-flat-timing``) and reads the build folders, not the
   views.
