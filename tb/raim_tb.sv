@@ -685,6 +685,7 @@ module raim_tb;
   bit          traffic_on;
   int          traffic_write_percent;
   int          traffic_delay_max;
+  int          traffic_gap_max;
   int          traffic_read_mode;
 
   task automatic make_pool(input int count, input logic [31:0] base, input bit contiguous);
@@ -704,6 +705,7 @@ module raim_tb;
         else
           push_read(pool[$urandom_range(0, pool.size() - 1)], traffic_read_mode);
         sent++;
+        if (traffic_gap_max > 0) repeat ($urandom_range(0, traffic_gap_max)) @(posedge core_clk);
       end
     end
   endtask
@@ -1811,6 +1813,22 @@ module raim_tb;
       wait_idle(5000.0, "cache reads behind a sequencer read");
     end
     check_no_faults("after sequencer reads on several read-return lines");
+
+    // Sequencer requests in the cycles where spaced cache requests reach the port
+    make_pool(12, base + 32'd128, 1'b1);
+    write_pool(12);
+    wait_idle(5000.0, "writes before a rebuild beside spaced requests");
+    start_rebuild(base + 32'd128, base + 32'd139, 2);
+    traffic_write_percent = 50;
+    traffic_delay_max = 0;
+    traffic_gap_max = 3;
+    traffic_background();
+    wait_rebuild(10000.0, "rebuild beside spaced cache requests");
+    stop_traffic();
+    traffic_gap_max = 0;
+    wait_idle(10000.0, "spaced cache requests during a rebuild");
+    read_back_pool("read back after a rebuild beside spaced requests");
+    check_no_faults("after a rebuild beside spaced requests");
   endtask
 
   // Requests that meet on one line (DR-4)
@@ -1836,6 +1854,14 @@ module raim_tb;
     push_write(pool[3], random_line(), 0);
     push_read(pool[3], EXPECT_CLEAN);
     wait_idle(5000.0, "two writes");
+
+    // Read of a line whose write is in the open group, behind a write that waits for its data
+    for (int k = 0; k < 3; k++) begin
+      push_write(pool[4], random_line(), 0);
+      push_write(pool[5], random_line(), 30 + 4 * k);
+      push_read(pool[4], EXPECT_CLEAN);
+      wait_idle(5000.0, "read of a line written in the open group");
+    end
     $display("raim_tb: ordering cases done");
 
     // Dense mix on four lines with late data
@@ -2087,6 +2113,7 @@ module raim_tb;
     traffic_on = 1'b0;
     traffic_write_percent = 0;
     traffic_delay_max = 0;
+    traffic_gap_max = 0;
     traffic_read_mode = EXPECT_CLEAN;
     tx_reset_slice = -1;
     tx_reset_check = 1'b0;

@@ -41,7 +41,7 @@ view, so top figures that touch them are estimates. The run records are in
 | Static IR drop | 3% a rail, at most 2% at the top | slice 0.36%; top 0.97% on VDD, 0.90% on VSS; at most 1.33% together | sign-off ir |
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
 | Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 18, top 26 and 18 | sign-off mutants |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.30% and 99.21% | sign-off coverage |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.31% and 99.23% | sign-off coverage |
 | DRC and LVS | clean | both levels pass sign-off's drc and lvs | sign-off drc, lvs |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
 | No unknown control output after reset | none | none, RTL and netlists of both levels | `make check-reset-x` |
