@@ -1,11 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 of Scampi-RAIM is commit ``{RELEASE_COMMIT}``. Its layouts come from the stage scripts and RTL of
+Release 1.0 of Scampi-RAIM is commit ``the last commit of this work (its hash is in the landing's log)``. Its layouts come from the stage scripts and RTL of
 ``f44ee8e`` (``make gds-slice views-slice gds-top`` on 8 threads), and its hand-off views from ``make views``
 on those layouts.
 
-{RELEASE_STATUS}
+Release 1.0 is not signed off. The slice passes sign-off. The top's whole run on the release layout fails
+equivalence and the RTL comparison on one cause, the slices' ``scan_clk`` pins, which the layout feeds from the
+core clock tree and the RTL from the ``scan_clk`` port, and it fails the slew limit at 14 scan enable pins by
+6.3 ps. Its timing audit had not ended when the release was landed. Hand-off and release therefore go on from
+the best routed database, as the requirements allow.
 
 Sign-off
 --------
@@ -21,7 +25,8 @@ Sign-off
      - SIGNOFF PASS, 27 checks (*Slice sign-off on the 3:1 outline*)
    * - ``raim_top``
      - ``signoff run signoff/raim_top.toml -j 8 --record`` on ``6a0f2fd``
-     - {TOP_VERDICT}
+     - not ended when landed; of the checks that ended, equiv, rtl and electrical fail, slack fails only on a
+       stale pending row, and the rest pass (*Top sign-off on the 3:1 outline*)
 
 The two runs were made one after the other as ``make signoff`` makes them, on layouts built by the same make
 targets, but not in one ``make signoff`` from a clean checkout, which takes about four hours. ``signoff run
@@ -45,13 +50,22 @@ Own checks
    * - ``make check-physical-cases``
      - pass: every physical check fails on its bad input
    * - ``make check-sim-cases``, ``make check-bench-seeds``
-     - {SIM_CASES}
+     - pass: every simulation check fails on its bad input; ``test=lane_stop`` passes at both seeds
    * - ``make check-views``, ``make check-views-cases``
-     - {VIEW_CHECKS}
+     - pass: each view is checked, and each bad view fails its check
 
 Open at the release
 -------------------
 
 Every row of ``signoff/pending`` stays open, each with its best figure and cause there. In short:
 
-{PENDING_SUMMARY}
+* ``raim_top:equiv``, ``raim_top:rtl``: the slices' ``scan_clk`` pins differ between the layout and the RTL.
+  The fix is a test-mode gate in the RTL and a new top layout.
+* ``raim_top:electrical``: slew at 14 scan enable pins of the read-return buffer, 0.3263 ns against 0.32 ns.
+* ``raim_top:clocks``, ``:sdc``, ``:constrained``, ``:exceptions``, ``:record``: the timing audit had not ended.
+* ``answer-timeout-limit``, ``lost-answer-cascade``, ``interface-round-trip``, ``interface-unreleased-limit``,
+  ``model-timeout-premise``: the 256-cycle answer timeout is shorter than the longest legal answer time, one
+  lost answer makes the reads behind it time out, and the interface bounds neither the round trip nor the
+  commands in flight.
+* ``bench-read-latency-bound``, ``drop-long-outside-signoff``, ``mutant-scan-en``, ``coverage-port-admission``,
+  ``stale-unit-test``, ``views-sdc-reference``: weaknesses of the bench, the views and the unit tests.

@@ -12,11 +12,24 @@ is 590.112 x 196.560 um (3.00:1).
 
 <img src="doc/images/raim_top_floorplan.png" width="600" alt="raim_top: eight slices along the bottom edge, split by the keep-out at the centre, and the band above them with a macro pair over each slice and the top's placed cells">
 
-{STATUS}
+The design is not signed off. The slice passes sign-off (SIGNOFF PASS on
+`c851c37`). The top's whole sign-off run on the final layout (`signoff run signoff/raim_top.toml --record` on `6a0f2fd`, record in
+[runs/2026-12-20-top-signoff-3to1.rst](runs/2026-12-20-top-signoff-3to1.rst))
+misses on one cause and one slew: the layout feeds each slice's `scan_clk`
+pin from the core clock tree, so that the slices shift on the same clock
+arrivals as they run, while the RTL drives that pin from the `scan_clk` port,
+so equivalence and the RTL comparison see 8 slice inputs differ; and 14
+scan enable pins of the read-return buffer see 0.326 ns of slew against
+0.32 ns. Setup and hold of the top pass in both modes at every corner, with
+the slice's shift views in shift mode, and the flat timing of both levels
+passes. The top run's timing audit had not ended when this work was landed. The RTL
+was frozen at `cad7363`; each later RTL change names its
+report, review or failing test in its commit. Release 1.0 is described in
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Layout figures come from the stage scripts and RTL of commit `{COMMIT}`
+Layout figures come from the stage scripts and RTL of commit `f44ee8e`
 (`make gds-slice views-slice gds-top`, 8 threads), sign-off figures from the
 runs named in the last column, own checks from `make check-physical`,
 `check-scan-*` and `check-reset-x*` on that layout. Timing is at SS for
@@ -28,7 +41,7 @@ view, so top figures that touch them are estimates. The run records are in
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `c851c37` |
-| Top setup and hold, both modes | no negative slack | {TOP_TIMING} | sign-off of `raim_top`, `{COMMIT}` |
+| Top setup and hold, both modes | no negative slack | every setup and hold item of func and shift at SS, TT and FF passes (layout timing: setup 0.0 ps at SS, hold +5.7 ps at FF, shift hold +7.2 ps at FF) | sign-off of `raim_top`, `6a0f2fd` |
 | Flat timing of top and slices | no negative slack | func: setup 0.0 ps at SS, hold +5.5 ps at FF; shift: hold +24.6 ps at SS, +5.5 ps at FF; 0 failing ends | `make check-flat-timing` |
 | Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +23.8 ps, hold +30.9 ps; mark to the slices: setup +167.7 ps, hold +44.9 ps | same |
 | Core insertion and skew, all partitions | 595 ps, 100 ps | 380.8 to 460.3 ps, 79.5 ps | `make check-clocks` |
@@ -39,18 +52,69 @@ view, so top figures that touch them are estimates. The run records are in
 | Die aspect | about 3:1 (2.8 to 3.2) | 3.00:1 | same |
 | Die area | slice at most 8,500 um², top at most 118,000 um² | slice 8,310 um², top 115,992 um² | sign-off goals |
 | Channels between slices | at most 10 um | 6.048 um | `make check-utilization` |
-| Static IR drop | 1% in a slice, 2% at the top | slice 0.31%; top {TOP_IR} | sign-off ir |
+| Static IR drop | 1% in a slice, 2% at the top | slice 0.31%; top 0.88% on VDD, 0.53% on VSS (estimates, 3 mW a macro) | sign-off ir |
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18, top {TOP_MUTANTS} | sign-off mutants |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top {TOP_COVERAGE} | sign-off coverage |
-| DRC and LVS | clean | slice passes drc and lvs; top {TOP_DRC} | sign-off drc, lvs |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18, top 26 and 18 | sign-off mutants |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.25% and 98.93% (CI trial of `d615a46`) | sign-off coverage |
+| DRC and LVS | clean | slice passes drc and lvs; top passes drc and lvs | sign-off drc, lvs |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
 | No unknown control output after reset | none | none, RTL and netlists of both levels | `make check-reset-x` |
 | Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,689 synthesized; 73,998 top cells routed | `make synth-slice synth-top` |
 
 ## What is closed and what is open
 
-{CLOSED_OPEN}
+Closed:
+
+* The outline of 3:1: slices of 63.072 x 131.76 um sized for 58% once
+  routed (58.5%), a die of 590.112 x 196.56 um, each held by
+  `make check-utilization`, which fails on a die of 2.50:1 and on a slice
+  core cut short (`make check-physical-cases`).
+* The cache inputs go straight into two-entry input buffers, and
+  `cache_rd_ready` reaches only pointers and counters of a two-entry output
+  buffer; every macro's clock gates are held closed while `scan_en` is high;
+  each ready falls as soon as the core reset asserts.
+* The slice's Liberty in both modes (SS, TT, FF), used for the top's shift
+  mode in the layout's shift ECO and final timing and in sign-off, through
+  corners of their own.
+* Flat timing of both levels in both modes at SS and FF, one corner a
+  session, with no failing end; the line mark's cycle 5 and 6 paths are
+  reported with both ends' clock arrivals.
+* The own checks pass on the final layouts, and each is seen to fail on its
+  bad input. The Gray bus report finds all 160 buses within bounds.
+* The bench times every cache read against the read pipeline, and the
+  failing case that adds one cycle is kept
+  (`tests/cases/read_pipeline_extra_cycle.patch`); `test=lane_stop` passes
+  at the simulator's default seed and at seed 1 (`make check-bench-seeds`),
+  since the bench wrongly counted erasures that the interface defines.
+* The command-ordering model holds the two read-return rules of `cad7363`
+  with a variant for each, and the 256-cycle limit is derived in
+  [doc/models.rst](doc/models.rst).
+* The changes after RTL freeze have their design review (DR-21 to DR-32 in
+  [doc/design_review.rst](doc/design_review.rst)).
+* The hand-off views of both levels (`make views`), each checked, with the
+  integration notes in [doc/integration.rst](doc/integration.rst).
+
+Open (each is listed in `signoff/pending` with its figure and cause):
+
+* The slices' `scan_clk` pins: the layout joins them to the core clock
+  tree, the RTL does not, so the top's equivalence and RTL comparison fail
+  (`raim_top:equiv`, `raim_top:rtl`). The fix is a test-mode gate of the core
+  clock into each slice's `scan_clk` in the RTL, and a new top layout.
+* Scan enable slew at 14 pins of the read-return buffer, 6.3 ps over
+  (`raim_top:electrical`).
+* The top's timing audit (clocks, sdc, constrained, exceptions) and its
+  record had not ended when this work was landed, so they have no figure
+  (`raim_top:clocks`, `:sdc`, `:constrained`, `:exceptions`, `:record`).
+* The 256-cycle answer timeout is shorter than the longest legal answer
+  time: a read framed behind writes that a retraining holds returns with
+  `cache_rd_error` although nothing was lost, and one lost answer makes the
+  reads behind it time out in turn (`answer-timeout-limit`,
+  `lost-answer-cascade`, `interface-round-trip`). The failing cases are kept
+  in `tests/cases/answer_timeout.patch`.
+* Weaknesses found by probes and reviews: the read pipeline bound counts 13
+  of its 24 cycles from the design, the dropped-answer case runs outside
+  sign-off's bench, one mutant is visible only in test mode, the command
+  unit test is stale, and the views' SDC carry no common-path credit.
 
 ## Using the repository
 
