@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Scampi-RAIM is commit ``the last commit of this work (its hash is in the landing's log)``. Its layouts come from the stage scripts and RTL of
+Release 1.0 of Scampi-RAIM is the commit that first holds this page. Its layouts come from the stage scripts and RTL of
 ``f44ee8e`` (``make gds-slice views-slice gds-top`` on 8 threads), and its hand-off views from ``make views``
 on those layouts.
 
