@@ -8,7 +8,8 @@ on those layouts.
 Release 1.0 is not signed off. The slice passes sign-off. The top's whole run on the release layout fails
 equivalence and the RTL comparison on one cause, the slices' ``scan_clk`` pins, which the layout feeds from the
 core clock tree and the RTL from the ``scan_clk`` port, and it fails the slew limit at 14 scan enable pins by
-6.3 ps. Its timing audit had not ended when the release was landed. Hand-off and release therefore go on from
+6.3 ps. Every other check passes, or fails only on a pending row of the first routed top that is now
+removed. Hand-off and release therefore go on from
 the best routed database, as the requirements allow.
 
 Sign-off
@@ -25,8 +26,8 @@ Sign-off
      - SIGNOFF PASS, 27 checks (*Slice sign-off on the 3:1 outline*)
    * - ``raim_top``
      - ``signoff run signoff/raim_top.toml -j 8 --record`` on ``6a0f2fd``
-     - not ended when landed; of the checks that ended, equiv, rtl and electrical fail, slack fails only on a
-       stale pending row, and the rest pass (*Top sign-off on the 3:1 outline*)
+     - SIGNOFF FAIL, 21 checks passed: equiv, rtl and electrical fail; slack, clocks, sdc, constrained,
+       exceptions and record fail only on stale pending rows, now removed (*Top sign-off on the 3:1 outline*)
 
 The two runs were made one after the other as ``make signoff`` makes them, on layouts built by the same make
 targets, but not in one ``make signoff`` from a clean checkout, which takes about four hours. ``signoff run
@@ -62,7 +63,6 @@ Every row of ``signoff/pending`` stays open, each with its best figure and cause
 * ``raim_top:equiv``, ``raim_top:rtl``: the slices' ``scan_clk`` pins differ between the layout and the RTL.
   The fix is a test-mode gate in the RTL and a new top layout.
 * ``raim_top:electrical``: slew at 14 scan enable pins of the read-return buffer, 0.3263 ns against 0.32 ns.
-* ``raim_top:clocks``, ``:sdc``, ``:constrained``, ``:exceptions``, ``:record``: the timing audit had not ended.
 * ``answer-timeout-limit``, ``lost-answer-cascade``, ``interface-round-trip``, ``interface-unreleased-limit``,
   ``model-timeout-premise``: the 256-cycle answer timeout is shorter than the longest legal answer time, one
   lost answer makes the reads behind it time out, and the interface bounds neither the round trip nor the

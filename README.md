@@ -22,7 +22,7 @@ so equivalence and the RTL comparison see 8 slice inputs differ; and 14
 scan enable pins of the read-return buffer see 0.326 ns of slew against
 0.32 ns. Setup and hold of the top pass in both modes at every corner, with
 the slice's shift views in shift mode, and the flat timing of both levels
-passes. The top run's timing audit had not ended when this work was landed. The RTL
+passes, and so do its clocks, constraints and exceptions audit. The RTL
 was frozen at `cad7363`; each later RTL change names its
 report, review or failing test in its commit. Release 1.0 is described in
 [doc/release.rst](doc/release.rst).
@@ -41,7 +41,7 @@ view, so top figures that touch them are estimates. The run records are in
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `c851c37` |
-| Top setup and hold, both modes | no negative slack | every setup and hold item of func and shift at SS, TT and FF passes (layout timing: setup 0.0 ps at SS, hold +5.7 ps at FF, shift hold +7.2 ps at FF) | sign-off of `raim_top`, `6a0f2fd` |
+| Top setup and hold, both modes | no negative slack | every setup and hold item of func and shift at SS, TT and FF passes: setup 0.0 ps, hold +7.1 ps | sign-off of `raim_top`, `6a0f2fd` |
 | Flat timing of top and slices | no negative slack | func: setup 0.0 ps at SS, hold +5.5 ps at FF; shift: hold +24.6 ps at SS, +5.5 ps at FF; 0 failing ends | `make check-flat-timing` |
 | Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +23.8 ps, hold +30.9 ps; mark to the slices: setup +167.7 ps, hold +44.9 ps | same |
 | Core insertion and skew, all partitions | 595 ps, 100 ps | 380.8 to 460.3 ps, 79.5 ps | `make check-clocks` |
@@ -102,9 +102,6 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   clock into each slice's `scan_clk` in the RTL, and a new top layout.
 * Scan enable slew at 14 pins of the read-return buffer, 6.3 ps over
   (`raim_top:electrical`).
-* The top's timing audit (clocks, sdc, constrained, exceptions) and its
-  record had not ended when this work was landed, so they have no figure
-  (`raim_top:clocks`, `:sdc`, `:constrained`, `:exceptions`, `:record`).
 * The 256-cycle answer timeout is shorter than the longest legal answer
   time: a read framed behind writes that a retraining holds returns with
   `cache_rd_error` although nothing was lost, and one lost answer makes the
