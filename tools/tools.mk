@@ -11,6 +11,10 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # One layout stage script
 PNR_RUN = $(PNR) -exit
 
+# The router's own steps, which the layout stages source from PNR_STEPS
+PNR_STEPS_SCRIPT = tools/pnr_steps.tcl
+export PNR_STEPS = $(CURDIR)/$(PNR_STEPS_SCRIPT)
+
 # Equivalence of a synthesized netlist with its RTL
 EQUIV_RUN = sh tools/eqcheck.sh
 
