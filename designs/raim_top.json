@@ -2,6 +2,7 @@
   "top": "raim_top",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/clock_test_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/sync_bit.sv",
     "rtl/common/reset_sync.sv",

@@ -136,7 +136,7 @@ After a first global placement the chains are stitched by place. The flops of ea
 
 At the top every chain, its own four and the 32 that run through the slices, ends on a tail flop (``scan_tail_N``, SDFHx1) on the core clock tree. Its functional input is tied low, so in functional mode ``scan_out`` carries only the path from the tail. The port buffers stand in a 12.96 um wide region at the left edge of the core, beside the scan pins, and so do the tails of the top's own chains. The slice's chain ends on the slice's own core clock tree, which clocks later than the top's, so a lockup latch (``scan_tail_lockup_N``) clocked by the slice's ``core_clk`` pin stands by the slice's ``scan_out`` pin, and the tail and its tie cell stand beside the latch. The latch passes the slice's last bit late in its open phase, and with the tail at the pins it drove up to 570 um of wire on this die and missed setup (runs record *Outline of 3:1*). No chain ends on a synchronizer.
 
-In shift mode every register of a slice runs on the slice's ``scan_clk`` pin. The top drives that pin from its core clock, which carries scan_clk in test mode, and the tree stage joins it to the same leaf net as the slice's ``core_clk`` pin, so that a slice shifts on the same clock arrivals as it runs. Fed from the scan_clk port, the slices shifted 230 ps ahead of the top's registers (runs record *Top shift clocks*).
+In shift mode every register of a slice runs on the slice's ``scan_clk`` pin. The top drives that pin through a test-mode gate of its core clock, which carries scan_clk in test mode, and the tree stage hangs the gate on the same leaf net as the slice's ``core_clk`` pin, so that a slice shifts on the same clock arrivals as it runs. In functional mode the gate holds the pin low. Fed from the scan_clk port, the slices shifted 230 ps ahead of the top's registers (runs record *Top shift clocks*).
 
 ===========  =============================  ==============================
 Level        Chains                         Ports

@@ -393,12 +393,12 @@ functional mode, because every scan flop shifts while it is 1, and because
 it also holds every macro's clock gates closed, whatever ``test_mode`` is.
 No macro is in a chain, so shift loses nothing by that.
 
-In shift mode each slice runs on its ``scan_clk`` pin. The layout feeds that
-pin from the same leaf of the top's core clock tree as the slice's
-``core_clk`` pin, so that the slices and the top shift on the arrivals with
-which they run. The netlist of the layout therefore differs from the RTL
-there: the RTL connects the pin to the ``scan_clk`` port, which the core
-clock mux passes in test mode.
+In shift mode each slice runs on its ``scan_clk`` pin. The RTL drives that
+pin through a test-mode gate of the top's core clock, which the core clock
+mux sets to ``scan_clk`` in test mode, and the layout hangs each gate on the
+same leaf of the top's core clock tree as the slice's ``core_clk`` pin, so
+that the slices and the top shift on the arrivals with which they run. In
+functional mode the gate holds the slices' ``scan_clk`` pins low.
 
 The block has 36 scan chains. Chains ``4s`` to ``4s+3`` run through slice
 ``s`` and chains 32 to 35 through the top's own logic. Every chain ends on a

@@ -367,9 +367,13 @@ Inside a slice the clocks are named ``rx_clk_C`` and ``tx_clk``, where ``C``
 is the channel (0 to 3 for data, 4 for parity). The modes are ``func`` and
 ``shift``. A ``clock_mux`` at every clock entry selects ``scan_clk`` when
 ``test_mode`` is 1, so that in shift mode every register runs on
-``scan_clk``. A chain that passes from one clock tree to another gets a
-lockup latch (DLLx1), and no chain ends on the first stage of a
-synchronizer.
+``scan_clk``. Each slice's ``scan_clk`` pin is driven by a test-mode gate
+(``clock_test_gate``, one AND2 cell) of the top's core clock, which carries
+``scan_clk`` in test mode: the gate passes it while ``test_mode`` is 1 and
+holds the pin low in functional mode, so that the layout can hang the gate on
+the slice's own core clock leaf. A chain that passes from one clock tree to
+another gets a lockup latch (DLLx1), and no chain ends on the first stage of
+a synchronizer.
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
 a setup uncertainty of 3% of the period and a hold uncertainty of 10 ps.

@@ -1,4 +1,5 @@
 rtl/common/clock_gate.sv
+rtl/common/clock_test_gate.sv
 rtl/common/clock_mux.sv
 rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv

@@ -98,6 +98,21 @@ module raim_top (
     );
   end
 
+  // Slice scan clocks
+  // In shift mode every register of a slice runs on its scan_clk pin. Each pin takes the core clock, which carries
+  // scan_clk in test mode, through a gate that test_mode opens, so that the layout can hang the gate on the
+  // slice's own core clock leaf and the slices shift on the arrivals with which they run. In functional mode the
+  // gate holds the pin low, since a slice's scan_clk has no functional period.
+  logic [7:0] slice_scan_clock;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice_scan_clock
+    clock_test_gate u_slice_scan_clock_gate (
+      .clk       (core_clock),
+      .test_mode (test_mode),
+      .gated_clk (slice_scan_clock[slice])
+    );
+  end
+
   // Reset synchronizers
   logic core_reset_n;
   logic fabric_reset_n;
@@ -301,7 +316,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd0),
-    .scan_clk       (scan_clk),
+    .scan_clk       (slice_scan_clock[0]),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
@@ -352,7 +367,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd1),
-    .scan_clk       (scan_clk),
+    .scan_clk       (slice_scan_clock[1]),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
@@ -403,7 +418,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd2),
-    .scan_clk       (scan_clk),
+    .scan_clk       (slice_scan_clock[2]),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
@@ -454,7 +469,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd3),
-    .scan_clk       (scan_clk),
+    .scan_clk       (slice_scan_clock[3]),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
@@ -505,7 +520,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd4),
-    .scan_clk       (scan_clk),
+    .scan_clk       (slice_scan_clock[4]),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
@@ -556,7 +571,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd5),
-    .scan_clk       (scan_clk),
+    .scan_clk       (slice_scan_clock[5]),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:20]),
@@ -607,7 +622,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd6),
-    .scan_clk       (scan_clk),
+    .scan_clk       (slice_scan_clock[6]),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[27:24]),
@@ -658,7 +673,7 @@ module raim_top (
     .mark_error     (mark_error),
     .mark_seq       (mark_seq),
     .cfg_slice      (3'd7),
-    .scan_clk       (scan_clk),
+    .scan_clk       (slice_scan_clock[7]),
     .scan_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:28]),
