@@ -87,9 +87,13 @@ views: gds-top $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR), checksums in $(VIEWS_DIR)/SHA256SUMS"
 
 # Checks of the views
-VIEW_CHECK_DIR := $(VIEWS_DIR)/checks
+# Logs and cases are written under build/, so that VIEWS_DIR, SLICE_DIR and TOP_DIR can name the views and layouts
+# of another build, which are then only read. VIEW_REMAKE=0 checks the views as they stand instead of remaking them.
+VIEW_CHECK_DIR := $(BUILD)/views/checks
+VIEW_REMAKE := 1
 VIEW_PYTHON = $(or $(PYTHON_EXE),python3)
 view_check_env = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(VIEWS_THREADS) DESIGN=$(1) CHECK_DIR=$(VIEW_CHECK_DIR)/$(1)
+view_remade = $(if $(filter 1,$(VIEW_REMAKE)),$(1))
 
 # Run one check and pass only on its PASS line
 # $(1) log, $(2) command, $(3) PASS line
@@ -100,7 +104,7 @@ mkdir -p $(dir $(1)); \
 	grep -q -x "$(strip $(3))" $(1) && [ $$status -eq 0 ] || { echo "$(strip $(3)): not reached, log in $(1)"; false; }
 endef
 
-check-views: $(VIEW_FILES)
+check-views: $(call view_remade,$(VIEW_FILES))
 	@failed=0; \
 	for level in $(VIEW_LEVELS); do \
 	  echo "check-views: $$level LEF against GDS"; \
@@ -125,7 +129,7 @@ check-views: $(VIEW_FILES)
 	[ $$failed -eq 0 ] && echo "check-views: PASS" || { echo "check-views: FAIL"; exit 1; }
 
 # Bad views that each check must fail on, each a sed script on a copy of one slice view, with the message expected
-VIEW_CASE_DIR := $(VIEWS_DIR)/cases
+VIEW_CASE_DIR := $(BUILD)/views/cases
 rparen := )
 VIEW_SLICE := $(VIEWS_DIR)/raim_slice/raim_slice
 VIEW_CASES := views_lef_renamed_pin views_lef_open_layer views_liberty_lost_arc views_netlist_renamed_port views_spef_lost_net views_sdc_renamed_port
@@ -142,10 +146,10 @@ VIEW_CASE_EXPECT_views_netlist_renamed_port := ^FAIL: abstract pin scan_en is no
 VIEW_CASE_EXPECT_views_spef_lost_net := ^FAIL: [0-9]+ drivers without parasitics at SS
 VIEW_CASE_EXPECT_views_sdc_renamed_port := ^FAIL: constraint matches nothing: get_ports scan_enable
 
-check-views-cases: $(filter $(VIEWS_DIR)/raim_slice/%,$(VIEW_FILES))
+check-views-cases: $(call view_remade,$(filter $(VIEWS_DIR)/raim_slice/%,$(VIEW_FILES)))
 	@for name in $(VIEW_CASES); do \
 	  dir=$(VIEW_CASE_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
-	  for file in $(filter $(VIEWS_DIR)/raim_slice/%,$(VIEW_FILES)); do ln -s $(CURDIR)/$$file $$dir/; done; \
+	  for file in $(abspath $(filter $(VIEWS_DIR)/raim_slice/%,$(VIEW_FILES))); do ln -s $$file $$dir/; done; \
 	  case $$name in \
 	    $(foreach case,$(VIEW_CASES),$(case)$(rparen) suffix=$(VIEW_CASE_FILE_$(case)); expect='$(VIEW_CASE_EXPECT_$(case))' ;;) \
 	  esac; \
