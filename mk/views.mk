@@ -1,6 +1,6 @@
 # Hand-off views of both levels
 
-.PHONY: views check-views check-views-cases
+.PHONY: views check-views check-views-cases check-views-pg-slice check-views-pg-top
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_THREADS := 4
@@ -95,12 +95,16 @@ VIEW_PYTHON = $(or $(PYTHON_EXE),python3)
 view_check_env = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(VIEWS_THREADS) DESIGN=$(1) CHECK_DIR=$(VIEW_CHECK_DIR)/$(1)
 view_remade = $(if $(filter 1,$(VIEW_REMAKE)),$(1))
 
+# Supply netlist of a level against its layout
+# $(1) level, $(2) supply netlist
+view_pg_check = $(VIEW_PYTHON) scripts/check_views_pg.py $(1) $(or $(2),$(VIEWS_DIR)/$(1)/$(1)_pg.v) $(VIEW_SOURCE_$(1))/final.def
+
 # Run one check and pass only on its PASS line
 # $(1) log, $(2) command, $(3) PASS line
 define view_check_command
 mkdir -p $(dir $(1)); \
 	$(2) > $(1) 2>&1; status=$$?; \
-	grep -E '^(FAIL|ERROR|lef:|liberty:|constraints:|  )' $(1); \
+	grep -E '^(FAIL|ERROR|lef:|liberty:|constraints:|pg:|  )' $(1); \
 	grep -q -x "$(strip $(3))" $(1) && [ $$status -eq 0 ] || { echo "$(strip $(3)): not reached, log in $(1)"; false; }
 endef
 
@@ -111,6 +115,9 @@ check-views: $(call view_remade,$(VIEW_FILES))
 	  { $(call view_check_command,$(VIEW_CHECK_DIR)/$$level/lef.log,\
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(VIEW_PYTHON) scripts/check_views_lef.py $(VIEWS_DIR)/$$level/$$level.lef \
 	    $(VIEWS_DIR)/$$level/$$level.gds,check_views_lef: $$level PASS); } || failed=1; \
+	  echo "check-views: $$level supply netlist against the layout"; \
+	  case $$level in $(foreach level,$(VIEW_LEVELS),$(level)$(rparen) command="$(call view_pg_check,$(level))" ;;) esac; \
+	  { $(call view_check_command,$(VIEW_CHECK_DIR)/$$level/pg.log,$$command,check_views_pg: $$level PASS); } || failed=1; \
 	  for mode in $(VIEW_MODES); do \
 	    echo "check-views: $$level Liberty in $$mode mode"; \
 	    { $(call view_check_command,$(VIEW_CHECK_DIR)/$$level/liberty_$$mode.log,\
@@ -128,23 +135,32 @@ check-views: $(call view_remade,$(VIEW_FILES))
 	done; \
 	[ $$failed -eq 0 ] && echo "check-views: PASS" || { echo "check-views: FAIL"; exit 1; }
 
+# Supply netlist check of one level alone, on the views as they stand
+check-views-pg-slice check-views-pg-top: check-views-pg-%:
+	@echo "check-views: raim_$* supply netlist against the layout"
+	@$(call view_check_command,$(VIEW_CHECK_DIR)/raim_$*/pg.log,$(call view_pg_check,raim_$*),check_views_pg: raim_$* PASS)
+	@echo "check-views-pg-$*: PASS"
+
 # Bad views that each check must fail on, each a sed script on a copy of one slice view, with the message expected
 VIEW_CASE_DIR := $(BUILD)/views/cases
 rparen := )
 VIEW_SLICE := $(VIEWS_DIR)/raim_slice/raim_slice
-VIEW_CASES := views_lef_renamed_pin views_lef_open_layer views_liberty_lost_arc views_netlist_renamed_port views_spef_lost_net views_sdc_renamed_port
+VIEW_CASES := views_lef_renamed_pin views_lef_open_layer views_liberty_lost_arc views_netlist_renamed_port views_spef_lost_net views_sdc_renamed_port \
+  views_pg_swapped_supply
 VIEW_CASE_FILE_views_lef_renamed_pin := .lef
 VIEW_CASE_FILE_views_lef_open_layer := .lef
 VIEW_CASE_FILE_views_liberty_lost_arc := _func_FF.lib
 VIEW_CASE_FILE_views_netlist_renamed_port := .v
 VIEW_CASE_FILE_views_spef_lost_net := _SS.spef
 VIEW_CASE_FILE_views_sdc_renamed_port := _func_SS.sdc
+VIEW_CASE_FILE_views_pg_swapped_supply := _pg.v
 VIEW_CASE_EXPECT_views_lef_renamed_pin := ^FAIL: GDS label scan_en has no LEF pin
 VIEW_CASE_EXPECT_views_lef_open_layer := ^FAIL: M4: [0-9]+ shapes of the layout lie outside the
 VIEW_CASE_EXPECT_views_liberty_lost_arc := ^FAIL: FF has [0-9]+ max clock tree path arcs, SS has [0-9]+
 VIEW_CASE_EXPECT_views_netlist_renamed_port := ^FAIL: abstract pin scan_en is not a port of the netlist
 VIEW_CASE_EXPECT_views_spef_lost_net := ^FAIL: [0-9]+ drivers without parasitics at SS
 VIEW_CASE_EXPECT_views_sdc_renamed_port := ^FAIL: constraint matches nothing: get_ports scan_enable
+VIEW_CASE_EXPECT_views_pg_swapped_supply := ^FAIL: u_tx_clock_mux.u_select pin VDD is on VSS in the netlist, the layout ties it to VDD
 
 check-views-cases: $(call view_remade,$(filter $(VIEWS_DIR)/raim_slice/%,$(VIEW_FILES)))
 	@for name in $(VIEW_CASES); do \
@@ -163,6 +179,7 @@ check-views-cases: $(call view_remade,$(filter $(VIEWS_DIR)/raim_slice/%,$(VIEW_
 	  case $$name in \
 	    views_lef_*) command="env PLATFORM_DIR=$(PLATFORM_DIR) $(VIEW_PYTHON) scripts/check_views_lef.py $$dir/raim_slice.lef $$dir/raim_slice.gds" ;; \
 	    views_liberty_lost_arc) command="env $$env MODE=func $(PNR_RUN) scripts/check_views_liberty.tcl" ;; \
+	    views_pg_*) command="$(call view_pg_check,raim_slice,$$dir/raim_slice_pg.v)" ;; \
 	    *) command="env $$env MODE=func CORNER=SS $(PNR_RUN) scripts/check_views_constraints.tcl" ;; \
 	  esac; \
 	  if $$command > $$dir/check.log 2>&1; then \
