@@ -82,6 +82,20 @@ nothing or give a message. ``make check-views-cases`` runs each check on a
 broken slice view from ``tests/cases`` and passes only when each check
 fails.
 
+The netlists with supply pins are held to the DEF of their level
+(``final.def``). The ports must be the DEF's pins, supply pins included,
+and every DEF component with a signal pin must be an instance of the same
+master. Every signal net must join the same instance pins and ports,
+whatever it is named, and every supply pin must be on the supply net that
+the DEF's special nets give it, by instance or by pin name. Fill and tap
+cells may be left out of a netlist because they have no signal pins, and
+the check prints how many were. On the slice's views
+(``make check-views-pg-slice``) it compared 857 ports, two of them supply,
+all 148,528 instances (fill and taps included), 29,458 signal nets, and
+148,528 pins on each of VDD and VSS, and found no difference, in about
+10 s. The top's netlist has not been checked yet. ``make check-views``
+checks it once the top's views are rebuilt.
+
 Which view gives which figure:
 
 .. list-table::
