@@ -23,17 +23,36 @@ buffer_ports -inputs -outputs
 insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name core_clk_port
 detailed_placement
 
-# Take the slices' scan clock pins off the scan_clk port while the trees are built
-# In shift mode every register of a slice runs on this pin. Fed from the port, the slices shifted 230 ps ahead
-# of the top's registers, which take scan_clk through the core clock mux and tree. Each pin therefore joins its
-# slice's core clock pin once the tree stands, so that the slices shift on the same arrivals as they run. In
-# functional mode a slice ignores its scan clock, and in test mode the core clock is scan_clk.
-set slice_scan_clocks {}
+# Take the slices' scan clock gates off the core clock while the trees are built
+# In shift mode every register of a slice runs on its scan_clk pin, which a test_mode gate of the core clock
+# drives. Fed from the scan_clk port, the slices shifted 230 ps ahead of the top's registers, and scan_clk pins
+# joined to the tree right after it was built ended on other leaves, 78 ps after the top's registers, where the
+# core clock pins stood 92 ps ahead of them. Each gate therefore joins its slice's core clock leaf once the tree
+# stands, so that the slices shift on the same arrivals as they run. In functional mode the gates hold the pins
+# low.
+set slice_scan_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "raim_slice"} {
-    [$inst findITerm scan_clk] disconnect
-    lappend slice_scan_clocks $inst
+  if {[[$inst getMaster] getName] ne "raim_slice"} {
+    continue
   }
+  set scan_net [[$inst findITerm scan_clk] getNet]
+  if {$scan_net eq "NULL"} {
+    fail "[$inst getName]/scan_clk is on no net"
+  }
+  set driver NULL
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ne "AND2x2_ASAP7_75t_R"} {
+    fail "[$inst getName]/scan_clk is not driven by its test_mode clock gate"
+  }
+  [$driver findITerm A] disconnect
+  lappend slice_scan_gates [list $inst $driver]
+}
+if {[llength $slice_scan_gates] != 8} {
+  fail "[llength $slice_scan_gates] slice scan clock gates found, not 8"
 }
 
 # Build the trees
@@ -110,20 +129,92 @@ if {[worst_slack_all max] < 0} {
 # (-93.6 ps). The timing ECO adds what the routed layout still needs.
 repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0]
 
-# Join each slice's scan clock pin to its core clock pin
-# Joined right after the tree was built, the pins ended on other leaves of the tree, 78 ps
-# after the top's registers, where the core clock pins stood 92 ps ahead of them.
-foreach inst $slice_scan_clocks {
-  [$inst findITerm scan_clk] connect [[$inst findITerm core_clk] getNet]
+# Hang each slice's scan clock gate beside the leaf buffer of its core clock pin
+# The gate takes the place of the leaf buffer on the slice's scan clock, so that the slice's scan_clk pin is
+# reached with its core_clk pin. Fed from the leaf net itself, the scan_clk pins stood 25 to 36 ps after the
+# core_clk pins at FF in shift mode, and the shift ECO padded 1,162 ends into the slices with 3,312 hold buffers,
+# which cost 31 ps of functional setup. Fed from the leaf buffer's input net, an AND2x2 still stood 11 to 29 ps
+# after them. Each gate is therefore placed beside the leaf buffer and fed from the leaf buffer's input net or
+# from the net one level up, in the size whose arrival in shift mode comes nearest the core_clk pin's.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return NULL
 }
-foreach inst $slice_scan_clocks {
-  set core_net [[$inst findITerm core_clk] getNet]
-  set scan_net [[$inst findITerm scan_clk] getNet]
-  if {$scan_net ne $core_net} {
-    fail "[$inst getName]/scan_clk is on [$scan_net getName], not on [$core_net getName]"
+set gate_masters [env_or SCAN_GATE_CELLS {AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}]
+set gate_taps {}
+foreach pair $slice_scan_gates {
+  lassign $pair inst gate
+  set leaf [clock_driver [[$inst findITerm core_clk] getNet]]
+  if {$leaf eq "NULL"} {
+    fail "[$inst getName]/core_clk is not driven by a clock buffer"
+  }
+  set taps [list [[$leaf findITerm A] getNet]]
+  set parent [clock_driver [lindex $taps 0]]
+  if {$parent ne "NULL"} {
+    lappend taps [[$parent findITerm A] getNet]
+  }
+  lassign [$leaf getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend gate_taps $taps
+}
+
+# Measure each tap and size in shift mode, and keep the nearest
+set_mode shift
+set best [lrepeat [llength $slice_scan_gates] {}]
+foreach level {0 1} {
+  foreach master $gate_masters {
+    set db_master [[ord::get_db] findMaster $master]
+    foreach pair $slice_scan_gates taps $gate_taps {
+      lassign $pair inst gate
+      set net [lindex $taps [expr {min($level, [llength $taps] - 1)}]]
+      [$gate findITerm A] disconnect
+      [$gate findITerm A] connect $net
+      $gate swapMaster $db_master
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach pair $slice_scan_gates taps $gate_taps {
+      lassign $pair inst gate
+      set name [$inst getName]
+      set gap [expr {[get_property [get_pins $name/scan_clk] arrival_max_rise] - \
+        [get_property [get_pins $name/core_clk] arrival_max_rise]}]
+      set kept [lindex $best $index]
+      if {[llength $kept] == 0 || abs($gap) < abs([lindex $kept 0])} {
+        lset best $index [list $gap $level $master]
+      }
+      incr index
+    }
   }
 }
-puts "slice scan clocks: [llength $slice_scan_clocks] on their core clock pins' nets"
+foreach pair $slice_scan_gates taps $gate_taps choice $best {
+  lassign $pair inst gate
+  lassign $choice gap level master
+  [$gate findITerm A] disconnect
+  [$gate findITerm A] connect [lindex $taps [expr {min($level, [llength $taps] - 1)}]]
+  $gate swapMaster [[ord::get_db] findMaster $master]
+  puts [format "slice scan clock gate of %s: %s, %d levels above the core_clk pin, %.1f ps from it" \
+    [$inst getName] $master [expr {$level + 1}] $gap]
+}
+estimate_parasitics -placement
+foreach pair $slice_scan_gates {
+  lassign $pair inst gate
+  set name [$inst getName]
+  set gap [expr {[get_property [get_pins $name/scan_clk] arrival_max_rise] - \
+    [get_property [get_pins $name/core_clk] arrival_max_rise]}]
+  if {abs($gap) > [env_or SCAN_GATE_GAP 30]} {
+    fail "[$inst getName]/scan_clk stands [format %.1f $gap] ps from its core_clk pin"
+  }
+}
+set_mode func
+puts "slice scan clock gates: [llength $slice_scan_gates] beside the leaf buffers of their slices' core clock pins"
 
 # Legalize and save
 detailed_placement
