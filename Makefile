@@ -174,7 +174,7 @@ pdn-top: floorplan-top
 	  || { tail -20 $(TOP_DIR)/pdn.log; false; })
 
 place-top: pdn-top
-	$(call stage,$(TOP_DIR)/place.stamp,flow/top/place.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/pdn.odb $(SLICE_VIEW_LIB),\
+	$(call stage,$(TOP_DIR)/place.stamp,flow/top/place.tcl $(PNR_STEPS_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/pdn.odb $(SLICE_VIEW_LIB),\
 	  $(TOP_DIR)/placed.odb,\
 	  $(TOP_STAGE_ENV) $(PNR_RUN) flow/top/place.tcl > $(TOP_DIR)/place.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/place.log; false; })
@@ -193,7 +193,7 @@ cts-top: place-top
 	@for report in setup hold shift_hold_SS shift_hold_FF cells; do cat $(TOP_DIR)/reports/cts_$$report.txt; done
 
 route-top: cts-top
-	$(call stage,$(TOP_DIR)/route.stamp,flow/top/route.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/cts.odb $(TOP_VIEWS),\
+	$(call stage,$(TOP_DIR)/route.stamp,flow/top/route.tcl flow/top/scan_en_tree.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/cts.odb $(TOP_VIEWS),\
 	  $(TOP_DIR)/routed.odb,\
 	  $(TOP_LATE_ENV) $(PNR_RUN) flow/top/route.tcl > $(TOP_DIR)/route.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/route.log; false; })
@@ -201,15 +201,18 @@ route-top: cts-top
 	@grep -E '^Total +[0-9]+ +[0-9]+ |^(antenna|drc) ' $(TOP_DIR)/route.log
 
 eco-top: route-top
-	$(call stage,$(TOP_DIR)/eco.stamp,flow/top/eco.tcl flow/top/eco_shift.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/routed.odb $(TOP_VIEWS),\
+	$(call stage,$(TOP_DIR)/eco.stamp,flow/top/eco.tcl flow/top/eco_shift.tcl flow/top/scan_en_slew.tcl flow/top/scan_en_tree.tcl $(PNR_STEPS_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/routed.odb $(TOP_VIEWS),\
 	  $(TOP_DIR)/eco.odb,\
 	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco.log; false; }; } && \
 	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco_shift.tcl > $(TOP_DIR)/eco_shift.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/eco_shift.log; false; }; })
+	  || { tail -20 $(TOP_DIR)/eco_shift.log; false; }; } && \
+	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/scan_en_slew.tcl > $(TOP_DIR)/scan_en_slew.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/scan_en_slew.log; false; }; })
 	@for report in setup hold shift_hold_SS shift_hold_FF; do cat $(TOP_DIR)/reports/eco_all_$$report.txt; done
 	@cat $(TOP_DIR)/reports/eco_shift_hold_FF.txt
 	@grep -E '^drc ' $(TOP_DIR)/eco.log $(TOP_DIR)/eco_shift.log
+	@grep -E '^scan enable' $(TOP_DIR)/scan_en_slew.log
 
 gds-top: eco-top
 	$(call stage,$(TOP_DIR)/finish.stamp,flow/top/finish.tcl flow/finish/port_nets.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(SLICE_DIR)/final.gds,\

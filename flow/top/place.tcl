@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/checks.tcl
+source $::env(PNR_STEPS)
 
 set slice_dir [env_or SLICE_DIR build/raim_slice]
 read_kit_liberty SS
@@ -35,6 +36,14 @@ check_endpoints $report_dir/place_unconstrained.txt
 estimate_parasitics -placement
 repair_design -max_wire_length 100 -case_ports
 
+# Repair the scan enable tree for slew
+# Functional mode holds scan_en at 0, and the timer gives a constant net no edge, so the repair above sized its
+# tree for load and fanout alone: routed, it reached 373.9 ps at a scan enable pin against the limit of 320 ps.
+# The tree is repaired again with scan_en free, and with 20% of each slew limit kept for the routes to come.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin [env_or SCAN_EN_SLEW_MARGIN 20]
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair setup at SS in RVT and LVT
 repair_timing -setup
 
@@ -66,5 +75,5 @@ report_cell_mix $report_dir/place_cells.txt
 set_global_routing_layer_adjustment M2 [env_or ADJUST_M2 0.4]
 set_global_routing_layer_adjustment M3 [env_or ADJUST_M3 0.25]
 set_global_routing_layer_adjustment M4-M7 [env_or ADJUST_UPPER 0.2]
-set routable [check_routability -allow_congestion -report_file $report_dir/place_routability.rpt]
+set routable [routability_trial $report_dir/place_routability.rpt]
 puts "routability: [expr {$routable ? {clean} : {congested}}]"

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/checks.tcl
+source $flow_dir/top/scan_en_tree.tcl
 
 # Read both corners and both modes with the built trees and the slice views of each corner
 set slice_dir [env_or SLICE_DIR build/raim_slice]
@@ -37,6 +38,38 @@ if {[worst_slack_all max] < 0 || [worst_slack_all min] < 0} {
   estimate_parasitics -global_routing
   report_stage_slacks global
 }
+# Repair the scan enable tree for slew on the global routes
+# Both modes hold scan_en constant, and the timer gives a constant net no edge, so no repair saw the slew of its
+# tree. Routed, it reached 373.9 ps at a scan enable pin against the limit of 320 ps, while the estimates of
+# placement saw little of it. It is repaired here with scan_en free in functional mode and 10% of each slew limit
+# kept for detailed routing. Every other net is held untouched meanwhile: with all nets free, the same repair
+# inserted 18,083 buffers for its margin.
+set_mode func
+unset_case_analysis [get_ports scan_en]
+lassign [scan_en_tree] tree_nets tree_pins
+set in_tree [dict create]
+foreach net $tree_nets {
+  dict set in_tree $net 1
+}
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND} && ![dict exists $in_tree $net]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "scan enable tree: [llength $tree_nets] nets free, [llength $held] others held"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin [env_or SCAN_EN_SLEW_MARGIN 10]
+detailed_placement
+global_route -end_incremental
+foreach net $held {
+  $net setDoNotTouch 0
+}
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_stage_slacks global
 save_stage global_route
 
 # Stop here for a layer trial
