@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/checks.tcl
+source $::env(PNR_STEPS)
 
 # Read both corners and both modes with the slice views of each corner
 set slice_dir [env_or SLICE_DIR build/raim_slice]
@@ -23,8 +24,8 @@ set_layout_rules M7
 # and the top's centre (slice 7 into link_train at -10.9 ps), which RVT and LVT sizing left short.
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 unset_dont_use [get_lib_cells *_SL]
-repair_routed_timing -setup_margin [env_or ECO_SETUP_MARGIN 5] -hold_margin [env_or ECO_HOLD_MARGIN 5] \
-  -extract_args $extract_args -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+routed_eco -setup_margin [env_or ECO_SETUP_MARGIN 5] -hold_margin [env_or ECO_HOLD_MARGIN 5] \
+  -extract $extract_args -route [list -bottom_routing_layer M2 -top_routing_layer M7]
 save_stage eco_all
 
 # Count what the router left
@@ -32,7 +33,7 @@ set drc_count [count_drc $report_dir/eco_all_drc.rpt]
 puts "drc violations after the timing ECO in all scenes: $drc_count"
 
 # Report extracted timing
-extract_parasitics {*}$extract_args
+extract_parasitics -for_timing {*}$extract_args
 report_stage_slacks eco_all
 report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > $report_dir/eco_all_paths.txt
 report_cell_mix $report_dir/eco_all_cells.txt

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/checks.tcl
+source $::env(PNR_STEPS)
 
 # Read the shift mode at FF alone, as sign-off times it
 # With both modes and corners loaded the first ECO read shift hold at FF as met, while this scene alone missed
@@ -15,15 +16,50 @@ set ::clock_tree_built 1
 read_sdc_strict [env_or SHIFT_SDC_FILE constraints/raim_top.shift.sdc]
 set_layout_rules M7
 
+# Return the registers that a clock pin reaches through buffers
+proc clock_registers {pin} {
+  set block [ord::get_db_block]
+  set registers {}
+  set queue [list [[$block findITerm $pin] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+
+# Keep the shift hold pads within the functional crossing bounds
+# In shift mode the core and fabric registers share scan_clk, and at FF the fabric registers stood up to 143 ps
+# after the core registers, so hold repair padded the AHB crossings until they missed their functional bound of
+# 500 ps at SS by up to 77.6 ps on 5 ends. The bound is laid on those paths here, scaled to FF by the ratio of
+# their delays at SS and FF (540.4 and 228.4 ps on the worst), so that the pads go where they stay within it.
+# It guards this repair alone and stands in no constraint file.
+set core_registers [get_cells [clock_registers u_core_clock_mux.u_select/Y]]
+set fabric_registers [get_cells [clock_registers u_fabric_clock_mux.u_select/Y]]
+puts "crossing guard: [llength $core_registers] core and [llength $fabric_registers] fabric registers"
+set crossing_bound [env_or SHIFT_CROSSING_BOUND 200]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_registers -to $fabric_registers
+set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_registers -to $core_registers
+
 # Pad the paths that miss, reroute them and extract again
 # Shift setup has over 10 ns of room, and the functional timing of the result is read again by the final stage.
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_routed_timing -skip_design -hold_margin [env_or ECO_HOLD_MARGIN 5] \
-  -extract_args $extract_args -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+routed_eco -skip_limits -hold_margin [env_or ECO_HOLD_MARGIN 5] \
+  -extract $extract_args -route [list -bottom_routing_layer M2 -top_routing_layer M7]
 save_stage eco
 
 # Count what the router left
 set drc_count [count_drc $report_dir/eco_drc.rpt]
 puts "drc violations after the timing ECO: $drc_count"
-extract_parasitics {*}$extract_args
+extract_parasitics -for_timing {*}$extract_args
 report_clock_slacks $report_dir/eco_shift_hold_FF.txt min
