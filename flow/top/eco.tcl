@@ -24,7 +24,10 @@ set_layout_rules M7
 # and the top's centre (slice 7 into link_train at -10.9 ps), which RVT and LVT sizing left short.
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 unset_dont_use [get_lib_cells *_SL]
-routed_eco -setup_margin [env_or ECO_SETUP_MARGIN 5] -hold_margin [env_or ECO_HOLD_MARGIN 5] \
+# Setup aims 12 ps above the top's own port budgets. The flat run, which references them to the mean clock
+# arrival over the slices' registers as well, read the cache write-data inputs 5.9 ps short where the top
+# read them as met with a 5 ps aim.
+routed_eco -setup_margin [env_or ECO_SETUP_MARGIN 12] -hold_margin [env_or ECO_HOLD_MARGIN 5] \
   -extract $extract_args -route [list -bottom_routing_layer M2 -top_routing_layer M7]
 save_stage eco_all
 
