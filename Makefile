@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all synth-slice synth-top equiv-slice floorplan-slice pdn-slice place-slice cts-slice route-slice gds-slice views-slice \
-        floorplan-top pdn-top place-top cts-top route-top eco-top gds-top signoff doc-images tool-versions clean-slice clean-top model \
+        floorplan-top pdn-top place-top cts-top route-top eco-top test-nets-top gds-top signoff doc-images tool-versions clean-slice clean-top model \
         place-slice-ci check-ci-cases early-slice early-top check-floorplan synth-slice-depths
 
 all: place-slice
@@ -214,10 +214,17 @@ eco-top: route-top
 	@grep -E '^drc ' $(TOP_DIR)/eco.log $(TOP_DIR)/eco_shift.log
 	@grep -E '^scan enable' $(TOP_DIR)/scan_en_slew.log
 
-gds-top: eco-top
-	$(call stage,$(TOP_DIR)/finish.stamp,flow/top/finish.tcl flow/finish/port_nets.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco.odb $(TOP_VIEWS) $(SLICE_DIR)/final.gds,\
+test-nets-top: eco-top
+	$(call stage,$(TOP_DIR)/test_nets.stamp,flow/top/eco_test_nets.tcl $(PNR_STEPS_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco.odb $(TOP_VIEWS),\
+	  $(TOP_DIR)/eco_test.odb,\
+	  $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco_test_nets.tcl > $(TOP_DIR)/eco_test_nets.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_test_nets.log; false; })
+	@grep -E '^test control' $(TOP_DIR)/eco_test_nets.log
+
+gds-top: test-nets-top
+	$(call stage,$(TOP_DIR)/finish.stamp,flow/top/finish.tcl flow/finish/port_nets.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco_test.odb $(TOP_VIEWS) $(SLICE_DIR)/final.gds,\
 	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.gds,\
-	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/finish.tcl > $(TOP_DIR)/finish.log 2>&1 \
+	  { $(TOP_LATE_ENV) FINISH_FROM=eco_test $(PNR_RUN) flow/top/finish.tcl > $(TOP_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/finish.log; false; }; } && \
 	  { EXTRA_GDS=$(SLICE_DIR)/final.gds EXTRA_LEFS="$(SLICE_VIEW_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
 	    ALLOW_EMPTY='fakeregfile_128x64' $(GDS_MERGE) $(TOP_DIR)/final.def $(TOP_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1 \

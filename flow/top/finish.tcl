@@ -16,9 +16,10 @@ read_sdc_strict [env_or SDC_FILE constraints/raim_top.func.sdc]
 set_layout_rules M7
 
 # Remove the buffers that drive nothing, and route again the nets that fed them
-# The tree stage takes the slices' scan clock pins off the scan_clk port, which leaves the buffers that placement
-# put on that port's net for those pins alone. They go here, once timing is closed. Removed at the tree stage
-# instead, they changed the later repairs enough that the routed ECO ended 111.9 ps short on cache_rd_ready.
+# Loads that the tree stage takes off a net can leave buffers that placement put there for them alone, as the
+# slices' scan clock pins once did on the scan_clk port's net. They go here, once timing is closed. Removed at
+# the tree stage instead, they changed the later repairs enough that the routed ECO ended 111.9 ps short on
+# cache_rd_ready.
 set block [ord::get_db_block]
 global_route -start_incremental
 set fed_nets {}
