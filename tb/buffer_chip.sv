@@ -27,7 +27,7 @@ module buffer_chip
   for (genvar s = 0; s < 8; s++) begin : gen_lane
     initial up_word[s] <= 16'h0000;
 
-    always @(negedge tx_clk[s]) if (model != null) model.receive_word(s, down_data[16*s +: 16]);
+    always @(negedge tx_clk[s]) if (model != null && chips_listening) model.receive_word(s, down_data[16*s +: 16]);
 
     always @(negedge rx_clk[s]) if (model != null) up_word[s] <= model.send_word(s);
 

@@ -281,4 +281,7 @@ package raim_pkg;
   // Failures found inside the chip models
   int chip_failures = 0;
 
+  // Chips read the downstream lanes only in functional mode
+  bit chips_listening = 1'b1;
+
 endpackage

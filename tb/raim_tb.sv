@@ -183,6 +183,16 @@ module raim_tb;
     end
   end
 
+  // Scan clock, 100 MHz, from the first test-mode phase on
+  localparam real SCAN_PERIOD_NS = 10.0;
+  bit scan_clock_on;
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (scan_clock_on);
+    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+  end
+
   // Lane clocks at the run's rate in eight phase groups, each with its own jitter
   int         lane_group [40];
   real        group_phase_ns [8];
@@ -1895,6 +1905,99 @@ module raim_tb;
     end
   endtask
 
+  // Test mode after a reset
+  // With test_mode at 1 and scan_en at 0 every clock entry of both levels takes scan_clk, and the core reset
+  // starts a full training, which sends ALIGN on all 40 lanes. Each lane must leave the word that it held at
+  // the release and show a whole ALIGN frame, by the receiver's rule, within TEST_LANE_CYCLES scan_clk
+  // cycles. The RTL sent the first ALIGN word 19 cycles after the release and finished the frame at cycle
+  // 22: five edges pass the reset synchronizers of both levels and the slice reset register, the rest the
+  // framing, the encoder and the transmit FIFO, which waits for four words. The bound allows nearly twice
+  // that. A slice whose registers get no scan_clk never takes a slot, and since the top offers each slot to
+  // all eight slices at once, every lane then stays at its reset word however long the check waits.
+  localparam int TEST_RESET_CYCLES = 8;
+  localparam int TEST_LANE_CYCLES = 40;
+
+  task automatic check_test_mode_lanes();
+    logic [15:0] held [40];
+    logic [15:0] word;
+    logic [15:0] history [40][3];
+    int changed_at [40];
+    int align_at [40];
+    int waiting;
+    int latest;
+    bit lane_held;
+    string frozen;
+    string silent;
+
+    // Reset in test mode, with the chips deaf to the scan-clocked lanes
+    $display("raim_tb: test mode: reset with scan_clk at %0.1f ns and scan_en at 0", SCAN_PERIOD_NS);
+    checking = 1'b0;
+    chips_listening = 1'b0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    #20;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_clock_on = 1'b1;
+    repeat (TEST_RESET_CYCLES) @(posedge scan_clk);
+
+    // Release at a falling edge and watch every lane between rising edges
+    @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    for (int i = 0; i < 40; i++) begin
+      held[i] = phy_tx_data[16*i +: 16];
+      for (int k = 0; k < 3; k++) history[i][k] = held[i];
+      changed_at[i] = -1;
+      align_at[i] = -1;
+    end
+    waiting = 40;
+    for (int cycle = 1; cycle <= TEST_LANE_CYCLES && waiting > 0; cycle++) begin
+      @(negedge scan_clk);
+      for (int i = 0; i < 40; i++) begin
+        word = phy_tx_data[16*i +: 16];
+        if (changed_at[i] < 0 && word != held[i]) changed_at[i] = cycle;
+        if (align_at[i] < 0 && history[i][2] == ALIGN_MARK && history[i][1] == ALIGN_MARK && word == ~history[i][0]) begin
+          align_at[i] = cycle;
+          waiting--;
+        end
+        history[i][2] = history[i][1];
+        history[i][1] = history[i][0];
+        history[i][0] = word;
+      end
+    end
+
+    // Name the slices whose lanes failed
+    frozen = "";
+    silent = "";
+    latest = 0;
+    for (int s = 0; s < 8; s++) begin
+      lane_held = 1'b0;
+      for (int c = 0; c < 5; c++) begin
+        if (changed_at[5*s+c] < 0) lane_held = 1'b1;
+        else if (align_at[5*s+c] < 0) silent = {silent, $sformatf(" %0d/%0d", s, c)};
+        if (align_at[5*s+c] > latest) latest = align_at[5*s+c];
+      end
+      if (lane_held) frozen = {frozen, $sformatf(" %0d", s)};
+    end
+    if (frozen != "") begin
+      fail($sformatf("test mode: slices%s held their transmit lanes for %0d scan_clk cycles after reset", frozen,
+                     TEST_LANE_CYCLES));
+      return;
+    end
+    if (silent != "") begin
+      fail($sformatf("test mode: lanes (slice/channel)%s sent no ALIGN frame in %0d scan_clk cycles after reset",
+                     silent, TEST_LANE_CYCLES));
+      return;
+    end
+    $display("raim_tb: test mode: every lane sent an ALIGN frame within %0d scan_clk cycles of reset (bound %0d)",
+             latest, TEST_LANE_CYCLES);
+  endtask
+
   // AHB registers and resets of the fabric and core
   task automatic test_ahb();
     logic [31:0] data;
@@ -2064,6 +2167,7 @@ module raim_tb;
     read_back_pool("read back after core reset");
     end_clean_phase("read back after core reset");
     retrain_each_channel("after core reset");
+    check_test_mode_lanes();
   endtask
 
   // Watchdog
@@ -2136,7 +2240,7 @@ module raim_tb;
     ahb_hwrite <= 1'b0;
     ahb_hsize <= 3'd2;
     ahb_hwdata <= '0;
-    scan_clk = 1'b0;
+    scan_clock_on = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
