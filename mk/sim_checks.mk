@@ -143,9 +143,11 @@ SCAN_EXPECT_scan_stopped_clock := ^scan shift: chain [0-9]+: FAIL, .* [1-9][0-9]
 RESET_X_CASES := reset_x_unreset_valid
 RESET_X_FILE_reset_x_unreset_valid := rtl/top/read_return.sv
 RESET_X_EXPECT_reset_x_unreset_valid := ^reset x: cache_rd_valid: FAIL, unknown
-BENCH_CASES := read_pipeline_extra_cycle
+BENCH_CASES := read_pipeline_extra_cycle slice_scan_clock_stuck
 BENCH_TEST_read_pipeline_extra_cycle := workload
 BENCH_EXPECT_read_pipeline_extra_cycle := ^BENCH FAIL: read pipeline: line [0-9a-f]+ offered
+BENCH_TEST_slice_scan_clock_stuck := ahb
+BENCH_EXPECT_slice_scan_clock_stuck := ^BENCH FAIL: test mode: slices( [0-7])* 6( [0-7])* held their transmit lanes
 
 check-sim-cases: $(OTHER_VT_MODELS)
 	@for name in $(SCAN_CASES); do \
@@ -200,6 +202,8 @@ check-sim-cases: $(OTHER_VT_MODELS)
 	  case $$name in \
 	    read_pipeline_extra_cycle) test='$(BENCH_TEST_read_pipeline_extra_cycle)'; \
 	      expect='$(BENCH_EXPECT_read_pipeline_extra_cycle)' ;; \
+	    slice_scan_clock_stuck) test='$(BENCH_TEST_slice_scan_clock_stuck)'; \
+	      expect='$(BENCH_EXPECT_slice_scan_clock_stuck)' ;; \
 	  esac; \
 	  cp -r rtl $$dir/rtl; \
 	  ( cd $$dir && patch -s -p1 < $(CURDIR)/$(SIM_TB_DIR)/$$name.patch ) \
