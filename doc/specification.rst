@@ -634,7 +634,9 @@ that model.
    * - ``test=ordering``
      - Reads and writes of one line in every order, with late write data
    * - ``test=ahb``
-     - Register access, including transfers during and after each reset
+     - Register access, including transfers during and after each reset.
+       It ends with a reset in test mode, with ``scan_en`` at 0, after
+       which every lane must send an ALIGN frame on ``scan_clk``
 
 A project regression also runs the skew runs at depths 12 and 24. The
 project's own scripts cover what the sign-off command does not: the scan
