@@ -54,7 +54,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -79,6 +79,7 @@
     "top": "raim_tb",
     "files": [
       "rtl/common/clock_gate.sv",
+      "rtl/common/clock_test_gate.sv",
       "rtl/common/sram_128x64.sv",
       "rtl/common/skid_buffer.sv",
       "rtl/top/link_train.sv",
