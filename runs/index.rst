@@ -48,6 +48,13 @@ raim_top, scan pins joined late   67adb94  routed    -55.2     -5,176.4     -11.
 raim_top, read-return buffer      383b94c  final     0.0       0            +5.7        659       0           10,101      2026-12-20-top-shift-clocks.rst
 raim_top, buffers removed early   9da6670  eco       -111.9    -2,589.1     +5.0        not read  0           not read    2026-12-20-top-shift-clocks.rst
 raim_top, dead buffers at finish  f44ee8e  final     0.0       0            +5.7        659       0           10,099      2026-12-20-top-shift-clocks.rst
+raim_top, tree free at route      —        global    stopped   not read     not read    not read  not routed  not read    2026-12-21-slice-scan-clock-gate.rst
+raim_top, gate on the leaf net    —        final     -31.0     -91.0        +5.1        350       0           10,442      2026-12-21-slice-scan-clock-gate.rst
+raim_top, gate on leaf input      —        final     -137.8    -3,705.5     +5.1        373       0           10,328      2026-12-21-slice-scan-clock-gate.rst
+raim_top, nearest gate            —        final     -77.6     not read     +5.1        335       0           10,287      2026-12-21-slice-scan-clock-gate.rst
+raim_top, crossing guard          6b7c4a8  final     0.0       0            +5.6        335       0           10,277      2026-12-21-slice-scan-clock-gate.rst
+raim_top, ECO aim 12 ps           b51d84a  final     0.0       0            +6.7        335       0           10,276      2026-12-21-slice-scan-clock-gate.rst
+raim_top, test control nets       24a136d  final     0.0       0            +6.7        335       0           10,278      2026-12-21-slice-scan-clock-gate.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_routed.png
