@@ -1,7 +1,7 @@
 # Physical checks of the routed levels
 
 .PHONY: check-gray-slice check-gray check-clocks-slice check-clocks check-slvt-slice check-slvt \
-        check-utilization-slice check-utilization check-flat-timing check-flat-stand-in \
+        check-utilization-slice check-utilization check-scan-gates check-flat-timing check-flat-stand-in \
         check-physical-slice check-physical check-physical-cases
 
 PHYS_DIR := $(BUILD)/phys_checks
@@ -79,9 +79,18 @@ check-flat-stand-in: $(STAND_IN_DIR)/stand_in.v
 	done; done; \
 	[ $$failed -eq 0 ] || { echo "check-flat-stand-in: FAIL"; exit 1; }
 
+# Slice scan clock gates against the slices' core clock pins, in shift mode at both corners
+check-scan-gates:
+	@failed=0; \
+	for corner in SS FF; do \
+	  { $(call phys_check_command,scripts/check_scan_gates.tcl,raim_top,$(PHYS_DIR)/raim_top/scan_gates_$$corner.log,CORNER=$$corner); } \
+	    || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "check-scan-gates: FAIL"; exit 1; }
+
 check-physical-slice: check-gray-slice check-clocks-slice check-slvt-slice check-utilization-slice
 
-check-physical: check-gray check-clocks check-slvt check-utilization check-flat-timing
+check-physical: check-gray check-clocks check-scan-gates check-slvt check-utilization check-flat-timing
 
 # Bad inputs that each check must fail on, with the message expected
 PHYS_CASE_DIR := $(PHYS_DIR)/cases
@@ -135,4 +144,6 @@ check-physical-cases: $(STAND_IN_DIR)/stand_in.v
 	  --top-def tests/cases/phys_aspect_tall.def)
 	$(call phys_case,phys_flat_slow_cell,^FAIL: negative slack in func,\
 	  $(call phys_script,phys_flat_slow_cell,raim_top,MODE=func $(STAND_IN_ENV)) scripts/check_flat_timing.tcl)
+	$(call phys_case,phys_scan_gate_slow,^u_slice_2 .*FAIL,\
+	  $(call phys_script,phys_scan_gate_slow,raim_top,CORNER=FF) scripts/check_scan_gates.tcl)
 	@echo "check-physical-cases: PASS"
