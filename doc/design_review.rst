@@ -333,3 +333,64 @@ open are listed in ``signoff/pending``.
      - The top floorplan sizes the band from the synthesized cells of the final RTL.
      - Top floorplan stage; ``make check-utilization``
      - Run. Top die 115,992 um² (limit 118,000), slice 8,310 um² (limit 8,500), band rows 24.0% used before repair, routed slice at 58.5%.
+
+Review of the slice scan clock gate
+-----------------------------------
+
+The test-mode gate of ``912acea`` and its handling in the layout (the gate's tap and size at the tree stage,
+the crossing guard of the shift ECO, and the repair of the test control nets) were reviewed against the
+requirements and the plan alone. The review found no functional fault in the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - ID
+     - Severity
+     - Finding
+     - Response
+     - Covered by
+     - Status
+   * - DR-33
+     - medium
+     - The tree stage chooses each gate on the placement estimate, and nothing measures the gap between a
+       slice's ``scan_clk`` and ``core_clk`` pins once the top is routed. A late gate makes the shift ECO pad
+       every input of that slice, at the cost of functional setup.
+     - ``make check-scan-gates`` reads the final top in shift mode at SS and FF and fails above 30 ps, with a
+       slow-gate case in ``make check-physical-cases``.
+     - ``make check-scan-gates``; case ``phys_scan_gate_slow``
+     - Run. Worst gap 23.1 ps at SS and 16.6 ps at FF on ``24a136d``. The case fails with 83.3 ps.
+   * - DR-34
+     - medium
+     - The crossing guard of the shift ECO scales the 500 ps bound to FF by one path's ratio and leaves out the
+       setup time and uncertainty that the functional check takes, and hold pads in RVT speed up more from SS
+       to FF than that path did. A path padded up to the guard can still miss the bound at SS. The cause, the
+       fabric clock standing 143 ps after the core clock at FF in shift mode, is balanced only at SS.
+     - The final layout is timed at SS in the functional mode, crossings included, by the final stage and by
+       sign-off. Balancing the fabric clock at FF as well is not done.
+     - Final timing of ``make gds-top``; top sign-off slack
+     - Run. The crossings meet at SS on ``24a136d``. The scaling stays listed as ``shift-crossing-guard``.
+   * - DR-35
+     - low
+     - The integration notes do not say when ``test_mode`` may change. Changed while the clocks run, each
+       slice's clock mux and gate switch at their own arrival of ``test_mode`` and can pass a short pulse.
+     - *Integration notes*, section Test mode and scan, now requires the clocks stopped or the core reset
+       asserted while ``test_mode`` changes, and a core reset after leaving test mode.
+     - Document only
+     - Done. No bench case changes ``test_mode`` with the clocks running.
+   * - DR-36
+     - low
+     - The plan's clock structure has only a clock mux at each entry, and the status in the README still
+       described the old equivalence failure.
+     - The specification (section Clocks) describes the gate, and the README gives the new status.
+     - Document only
+     - Done.
+   * - DR-37
+     - low
+     - The top's comment on its lane and transmit clock muxes says that shift mode reaches the slices through
+       them, but in test mode each slice's own muxes take the slice's ``scan_clk`` pin, so the scan input of
+       these 48 muxes reaches nothing, and each adds a cell to a clock with a 350 ps insertion limit.
+     - Not changed: an RTL change after freeze needs a failing report, and lane and transmit insertion stay
+       within their limits (at most 192.1 ps).
+     - ``make check-clocks``
+     - Open. Listed as ``top-entry-muxes``.

@@ -9,8 +9,9 @@ get with the block and what it expects of the chip around it. The ports and
 their protocol are given in *Scampi-RAIM interface*, the sizes and places in
 *Floorplan*, and the constraints in *Timing constraints*.
 
-Figures that depend on the layout come from the layouts of commit ``f44ee8e``
-and from ``make views`` and ``make check-views`` on them. The block is
+Figures that depend on the layout come from the layouts of commit ``24a136d``
+(the slice's is unchanged since ``f44ee8e``) and from ``make views`` and
+``make check-views`` on them. The block is
 590.112 x 196.56 um (the SIZE line of ``raim_top.lef``).
 
 Views
@@ -93,8 +94,10 @@ the check prints how many were. On the slice's views
 (``make check-views-pg-slice``) it compared 857 ports, two of them supply,
 all 148,528 instances (fill and taps included), 29,458 signal nets, and
 148,528 pins on each of VDD and VSS, and found no difference, in about
-10 s. The top's netlist has not been checked yet. ``make check-views``
-checks it once the top's views are rebuilt.
+10 s. On the top's views it compared 2,620 port bits, all 1,027,981
+instances (slices and fill included), 82,641 signal nets and 1,027,981
+pins on each of VDD and VSS, and found no difference, in about 71 s. Both netlists are checked against the layout database that
+wrote them, not against the GDS, and neither has had an LVS run of its own.
 
 Which view gives which figure:
 
@@ -257,20 +260,20 @@ registers of that clock.
      - Insertion at SS, min to max (ps)
      - At FF (ps)
    * - ``core_clk``
-     - 377.1 to 453.6
-     - 247.9 to 297.7
+     - 370.7 to 454.6
+     - 235.2 to 294.9
    * - ``rx_clk[i]``
-     - 154.0 to 193.5
-     - 95.4 to 121.5
+     - 153.9 to 187.5
+     - 95.3 to 119.2
    * - ``tx_clk[s]``
-     - 137.6 to 156.8
-     - 85.7 to 98.2
+     - 137.6 to 156.7
+     - 85.6 to 98.1
    * - ``fabric_clk``
-     - 160.0 to 170.0
-     - 101.6 to 107.9
+     - 154.0 to 175.9
+     - 97.5 to 113.7
    * - ``scan_clk`` (shift)
-     - 850.4 to 945.1
-     - 529.4 to 595.6
+     - 847.6 to 971.6
+     - 513.4 to 621.9
 
 The core clock's insertion is held to 595 ps and its skew across all
 registers of both levels to 100 ps, and each lane and transmit tree to
@@ -400,6 +403,10 @@ Test mode and scan
 
 ``test_mode`` selects ``scan_clk`` at every clock mux of both levels. It is
 static: hold it at 0 in functional mode and at 1 for the whole of a test.
+Change it only while every clock is stopped low or while ``core_rst_n`` is
+asserted, because each clock mux and each slice's scan clock gate switches
+at its own arrival of ``test_mode`` and can pass a short pulse. Assert
+``core_rst_n`` again after leaving test mode.
 ``scan_en`` selects the scan input of every scan flop and is held at 1 while
 the chains shift. It has its own buffer tree in each level, so you may drive
 it from a single tester channel. It must be 0 whenever the block runs in
