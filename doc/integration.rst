@@ -459,12 +459,11 @@ one VSS every 8.64 um. The block's IR analysis feeds every M7 strap every
 The block's own static drop is held to 3% a rail from those feed points, 1%
 inside a slice and 2% in the top, with the feed points at the nominal
 supply. Whatever your grid drops up to the feed points adds to that, so the
-chip's share is its own static budget less 3% of the supply. The sign-off IR
-figures are *figure from run signoff raim_top, ir* and *figure from run
-signoff raim_slice, ir*, with the activity of ``test=workload``.
-
-The sixteen macros are taken at about 6 mW each for the grid, about 99 mW in
-all at the worst. The total power of the block comes from the top-level
+chip's share is its own static budget less 3% of the supply. Sign-off reads
+0.88% on VDD and 0.53% on VSS at the top (run of ``db1c694``) and 0.31% in
+the slice (run of ``c851c37``), with the activity of ``test=workload``. The
+top's figures are estimates, since each macro is taken at the 3 mW that the
+specification's limits give it. The total power of the block comes from the top-level
 sign-off power run with the activity of the sustained workload.
 
 Gray bus report
