@@ -1,5 +1,42 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit that first holds this section. Its top layout comes from the stage scripts and RTL of
+``24a136d`` (``make gds-top`` on 8 threads), its slice layout from ``f44ee8e``, whose slice is unchanged since,
+and its hand-off views from ``make views`` on those layouts (``make check-views`` passes).
+
+Against release 1.0 it drives each slice's ``scan_clk`` from a test-mode gate of the core clock in the RTL, so
+that the RTL and the layout agree, repairs the slew of every net that ``scan_en`` and ``test_mode`` drive, and
+adds a test-mode phase to the bench (runs records *Slice scan clock gate and scan enable slew* and *Top sign-off
+with the scan clock gates*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``raim_slice``
+     - ``signoff run signoff/raim_slice.toml -j 6 --record`` on ``c851c37``, and ``--only
+       design,bench,coverage,mutants,gatesim,power`` on ``db1c694``
+     - SIGNOFF PASS, 27 checks, on ``c851c37``; the six checks of the bench of ``db1c694`` pass
+   * - ``raim_top``
+     - ``signoff run signoff/raim_top.toml -j 8 --record`` on ``db1c694``
+     - SIGNOFF FAIL, 28 checks passed; ``levels`` fails alone, since the slice's report of ``c851c37`` is older
+       than the top RTL that the slice's bench compiles (*Top sign-off with the scan clock gates*)
+
+Own checks on the release 1.1 layouts: flat timing misses by 6.0 ps of setup at SS on 170 cache write-data
+inputs and by 1.5 ps of shift hold at FF on two scan outputs (``flat-timing``). Every other own check passes
+(``make check-physical`` less flat timing, ``check-scan-top``, ``check-reset-x`` and the top's netlist,
+``check-sim-cases``, ``check-bench-seeds``, ``check-physical-cases``, ``check-views``). Release 1.1 is
+therefore not signed off. ``signoff run --release`` was not run, and no ``make signoff`` was run from a clean
+checkout. Every row of ``signoff/pending`` stays open with its figure and cause.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Scampi-RAIM is the commit that first holds this page. Its layouts come from the stage scripts and RTL of
 ``f44ee8e`` (``make gds-slice views-slice gds-top`` on 8 threads), and its hand-off views from ``make views``
@@ -12,8 +49,8 @@ core clock tree and the RTL from the ``scan_clk`` port, and it fails the slew li
 removed. Hand-off and release therefore go on from
 the best routed database, as the requirements allow.
 
-Sign-off
---------
+Sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +70,8 @@ The two runs were made one after the other as ``make signoff`` makes them, on la
 targets, but not in one ``make signoff`` from a clean checkout, which takes about four hours. ``signoff run
 --release`` was not run.
 
-Own checks
-----------
+Own checks of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +92,8 @@ Own checks
    * - ``make check-views``, ``make check-views-cases``
      - pass: each view is checked, and each bad view fails its check
 
-Open at the release
--------------------
+Open at release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 Every row of ``signoff/pending`` stays open, each with its best figure and cause there. In short:
 

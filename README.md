@@ -12,54 +12,59 @@ is 590.112 x 196.560 um (3.00:1).
 
 <img src="doc/images/raim_top_floorplan.png" width="600" alt="raim_top: eight slices along the bottom edge, split by the keep-out at the centre, and the band above them with a macro pair over each slice and the top's placed cells">
 
-The design is not signed off. The slice passes sign-off (SIGNOFF PASS on
-`c851c37`). The top's whole sign-off run on the final layout (`signoff run signoff/raim_top.toml --record` on `6a0f2fd`, record in
-[runs/2026-12-20-top-signoff-3to1.rst](runs/2026-12-20-top-signoff-3to1.rst))
-misses on one cause and one slew: the layout feeds each slice's `scan_clk`
-pin from the core clock tree, so that the slices shift on the same clock
-arrivals as they run, while the RTL drives that pin from the `scan_clk` port,
-so equivalence and the RTL comparison see 8 slice inputs differ; and 14
-scan enable pins of the read-return buffer see 0.326 ns of slew against
-0.32 ns. Setup and hold of the top pass in both modes at every corner, with
-the slice's shift views in shift mode, and the flat timing of both levels
-passes, and so do its clocks, constraints and exceptions audit. The RTL
-was frozen at `cad7363`; each later RTL change names its
-report, review or failing test in its commit. Release 1.0 is described in
-[doc/release.rst](doc/release.rst).
+The design is not signed off. The top's whole sign-off run on its final
+layout (`signoff run signoff/raim_top.toml --record` on `db1c694`, record in
+[runs/2026-12-21-top-signoff-gates.rst](runs/2026-12-21-top-signoff-gates.rst))
+passes 28 checks and fails one, `levels`, which finds the slice's sign-off
+report of `c851c37` older than the top RTL that the slice's bench compiles.
+Equivalence, the RTL comparison, electrical, every setup and hold item and
+the timing audit pass. Each slice's `scan_clk` pin is now driven by a test-mode
+gate of the core clock in the RTL, which the layout hangs beside the slice's
+core clock leaf, so equivalence and the RTL comparison pass; the scan enable
+tree and every other net of the test controls are repaired for slew on the
+routed top. The slice passed its whole sign-off on `c851c37`; its RTL and
+layout are unchanged since, and its bench, coverage, mutant, gate-level and
+power checks were run again on the bench of `db1c694`; all six pass. The
+flat timing of both levels misses by 6.0 ps on the cache write-data inputs
+and by 1.5 ps on two scan outputs, on the port budgets' reference
+(`flat-timing`). The RTL was frozen at `cad7363`; each later RTL change
+names its report, review or failing test in its commit. Releases 1.0 and 1.1 are
+described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Layout figures come from the stage scripts and RTL of commit `f44ee8e`
-(`make gds-slice views-slice gds-top`, 8 threads), sign-off figures from the
-runs named in the last column, own checks from `make check-physical`,
-`check-scan-*` and `check-reset-x*` on that layout. Timing is at SS for
-setup and FF for hold, with extracted wires, propagated clocks, 5% derates
-and the specification's uncertainty. The macros have a typical-only timing
-view, so top figures that touch them are estimates. The run records are in
-[runs/](runs/index.rst).
+Layout figures of the top come from the stage scripts and RTL of commit
+`24a136d` (`make gds-top`, 8 threads), those of the slice from `f44ee8e`,
+whose slice is unchanged since. Sign-off figures come from the runs named in
+the last column, own checks from `make check-physical`, `check-scan-*` and
+`check-reset-x*` on those layouts. Timing is at SS for setup and FF for hold,
+with extracted wires, propagated clocks, 5% derates and the specification's
+uncertainty. The macros have a typical-only timing view, so top figures that
+touch them are estimates. The run records are in [runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `c851c37` |
-| Top setup and hold, both modes | no negative slack | every setup and hold item of func and shift at SS, TT and FF passes: setup 0.0 ps, hold +7.1 ps | sign-off of `raim_top`, `6a0f2fd` |
-| Flat timing of top and slices | no negative slack | func: setup 0.0 ps at SS, hold +5.5 ps at FF; shift: hold +24.6 ps at SS, +5.5 ps at FF; 0 failing ends | `make check-flat-timing` |
-| Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +23.8 ps, hold +30.9 ps; mark to the slices: setup +167.7 ps, hold +44.9 ps | same |
-| Core insertion and skew, all partitions | 595 ps, 100 ps | 380.8 to 460.3 ps, 79.5 ps | `make check-clocks` |
-| Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 198.8 ps with 27.9 ps of skew, transmit at most 161.8 ps with 20.3 ps | same |
+| Top setup and hold, both modes | no negative slack | every setup and hold item of func and shift at SS, TT and FF passes: setup 0.0 ps, hold +7.0 ps | sign-off of `raim_top`, `db1c694` |
+| Flat timing of top and slices | no negative slack | **missed**: func setup -6.0 ps at SS on 170 ends, hold +0.8 ps at FF; shift hold +23.4 ps at SS, -1.5 ps at FF on 2 ends | `make check-flat-timing` |
+| Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +22.1 ps (SS), hold +33.6 ps (FF); mark to the slices: setup +161.8 ps, hold +49.9 ps | same |
+| Core insertion and skew, all partitions | 595 ps, 100 ps | 373.9 to 459.5 ps, 85.6 ps | `make check-clocks` |
+| Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 192.1 ps with 27.0 ps of skew, transmit at most 161.7 ps with 19.4 ps | same |
 | Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 94.5 ps skew and 213.1 ps delay | `make check-gray` |
-| SLVT share | at most 32% | slice 0.7%, top 4.8%, whole 1.7% | `make check-slvt` |
+| SLVT share | at most 32% | slice 0.7%, top 3.6%, whole 1.4% | `make check-slvt` |
 | Slice utilization, routed | 58% (57 to 59%) | 58.5% | `make check-utilization` |
 | Die aspect | about 3:1 (2.8 to 3.2) | 3.00:1 | same |
 | Die area | slice at most 8,500 um², top at most 118,000 um² | slice 8,310 um², top 115,992 um² | sign-off goals |
 | Channels between slices | at most 10 um | 6.048 um | `make check-utilization` |
 | Static IR drop | 1% in a slice, 2% at the top | slice 0.31%; top 0.88% on VDD, 0.53% on VSS (estimates, 3 mW a macro) | sign-off ir |
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18, top 26 and 18 | sign-off mutants |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.25% and 98.93% (CI trial of `d615a46`) | sign-off coverage |
-| DRC and LVS | clean | slice passes drc and lvs; top passes drc and lvs | sign-off drc, lvs |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18 (bench of `db1c694`), top 26 and 18 | sign-off mutants |
+| Coverage | 90% of lines and branches | slice 100% and 100% (bench of `db1c694`), top 99.32% and 99.23% | sign-off coverage |
+| DRC and LVS | clean | slice passes drc and lvs (`c851c37`); top passes drc and lvs | sign-off drc, lvs |
+| Slew of the test control nets | sign-off's limit (320 ps) | every load within its limit, 8 repaired | `make gds-top` (test control stage), sign-off electrical |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
 | No unknown control output after reset | none | none, RTL and netlists of both levels | `make check-reset-x` |
-| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,689 synthesized; 73,998 top cells routed | `make synth-slice synth-top` |
+| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,790 synthesized; 75,867 top cells routed | `make synth-slice synth-top` |
 
 ## What is closed and what is open
 
@@ -76,11 +81,22 @@ Closed:
 * The slice's Liberty in both modes (SS, TT, FF), used for the top's shift
   mode in the layout's shift ECO and final timing and in sign-off, through
   corners of their own.
-* Flat timing of both levels in both modes at SS and FF, one corner a
-  session, with no failing end; the line mark's cycle 5 and 6 paths are
-  reported with both ends' clock arrivals.
-* The own checks pass on the final layouts, and each is seen to fail on its
-  bad input. The Gray bus report finds all 160 buses within bounds.
+* Each slice's `scan_clk` pin is driven by a test-mode gate of the core
+  clock in the RTL, and the layout places each gate beside its slice's core
+  clock leaf, so the RTL and the layout agree and the slices shift on the
+  arrivals with which they run.
+* The scan enable tree and every other net that `scan_en` and `test_mode`
+  drive are repaired for slew on the routed top, and checked there against
+  their limits with both controls free of case analysis.
+* The shift hold ECO keeps the core-fabric crossings within their
+  functional bound.
+* The bench's `test=ahb` ends with a reset in test mode, in which every lane
+  must send an ALIGN frame on `scan_clk`
+  (`tests/cases/slice_scan_clock_stuck.patch` fails it).
+* The own checks other than flat timing pass on the final layouts, and each
+  is seen to fail on its bad input. The Gray bus report finds all 160 buses
+  within bounds, and the supply-pin netlists of both levels match their
+  layouts (`make check-views`).
 * The bench times every cache read against the read pipeline, and the
   failing case that adds one cycle is kept
   (`tests/cases/read_pipeline_extra_cycle.patch`); `test=lane_stop` passes
@@ -96,12 +112,17 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-* The slices' `scan_clk` pins: the layout joins them to the core clock
-  tree, the RTL does not, so the top's equivalence and RTL comparison fail
-  (`raim_top:equiv`, `raim_top:rtl`). The fix is a test-mode gate of the core
-  clock into each slice's `scan_clk` in the RTL, and a new top layout.
-* Scan enable slew at 14 pins of the read-return buffer, 6.3 ps over
-  (`raim_top:electrical`).
+* Flat timing misses by 6.0 ps at SS on 170 cache write-data inputs and by
+  1.5 ps of shift hold at FF on two scan outputs (`flat-timing`). The flat run
+  references the port budgets to the mean clock arrival over the slices'
+  registers as well, which lies later than the top's own reference. One
+  attempt, a higher ECO aim, did not move it.
+* The top's whole run fails `levels` alone, because the slice's sign-off
+  report predated the slice bench's new inputs.
+  A whole slice run on the same commit is the next step.
+* The crossing guard of the shift ECO rests on one path's ratio of SS to FF
+  delay (`shift-crossing-guard`), and the top's lane and transmit clock muxes
+  pass a scan clock that nothing uses (`top-entry-muxes`).
 * The 256-cycle answer timeout is shorter than the longest legal answer
   time: a read framed behind writes that a retraining holds returns with
   `cache_rd_error` although nothing was lost, and one lost answer makes the
@@ -110,8 +131,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   in `tests/cases/answer_timeout.patch`.
 * Weaknesses found by probes and reviews: the read pipeline bound counts 13
   of its 24 cycles from the design, the dropped-answer case runs outside
-  sign-off's bench, one mutant is visible only in test mode, the command
-  unit test is stale, and the views' SDC carry no common-path credit.
+  sign-off's bench, one mutant of the macro clock gates' test enable changes
+  no output, the command unit test is stale, and the views' SDC carry no
+  common-path credit.
 
 ## Using the repository
 
