@@ -105,7 +105,7 @@ Closed:
 * The command-ordering model holds the two read-return rules of `cad7363`
   with a variant for each, and the 256-cycle limit is derived in
   [doc/models.rst](doc/models.rst).
-* The changes after RTL freeze have their design review (DR-21 to DR-32 in
+* The changes after RTL freeze have their design review (DR-21 to DR-37 in
   [doc/design_review.rst](doc/design_review.rst)).
 * The hand-off views of both levels (`make views`), each checked, with the
   integration notes in [doc/integration.rst](doc/integration.rst).
