@@ -20,13 +20,13 @@ with the scan clock gates*).
      - Run
      - Verdict
    * - ``raim_slice``
-     - ``signoff run signoff/raim_slice.toml -j 6 --record`` on ``c851c37``, and ``--only
-       design,bench,coverage,mutants,gatesim,power`` on ``db1c694``
-     - SIGNOFF PASS, 27 checks, on ``c851c37``; the six checks of the bench of ``db1c694`` pass
+     - ``signoff run signoff/raim_slice.toml -j 14 --record`` on ``a8745c0`` (inputs of ``db1c694``)
+     - SIGNOFF PASS, 27 checks
    * - ``raim_top``
      - ``signoff run signoff/raim_top.toml -j 8 --record`` on ``db1c694``
      - SIGNOFF FAIL, 28 checks passed; ``levels`` fails alone, since the slice's report of ``c851c37`` is older
-       than the top RTL that the slice's bench compiles (*Top sign-off with the scan clock gates*)
+       than the top RTL that the slice's bench compiles (*Top sign-off with the scan clock gates*); after the
+       slice's run above, ``--only levels`` passes
 
 Own checks on the release 1.1 layouts: flat timing misses by 6.0 ps of setup at SS on 170 cache write-data
 inputs and by 1.5 ps of shift hold at FF on two scan outputs (``flat-timing``). Every other own check passes

@@ -48,7 +48,10 @@ slice 6 gate's clock stuck at 1) now among the caught. Power is 256.3 mW on ``te
 
 The only failure is ``levels``: the slice's sign-off report of ``c851c37`` is older than its bench's inputs,
 since the slice's bench compiles the top's RTL, which now instantiates the gates. Every other check passes,
-with no pending row of the top left. A whole slice run on the same commit is the next step.
+with no pending row of the top left. The slice's whole run then followed on ``a8745c0``, whose
+inputs are those of ``db1c694`` (``signoff run signoff/raim_slice.toml -j 14 --record``, 27 checks, SIGNOFF
+PASS, setup +83.0 ps, hold +4.1 ps, coverage 100%, mutants 27 of 30 and 18 of 20), and ``signoff run
+signoff/raim_top.toml --only levels`` then passed. No single whole top run has passed with it yet.
 
 Equivalence and the RTL comparison pass with the slices' ``scan_clk`` pins driven by their test-mode gates in
 both the RTL and the layout. Electrical passes with the scan enable tree and the test control nets repaired.
@@ -60,7 +63,4 @@ Not read
 
 LVS traces the GDS's metal to the cells' pins and extracts no device, since the kit has no LVS deck, and
 checks neither the macros nor the slices inside. DRC ran on 240 of the die's 1,200 windows. Power and IR drop
-rest on the macros' stated power and are estimates. The slice's whole sign-off dates from ``c851c37``; on the
-bench of ``db1c694`` its design, bench, coverage, mutant, gate-level and power checks were run again
-(``--only``), and all passed: coverage 100% of lines and branches, mutants 27 of 30 and 18 of 20, 18 mW.
-``signoff run --release`` was not run, since rows stay open in ``signoff/pending``.
+rest on the macros' stated power and are estimates. ``signoff run --release`` was not run, since rows stay open in ``signoff/pending``.

@@ -22,9 +22,9 @@ the timing audit pass. Each slice's `scan_clk` pin is now driven by a test-mode
 gate of the core clock in the RTL, which the layout hangs beside the slice's
 core clock leaf, so equivalence and the RTL comparison pass; the scan enable
 tree and every other net of the test controls are repaired for slew on the
-routed top. The slice passed its whole sign-off on `c851c37`; its RTL and
-layout are unchanged since, and its bench, coverage, mutant, gate-level and
-power checks were run again on the bench of `db1c694`; all six pass. The
+routed top. The slice passes a whole sign-off run on the same
+inputs (SIGNOFF PASS, `a8745c0`), after which the top's `levels` check passes
+alone (`--only levels`). The
 flat timing of both levels misses by 6.0 ps on the cache write-data inputs
 and by 1.5 ps on two scan outputs, on the port budgets' reference
 (`flat-timing`). The RTL was frozen at `cad7363`; each later RTL change
@@ -44,7 +44,7 @@ touch them are estimates. The run records are in [runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `c851c37` |
+| Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `a8745c0` |
 | Top setup and hold, both modes | no negative slack | every setup and hold item of func and shift at SS, TT and FF passes: setup 0.0 ps, hold +7.0 ps | sign-off of `raim_top`, `db1c694` |
 | Flat timing of top and slices | no negative slack | **missed**: func setup -6.0 ps at SS on 170 ends, hold +0.8 ps at FF; shift hold +23.4 ps at SS, -1.5 ps at FF on 2 ends | `make check-flat-timing` |
 | Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +22.1 ps (SS), hold +33.6 ps (FF); mark to the slices: setup +161.8 ps, hold +49.9 ps | same |
@@ -60,7 +60,7 @@ touch them are estimates. The run records are in [runs/](runs/index.rst).
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18 (bench of `db1c694`), top 26 and 18 | sign-off mutants |
 | Coverage | 90% of lines and branches | slice 100% and 100% (bench of `db1c694`), top 99.32% and 99.23% | sign-off coverage |
-| DRC and LVS | clean | slice passes drc and lvs (`c851c37`); top passes drc and lvs | sign-off drc, lvs |
+| DRC and LVS | clean | slice and top pass drc and lvs | sign-off drc, lvs |
 | Slew of the test control nets | sign-off's limit (320 ps) | every load within its limit, 8 repaired | `make gds-top` (test control stage), sign-off electrical |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
 | No unknown control output after reset | none | none, RTL and netlists of both levels | `make check-reset-x` |
@@ -117,9 +117,10 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   references the port budgets to the mean clock arrival over the slices'
   registers as well, which lies later than the top's own reference. One
   attempt, a higher ECO aim, did not move it.
-* The top's whole run fails `levels` alone, because the slice's sign-off
-  report predated the slice bench's new inputs.
-  A whole slice run on the same commit is the next step.
+* The top's whole run failed `levels` alone, because the slice's sign-off
+  report predated the slice bench's new inputs. The slice's whole run on
+  `a8745c0` passes and `levels` then passes alone, but no single whole top
+  run has yet passed with it.
 * The crossing guard of the shift ECO rests on one path's ratio of SS to FF
   delay (`shift-crossing-guard`), and the top's lane and transmit clock muxes
   pass a scan clock that nothing uses (`top-entry-muxes`).
