@@ -348,7 +348,7 @@ doc-images:
 # Each step runs whatever failed before it, and the summary lists the steps that failed.
 OWN_CHECKS := check-physical-slice check-physical check-scan-slice check-scan-top check-reset-x \
   check-reset-x-slice-netlist check-reset-x-top-netlist \
-  check-physical-cases check-sim-cases check-bench-seeds
+  check-physical-cases check-sim-cases check-bench-seeds check-unit-cmd-framing
 
 signoff:
 	@failed=""; \

@@ -1,8 +1,8 @@
-# Scan shift and four-state reset simulations, and bench runs beside sign-off's
+# Scan shift and four-state reset simulations, the command framing unit test, and bench runs beside sign-off's
 
 .PHONY: check-scan-slice check-scan-top check-reset-x check-reset-x-slice-rtl check-reset-x-top-rtl \
         check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models check-bench-seeds \
-        check-bench-case
+        check-bench-case check-unit-cmd-framing
 
 SIM_DIR := $(BUILD)/sim_checks
 SIM_THREADS := 4
@@ -135,6 +135,26 @@ check-bench-seeds:
 	$(call bench_build,$(SIM_DIR)/bench,$(TOP_RTL))
 	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_default_seed,+test=$(BENCH_SEEDS_TEST))
 	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_seed_1,+verilator+seed+1 +test=$(BENCH_SEEDS_TEST))
+
+# Unit test of the command framing, with the input buffers and write buffer that the top connects to it
+# A pass ends on its PASS line with no FAIL line. The run takes about a second, so the time limit only
+# stops a hang.
+CMD_FRAMING_SOURCES = rtl/top/cmd_framing.sv rtl/top/write_buffer.sv rtl/common/skid_buffer.sv \
+  rtl/common/sram_128x64.sv rtl/common/clock_gate.sv
+CMD_FRAMING_TIME_LIMIT := 300
+
+check-unit-cmd-framing:
+	@dir=$(SIM_DIR)/unit_cmd_framing; rm -rf $$dir; mkdir -p $$dir; \
+	for source in $(CMD_FRAMING_SOURCES) $(SIM_TB_DIR)/cmd_framing_tb.sv; do \
+	  [ -f $$source ] || { echo "unit cmd_framing: FAIL, no source $$source"; exit 1; }; \
+	done; \
+	echo "unit cmd_framing: log in $$dir/sim.log"; \
+	LIBRARIES="$(RVT_MODELS) $(MACRO_MODELS)" THREADS=$(SIM_THREADS) TIME_LIMIT=$(CMD_FRAMING_TIME_LIMIT) \
+	  $(SIM_RUN) cmd_framing_tb $$dir/sim.log $(SIM_TB_DIR)/cmd_framing_tb.sv $(CMD_FRAMING_SOURCES); status=$$?; \
+	grep -E '^cmd_framing_tb:' $$dir/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^cmd_framing_tb: PASS$$' $$dir/sim.log && ! grep -q 'FAIL' $$dir/sim.log \
+	  || { echo "unit cmd_framing: FAIL"; exit 1; }; \
+	echo "unit cmd_framing: PASS"
 
 # Bad inputs that each check must fail on, with the message expected
 SCAN_CASES := scan_break_chain scan_stopped_clock
