@@ -168,6 +168,8 @@ BENCH_TEST_read_pipeline_extra_cycle := workload
 BENCH_EXPECT_read_pipeline_extra_cycle := ^BENCH FAIL: read pipeline: line [0-9a-f]+ offered
 BENCH_TEST_slice_scan_clock_stuck := ahb
 BENCH_EXPECT_slice_scan_clock_stuck := ^BENCH FAIL: test mode: slices( [0-7])* 6( [0-7])* held their transmit lanes
+UNIT_CASES := framing_waiting_seq_reused
+UNIT_EXPECT_framing_waiting_seq_reused := ^cmd_framing_tb: FAIL at cycle [0-9]+: write command [0-9]+ sent while the read framed with that sequence number waits
 
 check-sim-cases: $(OTHER_VT_MODELS)
 	@for name in $(SCAN_CASES); do \
@@ -237,6 +239,29 @@ check-sim-cases: $(OTHER_VT_MODELS)
 	  if $(MAKE) --no-print-directory check-bench-case SIM_DIR=$$dir/run BENCH_CASE_SOURCES="$$sources" \
 	    BENCH_CASE_TEST=$$test > $$dir/check.log 2>&1; then \
 	    echo "check-sim-cases: $$name: FAIL, the bench passed a bad design"; exit 1; \
+	  fi; \
+	  if ! grep -E "$$expect" $$dir/check.log; then \
+	    echo "check-sim-cases: $$name: FAIL, failed without '$$expect'"; tail -5 $$dir/check.log; exit 1; \
+	  fi; \
+	  echo "check-sim-cases: $$name: failed as expected"; \
+	done
+	@for name in $(UNIT_CASES); do \
+	  dir=$(SIM_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  case $$name in \
+	    framing_waiting_seq_reused) expect='$(UNIT_EXPECT_framing_waiting_seq_reused)' ;; \
+	  esac; \
+	  cp -r rtl $$dir/rtl; \
+	  ( cd $$dir && patch -s -p1 < $(CURDIR)/$(SIM_TB_DIR)/$$name.patch ) \
+	    || { echo "check-sim-cases: $$name: FAIL, the patch does not apply"; exit 1; }; \
+	  if diff -rq rtl $$dir/rtl > /dev/null; then \
+	    echo "check-sim-cases: $$name: FAIL, the case changed nothing"; exit 1; \
+	  fi; \
+	  sources=""; \
+	  for source in $(CMD_FRAMING_SOURCES); do sources="$$sources $$dir/$$source"; done; \
+	  echo "check-sim-cases: $$name: running the command framing unit test on changed RTL"; \
+	  if $(MAKE) --no-print-directory check-unit-cmd-framing SIM_DIR=$$dir/run CMD_FRAMING_SOURCES="$$sources" \
+	    > $$dir/check.log 2>&1; then \
+	    echo "check-sim-cases: $$name: FAIL, the unit test passed a bad design"; exit 1; \
 	  fi; \
 	  if ! grep -E "$$expect" $$dir/check.log; then \
 	    echo "check-sim-cases: $$name: FAIL, failed without '$$expect'"; tail -5 $$dir/check.log; exit 1; \
