@@ -645,3 +645,10 @@ control output is unknown after reset, flat timing across the hierarchy,
 the clock insertion and skew check, the Gray bus report and the floorplan
 check. The sign-off command checks each hardened partition and the top.
 Each finding of the design review is tied to a run in *Design review*.
+
+The request and command framing also has a unit test of its own
+(``make check-unit-cmd-framing``), which drives it with its input buffers
+and write buffer against models of the read tracker and the buffer chips,
+and checks request admission, command groups and the read-return rules of
+*Scampi-RAIM interface*. ``make check-sim-cases`` shows it failing on a
+framing that reuses the sequence number of a read that waits for its answer.
