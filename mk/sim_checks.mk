@@ -1,8 +1,8 @@
-# Scan shift and four-state reset simulations, and bench runs beside sign-off's
+# Scan shift and four-state reset simulations, the command framing unit test, and bench runs beside sign-off's
 
 .PHONY: check-scan-slice check-scan-top check-reset-x check-reset-x-slice-rtl check-reset-x-top-rtl \
         check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models check-bench-seeds \
-        check-bench-case
+        check-bench-case check-unit-cmd-framing
 
 SIM_DIR := $(BUILD)/sim_checks
 SIM_THREADS := 4
@@ -136,6 +136,26 @@ check-bench-seeds:
 	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_default_seed,+test=$(BENCH_SEEDS_TEST))
 	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_seed_1,+verilator+seed+1 +test=$(BENCH_SEEDS_TEST))
 
+# Unit test of the command framing, with the input buffers and write buffer that the top connects to it
+# A pass ends on its PASS line with no FAIL line. The run takes about a second, so the time limit only
+# stops a hang.
+CMD_FRAMING_SOURCES = rtl/top/cmd_framing.sv rtl/top/write_buffer.sv rtl/common/skid_buffer.sv \
+  rtl/common/sram_128x64.sv rtl/common/clock_gate.sv
+CMD_FRAMING_TIME_LIMIT := 300
+
+check-unit-cmd-framing:
+	@dir=$(SIM_DIR)/unit_cmd_framing; rm -rf $$dir; mkdir -p $$dir; \
+	for source in $(CMD_FRAMING_SOURCES) $(SIM_TB_DIR)/cmd_framing_tb.sv; do \
+	  [ -f $$source ] || { echo "unit cmd_framing: FAIL, no source $$source"; exit 1; }; \
+	done; \
+	echo "unit cmd_framing: log in $$dir/sim.log"; \
+	LIBRARIES="$(RVT_MODELS) $(MACRO_MODELS)" THREADS=$(SIM_THREADS) TIME_LIMIT=$(CMD_FRAMING_TIME_LIMIT) \
+	  $(SIM_RUN) cmd_framing_tb $$dir/sim.log $(SIM_TB_DIR)/cmd_framing_tb.sv $(CMD_FRAMING_SOURCES); status=$$?; \
+	grep -E '^cmd_framing_tb:' $$dir/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^cmd_framing_tb: PASS$$' $$dir/sim.log && ! grep -q 'FAIL' $$dir/sim.log \
+	  || { echo "unit cmd_framing: FAIL"; exit 1; }; \
+	echo "unit cmd_framing: PASS"
+
 # Bad inputs that each check must fail on, with the message expected
 SCAN_CASES := scan_break_chain scan_stopped_clock
 SCAN_EXPECT_scan_break_chain := ^FAIL: chain [0-9]+: broken after
@@ -148,6 +168,8 @@ BENCH_TEST_read_pipeline_extra_cycle := workload
 BENCH_EXPECT_read_pipeline_extra_cycle := ^BENCH FAIL: read pipeline: line [0-9a-f]+ offered
 BENCH_TEST_slice_scan_clock_stuck := ahb
 BENCH_EXPECT_slice_scan_clock_stuck := ^BENCH FAIL: test mode: slices( [0-7])* 6( [0-7])* held their transmit lanes
+UNIT_CASES := framing_waiting_seq_reused
+UNIT_EXPECT_framing_waiting_seq_reused := ^cmd_framing_tb: FAIL at cycle [0-9]+: write command [0-9]+ sent while the read framed with that sequence number waits
 
 check-sim-cases: $(OTHER_VT_MODELS)
 	@for name in $(SCAN_CASES); do \
@@ -217,6 +239,29 @@ check-sim-cases: $(OTHER_VT_MODELS)
 	  if $(MAKE) --no-print-directory check-bench-case SIM_DIR=$$dir/run BENCH_CASE_SOURCES="$$sources" \
 	    BENCH_CASE_TEST=$$test > $$dir/check.log 2>&1; then \
 	    echo "check-sim-cases: $$name: FAIL, the bench passed a bad design"; exit 1; \
+	  fi; \
+	  if ! grep -E "$$expect" $$dir/check.log; then \
+	    echo "check-sim-cases: $$name: FAIL, failed without '$$expect'"; tail -5 $$dir/check.log; exit 1; \
+	  fi; \
+	  echo "check-sim-cases: $$name: failed as expected"; \
+	done
+	@for name in $(UNIT_CASES); do \
+	  dir=$(SIM_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  case $$name in \
+	    framing_waiting_seq_reused) expect='$(UNIT_EXPECT_framing_waiting_seq_reused)' ;; \
+	  esac; \
+	  cp -r rtl $$dir/rtl; \
+	  ( cd $$dir && patch -s -p1 < $(CURDIR)/$(SIM_TB_DIR)/$$name.patch ) \
+	    || { echo "check-sim-cases: $$name: FAIL, the patch does not apply"; exit 1; }; \
+	  if diff -rq rtl $$dir/rtl > /dev/null; then \
+	    echo "check-sim-cases: $$name: FAIL, the case changed nothing"; exit 1; \
+	  fi; \
+	  sources=""; \
+	  for source in $(CMD_FRAMING_SOURCES); do sources="$$sources $$dir/$$source"; done; \
+	  echo "check-sim-cases: $$name: running the command framing unit test on changed RTL"; \
+	  if $(MAKE) --no-print-directory check-unit-cmd-framing SIM_DIR=$$dir/run CMD_FRAMING_SOURCES="$$sources" \
+	    > $$dir/check.log 2>&1; then \
+	    echo "check-sim-cases: $$name: FAIL, the unit test passed a bad design"; exit 1; \
 	  fi; \
 	  if ! grep -E "$$expect" $$dir/check.log; then \
 	    echo "check-sim-cases: $$name: FAIL, failed without '$$expect'"; tail -5 $$dir/check.log; exit 1; \
