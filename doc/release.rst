@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that first holds this section. Its layouts and hand-off views are those of release
+1.1. It adds the top's whole sign-off on the slice's new report, the command framing's unit test
+(``make check-unit-cmd-framing``), and a second attempt at the flat timing miss, which was not taken (run
+records *Top sign-off after the slice's new run* and *ECO against the flat run's port reference*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``raim_slice``
+     - ``signoff run signoff/raim_slice.toml -j 14 --record`` on ``a8745c0`` (inputs of ``db1c694``)
+     - SIGNOFF PASS, 27 checks
+   * - ``raim_top``
+     - ``signoff run signoff/raim_top.toml -j 8 --record`` on ``a184e71``
+     - SIGNOFF PASS, 29 checks
+
+Both levels pass sign-off, in two runs made one after the other rather than in one ``make signoff`` from a
+clean checkout. Two own checks fail on the release layouts. ``make check-flat-timing`` misses by 6.0 ps of
+setup at SS on 170 cache write-data inputs and by 1.5 ps of shift hold at FF on two scan outputs
+(``flat-timing``), and ``make check-unit-cmd-framing`` returns a read with ``cache_rd_error`` during a
+400-cycle channel retraining (``framing-retrain-timeout``). The other own checks pass as listed for release
+1.1. Release 1.2 is therefore not signed off, and ``signoff run --release`` was not run. Every row of
+``signoff/pending`` stays open with its figure and cause.
+
 Release 1.1
 -----------
 
@@ -105,4 +134,6 @@ Every row of ``signoff/pending`` stays open, each with its best figure and cause
   lost answer makes the reads behind it time out, and the interface bounds neither the round trip nor the
   commands in flight.
 * ``bench-read-latency-bound``, ``drop-long-outside-signoff``, ``mutant-scan-en``, ``coverage-port-admission``,
-  ``stale-unit-test``, ``views-sdc-reference``: weaknesses of the bench, the views and the unit tests.
+  ``stale-unit-test``, ``views-sdc-reference``: weaknesses of the bench, the views and the unit tests
+  (``coverage-port-admission`` closed and ``stale-unit-test`` replaced by ``framing-retrain-timeout`` in
+  release 1.2).

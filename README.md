@@ -12,30 +12,26 @@ is 590.112 x 196.560 um (3.00:1).
 
 <img src="doc/images/raim_top_floorplan.png" width="600" alt="raim_top: eight slices along the bottom edge, split by the keep-out at the centre, and the band above them with a macro pair over each slice and the top's placed cells">
 
-The design is not signed off. The top's whole sign-off run on its final
-layout (`signoff run signoff/raim_top.toml --record` on `db1c694`, record in
-[runs/2026-12-21-top-signoff-gates.rst](runs/2026-12-21-top-signoff-gates.rst))
-passes 28 checks and fails one, `levels`, which finds the slice's sign-off
-report of `c851c37` older than the top RTL that the slice's bench compiles.
-Equivalence, the RTL comparison, electrical, every setup and hold item and
-the timing audit pass. Each slice's `scan_clk` pin is now driven by a test-mode
-gate of the core clock in the RTL, which the layout hangs beside the slice's
-core clock leaf, so equivalence and the RTL comparison pass; the scan enable
-tree and every other net of the test controls are repaired for slew on the
-routed top. The slice passes a whole sign-off run on the same
-inputs (SIGNOFF PASS, `a8745c0`), after which the top's `levels` check passes
-alone (`--only levels`). The
-flat timing of both levels misses by 6.0 ps on the cache write-data inputs
-and by 1.5 ps on two scan outputs, on the port budgets' reference
-(`flat-timing`). The RTL was frozen at `cad7363`; each later RTL change
-names its report, review or failing test in its commit. Releases 1.0 and 1.1 are
-described in [doc/release.rst](doc/release.rst).
+Both levels pass sign-off on their final layouts, but the design as a whole is
+not signed off. The top's whole run (`signoff run signoff/raim_top.toml
+--record` on `a184e71`, record in
+[runs/2026-12-21-top-signoff-pass.rst](runs/2026-12-21-top-signoff-pass.rst))
+gives SIGNOFF PASS with 29 checks, and the slice's whole run on `a8745c0`
+gives SIGNOFF PASS with 27. The two runs were made one after the other on
+layouts built by the make targets, not in one `make signoff` from a clean
+checkout. Two own checks fail. Flat timing misses by 6.0 ps on the cache
+write-data inputs and by 1.5 ps on two scan outputs, on the port budgets'
+reference (`flat-timing`, two attempts made), and the command framing's unit
+test shows reads timing out during a long channel retraining
+(`framing-retrain-timeout`). The RTL was frozen at `cad7363`; each later RTL
+change names its report, review or failing test in its commit. Releases 1.0
+to 1.2 are described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
 Layout figures of the top come from the stage scripts and RTL of commit
 `24a136d` (`make gds-top`, 8 threads), those of the slice from `f44ee8e`,
-whose slice is unchanged since. Sign-off figures come from the runs named in
+whose slice is unchanged since. Both are unchanged up to `a184e71`. Sign-off figures come from the runs named in
 the last column, own checks from `make check-physical`, `check-scan-*` and
 `check-reset-x*` on those layouts. Timing is at SS for setup and FF for hold,
 with extracted wires, propagated clocks, 5% derates and the specification's
@@ -45,8 +41,8 @@ touch them are estimates. The run records are in [runs/](runs/index.rst).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `a8745c0` |
-| Top setup and hold, both modes | no negative slack | every setup and hold item of func and shift at SS, TT and FF passes: setup 0.0 ps, hold +7.0 ps | sign-off of `raim_top`, `db1c694` |
-| Flat timing of top and slices | no negative slack | **missed**: func setup -6.0 ps at SS on 170 ends, hold +0.8 ps at FF; shift hold +23.4 ps at SS, -1.5 ps at FF on 2 ends | `make check-flat-timing` |
+| Top setup and hold, both modes | no negative slack | every setup and hold item of func and shift at SS, TT and FF passes: setup 0.0 ps, hold +7.0 ps | sign-off of `raim_top`, `a184e71` |
+| Flat timing of top and slices | no negative slack | **missed**: func setup -6.0 ps at SS on 170 ends, hold +0.8 ps at FF; shift hold +23.4 ps at SS, -1.5 ps at FF on 2 ends (two attempts made) | `make check-flat-timing` |
 | Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +22.1 ps (SS), hold +33.6 ps (FF); mark to the slices: setup +161.8 ps, hold +49.9 ps | same |
 | Core insertion and skew, all partitions | 595 ps, 100 ps | 373.9 to 459.5 ps, 85.6 ps | `make check-clocks` |
 | Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 192.1 ps with 27.0 ps of skew, transmit at most 161.7 ps with 19.4 ps | same |
@@ -58,8 +54,8 @@ touch them are estimates. The run records are in [runs/](runs/index.rst).
 | Channels between slices | at most 10 um | 6.048 um | `make check-utilization` |
 | Static IR drop | 1% in a slice, 2% at the top | slice 0.31%; top 0.88% on VDD, 0.53% on VSS (estimates, 3 mW a macro) | sign-off ir |
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18 (bench of `db1c694`), top 26 and 18 | sign-off mutants |
-| Coverage | 90% of lines and branches | slice 100% and 100% (bench of `db1c694`), top 99.32% and 99.23% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18 (`a8745c0`), top 26 and 18 (`a184e71`) | sign-off mutants |
+| Coverage | 90% of lines and branches | slice 100% and 100% (`a8745c0`), top 99.32% and 99.23% (`a184e71`) | sign-off coverage |
 | DRC and LVS | clean | slice and top pass drc and lvs | sign-off drc, lvs |
 | Slew of the test control nets | sign-off's limit (320 ps) | every load within its limit, 8 repaired | `make gds-top` (test control stage), sign-off electrical |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
@@ -70,6 +66,8 @@ touch them are estimates. The run records are in [runs/](runs/index.rst).
 
 Closed:
 
+* Sign-off of each level on its final layout: SIGNOFF PASS for the slice
+  (`a8745c0`, 27 checks) and for the top (`a184e71`, 29 checks).
 * The outline of 3:1: slices of 63.072 x 131.76 um sized for 58% once
   routed (58.5%), a die of 590.112 x 196.56 um, each held by
   `make check-utilization`, which fails on a die of 2.50:1 and on a slice
@@ -93,8 +91,8 @@ Closed:
 * The bench's `test=ahb` ends with a reset in test mode, in which every lane
   must send an ALIGN frame on `scan_clk`
   (`tests/cases/slice_scan_clock_stuck.patch` fails it).
-* The own checks other than flat timing pass on the final layouts, and each
-  is seen to fail on its bad input. The Gray bus report finds all 160 buses
+* The own checks other than flat timing and the command framing's unit test
+  pass on the final layouts, and each is seen to fail on its bad input. The Gray bus report finds all 160 buses
   within bounds, and the supply-pin netlists of both levels match their
   layouts (`make check-views`).
 * The bench times every cache read against the read pipeline, and the
@@ -115,26 +113,30 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 * Flat timing misses by 6.0 ps at SS on 170 cache write-data inputs and by
   1.5 ps of shift hold at FF on two scan outputs (`flat-timing`). The flat run
   references the port budgets to the mean clock arrival over the slices'
-  registers as well, which lies later than the top's own reference. One
-  attempt, a higher ECO aim, did not move it.
-* The top's whole run failed `levels` alone, because the slice's sign-off
-  report predated the slice bench's new inputs. The slice's whole run on
-  `a8745c0` passes and `levels` then passes alone, but no single whole top
-  run has yet passed with it.
+  registers as well, which lies later than the top's own reference. Two
+  attempts did not close it: a higher ECO aim, and an ECO that times each
+  budget against both references, which met both classes but opened the
+  reset release into the slices at -55.4 ps and was not taken
+  ([runs/2026-12-21-flat-reference-eco.rst](runs/2026-12-21-flat-reference-eco.rst)).
+  That run showed the top's reset bound into each slice to be about 160 ps
+  looser than flat (`reset-bound-view`).
+* The two sign-off runs were not made in one `make signoff` from a clean
+  checkout, and `signoff run --release` was not run.
 * The crossing guard of the shift ECO rests on one path's ratio of SS to FF
   delay (`shift-crossing-guard`), and the top's lane and transmit clock muxes
   pass a scan clock that nothing uses (`top-entry-muxes`).
 * The 256-cycle answer timeout is shorter than the longest legal answer
   time: a read framed behind writes that a retraining holds returns with
-  `cache_rd_error` although nothing was lost, and one lost answer makes the
-  reads behind it time out in turn (`answer-timeout-limit`,
-  `lost-answer-cascade`, `interface-round-trip`). The failing cases are kept
+  `cache_rd_error` although nothing was lost, one lost answer makes the
+  reads behind it time out in turn, and reads framed after the 15 commands
+  allowed during a retraining of over about 330 cycles time out as well
+  (`answer-timeout-limit`, `lost-answer-cascade`, `interface-round-trip`,
+  `framing-retrain-timeout`, the last from `make check-unit-cmd-framing`). The failing cases are kept
   in `tests/cases/answer_timeout.patch`.
 * Weaknesses found by probes and reviews: the read pipeline bound counts 13
   of its 24 cycles from the design, the dropped-answer case runs outside
   sign-off's bench, one mutant of the macro clock gates' test enable changes
-  no output, the command unit test is stale, and the views' SDC carry no
-  common-path credit.
+  no output, and the views' SDC carry no common-path credit.
 
 ## Using the repository
 
@@ -151,6 +153,7 @@ sign-off of this project. Build results go to `build/`.
 | `make check-views`, `make check-views-cases` | the views' own checks, and the bad views that they must fail |
 | `make check-physical`, `make check-scan-top`, `make check-reset-x` | the own checks on the final levels |
 | `make check-gray` | the Gray bus report of the routed top |
+| `make check-unit-cmd-framing` | the command framing's unit test |
 | `make model` | the Murphi models and their broken-rule variants (outside CI) |
 | `signoff run signoff/raim_top.toml --only design,bench` | the bench on the RTL |
 | `bash .ci/run` | the CI test command |
