@@ -201,8 +201,13 @@ route-top: cts-top
 	@grep -E '^Total +[0-9]+ +[0-9]+ |^(antenna|drc) ' $(TOP_DIR)/route.log
 
 eco-top: route-top
-	$(call stage,$(TOP_DIR)/eco.stamp,flow/top/eco.tcl flow/top/eco_shift.tcl flow/top/scan_en_slew.tcl flow/top/scan_en_tree.tcl $(PNR_STEPS_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/routed.odb $(TOP_VIEWS),\
+	$(call stage,$(TOP_DIR)/eco.stamp,flow/top/eco.tcl flow/top/eco_shift.tcl flow/top/scan_en_slew.tcl flow/top/scan_en_tree.tcl flow/top/flat_reference.tcl flow/top/slice_clock_means.tcl $(PNR_STEPS_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(SLICE_SDC) $(TOP_DIR)/routed.odb $(TOP_VIEWS) $(SLICE_DIR)/final.odb $(foreach mode,func shift,$(SLICE_DIR)/final_$(mode)_SS.spef $(SLICE_DIR)/final_$(mode)_FF.spef),\
 	  $(TOP_DIR)/eco.odb,\
+	  for mode in func shift; do for corner in SS FF; do \
+	    $(SLICE_STAGE_ENV) MODE=$$mode CORNER=$$corner MEANS_FILE=$(TOP_DIR)/clock_means_$${mode}_$$corner.txt \
+	      $(PNR_RUN) flow/top/slice_clock_means.tcl > $(TOP_DIR)/clock_means_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/clock_means_$${mode}_$$corner.log; exit 1; }; \
+	  done; done && \
 	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco.log; false; }; } && \
 	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco_shift.tcl > $(TOP_DIR)/eco_shift.log 2>&1 \

@@ -17,16 +17,27 @@ set ::clock_tree_built 1
 read_modes $modes $corners
 set_layout_rules M7
 
+# Time the port budgets on the clocks that reach the slices against the flat run's reference as well
+# Setup counts at SS and hold at FF, as sign-off times them. The clock arrivals are read on extracted wires.
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extract_args
+source $flow_dir/top/flat_reference.tcl
+set slice_means [read_slice_clock_means [glob $build_dir/clock_means_*.txt]]
+flat_reference_budgets core_clk func $slice_means SS SS FF FF
+# The shift mode's budgets get no reference register in this session, since its scenes are made after its
+# constraints are read, so the shift ECO (flow/top/eco_shift.tcl) moves them, at FF alone.
+
 # Repair on extracted wires, reroute the changed nets and extract again
 # Routing in detail lost about 30 ps of setup against the global routes on the paths from the far slices into
 # link_train, and the repair before it could not foresee that.
 # SLVT cells are free here. On the 3:1 die the last misses were wires of 250 to 300 um between the far slices
 # and the top's centre (slice 7 into link_train at -10.9 ps), which RVT and LVT sizing left short.
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 unset_dont_use [get_lib_cells *_SL]
-# Setup aims 12 ps above the top's own port budgets. The flat run, which references them to the mean clock
-# arrival over the slices' registers as well, read the cache write-data inputs 5.9 ps short where the top
-# read them as met with a 5 ps aim.
+# Setup aims 12 ps above the budgets. The flat run read the cache write-data inputs 5.9 ps short where the top
+# read them as met with a 5 ps aim against its own reference alone.
+# With the budgets moved, the routed repair's first round repaired limits and hold but made no setup pass, and
+# left the cache inputs 100 ps short, so a sizing pass on the extracted wires comes first.
+repair_timing -setup -setup_margin [env_or ECO_SETUP_MARGIN 12]
 routed_eco -setup_margin [env_or ECO_SETUP_MARGIN 12] -hold_margin [env_or ECO_HOLD_MARGIN 5] \
   -extract $extract_args -route [list -bottom_routing_layer M2 -top_routing_layer M7]
 save_stage eco_all

@@ -16,6 +16,14 @@ set ::clock_tree_built 1
 read_sdc_strict [env_or SHIFT_SDC_FILE constraints/raim_top.shift.sdc]
 set_layout_rules M7
 
+# Time the port budgets against the flat run's reference as well (flow/top/flat_reference.tcl)
+# The clock arrivals are read on extracted wires.
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extract_args
+source $flow_dir/top/flat_reference.tcl
+set slice_means [read_slice_clock_means [glob $build_dir/clock_means_*.txt]]
+flat_reference_budgets scan_clk shift $slice_means FF FF FF FF
+
 # Return the registers that a clock pin reaches through buffers
 proc clock_registers {pin} {
   set block [ord::get_db_block]
@@ -53,7 +61,6 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_registers -to 
 
 # Pad the paths that miss, reroute them and extract again
 # Shift setup has over 10 ns of room, and the functional timing of the result is read again by the final stage.
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 routed_eco -skip_limits -hold_margin [env_or ECO_HOLD_MARGIN 5] \
   -extract $extract_args -route [list -bottom_routing_layer M2 -top_routing_layer M7]
 save_stage eco
