@@ -24,6 +24,7 @@ extract_parasitics -for_timing {*}$extract_args
 source $flow_dir/top/flat_reference.tcl
 set slice_means [read_slice_clock_means [glob $build_dir/clock_means_*.txt]]
 flat_reference_budgets core_clk func $slice_means SS SS FF FF
+hold_reset_release
 # The shift mode's budgets get no reference register in this session, since its scenes are made after its
 # constraints are read, so the shift ECO (flow/top/eco_shift.tcl) moves them, at FF alone.
 

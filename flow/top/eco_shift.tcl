@@ -23,6 +23,7 @@ extract_parasitics -for_timing {*}$extract_args
 source $flow_dir/top/flat_reference.tcl
 set slice_means [read_slice_clock_means [glob $build_dir/clock_means_*.txt]]
 flat_reference_budgets scan_clk shift $slice_means FF FF FF FF
+hold_reset_release
 
 # Return the registers that a clock pin reaches through buffers
 proc clock_registers {pin} {

@@ -125,3 +125,43 @@ proc flat_reference_budgets {clock mode means setup_scene setup_corner hold_scen
   puts "flat reference: $changed port delays of $clock in $mode moved"
   return $offsets
 }
+
+# Hold the core reset release into each slice as routed
+# The slice's view checks recovery at its core_rst_n pin net of its inner transmit clock insertion and at the
+# pin's slew alone, so the top reads the 500 ps bound into the transmit domain looser than the flat run does,
+# by over 100 ps. The ECO padded these paths for removal until the flat run missed by 55.4 ps, while the
+# route stage's pads met both the flat bound and shift removal. Their nets and cells, back from each pin
+# through buffers and inverters, are left untouched here.
+proc hold_reset_release {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "raim_slice"} {
+      continue
+    }
+    set net [[$inst findITerm core_rst_n] getNet]
+    while {$net ne "NULL"} {
+      lappend nets [$net getName]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend insts [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {[llength $nets] == 0} {
+    fail "reset release: no net found into the slices' core_rst_n pins"
+  }
+  set_dont_touch [get_nets $nets]
+  if {[llength $insts] > 0} {
+    set_dont_touch [get_cells $insts]
+  }
+  puts "reset release: [llength $nets] nets and [llength $insts] buffers and inverters into 8 slices held"
+}
