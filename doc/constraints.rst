@@ -186,3 +186,15 @@ This is the reference that the chip sees, because the chip balances its clock to
 insertion as a whole, as the top's timing view gives it. The top's own sign-off sees only the top's registers,
 since each slice is a timing view there. The two references differ by the skew that the top's tree leaves
 between the slices' registers and its own, which ``make check-clocks`` reports.
+
+The top's ECO therefore times every port budget on ``core_clk`` and ``scan_clk`` against both references,
+each check against the harder one (input setup and output hold against the later, input hold and output setup
+against the earlier). The offset between them is measured in the ECO session on extracted wires, from each
+slice's register count and mean arrival, which ``flow/top/slice_clock_means.tcl`` reads on the slice's final
+layout. On the layout of ``0d21fa8`` it is 20.2 ps at SS and 13.1 ps at FF on ``core_clk``, and 34.2 ps at FF
+on ``scan_clk`` in shift mode. These moved budgets belong to the ECO sessions alone.
+
+The 500 ps bound of the core reset into each slice's transmit domain is also looser at the top than flat, by
+164.8 ps on one path of a trial layout, since the slice's view checks recovery at its ``core_rst_n`` pin net
+of the slice's inner transmit clock insertion and at the pin's slew. The ECO therefore leaves the nets and
+cells of that reset release as the route stage placed them, and the flat run is the check of this bound.
