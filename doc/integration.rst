@@ -9,9 +9,12 @@ get with the block and what it expects of the chip around it. The ports and
 their protocol are given in *Scampi-RAIM interface*, the sizes and places in
 *Floorplan*, and the constraints in *Timing constraints*.
 
-Figures that depend on the layout come from the layouts of commit ``24a136d``
+Figures that depend on the layout come from the layouts of commit ``0d21fa8``
 (the slice's is unchanged since ``f44ee8e``) and from ``make views`` and
-``make check-views`` on them. The block is
+``make check-views`` on them. The top's layout of ``0d21fa8`` misses sign-off
+by 0.5 ps of setup on one path. The last layouts that pass sign-off at both
+levels are those of release 1.2 (see *Release notes*), whose views differ
+from these only in the top's ECO. The block is
 590.112 x 196.56 um (the SIZE line of ``raim_top.lef``).
 
 Views
@@ -460,7 +463,7 @@ The block's own static drop is held to 3% a rail from those feed points, 1%
 inside a slice and 2% in the top, with the feed points at the nominal
 supply. Whatever your grid drops up to the feed points adds to that, so the
 chip's share is its own static budget less 3% of the supply. Sign-off reads
-0.88% on VDD and 0.53% on VSS at the top (run of ``db1c694``) and 0.31% in
+0.88% on VDD and 0.53% on VSS at the top (run of ``0d21fa8``) and 0.31% in
 the slice (run of ``c851c37``), with the activity of ``test=workload``. The
 top's figures are estimates, since each macro is taken at the 3 mW that the
 specification's limits give it. The total power of the block comes from the top-level
@@ -532,11 +535,11 @@ What was not run
 
 * The views' own SDC give each budget's reference as a number rather than
   a pin, so they carry no common-path credit. Timed alone on the top's
-  netlist, SPEF and SDC with the slice views, shift hold reads -4.5 ps at TT
-  and -12.7 ps at FF (estimates, through the macros' typical view), where
-  the layout's own timing with propagated clocks reads +7.2 ps at FF and the
-  flat run +5.5 ps. Functional mode reads 0.0 ps of setup at SS and +5.7 ps
-  of hold at FF, as the layout does.
+  netlist, SPEF and SDC with the slice views, functional setup reads
+  -20.1 ps at SS on ``scan_out[26]`` (an estimate, through the macros'
+  typical view), whose output budget then counts from the reference's early
+  arrival with no common-path credit, where sign-off's timing of the layout
+  meets it. Shift hold reads +6.6 ps at FF and functional hold +7.1 ps.
 * Flat timing from the views (each level's netlist and SPEF) is a project
   check (``make check-flat-timing``) and reads the build folders, not the
   views.

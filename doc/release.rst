@@ -1,6 +1,15 @@
 Release notes
 =============
 
+After release 1.2
+-----------------
+
+The commits after release 1.2 build a new top layout (``0d21fa8``), whose ECO times every port budget against
+both the top's and the flat run's reference and leaves the reset release into the slices as routed. Its flat
+timing passes in both modes at SS and FF, and its whole sign-off run passes 28 checks and fails ``slack`` by
+0.5 ps of setup on one endpoint (*Top sign-off of the flat-timing layout*). ``make views`` and
+``make check-views`` were run on it. It is not a release.
+
 Release 1.2
 -----------
 

@@ -12,26 +12,27 @@ is 590.112 x 196.560 um (3.00:1).
 
 <img src="doc/images/raim_top_floorplan.png" width="600" alt="raim_top: eight slices along the bottom edge, split by the keep-out at the centre, and the band above them with a macro pair over each slice and the top's placed cells">
 
-Both levels pass sign-off on their final layouts, but the design as a whole is
-not signed off. The top's whole run (`signoff run signoff/raim_top.toml
---record` on `a184e71`, record in
-[runs/2026-12-21-top-signoff-pass.rst](runs/2026-12-21-top-signoff-pass.rst))
-gives SIGNOFF PASS with 29 checks, and the slice's whole run on `a8745c0`
-gives SIGNOFF PASS with 27. The two runs were made one after the other on
-layouts built by the make targets, not in one `make signoff` from a clean
-checkout. Two own checks fail. Flat timing misses by 6.0 ps on the cache
-write-data inputs and by 1.5 ps on two scan outputs, on the port budgets'
-reference (`flat-timing`, two attempts made), and the command framing's unit
-test shows reads timing out during a long channel retraining
-(`framing-retrain-timeout`). The RTL was frozen at `cad7363`; each later RTL
-change names its report, review or failing test in its commit. Releases 1.0
-to 1.2 are described in [doc/release.rst](doc/release.rst).
+The design is not signed off. The top's layout of `0d21fa8` passes the
+flat timing of both levels and every other own check but the command
+framing's unit test, and its whole sign-off run (`signoff run
+signoff/raim_top.toml --record`, record in
+[runs/2026-12-21-top-signoff-flat.rst](runs/2026-12-21-top-signoff-flat.rst))
+passes every check but `slack`, which misses setup by 0.5 ps on one of
+25,296 endpoints (`raim_top:slack:setup/func/SS`). The slice passes sign-off
+(SIGNOFF PASS on `a8745c0`). The last layouts that pass sign-off at both
+levels are those of release 1.2 (`f0ae3c7`, top SIGNOFF PASS with 29
+checks on `a184e71`), whose flat timing misses by 6.0 ps on port budgets.
+The command framing's unit test shows reads timing out during a long
+channel retraining (`framing-retrain-timeout`). The RTL was frozen at
+`cad7363`; each later RTL change names its report, review or failing test
+in its commit. Releases 1.0 to 1.2 are described in
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
 Layout figures of the top come from the stage scripts and RTL of commit
-`24a136d` (`make gds-top`, 8 threads), those of the slice from `f44ee8e`,
-whose slice is unchanged since. Both are unchanged up to `a184e71`. Sign-off figures come from the runs named in
+`0d21fa8` (`make gds-top`, 8 threads), those of the slice from `f44ee8e`,
+whose slice is unchanged since. Sign-off figures come from the runs named in
 the last column, own checks from `make check-physical`, `check-scan-*` and
 `check-reset-x*` on those layouts. Timing is at SS for setup and FF for hold,
 with extracted wires, propagated clocks, 5% derates and the specification's
@@ -41,33 +42,38 @@ touch them are estimates. The run records are in [runs/](runs/index.rst).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `a8745c0` |
-| Top setup and hold, both modes | no negative slack | every setup and hold item of func and shift at SS, TT and FF passes: setup 0.0 ps, hold +7.0 ps | sign-off of `raim_top`, `a184e71` |
-| Flat timing of top and slices | no negative slack | **missed**: func setup -6.0 ps at SS on 170 ends, hold +0.8 ps at FF; shift hold +23.4 ps at SS, -1.5 ps at FF on 2 ends (two attempts made) | `make check-flat-timing` |
-| Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +22.1 ps (SS), hold +33.6 ps (FF); mark to the slices: setup +161.8 ps, hold +49.9 ps | same |
-| Core insertion and skew, all partitions | 595 ps, 100 ps | 373.9 to 459.5 ps, 85.6 ps | `make check-clocks` |
+| Top setup and hold, both modes | no negative slack | **missed** by 0.5 ps of setup at SS on 1 of 25,296 endpoints; hold +7.0 ps, every other item passes (release 1.2 layout: setup 0.0 ps, hold +7.0 ps) | sign-off of `raim_top`, `0d21fa8` (`a184e71`) |
+| Flat timing of top and slices | no negative slack | func setup 0.0 ps at SS, hold +1.2 ps at FF; shift hold +23.5 ps at SS, +5.5 ps at FF (release 1.2 layout: -6.0 ps and -1.5 ps) | `make check-flat-timing` |
+| Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +12.2 ps (SS), hold +34.2 ps (FF); mark to the slices: setup +15.3 ps, hold +51.9 ps | same |
+| Core insertion and skew, all partitions | 595 ps, 100 ps | 374.3 to 459.8 ps, 85.5 ps | `make check-clocks` |
 | Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 192.1 ps with 27.0 ps of skew, transmit at most 161.7 ps with 19.4 ps | same |
 | Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 94.5 ps skew and 213.1 ps delay | `make check-gray` |
-| SLVT share | at most 32% | slice 0.7%, top 3.6%, whole 1.4% | `make check-slvt` |
+| SLVT share | at most 32% | slice 0.7%, top 5.0%, whole 1.8% | `make check-slvt` |
 | Slice utilization, routed | 58% (57 to 59%) | 58.5% | `make check-utilization` |
 | Die aspect | about 3:1 (2.8 to 3.2) | 3.00:1 | same |
 | Die area | slice at most 8,500 um², top at most 118,000 um² | slice 8,310 um², top 115,992 um² | sign-off goals |
 | Channels between slices | at most 10 um | 6.048 um | `make check-utilization` |
 | Static IR drop | 1% in a slice, 2% at the top | slice 0.31%; top 0.88% on VDD, 0.53% on VSS (estimates, 3 mW a macro) | sign-off ir |
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18 (`a8745c0`), top 26 and 18 (`a184e71`) | sign-off mutants |
-| Coverage | 90% of lines and branches | slice 100% and 100% (`a8745c0`), top 99.32% and 99.23% (`a184e71`) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18 (`a8745c0`), top 26 and 18 (`0d21fa8`) | sign-off mutants |
+| Coverage | 90% of lines and branches | slice 100% and 100% (`a8745c0`), top 99.32% and 99.23% (`0d21fa8`) | sign-off coverage |
 | DRC and LVS | clean | slice and top pass drc and lvs | sign-off drc, lvs |
 | Slew of the test control nets | sign-off's limit (320 ps) | every load within its limit, 8 repaired | `make gds-top` (test control stage), sign-off electrical |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
 | No unknown control output after reset | none | none, RTL and netlists of both levels | `make check-reset-x` |
-| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,790 synthesized; 75,867 top cells routed | `make synth-slice synth-top` |
+| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,790 synthesized; 80,490 top cells routed | `make synth-slice synth-top` |
 
 ## What is closed and what is open
 
 Closed:
 
-* Sign-off of each level on its final layout: SIGNOFF PASS for the slice
-  (`a8745c0`, 27 checks) and for the top (`a184e71`, 29 checks).
+* Sign-off of the slice (SIGNOFF PASS on `a8745c0`, 27 checks), and of the
+  top on the layout of release 1.2 (SIGNOFF PASS on `a184e71`, 29 checks).
+* Flat timing of both levels in both modes at SS and FF, on the top layout
+  of `0d21fa8`, after three attempts: the ECO times every port budget
+  against both the top's and the flat run's reference, and leaves the reset
+  release into the slices as routed
+  ([runs/2026-12-21-flat-reference-eco.rst](runs/2026-12-21-flat-reference-eco.rst)).
 * The outline of 3:1: slices of 63.072 x 131.76 um sized for 58% once
   routed (58.5%), a die of 590.112 x 196.56 um, each held by
   `make check-utilization`, which fails on a die of 2.50:1 and on a slice
@@ -91,8 +97,8 @@ Closed:
 * The bench's `test=ahb` ends with a reset in test mode, in which every lane
   must send an ALIGN frame on `scan_clk`
   (`tests/cases/slice_scan_clock_stuck.patch` fails it).
-* The own checks other than flat timing and the command framing's unit test
-  pass on the final layouts, and each is seen to fail on its bad input. The Gray bus report finds all 160 buses
+* The own checks other than the command framing's unit test pass on the
+  final layouts, and each is seen to fail on its bad input. The Gray bus report finds all 160 buses
   within bounds, and the supply-pin netlists of both levels match their
   layouts (`make check-views`).
 * The bench times every cache read against the read pipeline, and the
@@ -110,18 +116,14 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-* Flat timing misses by 6.0 ps at SS on 170 cache write-data inputs and by
-  1.5 ps of shift hold at FF on two scan outputs (`flat-timing`). The flat run
-  references the port budgets to the mean clock arrival over the slices'
-  registers as well, which lies later than the top's own reference. Two
-  attempts did not close it: a higher ECO aim, and an ECO that times each
-  budget against both references, which met both classes but opened the
-  reset release into the slices at -55.4 ps and was not taken
-  ([runs/2026-12-21-flat-reference-eco.rst](runs/2026-12-21-flat-reference-eco.rst)).
-  That run showed the top's reset bound into each slice to be about 160 ps
-  looser than flat (`reset-bound-view`).
-* The two sign-off runs were not made in one `make signoff` from a clean
-  checkout, and `signoff run --release` was not run.
+* The top's sign-off on `0d21fa8` misses setup by 0.5 ps on one path from
+  slice 0 into the training unit (`raim_top:slack:setup/func/SS`), which
+  the layout's own timing reads at +4.9 ps. A setup ECO that keeps margin
+  against sign-off's extraction, and a whole sign-off run, remain.
+* The top's reset bound into each slice reads looser through the slice's
+  view than flat (`reset-bound-view`); only the flat run times it.
+* No sign-off run was made in one `make signoff` from a clean checkout, and
+  `signoff run --release` was not run.
 * The crossing guard of the shift ECO rests on one path's ratio of SS to FF
   delay (`shift-crossing-guard`), and the top's lane and transmit clock muxes
   pass a scan clock that nothing uses (`top-entry-muxes`).
