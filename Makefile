@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all synth-slice synth-top equiv-slice floorplan-slice pdn-slice place-slice cts-slice route-slice gds-slice views-slice \
-        floorplan-top pdn-top place-top cts-top route-top eco-top test-nets-top gds-top signoff doc-images tool-versions clean-slice clean-top model \
+        floorplan-top pdn-top place-top cts-top route-top eco-top test-nets-top eco-setup-top gds-top signoff doc-images tool-versions clean-slice clean-top model \
         place-slice-ci check-ci-cases early-slice early-top check-floorplan synth-slice-depths
 
 all: place-slice
@@ -226,10 +226,26 @@ test-nets-top: eco-top
 	  || { tail -20 $(TOP_DIR)/eco_test_nets.log; false; })
 	@grep -E '^test control' $(TOP_DIR)/eco_test_nets.log
 
-gds-top: test-nets-top
-	$(call stage,$(TOP_DIR)/finish.stamp,flow/top/finish.tcl flow/finish/port_nets.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco_test.odb $(TOP_VIEWS) $(SLICE_DIR)/final.gds,\
+# Setup ECO on the routed top, then the shift hold session again on its result
+# The router's last setup round lies beside its other steps.
+PNR_CLOSING_SCRIPT = $(dir $(PNR_STEPS_SCRIPT))pnr_closing.tcl
+
+eco-setup-top: test-nets-top
+	$(call stage,$(TOP_DIR)/eco_setup.stamp,flow/top/eco_setup.tcl flow/top/eco_shift.tcl flow/top/flat_reference.tcl $(PNR_STEPS_SCRIPT) $(PNR_CLOSING_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco_test.odb $(TOP_VIEWS) $(foreach mode,func shift,$(TOP_DIR)/clock_means_$(mode)_SS.txt $(TOP_DIR)/clock_means_$(mode)_FF.txt),\
+	  $(TOP_DIR)/eco_setup.odb,\
+	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco_setup.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_setup.log; false; }; } && \
+	  { $(TOP_LATE_ENV) ECO_SHIFT_FROM=eco_setup_func ECO_SHIFT_TO=eco_setup $(PNR_RUN) flow/top/eco_shift.tcl \
+	    > $(TOP_DIR)/eco_setup_shift.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_setup_shift.log; false; }; })
+	@for report in setup hold; do cat $(TOP_DIR)/reports/eco_setup_$$report.txt; done
+	@cat $(TOP_DIR)/reports/eco_setup_shift_hold_FF.txt
+	@grep -E '^drc ' $(TOP_DIR)/eco_setup.log $(TOP_DIR)/eco_setup_shift.log
+
+gds-top: eco-setup-top
+	$(call stage,$(TOP_DIR)/finish.stamp,flow/top/finish.tcl flow/finish/port_nets.tcl flow/common/merge_gds.py $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco_setup.odb $(TOP_VIEWS) $(SLICE_DIR)/final.gds,\
 	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.gds,\
-	  { $(TOP_LATE_ENV) FINISH_FROM=eco_test $(PNR_RUN) flow/top/finish.tcl > $(TOP_DIR)/finish.log 2>&1 \
+	  { $(TOP_LATE_ENV) FINISH_FROM=eco_setup $(PNR_RUN) flow/top/finish.tcl > $(TOP_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/finish.log; false; }; } && \
 	  { EXTRA_GDS=$(SLICE_DIR)/final.gds EXTRA_LEFS="$(SLICE_VIEW_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
 	    ALLOW_EMPTY='fakeregfile_128x64' $(GDS_MERGE) $(TOP_DIR)/final.def $(TOP_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1 \

@@ -7,11 +7,14 @@ source $::env(PNR_STEPS)
 
 # Read the shift mode at FF alone, as sign-off times it
 # With both modes and corners loaded the first ECO read shift hold at FF as met, while this scene alone missed
-# by up to 9.9 ps on 155 inputs of the slices.
+# by up to 9.9 ps on 155 inputs of the slices. The setup ECO (flow/top/eco_setup.tcl) runs this session again
+# on its own result.
+set from_stage [env_or ECO_SHIFT_FROM eco_all]
+set to_stage [env_or ECO_SHIFT_TO eco]
 set slice_dir [env_or SLICE_DIR build/raim_slice]
 use_slice_views $slice_dir
 read_kit_corners FF shift
-read_db $build_dir/eco_all.odb
+read_db $build_dir/$from_stage.odb
 set ::clock_tree_built 1
 read_sdc_strict [env_or SHIFT_SDC_FILE constraints/raim_top.shift.sdc]
 set_layout_rules M7
@@ -64,10 +67,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_registers -to 
 # Shift setup has over 10 ns of room, and the functional timing of the result is read again by the final stage.
 routed_eco -skip_limits -hold_margin [env_or ECO_HOLD_MARGIN 5] \
   -extract $extract_args -route [list -bottom_routing_layer M2 -top_routing_layer M7]
-save_stage eco
+save_stage $to_stage
 
 # Count what the router left
-set drc_count [count_drc $report_dir/eco_drc.rpt]
+set drc_count [count_drc $report_dir/${to_stage}_drc.rpt]
 puts "drc violations after the timing ECO: $drc_count"
 extract_parasitics -for_timing {*}$extract_args
-report_clock_slacks $report_dir/eco_shift_hold_FF.txt min
+report_clock_slacks $report_dir/${to_stage}_shift_hold_FF.txt min

@@ -1,0 +1,85 @@
+# Top setup ECO on the routed layout
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/checks.tcl
+source $::env(PNR_STEPS)
+source [file join [file dirname $::env(PNR_STEPS)] pnr_closing.tcl]
+
+# Read the functional mode at SS and FF with the slice views of each corner
+set slice_dir [env_or SLICE_DIR build/raim_slice]
+use_slice_views $slice_dir
+read_kit_corners {SS FF}
+read_db $build_dir/eco_test.odb
+set ::clock_tree_built 1
+read_sdc_strict [env_or SDC_FILE constraints/raim_top.func.sdc]
+set_layout_rules M7
+
+# Time the port budgets against both references and hold the reset release as routed
+# The same settings as in the first ECO (flow/top/eco.tcl), so that this round keeps the flat run met.
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extract_args
+source $flow_dir/top/flat_reference.tcl
+set slice_means [read_slice_clock_means [glob $build_dir/clock_means_*.txt]]
+flat_reference_budgets core_clk func $slice_means SS SS FF FF
+hold_reset_release
+
+# Leave the lockup latches out of this repair
+# In functional mode a lockup latch feeds, through buffers, only the scan input of the flop or slice after it,
+# which scan_en deselects, and it borrows time, so it reads a slack of exactly 0 whatever its wires. That pinned
+# the worst slack by which the router judges a round, and every round that gained on the other paths was undone.
+# The loop stops the run if a latch drives anything but scan inputs. Shift mode times these latches, and
+# sign-off times them in both modes.
+set lockups {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set queue [list [[$inst findITerm Q] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      fail "lockup latch [$inst getName] drives a port or nothing"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      } elseif {$pin ne "SI" && ![string match scan_in* $pin]} {
+        fail "lockup latch [$inst getName] drives [$load getName]/$pin"
+      }
+    }
+  }
+  lappend lockups [$inst getName]
+}
+puts "lockup latches left out of the setup repair: [llength $lockups]"
+set_false_path -to [get_cells $lockups]
+
+# List the registers under the aim, before and after
+# Sign-off's own extraction read the worst of these paths 5.4 ps slower than the finish stage did.
+set setup_aim [env_or ECO_SETUP_MARGIN 12]
+report_late_registers $setup_aim $report_dir/eco_setup_late_before.tsv
+report_clock_slacks $report_dir/eco_setup_before.txt max SS
+
+# Repair the paths under the aim, reroute the changed nets and extract again
+unset_dont_use [get_lib_cells *_SL]
+routed_setup_eco $setup_aim [env_or ECO_HOLD_MARGIN 5] $extract_args \
+  [list -bottom_routing_layer M2 -top_routing_layer M7]
+save_stage eco_setup_func
+
+# Count what the router left
+set drc_count [count_drc $report_dir/eco_setup_func_drc.rpt]
+puts "drc violations after the setup ECO: $drc_count"
+
+# Report extracted timing
+extract_parasitics -for_timing {*}$extract_args
+report_late_registers $setup_aim $report_dir/eco_setup_late_after.tsv
+report_clock_slacks $report_dir/eco_setup_setup.txt max SS
+report_clock_slacks $report_dir/eco_setup_hold.txt min FF
+report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > $report_dir/eco_setup_paths.txt
+report_cell_mix $report_dir/eco_setup_cells.txt
