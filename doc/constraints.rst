@@ -198,3 +198,12 @@ The 500 ps bound of the core reset into each slice's transmit domain is also loo
 164.8 ps on one path of a trial layout, since the slice's view checks recovery at its ``core_rst_n`` pin net
 of the slice's inner transmit clock insertion and at the pin's slew. The ECO therefore leaves the nets and
 cells of that reset release as the route stage placed them, and the flat run is the check of this bound.
+
+After the test control nets are repaired, a last setup ECO (``make eco-setup-top``) repairs the functional
+mode at SS and FF once more, with the same budgets and the same reset hold, and aims for 12 ps of setup slack,
+because sign-off's own extraction read the long wires from the far slices into the training unit about 5 ps
+slower than the layout's. Its repair leaves the top's 36 lockup latches out. In functional mode a lockup
+latch drives only the scan input of the flop or slice after it, which ``scan_en`` deselects, and it borrows
+time, so its slack reads exactly 0 whatever its wires. The script checks that each latch drives nothing else.
+Shift mode and sign-off time these latches as the constraints give them. The shift hold session then runs
+again on the result.
