@@ -24,6 +24,28 @@ set slice_means [read_slice_clock_means [glob $build_dir/clock_means_*.txt]]
 flat_reference_budgets core_clk func $slice_means SS SS FF FF
 hold_reset_release
 
+# Hold the scan clock tree as routed
+# In functional mode scan_clk is no clock, so a first run of this repair took its tree for plain wires. It
+# downsized a trunk buffer and added limit buffers there, which put 144 ps onto every shift-mode arrival.
+set tree_nets {}
+set tree_cells {}
+set queue [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend tree_cells [$inst getName]
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set_dont_touch [get_nets $tree_nets]
+set_dont_touch [get_cells $tree_cells]
+puts "scan clock tree: [llength $tree_nets] nets and [llength $tree_cells] buffers held"
+
 # Leave the lockup latches out of this repair
 # In functional mode a lockup latch feeds, through buffers, only the scan input of the flop or slice after it,
 # which scan_en deselects, and it borrows time, so it reads a slack of exactly 0 whatever its wires. That pinned
