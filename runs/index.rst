@@ -57,6 +57,8 @@ raim_top, ECO aim 12 ps           b51d84a  final     0.0       0            +6.7
 raim_top, test control nets       24a136d  final     0.0       0            +6.7        335       0           10,278      2026-12-21-slice-scan-clock-gate.rst
 raim_top, flat reference ECO      8835b63  final     0.0       0            +7.1        335       0           10,583      2026-12-21-flat-reference-eco.rst
 raim_top, reset release held      f48a579  final     0.0       0            +7.1        335       0           10,587      2026-12-21-flat-reference-eco.rst
+raim_top, setup ECO               aa11826  final     0.0       0            +7.1        335       0           10,645      2026-12-21-top-setup-eco.rst
+raim_top, scan clock tree held    709d779  final     0.0       0            +7.1        335       0           10,643      2026-12-21-top-setup-eco.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_routed.png
