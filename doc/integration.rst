@@ -9,12 +9,10 @@ get with the block and what it expects of the chip around it. The ports and
 their protocol are given in *Scampi-RAIM interface*, the sizes and places in
 *Floorplan*, and the constraints in *Timing constraints*.
 
-Figures that depend on the layout come from the layouts of commit ``0d21fa8``
+Figures that depend on the layout come from the layouts of commit ``709d779``
 (the slice's is unchanged since ``f44ee8e``) and from ``make views`` and
-``make check-views`` on them. The top's layout of ``0d21fa8`` misses sign-off
-by 0.5 ps of setup on one path. The last layouts that pass sign-off at both
-levels are those of release 1.2 (see *Release notes*), whose views differ
-from these only in the top's ECO. The block is
+``make check-views`` on them. Both levels pass sign-off on these layouts
+(see *Release notes*). The block is
 590.112 x 196.56 um (the SIZE line of ``raim_top.lef``).
 
 Views
@@ -263,20 +261,20 @@ registers of that clock.
      - Insertion at SS, min to max (ps)
      - At FF (ps)
    * - ``core_clk``
-     - 370.7 to 454.6
-     - 235.2 to 294.9
+     - 371.2 to 455.0
+     - 235.4 to 295.3
    * - ``rx_clk[i]``
      - 153.9 to 187.5
      - 95.3 to 119.2
    * - ``tx_clk[s]``
-     - 137.6 to 156.7
+     - 137.5 to 156.7
      - 85.6 to 98.1
    * - ``fabric_clk``
-     - 154.0 to 175.9
-     - 97.5 to 113.7
+     - 154.3 to 176.7
+     - 97.8 to 114.3
    * - ``scan_clk`` (shift)
-     - 847.6 to 971.6
-     - 513.4 to 621.9
+     - 848.1 to 973.0
+     - 513.7 to 622.5
 
 The core clock's insertion is held to 595 ps and its skew across all
 registers of both levels to 100 ps, and each lane and transmit tree to
@@ -536,10 +534,10 @@ What was not run
 * The views' own SDC give each budget's reference as a number rather than
   a pin, so they carry no common-path credit. Timed alone on the top's
   netlist, SPEF and SDC with the slice views, functional setup reads
-  -20.1 ps at SS on ``scan_out[26]`` (an estimate, through the macros'
+  -19.1 ps at SS on ``scan_out[26]`` (an estimate, through the macros'
   typical view), whose output budget then counts from the reference's early
   arrival with no common-path credit, where sign-off's timing of the layout
-  meets it. Shift hold reads +6.6 ps at FF and functional hold +7.1 ps.
+  meets it. Shift hold reads +6.7 ps at FF and functional hold +7.1 ps.
 * Flat timing from the views (each level's netlist and SPEF) is a project
   check (``make check-flat-timing``) and reads the build folders, not the
   views.

@@ -1,14 +1,41 @@
 Release notes
 =============
 
-After release 1.2
------------------
+Release 1.3
+-----------
 
-The commits after release 1.2 build a new top layout (``0d21fa8``), whose ECO times every port budget against
-both the top's and the flat run's reference and leaves the reset release into the slices as routed. Its flat
-timing passes in both modes at SS and FF, and its whole sign-off run passes 28 checks and fails ``slack`` by
-0.5 ps of setup on one endpoint (*Top sign-off of the flat-timing layout*). ``make views`` and
-``make check-views`` were run on it. It is not a release.
+Release 1.3 is the commit that first holds this section. Its top layout comes from the stage scripts and RTL of
+``709d779`` (``make gds-top`` on 8 threads), its slice layout from ``f44ee8e``, whose slice is unchanged since,
+and its hand-off views from ``make views`` on those layouts (``make check-views`` passes). The build folder
+started empty, and every stage ran from the committed files.
+
+Against release 1.2 the top's ECO times every port budget against both the top's and the flat run's
+reference and leaves the reset release into the slices as routed (``0d21fa8``), and a last setup ECO on the
+routed top, with the lockup latches out of the router's view and the scan clock tree held, keeps 12 ps of
+setup in the layout's own timing (run records *ECO against the flat run's port reference* and *Setup ECO on
+the routed top*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``raim_slice``
+     - ``signoff run signoff/raim_slice.toml -j 4 --record`` on ``10cd9cb`` (slice files as in ``709d779``)
+     - SIGNOFF PASS, 27 checks
+   * - ``raim_top``
+     - ``signoff run signoff/raim_top.toml -j 8 --record`` on ``709d779``
+     - SIGNOFF PASS, 29 checks
+
+Both levels pass sign-off, in two runs made one after the other rather than in one ``make signoff`` from a
+clean checkout. Every own check passes on the release layouts, flat timing of both levels in both modes at SS
+and FF included, except ``make check-unit-cmd-framing``, which returns a read with ``cache_rd_error`` during a
+400-cycle channel retraining (``framing-retrain-timeout``). Release 1.3 is therefore not signed off, and
+``signoff run --release`` was not run. Every row of ``signoff/pending`` stays open with its figure and cause.
+
+The commits between releases 1.2 and 1.3 built the layout of ``0d21fa8``, whose whole sign-off failed
+``slack`` by 0.5 ps of setup on one endpoint (*Top sign-off of the flat-timing layout*).
 
 Release 1.2
 -----------

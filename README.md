@@ -12,26 +12,23 @@ is 590.112 x 196.560 um (3.00:1).
 
 <img src="doc/images/raim_top_floorplan.png" width="600" alt="raim_top: eight slices along the bottom edge, split by the keep-out at the centre, and the band above them with a macro pair over each slice and the top's placed cells">
 
-The design is not signed off. The top's layout of `0d21fa8` passes the
-flat timing of both levels and every other own check but the command
-framing's unit test, and its whole sign-off run (`signoff run
-signoff/raim_top.toml --record`, record in
-[runs/2026-12-21-top-signoff-flat.rst](runs/2026-12-21-top-signoff-flat.rst))
-passes every check but `slack`, which misses setup by 0.5 ps on one of
-25,296 endpoints (`raim_top:slack:setup/func/SS`). The slice passes sign-off
-(SIGNOFF PASS on `a8745c0`). The last layouts that pass sign-off at both
-levels are those of release 1.2 (`f0ae3c7`, top SIGNOFF PASS with 29
-checks on `a184e71`), whose flat timing misses by 6.0 ps on port budgets.
-The command framing's unit test shows reads timing out during a long
-channel retraining (`framing-retrain-timeout`). The RTL was frozen at
+Both levels pass sign-off on the layouts of `709d779`: the slice with
+SIGNOFF PASS in 27 checks and the top with SIGNOFF PASS in 29 checks
+(`signoff run signoff/<level>.toml --record`, records in
+[runs/2026-12-21-top-setup-eco.rst](runs/2026-12-21-top-setup-eco.rst)),
+from a build folder that started empty. The own checks pass on these
+layouts, flat timing of both levels included, except the command framing's
+unit test, which shows reads timing out during a long channel retraining
+(`framing-retrain-timeout`). The design is therefore not released as signed
+off, and `signoff/pending` lists what stays open. The RTL was frozen at
 `cad7363`; each later RTL change names its report, review or failing test
-in its commit. Releases 1.0 to 1.2 are described in
+in its commit. Releases 1.0 to 1.3 are described in
 [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
 Layout figures of the top come from the stage scripts and RTL of commit
-`0d21fa8` (`make gds-top`, 8 threads), those of the slice from `f44ee8e`,
+`709d779` (`make gds-top`, 8 threads), those of the slice from `f44ee8e`,
 whose slice is unchanged since. Sign-off figures come from the runs named in
 the last column, own checks from `make check-physical`, `check-scan-*` and
 `check-reset-x*` on those layouts. Timing is at SS for setup and FF for hold,
@@ -41,10 +38,10 @@ touch them are estimates. The run records are in [runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `a8745c0` |
-| Top setup and hold, both modes | no negative slack | **missed** by 0.5 ps of setup at SS on 1 of 25,296 endpoints; hold +7.0 ps, every other item passes (release 1.2 layout: setup 0.0 ps, hold +7.0 ps) | sign-off of `raim_top`, `0d21fa8` (`a184e71`) |
-| Flat timing of top and slices | no negative slack | func setup 0.0 ps at SS, hold +1.2 ps at FF; shift hold +23.5 ps at SS, +5.5 ps at FF (release 1.2 layout: -6.0 ps and -1.5 ps) | `make check-flat-timing` |
-| Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +12.2 ps (SS), hold +34.2 ps (FF); mark to the slices: setup +15.3 ps, hold +51.9 ps | same |
+| Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `10cd9cb` (slice as in `709d779`) |
+| Top setup and hold, both modes | no negative slack | setup 0.0 ps on lockup latches that borrow, +7.8 ps on every other end; hold +7.0 ps | sign-off of `raim_top`, `709d779` |
+| Flat timing of top and slices | no negative slack | func setup 0.0 ps at SS (lockup latches), hold +4.7 ps at FF; shift hold +23.5 ps at SS, +5.5 ps at FF | `make check-flat-timing` |
+| Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +14.6 ps (SS), hold +37.8 ps (FF); mark to the slices: setup +16.1 ps, hold +52.4 ps | same |
 | Core insertion and skew, all partitions | 595 ps, 100 ps | 374.3 to 459.8 ps, 85.5 ps | `make check-clocks` |
 | Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 192.1 ps with 27.0 ps of skew, transmit at most 161.7 ps with 19.4 ps | same |
 | Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 94.5 ps skew and 213.1 ps delay | `make check-gray` |
@@ -55,22 +52,25 @@ touch them are estimates. The run records are in [runs/](runs/index.rst).
 | Channels between slices | at most 10 um | 6.048 um | `make check-utilization` |
 | Static IR drop | 1% in a slice, 2% at the top | slice 0.31%; top 0.88% on VDD, 0.53% on VSS (estimates, 3 mW a macro) | sign-off ir |
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18 (`a8745c0`), top 26 and 18 (`0d21fa8`) | sign-off mutants |
-| Coverage | 90% of lines and branches | slice 100% and 100% (`a8745c0`), top 99.32% and 99.23% (`0d21fa8`) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18, top 26 and 18 | sign-off mutants |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.32% and 99.23% | sign-off coverage |
 | DRC and LVS | clean | slice and top pass drc and lvs | sign-off drc, lvs |
 | Slew of the test control nets | sign-off's limit (320 ps) | every load within its limit, 8 repaired | `make gds-top` (test control stage), sign-off electrical |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
 | No unknown control output after reset | none | none, RTL and netlists of both levels | `make check-reset-x` |
-| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,790 synthesized; 80,490 top cells routed | `make synth-slice synth-top` |
+| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,790 synthesized; 81,272 top cells routed | `make synth-slice synth-top` |
 
 ## What is closed and what is open
 
 Closed:
 
-* Sign-off of the slice (SIGNOFF PASS on `a8745c0`, 27 checks), and of the
-  top on the layout of release 1.2 (SIGNOFF PASS on `a184e71`, 29 checks).
-* Flat timing of both levels in both modes at SS and FF, on the top layout
-  of `0d21fa8`, after three attempts: the ECO times every port budget
+* Sign-off of both levels on the layouts of `709d779` (release 1.3): the
+  slice with SIGNOFF PASS in 27 checks and the top with SIGNOFF PASS in 29
+  checks, after a setup ECO on the routed top that leaves the lockup
+  latches out of the router's view and holds the scan clock tree
+  ([runs/2026-12-21-top-setup-eco.rst](runs/2026-12-21-top-setup-eco.rst)).
+* Flat timing of both levels in both modes at SS and FF, on the top layouts
+  of `0d21fa8` and `709d779`, after three attempts: the ECO times every port budget
   against both the top's and the flat run's reference, and leaves the reset
   release into the slices as routed
   ([runs/2026-12-21-flat-reference-eco.rst](runs/2026-12-21-flat-reference-eco.rst)).
@@ -116,10 +116,6 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-* The top's sign-off on `0d21fa8` misses setup by 0.5 ps on one path from
-  slice 0 into the training unit (`raim_top:slack:setup/func/SS`), which
-  the layout's own timing reads at +4.9 ps. A setup ECO that keeps margin
-  against sign-off's extraction, and a whole sign-off run, remain.
 * The top's reset bound into each slice reads looser through the slice's
   view than flat (`reset-bound-view`); only the flat run times it.
 * No sign-off run was made in one `make signoff` from a clean checkout, and
@@ -138,7 +134,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 * Weaknesses found by probes and reviews: the read pipeline bound counts 13
   of its 24 cycles from the design, the dropped-answer case runs outside
   sign-off's bench, one mutant of the macro clock gates' test enable changes
-  no output, and the views' SDC carry no common-path credit.
+  no output, the views' SDC carry no common-path credit, and the setup ECO
+  does not guard the paths into and out of the lockup latches that it
+  leaves out of its repair (`eco-lockup-paths`).
 
 ## Using the repository
 
