@@ -118,8 +118,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 
 * The top's reset bound into each slice reads looser through the slice's
   view than flat (`reset-bound-view`); only the flat run times it.
-* No sign-off run was made in one `make signoff` from a clean checkout, and
-  `signoff run --release` was not run.
+* The two levels were signed off in two runs from an empty build folder,
+  not in one `make signoff` from a clean checkout, and `signoff run
+  --release` was not run, since rows stay open.
 * The crossing guard of the shift ECO rests on one path's ratio of SS to FF
   delay (`shift-crossing-guard`), and the top's lane and transmit clock muxes
   pass a scan clock that nothing uses (`top-entry-muxes`).
