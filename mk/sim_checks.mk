@@ -168,8 +168,10 @@ BENCH_TEST_read_pipeline_extra_cycle := workload
 BENCH_EXPECT_read_pipeline_extra_cycle := ^BENCH FAIL: read pipeline: line [0-9a-f]+ offered
 BENCH_TEST_slice_scan_clock_stuck := ahb
 BENCH_EXPECT_slice_scan_clock_stuck := ^BENCH FAIL: test mode: slices( [0-7])* 6( [0-7])* held their transmit lanes
-UNIT_CASES := framing_waiting_seq_reused
+UNIT_CASES := framing_waiting_seq_reused framing_read_sent_early framing_sent_kept_at_rewind
 UNIT_EXPECT_framing_waiting_seq_reused := ^cmd_framing_tb: FAIL at cycle [0-9]+: write command [0-9]+ sent while the read framed with that sequence number waits
+UNIT_EXPECT_framing_read_sent_early := ^cmd_framing_tb: FAIL at cycle [0-9]+: rd_waiting_sent for read [0-9]+, sequence number [0-9]+, before its command was sent
+UNIT_EXPECT_framing_sent_kept_at_rewind := ^cmd_framing_tb: FAIL at cycle [0-9]+: rd_waiting_sent for read [0-9]+, sequence number [0-9]+, whose COMMAND slot a transmit reset cut
 
 check-sim-cases: $(OTHER_VT_MODELS)
 	@for name in $(SCAN_CASES); do \
@@ -249,6 +251,8 @@ check-sim-cases: $(OTHER_VT_MODELS)
 	  dir=$(SIM_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir; \
 	  case $$name in \
 	    framing_waiting_seq_reused) expect='$(UNIT_EXPECT_framing_waiting_seq_reused)' ;; \
+	    framing_read_sent_early) expect='$(UNIT_EXPECT_framing_read_sent_early)' ;; \
+	    framing_sent_kept_at_rewind) expect='$(UNIT_EXPECT_framing_sent_kept_at_rewind)' ;; \
 	  esac; \
 	  cp -r rtl $$dir/rtl; \
 	  ( cd $$dir && patch -s -p1 < $(CURDIR)/$(SIM_TB_DIR)/$$name.patch ) \

@@ -49,6 +49,7 @@ module cmd_framing #(
   output logic [4:0]    rd_framed_seq,
   input  logic          rd_waiting,
   input  logic [4:0]    rd_waiting_seq,
+  output logic          rd_waiting_sent,
 
   // link training
   input  logic          train_align_all,
@@ -779,6 +780,31 @@ module cmd_framing #(
   end
 
   assign slot_issue = issue;
+
+  // Track the sequence number after the last command sent
+  // A resend after a transmit reset starts at release_seq, so the commands
+  // from there on count as unsent until they go out again.
+  logic [4:0] sent_seq;
+  logic [4:0] waiting_sent_ahead;
+  logic [4:0] waiting_framed_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_seq <= '0;
+    end else if (rewind) begin
+      sent_seq <= release_seq;
+    end else if (issue_command) begin
+      sent_seq <= group_end_seq;
+    end
+  end
+
+  // Tell the read return once the oldest unanswered read's command is out
+  // Its number lies behind next_seq by 1 to 32. At 32, next_seq equals it, and
+  // the 31 commands framed after it have released it.
+  assign waiting_sent_ahead = sent_seq - rd_waiting_seq;
+  assign waiting_framed_ahead = next_seq - rd_waiting_seq;
+  assign rd_waiting_sent = (waiting_framed_ahead == 5'd0)
+                           || ((waiting_sent_ahead != 5'd0) && (waiting_sent_ahead <= waiting_framed_ahead));
 
   // Write-buffer read-out for the next WRITE slot
   assign wb_fill_req = wb_fill != wb_built;

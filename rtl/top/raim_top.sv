@@ -181,6 +181,7 @@ module raim_top (
   logic          mark_error;
   logic [4:0]    mark_seq;
   logic          mark_seq_valid;
+  logic          mark_seq_sent;
 
   // Link training and framing
   logic [15:0]   slot_count;
@@ -766,6 +767,7 @@ module raim_top (
     .mark_error      (mark_error),
     .mark_seq        (mark_seq),
     .mark_seq_valid  (mark_seq_valid),
+    .mark_seq_sent   (mark_seq_sent),
     .slice_rd_valid  (slice_rd_valid),
     .slice_rd_data   (slice_rd_data),
     .slice_rd_error  (slice_rd_error),
@@ -851,6 +853,7 @@ module raim_top (
     .rd_framed_seq    (rd_framed_seq),
     .rd_waiting       (mark_seq_valid),
     .rd_waiting_seq   (mark_seq),
+    .rd_waiting_sent  (mark_seq_sent),
     .train_align_all  (train_align_all),
     .train_align_mask (train_align_mask),
     .train_flush      (train_flush),

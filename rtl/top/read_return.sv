@@ -21,6 +21,7 @@ module read_return (
   input  logic          mark_error,
   output logic [4:0]    mark_seq,
   output logic          mark_seq_valid,
+  input  logic          mark_seq_sent,
 
   // decoded words from the slices (cycle 8)
   input  logic [7:0]    slice_rd_valid,
@@ -45,7 +46,7 @@ module read_return (
   output logic          uncorrectable_line
 );
 
-  localparam int ANSWER_TIMEOUT = 256;
+  localparam int ANSWER_TIMEOUT = 400;
 
   // Tracker pointers, with a wrap bit where two are compared
   logic [5:0] alloc_ptr;
@@ -87,26 +88,30 @@ module read_return (
   logic       answer;
   logic       answer_taken;
   logic       answer_lost;
-  logic [7:0] answer_wait;
+  logic [8:0] answer_wait;
   logic [5:0] answer_next;
   logic [5:0] frame_next;
 
-  // Give up on the oldest read once no answer has been taken for
-  // ANSWER_TIMEOUT cycles of a running link. Its answer slot was dropped, or
-  // its chips lost it in a retraining, and every later answer would be
-  // refused for the wrong sequence number. The line returns with
-  // cache_rd_error and skips the write window.
+  // Give up on the oldest read once its COMMAND slot has been out for
+  // ANSWER_TIMEOUT cycles of a running link with no answer taken. Its answer
+  // slot was dropped, or its chips lost it in a retraining, and every later
+  // answer would be refused for the wrong sequence number. The line returns
+  // with cache_rd_error and skips the write window.
+  // The count starts at the slot, not at the framing, because a channel
+  // retraining can hold a framed read behind writes for longer than any
+  // answer takes. 400 cycles cover a 64-slot round trip, the longest that
+  // training accepts.
   assign answer_taken = mark_valid && mark_read;
-  assign answer_lost = link_up && mark_seq_valid && !answer_taken && (answer_wait == 8'(ANSWER_TIMEOUT - 1));
+  assign answer_lost = link_up && mark_seq_valid && !answer_taken && (answer_wait == 9'(ANSWER_TIMEOUT - 1));
   assign answer = answer_taken || answer_lost;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_wait <= '0;
-    end else if (!link_up || !mark_seq_valid || answer) begin
+    end else if (!link_up || !mark_seq_valid || !mark_seq_sent || answer) begin
       answer_wait <= '0;
     end else begin
-      answer_wait <= answer_wait + 8'd1;
+      answer_wait <= answer_wait + 9'd1;
     end
   end
 

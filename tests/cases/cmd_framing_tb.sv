@@ -7,11 +7,12 @@ module cmd_framing_tb;
   localparam int LINES = 4;
   localparam int LINK_DELAY = 5;
   localparam int TRANSMIT_RESETS = 6;
-  localparam int ANSWER_TIMEOUT = 256;
+  localparam int ANSWER_TIMEOUT = 400;
   localparam int HOLD_SETTLE = 150;
   localparam int LOST_PHASE_WRITES = 40;
   localparam int RETRAIN_SHORT = 120;
   localparam int RETRAIN_LONG = 400;
+  localparam int RETRAIN_RESTARTED = 700;
   localparam int FAILURES_SHOWN = 20;
 
   localparam logic [2:0] SLOT_IDLE    = 3'd0;
@@ -71,6 +72,7 @@ module cmd_framing_tb;
   logic [4:0]    rd_framed_seq;
   logic          rd_waiting = 1'b0;
   logic [4:0]    rd_waiting_seq = '0;
+  logic          rd_waiting_sent;
 
   // Link training side
   logic          train_align_all = 1'b1;
@@ -173,6 +175,7 @@ module cmd_framing_tb;
     .rd_framed_seq    (rd_framed_seq),
     .rd_waiting       (rd_waiting),
     .rd_waiting_seq   (rd_waiting_seq),
+    .rd_waiting_sent  (rd_waiting_sent),
     .train_align_all  (train_align_all),
     .train_align_mask (train_align_mask),
     .train_flush      (train_flush),
@@ -250,6 +253,8 @@ module cmd_framing_tb;
     int read;
     int framed_at;
     bit sent;
+    bit sent_again;
+    bit cut;
   } framed_t;
 
   typedef struct {
@@ -354,6 +359,7 @@ module cmd_framing_tb;
   int return_gap = 0;
   int lost_wait_commands = 0;
   int lost_read_seq = -1;
+  int longest_wait = 0;
 
   // Pool use
   int max_reads_in_use = 0;
@@ -428,7 +434,11 @@ module cmd_framing_tb;
         void'(unsent.pop_front());
       end
       foreach (framed[i]) begin
-        if (framed[i].read == request.index) framed[i].sent = 1'b1;
+        if (framed[i].read == request.index) begin
+          framed[i].sent = 1'b1;
+          framed[i].sent_again = 1'b1;
+          framed[i].cut = 1'b0;
+        end
       end
     end else begin
       if (writes_to_frame.size() == 0) begin
@@ -483,6 +493,12 @@ module cmd_framing_tb;
         new_seq = (new_seq + 1) % 32;
       end else if (distance >= 1 && distance <= 16) begin
         if (command_op[seq] != op || command_line[seq] != line) fail($sformatf("resent command %0d differs from the first one", seq));
+        foreach (framed[i]) begin
+          if (framed[i].sent && framed[i].seq == seq) begin
+            framed[i].sent_again = 1'b1;
+            framed[i].cut = 1'b0;
+          end
+        end
       end else begin
         fail($sformatf("command %0d sent where %0d is next", seq, new_seq));
       end
@@ -609,6 +625,21 @@ module cmd_framing_tb;
       hold_cycles = hold_commands ? hold_cycles + 1 : 0;
       hold_writes_cycles = hold_writes ? hold_writes_cycles + 1 : 0;
 
+      // Check the report that the oldest unanswered read's command is out
+      // After a transmit reset a read stays reported if its group was released, which only a
+      // COMMAND slot cut in the link rules out.
+      if (rd_waiting && framed.size() > 0) begin
+        if (rd_waiting_sent && !framed[0].sent) begin
+          fail($sformatf("rd_waiting_sent for read %0d, sequence number %0d, before its command was sent", framed[0].read, framed[0].seq));
+        end
+        if (rd_waiting_sent && framed[0].cut) begin
+          fail($sformatf("rd_waiting_sent for read %0d, sequence number %0d, whose COMMAND slot a transmit reset cut", framed[0].read, framed[0].seq));
+        end
+        if (!rd_waiting_sent && framed[0].sent_again) begin
+          fail($sformatf("no rd_waiting_sent for read %0d, sequence number %0d, after its command was sent", framed[0].read, framed[0].seq));
+        end
+      end
+
       // Check the port readies against the transfers before this edge
       if (cache_req_ready && (link_first_cycle < 0 || link_first_cycle >= cycle)) fail("cache_req_ready before the link has trained");
       if (cache_req_ready) begin
@@ -709,7 +740,7 @@ module cmd_framing_tb;
         if (framing_order.size() == 0) begin
           fail("rd_framed with no read accepted");
         end else begin
-          framed.push_back('{seq: int'(rd_framed_seq), read: framing_order.pop_front(), framed_at: cycle, sent: 1'b0});
+          framed.push_back('{seq: int'(rd_framed_seq), read: framing_order.pop_front(), framed_at: cycle, sent: 1'b0, sent_again: 1'b0, cut: 1'b0});
           unsent.push_back(framed[$]);
           if (read_table[framed[$].read].lost) lost_read_seq = int'(rd_framed_seq);
         end
@@ -757,7 +788,18 @@ module cmd_framing_tb;
       while (link.size() > LINK_DELAY) begin
         deliver(link.pop_front());
       end
+      // A read whose COMMAND slot was still in the link was not released, so it waits for its resend
       if (tx_rewind) begin
+        foreach (framed[i]) begin
+          framed[i].sent_again = 1'b0;
+          foreach (link[k]) begin
+            if (link[k].kind == SLOT_COMMAND) begin
+              for (int p = 0; p < 8; p++) begin
+                if (link[k].data[256*p+62 +: 2] == 2'(OP_READ) && int'(link[k].data[256*p+57 +: 5]) == framed[i].seq) framed[i].cut = 1'b1;
+              end
+            end
+          end
+        end
         link.delete();
         pending_writes.delete();
         resend_pending = 1'b1;
@@ -765,12 +807,14 @@ module cmd_framing_tb;
 
       // Take the answer of the oldest framed read, or give that read up after the timeout
       // This models the read tracker as the interface specifies it: an answer is taken by its
-      // sequence number alone, and only the oldest framed read's number is expected.
+      // sequence number alone, only the oldest framed read's number is expected, and the timeout
+      // counts from that read's COMMAND slot or the previous answer, whichever is later.
       answer_taken = 1'b0;
       while (answers.size() > 0 && answers[0].due <= cycle) begin
         if (framed.size() > 0 && framed[0].seq == answers[0].seq) begin
           if (framed[0].read != answers[0].read) fail($sformatf("answer of read %0d taken for read %0d", answers[0].read, framed[0].read));
           returns.push_back('{read: framed[0].read, error: 1'b0});
+          if (cycle - framed[0].framed_at > longest_wait) longest_wait = cycle - framed[0].framed_at;
           void'(framed.pop_front());
           answer_taken = 1'b1;
         end else begin
@@ -778,7 +822,7 @@ module cmd_framing_tb;
         end
         void'(answers.pop_front());
       end
-      if (!link_up || framed.size() == 0 || answer_taken) begin
+      if (!link_up || framed.size() == 0 || !framed[0].sent || answer_taken) begin
         answer_wait = 0;
       end else if (answer_wait == ANSWER_TIMEOUT - 1) begin
         if (read_table[framed[0].read].lost) begin
@@ -1030,14 +1074,23 @@ module cmd_framing_tb;
     fast_slots = 1'b0;
     beat_percent = 67;
 
-    // Retrain channel 2 with reads alone, shortly and for 400 cycles
-    // A training may take up to 80 slots (450 cycles) before it fails, and reads must go on meanwhile.
+    // Retrain channel 2 with reads alone, shortly, for 400 cycles and for 700 cycles
+    // A training may take up to 80 slots (450 cycles) before it fails, a lane reset can start it
+    // again, and reads must go on meanwhile. Reads framed after the 15 commands that go out wait
+    // for the end, longer than the answer timeout, and must still return their data.
     traffic_on = 1'b1;
     reads_only = 1'b1;
     repeat (20) @(posedge clk);
     retrain_channel(RETRAIN_SHORT);
     repeat (200) @(posedge clk);
     retrain_channel(RETRAIN_LONG);
+    repeat (200) @(posedge clk);
+    longest_wait = 0;
+    retrain_channel(RETRAIN_RESTARTED);
+    repeat (200) @(posedge clk);
+    $display("cmd_framing_tb: longest wait from framing to answer around the %0d-cycle retraining: %0d cycles",
+             RETRAIN_RESTARTED, longest_wait);
+    if (longest_wait <= ANSWER_TIMEOUT) fail("no read waited longer than the answer timeout between its framing and its answer");
     reads_only = 1'b0;
     sequencer_on = 1'b1;
     repeat (300) @(posedge clk);
