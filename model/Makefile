@@ -55,7 +55,7 @@ variants: tools
 	done
 
 test:
-	cd $(ROOT)/model && $(PYTHON) -m pytest -q -p no:cacheprovider test_raim_line.py
+	cd $(ROOT)/model && $(PYTHON) -m pytest -q -p no:cacheprovider test_raim_line.py test_answer_timer.py
 
 vectors:
 	cd $(ROOT)/model && $(PYTHON) gen_vectors.py $(ROOT)/tb/vectors/lane_frames.hex
