@@ -247,19 +247,20 @@ open are listed in ``signoff/pending``.
    * - DR-21
      - high
      - The 256-cycle timeout can fire on a healthy link, since neither specification bounds the answer time.
-     - The longest legal answer time is derived term by term in *Protocol models*, section Answer time limit.
-       Without a retraining it is 203.21 cycles plus the round trip outside the block; behind writes that a
-       retraining holds it is at least 293.21 cycles.
-     - Case ``retrain_hold`` of ``tests/cases/answer_timeout.patch``
-     - Open. The case returns a read with ``cache_rd_error`` with no answer lost (``answer-timeout-limit``,
-       ``interface-round-trip``).
+     - The count now starts at the read's COMMAND slot, so a read that a retraining holds behind writes is not
+       counted, and the interface bounds the chip's answer slot. The longest answer time, with the round trip
+       at the training's 64-slot limit, is 388.84 cycles (*Protocol models*, section Answer time limit), and
+       the limit is 400 cycles.
+     - ``make check-unit-cmd-framing``; case ``retrain_hold`` of ``tests/cases/answer_timeout.patch``;
+       ``python3 -m pytest -q model``
+     - Fixed (``b707bdf``). The unit test and the case pass.
    * - DR-22
      - high
      - A late answer after a timeout can be taken for a newer read with the same sequence number.
      - The command-ordering model's variant ``EARLY_TIMEOUT`` shows exactly this when the timeout fires while
        the answer can still arrive. It cannot happen while the limit exceeds every answer time.
      - Command-ordering model, ``EARLY_TIMEOUT``
-     - Open while DR-21 is open.
+     - Closed with DR-21, since the limit exceeds every answer time of a trained link.
    * - DR-23
      - high
      - A read can wait forever when the link never runs again (a lane reset held during retraining, a reset

@@ -289,6 +289,10 @@ Outcomes where requests meet
        when at most one channel is unusable.
    * - Write while a channel retrains
      - The write is held until training ends, then sent to all five chips.
+   * - Read accepted after a write while a channel retrains
+     - The read is sent after the write and returns its data without
+       ``cache_rd_error``. The answer timeout does not count while the read
+       waits to be sent.
    * - Request in the cycle after ``core_rst_n`` is released
      - Not accepted. ``cache_req_ready`` and ``cache_wr_ready`` are 0 in
        reset and stay 0 until the link has trained. A request held valid from
@@ -600,8 +604,9 @@ model implements it.
   and 1 inverted after encoding), so later reads of it are erasures. A
   resent WRITE slot overwrites that pattern.
 * A READ is answered by a READ slot carrying the stored codewords and the
-  read's sequence number, in command order, at least two slots after the
-  command. Otherwise the chip sends IDLE.
+  read's sequence number, in command order. The answer goes in the first
+  upstream slot that is at least two slots after the command and follows the
+  answer to the read before it. Otherwise the chip sends IDLE.
 * A chip that drops a COMMAND frame sends ERROR slots until it is retrained.
 
 Training and lane faults
@@ -621,7 +626,9 @@ every word.
 The top pops all 40 elastic buffers in lockstep, so slot ``T`` leaves every
 buffer in the same core cycle. Training ends when every lane has started.
 Training fails, and is retried, if some lane has not started 64 slots after
-``T``.
+``T``. On a trained link, the upstream slot with a given count therefore
+reaches every lane at most 64 slots after the top sent the downstream slot
+with that count.
 
 Arming discards every upstream word ahead of slot ``T``, including answers
 to reads already sent. A retrain request therefore first holds new commands
@@ -747,14 +754,19 @@ hide a read answer. An answer slot is dropped only when three or more
 channels are marked or do not answer, and such a line could not be rebuilt
 anyway.
 
-Every accepted read is returned. While the link is trained and a framed read
-is outstanding, the top counts the core cycles since the last answer was
-taken, or since the read was framed. After 256 cycles with no answer, the
-oldest outstanding read is returned with ``cache_rd_error`` and the next one
-is expected. A late answer to it is then dropped for its sequence number. A
-dropped answer slot ends this way, and so does a read in flight through a
-retraining that cleared its chip's pending answers. The count restarts
-while the link trains.
+Every accepted read is returned. While the link is trained and the COMMAND
+slot of the oldest outstanding read has been sent, the top counts the core
+cycles since that slot, or since the last answer was taken if that is later.
+After 400 cycles with no answer, the oldest outstanding read is returned with
+``cache_rd_error`` and the next one is expected. A late answer to it is then
+dropped for its sequence number. A dropped answer slot ends this way, and so
+does a read in flight through a retraining that cleared its chip's pending
+answers. The count restarts while the link trains. A read that is framed but
+not yet sent, for example behind writes that a channel retraining holds, is
+not counted, and after a transmit reset a read whose group was not released
+is counted again from its resent COMMAND slot. The 400 cycles cover the
+longest answer time of a trained link, derived in *Protocol models*, section
+Answer time limit.
 
 Resets
 ------

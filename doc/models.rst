@@ -137,15 +137,16 @@ It checks these properties.
 
 Note that a lost answer also costs the reads behind it. While the oldest
 read waits, the top refuses every later answer, so each read answered in
-that time is lost as well and times out in turn, 256 cycles after the one
+that time is lost as well and times out in turn, 400 cycles after the one
 before it. By the same rules, a cache that keeps reading keeps the top in
 this state: each new read is answered while older ones wait, and every read
-returns ``cache_rd_error``, one every 256 cycles, until the reads pause. The
-bench case ``lost_answer`` (case ``M14`` below) shows it at seed 1. Every
-line returned after the failed answer carried ``cache_rd_error``, 53 lines
-in Verilator and 56 in the simulator, and the last of them returned 7,960
-and 8,086 ns after the reads stopped. The model, with five requests, shows
-only the start of this.
+returns ``cache_rd_error``, one every 400 cycles, until the reads pause. The
+bench case ``lost_answer`` (case ``M14`` below) shows it at seed 1 in
+Verilator. On ``b707bdf`` every line returned after the failed answer's
+timeout carried ``cache_rd_error``, 47 lines, and the last of them returned
+12,606 ns after the reads stopped. With the 256-cycle limit of ``10cd9cb``
+the same case gave 53 lines and 7,960 ns. The model, with five requests,
+shows only the start of this.
 
 It leaves out the five chips as separate agents (one chip stands for all
 five, which is exact for a transmit reset because it cuts the same lane of
@@ -162,14 +163,16 @@ Answer time limit
 
 The ``EARLY_TIMEOUT`` variant shows that a timeout that fires while the
 answer can still arrive can deliver that answer to a newer read with the
-same sequence number. The 256-cycle limit of *Scampi-RAIM interface*,
-section Read pipeline, must therefore exceed the longest answer time that
-the specifications allow. The top counts that time from the framing of the
+same sequence number. The limit of *Scampi-RAIM interface*, section Read
+pipeline, must therefore exceed the longest answer time that the
+specifications allow. The top counts that time from the COMMAND slot of the
 oldest outstanding read, or from the previous answer if that is later, to
 the cycle in which the answer is taken, and only while the link is trained.
-One slot is five lane words, 5 ns or 5.625 core cycles (specification,
-Throughput). Section names below are those of the interface specification
-unless marked.
+A read that is framed but not yet sent is not counted, so neither the slots
+ahead of it nor a channel retraining that holds it behind writes add to the
+count. One slot is five lane words, 5 ns or 5.625 core cycles
+(specification, Throughput). Section names below are those of the
+interface specification unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -178,20 +181,19 @@ unless marked.
      - Size
      - Core cycles
      - Source
-   * - Slots sent ahead of the read: at most 15 unreleased commands ahead
-       of it, each a write alone in its group and followed by its WRITE slot
-     - 30 slots
-     - 168.75
-     - Buffer chip behaviour (a resend is recognized within 16 numbers),
-       Slots and commands
-   * - The read's COMMAND slot
-     - 1 slot
-     - 5.63
-     - Slots and commands
-   * - The chip's answer, at least two slots after the command
+   * - The chip's answer, in the upstream slot two counts after the
+       command, whose downstream slot the top sends two slots after the
+       COMMAND slot
      - 2 slots
      - 11.25
      - Buffer chip behaviour
+   * - Round trip from the top's downstream slot to the upstream slot with
+       the same count at the latest lane: the slices' transmit stages, the
+       PHYs and channels both ways, the chip's own pipeline and the skew of
+       the latest lane
+     - at most 64 slots
+     - 360.00
+     - Training (a lane that has not started 64 slots after ``T`` fails)
    * - The answer slot
      - 1 slot
      - 5.63
@@ -204,60 +206,47 @@ unless marked.
      - cycles 1 to 6
      - 6
      - Read pipeline
-   * - Sum of the terms above
+   * - Sum
      -
-     - 203.21
+     - 388.84
      -
-   * - Round trip outside the top's schedule: the slices' transmit stages,
-       the PHYs and channels both ways, the chip's own pipeline and the
-       skew of the latest lane
-     - ``F``
-     - not given
-     - none
-   * - Writes held by a channel retraining, from its start until its lanes
-       have started
-     - 16 slots and ``F`` to 80 slots
-     - 90 + ``F`` to 450
-     - Training (``T`` 16 slots ahead, failure 64 slots after ``T``, both
-       also taken by the RTL for a channel), Channel retraining
 
-Without a channel retraining the answer is taken within 203.21 + ``F``
-cycles, so 256 covers it only while ``F`` is at most 52.79 cycles (46.9 ns).
-The RTL frames a command only while fewer than 15 are unreleased, one fewer
-than the window allows, which makes the first term 28 slots and raises the
-bound on ``F`` to 64.04 cycles (56.9 ns). Neither specification gives a
-figure for ``F``. The only bound on it is the training's: a lane that has
-not started 64 slots after ``T`` fails, so any round trip up to about 64
-slots (360 cycles) trains, and at that round trip every read times out.
+The chip holds no older answer when the oldest read's command arrives,
+because every older read has been answered, so its answer goes in the first
+slot that the rule allows. A read behind others in its group is answered one
+slot after the read before it, and its count restarts when that answer is
+taken. The limit of 400 cycles leaves 11.16 cycles, two slots, over the sum.
+That margin covers a lane that stops while the answer is popped, which the
+stall rule (Lane down) takes out of the pop after four cycles without a
+write. ``model/answer_timer.py`` adds up the same terms, and its tests check
+the limit against them and against the RTL.
 
-A channel retraining does not stop the count, because the link stays
-trained, but it holds writes until its lanes have started, and a read framed
-behind a held write waits with them. The hold lasts at least the 16 slots
-to ``T`` and a round trip, and may last until 64 slots after ``T``. A lane
-reset on the channel while its lanes are armed starts the retraining again
-and lengthens the hold further. With the first term at its largest, such a
-read is taken after 293.21 + 2 ``F`` cycles at the earliest, 37 cycles over
-the limit even with no channel delay, and after up to 653.21 + ``F`` cycles
-at the retraining's limit.
+Once a read is sent, a channel retraining does not stop the count, and need
+not. The retraining channel is marked and the other channels answer, so the
+answer time is unchanged. When the retraining group leaves no live lane, its
+ALIGN with ``seq_load`` drops the pending answers of every chip, and the
+timeout returns the reads that were in flight, as it should. A read that
+waits to be sent has no time limit. A retraining that a lane reset keeps
+starting again holds writes, and the reads framed behind them, for as long
+as it lasts (design review finding DR-23).
 
-256 cycles is therefore too small for the longest answer time that the
-specifications allow, and it has no margin to state. A read that times out
-this way returns ``cache_rd_error`` although its answer was never lost, and
-a sequencer's read that does so writes its line back poisoned (Rebuild
-sequencer). The late answer is then refused for its sequence number. It
-reaches a newer read only when 32 commands have been framed after the timed
-out read, and every read among them has returned, before it arrives, which
-takes a round trip of many slots. The testbench's chip model answers in the
-first upstream slot two counts after the command and adds only the lane
-skew, so the bench runs close to the shortest round trip. Even so, the bench
-case ``retrain_hold`` (case ``M13`` below), a read framed behind ten writes
-while a lane reset starts the retraining of its channel again, returns that
-read with ``cache_rd_error`` 256 cycles after it was framed, although
-nothing was lost (at seed 1, at 1,049.4 ns in Verilator and 1,050.3 ns in
-the simulator). The limit can hold only if the
-interface specification bounds ``F`` and the count stops while a retraining
-holds writes. A larger limit alone cannot cover a retraining that a lane
-reset starts again. The RTL is unchanged.
+The price of the longer limit is paid after a lost answer. The reads behind
+it time out one every 400 cycles instead of 256 (see the note on lost
+answers above), so the top takes longer to recover.
+
+The testbench's chip model answers in the first upstream slot two counts
+after the command and adds only the lane skew, so the bench runs close to
+the shortest round trip. The bench case ``retrain_hold`` (case ``M13``
+below) frames a read behind ten writes while a lane reset starts the
+retraining of its channel again. With the count from the read's framing and
+a limit of 256 cycles, the read returned with ``cache_rd_error`` 256 cycles
+after it was framed, although nothing was lost (at seed 1, at 1,050.3 ns in
+Verilator on ``10cd9cb``). On ``b707bdf`` it returns its data without
+``cache_rd_error`` 624.3 ns (702 cycles) after it was accepted, well past
+the limit, and ``make check-unit-cmd-framing`` holds a read for 692 cycles
+from its framing to its answer in a 700-cycle retraining. The bench case
+``drop_long`` (``tests/cases/dropped_read_long.patch``) returns a read whose
+answer slot was dropped 375.2 ns (422 cycles) after it was pushed.
 
 Decisions
 ---------
@@ -337,8 +326,8 @@ breaks the premise of the timeout.
      - Ordering rules of the top
      - ``NO_SEQ_GUARD``
      - answer delivered to the wrong read
-   * - A read whose answer is lost returns with ``cache_rd_error`` after
-       256 cycles.
+   * - A read whose answer is lost returns with ``cache_rd_error`` 400
+       cycles after its COMMAND slot.
      - Read pipeline
      - ``NO_ANSWER_TIMEOUT``
      - no read waits forever (liveness)
@@ -363,8 +352,8 @@ Each counterexample is a testbench case. The sequences below are the
 checker's traces in testbench terms. Line A is any line address, and "the
 chips received" means that the slot left every transmit FIFO. ``M13`` and
 ``M14`` follow from *Answer time limit* and the note on lost answers rather
-than from a trace, and are kept as ``tests/cases/answer_timeout.patch``
-until the RTL passes ``M13``.
+than from a trace, and are kept as ``tests/cases/answer_timeout.patch``,
+outside sign-off's bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +446,8 @@ until the RTL passes ``M13``.
        then read A, so that A is framed behind writes still to be sent.
        Release the lane reset, and once channel 1 is retraining, reset the
        lane again for 300 ns.
-     - A returns its data without ``cache_rd_error``. The RTL fails this:
-       A returns with ``cache_rd_error`` 256 cycles after it was framed.
+     - A returns its data without ``cache_rd_error``. The RTL passes this
+       since ``b707bdf``.
    * - ``M14`` lost answer
      - ``test=lost_answer``
      - Hold channel 4 marked and read without pause. Fail the next answer

@@ -241,6 +241,10 @@ pointers and counters (commit ``402cd3e``). That adds 512 data registers and 32 
 the flat synthesis of the top at ``383b94c`` gives 44,689 cells and 10,297 registers, counting the slices and
 macros as one cell each. The table above was not run again for that commit.
 
+The answer timer that counts from the read's COMMAND slot (commit ``b707bdf``) adds the framing's 5-bit count
+of sent commands and a ninth counter bit. The flat synthesis of the top (``make synth-top``) goes from 44,790
+cells and 10,297 registers at ``10cd9cb`` to 44,857 cells and 10,303 registers.
+
 Elastic buffer sizing
 ---------------------
 
@@ -294,6 +298,18 @@ the flags of eight slices, across up to 300 um of wire around the keep-out,
 and registers the line mark. In cycle 6 every slice registers that mark.
 Both paths are single cycles, so the core clock skew between the slices and
 the top counts directly against them.
+
+The answer timeout of *Scampi-RAIM interface*, section Read pipeline, is a
+9-bit counter in the read-return buffer. The command framing keeps the
+sequence number that follows the last command sent in a COMMAND slot, and
+takes it back to the first group not released when a transmit reset rewinds
+the schedule. It asserts ``rd_waiting_sent`` to the read-return buffer while
+the oldest outstanding read's sequence number (``mark_seq``) lies behind that
+number, and the counter stays at 0 while ``rd_waiting_sent`` is 0. The sent
+number and the next sequence number to frame are compared as distances ahead
+of the oldest outstanding read, which the next number leads by 1 to 32. The
+framing still frames no command with the sequence number of the oldest
+outstanding read.
 
 Throughput
 ----------
