@@ -360,6 +360,7 @@ module cmd_framing_tb;
   int lost_wait_commands = 0;
   int lost_read_seq = -1;
   int longest_wait = 0;
+  int sent_report_failed = -1;
 
   // Pool use
   int max_reads_in_use = 0;
@@ -627,16 +628,17 @@ module cmd_framing_tb;
 
       // Check the report that the oldest unanswered read's command is out
       // After a transmit reset a read stays reported if its group was released, which only a
-      // COMMAND slot cut in the link rules out.
-      if (rd_waiting && framed.size() > 0) begin
+      // COMMAND slot cut in the link rules out. Each read fails here once, so that later failures show.
+      if (rd_waiting && framed.size() > 0 && framed[0].read != sent_report_failed) begin
         if (rd_waiting_sent && !framed[0].sent) begin
           fail($sformatf("rd_waiting_sent for read %0d, sequence number %0d, before its command was sent", framed[0].read, framed[0].seq));
-        end
-        if (rd_waiting_sent && framed[0].cut) begin
+          sent_report_failed = framed[0].read;
+        end else if (rd_waiting_sent && framed[0].cut) begin
           fail($sformatf("rd_waiting_sent for read %0d, sequence number %0d, whose COMMAND slot a transmit reset cut", framed[0].read, framed[0].seq));
-        end
-        if (!rd_waiting_sent && framed[0].sent_again) begin
+          sent_report_failed = framed[0].read;
+        end else if (!rd_waiting_sent && framed[0].sent_again) begin
           fail($sformatf("no rd_waiting_sent for read %0d, sequence number %0d, after its command was sent", framed[0].read, framed[0].seq));
+          sent_report_failed = framed[0].read;
         end
       end
 
