@@ -46,17 +46,26 @@ set_dont_touch [get_nets $tree_nets]
 set_dont_touch [get_cells $tree_cells]
 puts "scan clock tree: [llength $tree_nets] nets and [llength $tree_cells] buffers held"
 
-# Leave the lockup latches out of this repair
+# Leave the lockup latches out of this repair, and hold their paths as routed
 # In functional mode a lockup latch feeds, through buffers, only the scan input of the flop or slice after it,
 # which scan_en deselects, and it borrows time, so it reads a slack of exactly 0 whatever its wires. That pinned
 # the worst slack by which the router judges a round, and every round that gained on the other paths was undone.
 # The loop stops the run if a latch drives anything but scan inputs. Shift mode times these latches, and
 # sign-off times them in both modes.
+# With the paths into the latches cut, their buffers read no slack: a trial run downsized two of the four on a
+# slice's scan_out path into a latch and added four length buffers, 195 ps in all, which the latch borrowed and
+# handed to the tail's scan input (-30.7 ps at SS after the finish stage). So the nets and buffers from the cell
+# that drives each latch to the latch, and from the latch to its scan inputs, are held as routed. A held net
+# that also feeds other logic is counted and named in the log.
 set lockups {}
+set lockup_nets {}
+set lockup_cells {}
+set shared_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match DLL* [[$inst getMaster] getName]]} {
     continue
   }
+  # Forward: the latch output through buffers to scan inputs only
   set queue [list [[$inst findITerm Q] getNet]]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
@@ -64,6 +73,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       fail "lockup latch [$inst getName] drives a port or nothing"
     }
+    lappend lockup_nets [$net getName]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -71,16 +81,51 @@ foreach inst [[ord::get_db_block] getInsts] {
       set load [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        lappend lockup_cells [$load getName]
         lappend queue [[$load findITerm Y] getNet]
       } elseif {$pin ne "SI" && ![string match scan_in* $pin]} {
         fail "lockup latch [$inst getName] drives [$load getName]/$pin"
       }
     }
   }
+  # Backward: the latch input through buffers and inverters to the cell or port that drives it
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    lappend lockup_nets [$net getName]
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1 || [llength [$net getBTerms]] > 0} {
+      lappend shared_nets [$net getName]
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+      break
+    }
+    lappend lockup_cells [$cell getName]
+    set net [[$cell findITerm A] getNet]
+  }
   lappend lockups [$inst getName]
 }
+set lockup_nets [lsort -unique $lockup_nets]
+set lockup_cells [lsort -unique $lockup_cells]
 puts "lockup latches left out of the setup repair: [llength $lockups]"
+puts "lockup paths held: [llength $lockup_nets] nets and [llength $lockup_cells] buffers"
+puts "held lockup path nets with other loads: [llength $shared_nets] [lsort -unique $shared_nets]"
 set_false_path -to [get_cells $lockups]
+set_dont_touch [get_nets $lockup_nets]
+if {[llength $lockup_cells] > 0} {
+  set_dont_touch [get_cells $lockup_cells]
+}
 
 # List the registers under the aim, before and after
 # Sign-off's own extraction read the worst of these paths 5.4 ps slower than the finish stage did.
