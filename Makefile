@@ -366,7 +366,9 @@ doc-images:
 	@rm -f doc/images/*_picture.log
 
 # Every level to GDS, sign-off of each, then the project's own checks
-# Each step runs whatever failed before it, and the summary lists the steps that failed.
+# Each step runs whatever failed before it, and the summary lists the steps that failed. The slice's sign-off
+# reads only the slice's files, so it runs beside the top's layout and sign-off, on cores of its own.
+SIGNOFF_SLICE_JOBS ?= 4
 OWN_CHECKS := check-physical-slice check-physical check-scan-slice check-scan-top check-reset-x \
   check-reset-x-slice-netlist check-reset-x-top-netlist \
   check-physical-cases check-sim-cases check-bench-seeds check-unit-cmd-framing
@@ -375,9 +377,12 @@ signoff:
 	@failed=""; \
 	step() { echo "=== $$*"; "$$@" || failed="$$failed [$$*]"; }; \
 	step $(MAKE) gds-slice views-slice; \
-	step signoff run signoff/raim_slice.toml -j $(SIGNOFF_JOBS); \
+	echo "=== signoff run signoff/raim_slice.toml -j $(SIGNOFF_SLICE_JOBS), beside the top (log $(BUILD)/signoff_slice.log)"; \
+	signoff run signoff/raim_slice.toml -j $(SIGNOFF_SLICE_JOBS) > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
 	step $(MAKE) gds-top; \
 	step signoff run signoff/raim_top.toml -j $(SIGNOFF_JOBS); \
+	wait $$slice || failed="$$failed [signoff run signoff/raim_slice.toml]"; \
+	echo "=== signoff run signoff/raim_slice.toml (its last lines)"; tail -30 $(BUILD)/signoff_slice.log; \
 	for check in $(OWN_CHECKS); do step $(MAKE) $$check; done; \
 	echo "failed steps:$${failed:- none}"; \
 	[ -z "$$failed" ]
