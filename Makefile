@@ -367,8 +367,10 @@ doc-images:
 
 # Every level to GDS, sign-off of each, then the project's own checks
 # Each step runs whatever failed before it, and the summary lists the steps that failed. The slice's sign-off
-# reads only the slice's files, so it runs beside the top's layout and sign-off, on cores of its own.
-SIGNOFF_SLICE_JOBS ?= 4
+# runs beside the top's layout, on cores of its own. The top's sign-off waits for it: its levels check needs the
+# slice's finished run on the same GDS, and its power counts each slice copy with that run's power. Run beside
+# the top's sign-off, the slice's run left levels failed and the top's power at 113.1 mW rather than about 257.
+SIGNOFF_SLICE_JOBS ?= 6
 OWN_CHECKS := check-physical-slice check-physical check-scan-slice check-scan-top check-reset-x \
   check-reset-x-slice-netlist check-reset-x-top-netlist \
   check-physical-cases check-sim-cases check-bench-seeds check-unit-cmd-framing
@@ -377,12 +379,12 @@ signoff:
 	@failed=""; \
 	step() { echo "=== $$*"; "$$@" || failed="$$failed [$$*]"; }; \
 	step $(MAKE) gds-slice views-slice; \
-	echo "=== signoff run signoff/raim_slice.toml -j $(SIGNOFF_SLICE_JOBS), beside the top (log $(BUILD)/signoff_slice.log)"; \
+	echo "=== signoff run signoff/raim_slice.toml -j $(SIGNOFF_SLICE_JOBS), beside the top's layout (log $(BUILD)/signoff_slice.log)"; \
 	signoff run signoff/raim_slice.toml -j $(SIGNOFF_SLICE_JOBS) > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
 	step $(MAKE) gds-top; \
-	step signoff run signoff/raim_top.toml -j $(SIGNOFF_JOBS); \
 	wait $$slice || failed="$$failed [signoff run signoff/raim_slice.toml]"; \
 	echo "=== signoff run signoff/raim_slice.toml (its last lines)"; tail -30 $(BUILD)/signoff_slice.log; \
+	step signoff run signoff/raim_top.toml -j $(SIGNOFF_JOBS); \
 	for check in $(OWN_CHECKS); do step $(MAKE) $$check; done; \
 	echo "failed steps:$${failed:- none}"; \
 	[ -z "$$failed" ]
