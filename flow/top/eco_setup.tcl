@@ -46,6 +46,46 @@ set_dont_touch [get_nets $tree_nets]
 set_dont_touch [get_cells $tree_cells]
 puts "scan clock tree: [llength $tree_nets] nets and [llength $tree_cells] buffers held"
 
+# Hold each slice's scan clock gate and its net to the slice's scan_clk pin as routed
+# In functional mode the gate holds that pin low, so its net reads as a plain wire. A run of this repair put a
+# long-wire buffer on slice 3's net, which took its scan_clk pin 36.0 ps after its core_clk pin in shift mode
+# at SS, over the 30 ps that make check-scan-gates allows (14.3 ps before the repair).
+set gate_nets {}
+set gate_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm scan_clk] eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm scan_clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    fail "hardened block [$inst getName] has no scan_clk net"
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend gate_nets [$net getName]
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      fail "the scan_clk net of [$inst getName] has no driving cell"
+    }
+    set cell [$driver getInst]
+    lappend gate_cells [$cell getName]
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+set gate_nets [lsort -unique $gate_nets]
+set gate_cells [lsort -unique $gate_cells]
+set_dont_touch [get_nets $gate_nets]
+set_dont_touch [get_cells $gate_cells]
+puts "slice scan clock gates: [llength $gate_nets] nets and [llength $gate_cells] cells held"
+
 # Leave the lockup latches out of this repair, and hold their paths as routed
 # In functional mode a lockup latch feeds, through buffers, only the scan input of the flop or slice after it,
 # which scan_en deselects, and it borrows time, so it reads a slack of exactly 0 whatever its wires. That pinned
