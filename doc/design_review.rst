@@ -253,7 +253,7 @@ open are listed in ``signoff/pending``.
        the limit is 400 cycles.
      - ``make check-unit-cmd-framing``; case ``retrain_hold`` of ``tests/cases/answer_timeout.patch``;
        ``python3 -m pytest -q model``
-     - Fixed (``b707bdf``). The unit test and the case pass.
+     - Fixed (``642f30c``). The unit test and the case pass.
    * - DR-22
      - high
      - A late answer after a timeout can be taken for a newer read with the same sequence number.

@@ -142,7 +142,7 @@ before it. By the same rules, a cache that keeps reading keeps the top in
 this state: each new read is answered while older ones wait, and every read
 returns ``cache_rd_error``, one every 400 cycles, until the reads pause. The
 bench case ``lost_answer`` (case ``M14`` below) shows it at seed 1 in
-Verilator. On ``b707bdf`` every line returned after the failed answer's
+Verilator. On ``642f30c`` every line returned after the failed answer's
 timeout carried ``cache_rd_error``, 47 lines, and the last of them returned
 12,606 ns after the reads stopped. With the 256-cycle limit of ``10cd9cb``
 the same case gave 53 lines and 7,960 ns. The model, with five requests,
@@ -241,7 +241,7 @@ below) frames a read behind ten writes while a lane reset starts the
 retraining of its channel again. With the count from the read's framing and
 a limit of 256 cycles, the read returned with ``cache_rd_error`` 256 cycles
 after it was framed, although nothing was lost (at seed 1, at 1,050.3 ns in
-Verilator on ``10cd9cb``). On ``b707bdf`` it returns its data without
+Verilator on ``10cd9cb``). On ``642f30c`` it returns its data without
 ``cache_rd_error`` 624.3 ns (702 cycles) after it was accepted, well past
 the limit, and ``make check-unit-cmd-framing`` holds a read for 692 cycles
 from its framing to its answer in a 700-cycle retraining. The bench case
@@ -447,7 +447,7 @@ outside sign-off's bench runs.
        Release the lane reset, and once channel 1 is retraining, reset the
        lane again for 300 ns.
      - A returns its data without ``cache_rd_error``. The RTL passes this
-       since ``b707bdf``.
+       since ``642f30c``.
    * - ``M14`` lost answer
      - ``test=lost_answer``
      - Hold channel 4 marked and read without pause. Fail the next answer

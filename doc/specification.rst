@@ -241,7 +241,7 @@ pointers and counters (commit ``402cd3e``). That adds 512 data registers and 32 
 the flat synthesis of the top at ``383b94c`` gives 44,689 cells and 10,297 registers, counting the slices and
 macros as one cell each. The table above was not run again for that commit.
 
-The answer timer that counts from the read's COMMAND slot (commit ``b707bdf``) adds the framing's 5-bit count
+The answer timer that counts from the read's COMMAND slot (commit ``642f30c``) adds the framing's 5-bit count
 of sent commands and a ninth counter bit. The flat synthesis of the top (``make synth-top``) goes from 44,790
 cells and 10,297 registers at ``10cd9cb`` to 44,857 cells and 10,303 registers.
 
