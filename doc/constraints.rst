@@ -205,5 +205,9 @@ because sign-off's own extraction read the long wires from the far slices into t
 slower than the layout's. Its repair leaves the top's 36 lockup latches out. In functional mode a lockup
 latch drives only the scan input of the flop or slice after it, which ``scan_en`` deselects, and it borrows
 time, so its slack reads exactly 0 whatever its wires. The script checks that each latch drives nothing else.
-Shift mode and sign-off time these latches as the constraints give them. The shift hold session then runs
+Shift mode and sign-off time these latches as the constraints give them. With the paths into the latches cut,
+their buffers read no slack, so the ECO holds as routed the nets and buffers from the cell that drives each
+latch to the latch and from the latch to its scan inputs. It also holds the nets that carry no clock in the
+functional mode but do in shift: the scan clock tree, and each slice's test-mode clock gate with its net to
+the slice's ``scan_clk`` pin, which the gate holds low in functional mode. The shift hold session then runs
 again on the result.

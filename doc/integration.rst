@@ -9,10 +9,10 @@ get with the block and what it expects of the chip around it. The ports and
 their protocol are given in *Scampi-RAIM interface*, the sizes and places in
 *Floorplan*, and the constraints in *Timing constraints*.
 
-Figures that depend on the layout come from the layouts of commit ``709d779``
+Figures that depend on the layout come from the layouts of commit ``bdb2fa4``
 (the slice's is unchanged since ``f44ee8e``) and from ``make views`` and
-``make check-views`` on them. Both levels pass sign-off on these layouts
-(see *Release notes*). The block is
+``make check-views`` on them. The sign-off of these layouts is given in the
+*Release notes*. The block is
 590.112 x 196.56 um (the SIZE line of ``raim_top.lef``).
 
 Views
@@ -95,9 +95,9 @@ the check prints how many were. On the slice's views
 (``make check-views-pg-slice``) it compared 857 ports, two of them supply,
 all 148,528 instances (fill and taps included), 29,458 signal nets, and
 148,528 pins on each of VDD and VSS, and found no difference, in about
-10 s. On the top's views it compared 2,620 port bits, all 1,027,981
-instances (slices and fill included), 82,641 signal nets and 1,027,981
-pins on each of VDD and VSS, and found no difference, in about 71 s. Both netlists are checked against the layout database that
+10 s. On the top's views it compared 2,620 port bits, all 1,024,159
+instances (slices and fill included), 85,363 signal nets and 1,024,159
+pins on each of VDD and VSS, and found no difference, in about 43 s. Both netlists are checked against the layout database that
 wrote them, not against the GDS, and neither has had an LVS run of its own.
 
 Which view gives which figure:
@@ -261,20 +261,20 @@ registers of that clock.
      - Insertion at SS, min to max (ps)
      - At FF (ps)
    * - ``core_clk``
-     - 371.2 to 455.0
-     - 235.4 to 295.3
+     - 360.3 to 451.1
+     - 229.5 to 300.2
    * - ``rx_clk[i]``
-     - 153.9 to 187.5
-     - 95.3 to 119.2
+     - 154.0 to 187.0
+     - 95.4 to 119.0
    * - ``tx_clk[s]``
-     - 137.5 to 156.7
-     - 85.6 to 98.1
+     - 137.4 to 156.4
+     - 85.6 to 98.0
    * - ``fabric_clk``
-     - 154.3 to 176.7
-     - 97.8 to 114.3
+     - 151.3 to 167.8
+     - 97.8 to 107.7
    * - ``scan_clk`` (shift)
-     - 848.1 to 973.0
-     - 513.7 to 622.5
+     - 908.9 to 1,040.7
+     - 550.7 to 646.3
 
 The core clock's insertion is held to 595 ps and its skew across all
 registers of both levels to 100 ps, and each lane and transmit tree to
@@ -442,7 +442,7 @@ resets and no scan twin, and stay out of the chains.
      - 1,670 or 1,672 flops, 3 or 4 lockup latches, none inverting
    * - 32 to 35, the top's own
      - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 2,574 or 2,575 flops, 1 lockup latch, chain 35 inverting
+     - 2,575 or 2,576 flops, 1 lockup latch, chain 32 inverting
 
 The tester drives every input 1000 to 2000 ps after the ``scan_clk`` edge and
 strobes every output 2000 ps before the next edge, at 100 MHz. Only shift is
@@ -461,7 +461,7 @@ The block's own static drop is held to 3% a rail from those feed points, 1%
 inside a slice and 2% in the top, with the feed points at the nominal
 supply. Whatever your grid drops up to the feed points adds to that, so the
 chip's share is its own static budget less 3% of the supply. Sign-off reads
-0.88% on VDD and 0.53% on VSS at the top (run of ``0d21fa8``) and 0.31% in
+0.88% on VDD and 0.53% on VSS at the top (run of ``bdb2fa4``) and 0.31% in
 the slice (run of ``c851c37``), with the activity of ``test=workload``. The
 top's figures are estimates, since each macro is taken at the 3 mW that the
 specification's limits give it. The total power of the block comes from the top-level
@@ -534,10 +534,12 @@ What was not run
 * The views' own SDC give each budget's reference as a number rather than
   a pin, so they carry no common-path credit. Timed alone on the top's
   netlist, SPEF and SDC with the slice views, functional setup reads
-  -19.1 ps at SS on ``scan_out[26]`` (an estimate, through the macros'
+  -19.0 ps at SS on ``scan_out[29]`` (an estimate, through the macros'
   typical view), whose output budget then counts from the reference's early
   arrival with no common-path credit, where sign-off's timing of the layout
-  meets it. Shift hold reads +6.7 ps at FF and functional hold +7.1 ps.
+  meets it. Shift hold reads -21.0 ps at FF on ``scan_out[34]``, whose
+  minimum output delay of -634.8 ps stands for the reference's arrival, and
+  functional hold +7.4 ps; sign-off meets both on the layout.
 * Flat timing from the views (each level's netlist and SPEF) is a project
   check (``make check-flat-timing``) and reads the build folders, not the
   views.

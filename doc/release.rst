@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit that first holds this section. Its top layout comes from the stage scripts and RTL of
+``bdb2fa4`` (``make gds-top`` on 8 threads), its slice layout from ``f44ee8e``, whose slice is unchanged since
+(rebuilt here with the same GDS), and its hand-off views from ``make views`` on those layouts (``make
+check-views`` passes).
+
+Against release 1.3 the read return counts its answer timeout from the oldest read's COMMAND slot with a
+400-cycle limit (``642f30c``, for the failing ``make check-unit-cmd-framing``), and the setup ECO on the routed
+top holds as routed the paths into and out of the lockup latches (``3596e85``) and the slices' scan clock gates
+(``bdb2fa4``). ``make signoff`` starts the top's sign-off once the slice's has ended (``0013cca``). Run record
+*Answer timer, held ECO paths and make signoff from a clean checkout*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``raim_slice``
+     - ``signoff run signoff/raim_slice.toml -j 4``, in ``make signoff`` in a clean checkout of ``f037354``
+       (slice GDS as in ``bdb2fa4``)
+     - SIGNOFF PASS, 28 checks
+   * - ``raim_top``
+     - ``signoff run signoff/raim_top.toml -j 8 --record`` on ``bdb2fa4``
+     - SIGNOFF PASS, 29 checks
+
+Every own check passes on the release layouts (the list of ``make signoff``, ``make check-views`` among them).
+The one ``make signoff`` from a clean checkout, on ``f037354``, failed the top's sign-off (``levels`` and
+``record``, since the slice's run had not ended) and ``make check-scan-gates`` (36.0 ps at SS); the commits above
+fix both, and ``make signoff`` has not been run again. ``signoff run --release`` was not run, since rows of
+``signoff/pending`` stay open, each with its figure and cause.
+
 Release 1.3
 -----------
 

@@ -12,40 +12,42 @@ is 590.112 x 196.560 um (3.00:1).
 
 <img src="doc/images/raim_top_floorplan.png" width="600" alt="raim_top: eight slices along the bottom edge, split by the keep-out at the centre, and the band above them with a macro pair over each slice and the top's placed cells">
 
-Both levels pass sign-off on the layouts of `709d779`: the slice with
-SIGNOFF PASS in 27 checks and the top with SIGNOFF PASS in 29 checks
-(`signoff run signoff/<level>.toml --record`, records in
-[runs/2026-12-21-top-setup-eco.rst](runs/2026-12-21-top-setup-eco.rst)),
-from a build folder that started empty. The own checks pass on these
-layouts, flat timing of both levels included, except the command framing's
-unit test, which shows reads timing out during a long channel retraining
-(`framing-retrain-timeout`). The design is therefore not released as signed
-off, and `signoff/pending` lists what stays open. The RTL was frozen at
-`cad7363`; each later RTL change names its report, review or failing test
-in its commit. Releases 1.0 to 1.3 are described in
+Both levels pass sign-off on the layouts of `bdb2fa4`: the slice with
+SIGNOFF PASS in 28 checks and the top with SIGNOFF PASS in 29 checks
+(`signoff run signoff/<level>.toml`, record in
+[runs/2026-12-21-clean-make-signoff.rst](runs/2026-12-21-clean-make-signoff.rst)),
+and every own check passes on them, flat timing of both levels included.
+The two levels were signed off in separate runs; the one `make signoff`
+from a clean checkout, made on `f037354`, failed on two causes that
+`0013cca` and `bdb2fa4` fix, and has not been repeated since. Rows stay open
+in `signoff/pending`, so `signoff run --release` was not run. The RTL was
+frozen at `cad7363`; each later RTL change names its report, review or
+failing test in its commit. Releases 1.0 to 1.4 are described in
 [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
 Layout figures of the top come from the stage scripts and RTL of commit
-`709d779` (`make gds-top`, 8 threads), those of the slice from `f44ee8e`,
-whose slice is unchanged since. Sign-off figures come from the runs named in
-the last column, own checks from `make check-physical`, `check-scan-*` and
-`check-reset-x*` on those layouts. Timing is at SS for setup and FF for hold,
-with extracted wires, propagated clocks, 5% derates and the specification's
-uncertainty. The macros have a typical-only timing view, so top figures that
-touch them are estimates. The run records are in [runs/](runs/index.rst).
+`bdb2fa4` (`make gds-top`, 8 threads), those of the slice from `f44ee8e`,
+whose slice is unchanged since (the rebuild of this record gave the same
+GDS). Sign-off figures come from the runs named in the last column, own
+checks from `make check-physical`, `check-scan-*` and `check-reset-x*` on
+those layouts. Timing is at SS for setup and FF for hold, with extracted
+wires, propagated clocks, 5% derates and the specification's uncertainty.
+The macros have a typical-only timing view, so top figures that touch them
+are estimates. The run records are in [runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice`, `10cd9cb` (slice as in `709d779`) |
-| Top setup and hold, both modes | no negative slack | setup 0.0 ps on lockup latches that borrow, +7.8 ps on every other end; hold +7.0 ps | sign-off of `raim_top`, `709d779` |
-| Flat timing of top and slices | no negative slack | func setup 0.0 ps at SS (lockup latches), hold +4.7 ps at FF; shift hold +23.5 ps at SS, +5.5 ps at FF | `make check-flat-timing` |
-| Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +14.6 ps (SS), hold +37.8 ps (FF); mark to the slices: setup +16.1 ps, hold +52.4 ps | same |
-| Core insertion and skew, all partitions | 595 ps, 100 ps | 374.3 to 459.8 ps, 85.5 ps | `make check-clocks` |
-| Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 192.1 ps with 27.0 ps of skew, transmit at most 161.7 ps with 19.4 ps | same |
-| Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 94.5 ps skew and 213.1 ps delay | `make check-gray` |
-| SLVT share | at most 32% | slice 0.7%, top 5.0%, whole 1.8% | `make check-slvt` |
+| Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice` in the clean checkout of `f037354` (slice as in `bdb2fa4`) |
+| Top setup and hold, both modes | no negative slack | setup 0.0 ps at lockup latches that borrow (+1.2 ps at the one that does not), +11.3 ps at every flop; hold +7.0 ps (func, FF), +5.7 ps (shift, FF) | sign-off of `raim_top`, `bdb2fa4` |
+| Flat timing of top and slices | no negative slack | func setup 0.0 ps at SS (lockup latches), hold +5.5 ps at FF; shift hold +22.3 ps at SS, +5.5 ps at FF | `make check-flat-timing`, `bdb2fa4` |
+| Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +37.9 ps (SS), hold +33.6 ps (FF); mark to the slices: setup +66.2 ps, hold +50.0 ps | same |
+| Core insertion and skew, all partitions | 595 ps, 100 ps | 363.8 to 456.3 ps, 92.5 ps | `make check-clocks`, `bdb2fa4` |
+| Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 191.7 ps with 27.0 ps of skew, transmit at most 161.4 ps with 19.4 ps | same |
+| Slice scan clock against core clock pin, shift | within 30 ps (DR-33) | -16.6 ps at SS, -12.9 ps at FF | `make check-scan-gates`, `bdb2fa4` |
+| Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 94.5 ps skew and 213.1 ps delay | `make check-gray`, `bdb2fa4` |
+| SLVT share | at most 32% | slice 0.7%, top 12.3%, whole 3.6% | `make check-slvt`, `bdb2fa4` |
 | Slice utilization, routed | 58% (57 to 59%) | 58.5% | `make check-utilization` |
 | Die aspect | about 3:1 (2.8 to 3.2) | 3.00:1 | same |
 | Die area | slice at most 8,500 um², top at most 118,000 um² | slice 8,310 um², top 115,992 um² | sign-off goals |
@@ -53,24 +55,29 @@ touch them are estimates. The run records are in [runs/](runs/index.rst).
 | Static IR drop | 1% in a slice, 2% at the top | slice 0.31%; top 0.88% on VDD, 0.53% on VSS (estimates, 3 mW a macro) | sign-off ir |
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18, top 26 and 18 | sign-off mutants |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.32% and 99.23% | sign-off coverage |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.32% and 99.24% | sign-off coverage |
 | DRC and LVS | clean | slice and top pass drc and lvs | sign-off drc, lvs |
-| Slew of the test control nets | sign-off's limit (320 ps) | every load within its limit, 8 repaired | `make gds-top` (test control stage), sign-off electrical |
+| Slew of the test control nets | sign-off's limit (320 ps) | every load within its limit | `make gds-top` (test control stage), sign-off electrical |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
 | No unknown control output after reset | none | none, RTL and netlists of both levels | `make check-reset-x` |
-| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,790 synthesized; 81,272 top cells routed | `make synth-slice synth-top` |
+| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,857 synthesized; 78,589 top cells routed | `make synth-slice synth-top` |
 
 ## What is closed and what is open
 
 Closed:
 
-* Sign-off of both levels on the layouts of `709d779` (release 1.3): the
-  slice with SIGNOFF PASS in 27 checks and the top with SIGNOFF PASS in 29
-  checks, after a setup ECO on the routed top that leaves the lockup
-  latches out of the router's view and holds the scan clock tree
-  ([runs/2026-12-21-top-setup-eco.rst](runs/2026-12-21-top-setup-eco.rst)).
+* Sign-off of both levels on the layouts of `bdb2fa4` (release 1.4): the
+  slice with SIGNOFF PASS in 28 checks and the top with SIGNOFF PASS in 29 checks. The
+  setup ECO on the routed top leaves the lockup latches out of the
+  router's view and holds as routed the scan clock tree, the paths into and
+  out of the latches, and the slices' scan clock gates
+  ([runs/2026-12-21-clean-make-signoff.rst](runs/2026-12-21-clean-make-signoff.rst)).
+* The answer timer counts from the oldest read's COMMAND slot, with a
+  400-cycle limit derived in [doc/models.rst](doc/models.rst) (*Answer time
+  limit*): a read that a channel retraining holds behind writes no longer
+  returns with `cache_rd_error`, and `make check-unit-cmd-framing` passes.
 * Flat timing of both levels in both modes at SS and FF, on the top layouts
-  of `0d21fa8` and `709d779`, after three attempts: the ECO times every port budget
+  of `0d21fa8`, `709d779` and `bdb2fa4`, after three attempts: the ECO times every port budget
   against both the top's and the flat run's reference, and leaves the reset
   release into the slices as routed
   ([runs/2026-12-21-flat-reference-eco.rst](runs/2026-12-21-flat-reference-eco.rst)).
@@ -97,8 +104,8 @@ Closed:
 * The bench's `test=ahb` ends with a reset in test mode, in which every lane
   must send an ALIGN frame on `scan_clk`
   (`tests/cases/slice_scan_clock_stuck.patch` fails it).
-* The own checks other than the command framing's unit test pass on the
-  final layouts, and each is seen to fail on its bad input. The Gray bus report finds all 160 buses
+* Every own check passes on the final layouts, and each is seen to fail
+  on its bad input. The Gray bus report finds all 160 buses
   within bounds, and the supply-pin netlists of both levels match their
   layouts (`make check-views`).
 * The bench times every cache read against the read pipeline, and the
@@ -107,8 +114,9 @@ Closed:
   at the simulator's default seed and at seed 1 (`make check-bench-seeds`),
   since the bench wrongly counted erasures that the interface defines.
 * The command-ordering model holds the two read-return rules of `cad7363`
-  with a variant for each, and the 256-cycle limit is derived in
-  [doc/models.rst](doc/models.rst).
+  with a variant for each, and the answer timer's 400-cycle limit is
+  derived in [doc/models.rst](doc/models.rst) and checked by
+  `model/answer_timer.py`.
 * The changes after RTL freeze have their design review (DR-21 to DR-37 in
   [doc/design_review.rst](doc/design_review.rst)).
 * The hand-off views of both levels (`make views`), each checked, with the
@@ -116,28 +124,27 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
+* No `make signoff` from a clean checkout has passed: the one run, on
+  `f037354`, failed the top's sign-off because the slice's ran beside it,
+  and `make check-scan-gates` on a late scan clock gate; `0013cca` and
+  `bdb2fa4` fix both, and the figures above come from separate runs.
+  `signoff run --release` was not run, since rows stay open.
 * The top's reset bound into each slice reads looser through the slice's
   view than flat (`reset-bound-view`); only the flat run times it.
-* The two levels were signed off in two runs from an empty build folder,
-  not in one `make signoff` from a clean checkout, and `signoff run
-  --release` was not run, since rows stay open.
 * The crossing guard of the shift ECO rests on one path's ratio of SS to FF
   delay (`shift-crossing-guard`), and the top's lane and transmit clock muxes
   pass a scan clock that nothing uses (`top-entry-muxes`).
-* The 256-cycle answer timeout is shorter than the longest legal answer
-  time: a read framed behind writes that a retraining holds returns with
-  `cache_rd_error` although nothing was lost, one lost answer makes the
-  reads behind it time out in turn, and reads framed after the 15 commands
-  allowed during a retraining of over about 330 cycles time out as well
-  (`answer-timeout-limit`, `lost-answer-cascade`, `interface-round-trip`,
-  `framing-retrain-timeout`, the last from `make check-unit-cmd-framing`). The failing cases are kept
-  in `tests/cases/answer_timeout.patch`.
+* The answer timer: one lost answer makes the reads answered while the
+  oldest read waits time out in turn, 400 cycles apart
+  (`lost-answer-cascade`); a read whose COMMAND slot a retraining keeps
+  from going out waits without bound (`unsent-read-no-limit`); the model's
+  timeout rests on the derived limit (`model-timeout-premise`); and the
+  interface does not state the framing's limits of 15 commands
+  (`interface-unreleased-limit`).
 * Weaknesses found by probes and reviews: the read pipeline bound counts 13
-  of its 24 cycles from the design, the dropped-answer case runs outside
+  of its 24 cycles from the design, the answer timeout cases run outside
   sign-off's bench, one mutant of the macro clock gates' test enable changes
-  no output, the views' SDC carry no common-path credit, and the setup ECO
-  does not guard the paths into and out of the lockup latches that it
-  leaves out of its repair (`eco-lockup-paths`).
+  no output, and the views' SDC carry no common-path credit.
 
 ## Using the repository
 
