@@ -70,8 +70,8 @@ found no finished slice run on the same GDS, and power counted none of the slice
 difference to about 257 mW). Every other check of the top passed, slack included (setup +15.3 ps at SS outside
 the latches, hold +5.7 ps at FF). ``0013cca`` therefore starts the top's sign-off only once the slice's has
 ended; the slice's run still overlaps the top's layout, on 6 cores. The own-check step stopped at
-``check-scan-gates`` (above); ``check-slvt``, ``check-utilization`` and ``check-flat-timing``, run after it by
-hand in the same clone, passed. Every other own check of the list passed.
+``check-scan-gates`` (above); ``check-slvt``, ``check-utilization`` and ``check-flat-timing``, run as separate
+targets in the same clone after it, passed. Every other own check of the list passed.
 
 A rerun of the top's sign-off alone on that layout was stopped at 2,957 s, when the scan gate fix was ready.
 
