@@ -571,6 +571,14 @@ Ordering rules of the top
   together, once the group's last slot has been sent with no transmit reset
   between. After a transmit reset, sending resumes, after training, from the
   COMMAND slot of the first group that was not released.
+* At most 15 commands are framed and not yet released. A further command
+  waits for a release, so that a resend after a transmit reset repeats only
+  commands within the chip's repeat window of 16.
+* While any channel retrains, at most 15 commands are sent, counted from the
+  start of the retraining, and only in groups without writes. A further
+  command waits until the retraining ends, so that the retraining chip's
+  expected sequence number is still within the repeat window when it
+  rejoins.
 
 Buffer chip behaviour
 ~~~~~~~~~~~~~~~~~~~~~
