@@ -334,7 +334,9 @@
       "+test=lane_stop",
       "+test=rebuild",
       "+test=ordering",
-      "+test=ahb"
+      "+test=ahb",
+    "+test=drop_long",
+    "+test=retrain_hold"
     ],
     "timescale": "1ns/1ps"
   },

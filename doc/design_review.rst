@@ -251,7 +251,7 @@ open are listed in ``signoff/pending``.
        counted, and the interface bounds the chip's answer slot. The longest answer time, with the round trip
        at the training's 64-slot limit, is 388.84 cycles (*Protocol models*, section Answer time limit), and
        the limit is 400 cycles.
-     - ``make check-unit-cmd-framing``; case ``retrain_hold`` of ``tests/cases/answer_timeout.patch``;
+     - ``make check-unit-cmd-framing``; ``test=retrain_hold``, ``test=drop_long``;
        ``python3 -m pytest -q model``
      - Fixed (``642f30c``). The unit test and the case pass.
    * - DR-22
@@ -282,7 +282,7 @@ open are listed in ``signoff/pending``.
        model-checked.
      - Both rules are in the command-ordering model with their variants (``NO_SEQ_GUARD``,
        ``NO_ANSWER_TIMEOUT``). The cascade after one lost answer is confirmed.
-     - Command-ordering model; case ``lost_answer`` of ``tests/cases/answer_timeout.patch``
+     - Command-ordering model; ``test=lost_answer`` (outside sign-off's runs)
      - Model passes. The cascade stays open (``lost-answer-cascade``).
    * - DR-26
      - medium

@@ -245,8 +245,10 @@ Verilator on ``10cd9cb``). On ``642f30c`` it returns its data without
 ``cache_rd_error`` 624.3 ns (702 cycles) after it was accepted, well past
 the limit, and ``make check-unit-cmd-framing`` holds a read for 692 cycles
 from its framing to its answer in a 700-cycle retraining. The bench case
-``drop_long`` (``tests/cases/dropped_read_long.patch``) returns a read whose
-answer slot was dropped 375.2 ns (422 cycles) after it was pushed.
+``drop_long`` returns a read whose answer slot was dropped 375.2 ns (422
+cycles) after it was pushed. Both cases are among sign-off's bench runs.
+``retrain_hold`` fails when the retraining holds the read for no longer than
+the answer timeout, since the case would then test nothing.
 
 Decisions
 ---------
@@ -352,8 +354,9 @@ Each counterexample is a testbench case. The sequences below are the
 checker's traces in testbench terms. Line A is any line address, and "the
 chips received" means that the slot left every transmit FIFO. ``M13`` and
 ``M14`` follow from *Answer time limit* and the note on lost answers rather
-than from a trace, and are kept as ``tests/cases/answer_timeout.patch``,
-outside sign-off's bench runs.
+than from a trace. ``M14`` is left out of sign-off's bench runs, because it
+shows a listed weakness (``lost-answer-cascade``) and its run of 3.6 s would
+add a fifth to the bench's time. Run it with ``+test=lost_answer``.
 
 .. list-table::
    :header-rows: 1

@@ -1581,6 +1581,62 @@ module raim_tb;
     end_lane_burst("every lane reset in turn");
   endtask
 
+  // A read answer dropped for three failing channels, waited on for 1.5 us
+  localparam int ANSWER_TIMEOUT_CYCLES = 400;
+  localparam int ANSWER_RETURN_CYCLES  = 40;
+
+  task automatic test_drop_long();
+    logic [31:0] data;
+    int returned;
+    int errors;
+    int uncorrectable;
+    real pushed;
+    real waited;
+
+    make_pool(8, 32'h00E0_0000, 1'b1);
+    write_pool(8);
+    wait_idle(20000.0, "writes before the dropped answer");
+    push_read(pool[0], EXPECT_CLEAN);
+    wait_idle(5000.0, "read before the dropped answer");
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    ahb_read(REG_UNCORRECTABLE, data);
+    uncorrectable = int'(data[15:0]);
+
+    // Fail the answer on channels 0, 1 and 3, so that only two channels answer it
+    returned = lines_returned;
+    errors = error_lines;
+    flip_up(0, pool[5], 2, (80'h1 << 10) | (80'h1 << 40));
+    flip_up(1, pool[5], 6, 80'h1 << 75);
+    flip_up(3, pool[5], 4, (80'h1 << 3) | (80'h1 << 50));
+    pushed = $realtime;
+    push_read(pool[5], EXPECT_ERROR);
+    while (lines_returned == returned && $realtime - pushed < 1500.0) @(posedge core_clk);
+    waited = $realtime - pushed;
+    if (lines_returned == returned)
+      fail("a read whose answer three channels failed was not returned within 1.5 us");
+    $display("raim_tb: read with a dropped answer returned with cache_rd_error after %0.1f ns", waited);
+
+    // Return after the answer timeout, within 40 cycles for sending the command and the read return
+    if (waited < real'(ANSWER_TIMEOUT_CYCLES) * core_period_ns)
+      fail($sformatf("a read with a dropped answer returned after %0.1f ns, before the answer timeout", waited));
+    if (waited > real'(ANSWER_TIMEOUT_CYCLES + ANSWER_RETURN_CYCLES) * core_period_ns)
+      fail($sformatf("a read with a dropped answer returned after %0.1f ns, late for the answer timeout", waited));
+
+    // Wait out the 1.5 us, in which nothing else returns
+    #(1500.0 - waited);
+    if (lines_returned != returned + 1 || error_lines != errors + 1 || expect_queue.size() != 0)
+      fail($sformatf("%0d lines, %0d with cache_rd_error, returned for one dropped answer in 1.5 us",
+                     lines_returned - returned, error_lines - errors));
+    ahb_read(REG_IRQ_STATUS, data);
+    if (!data[1]) fail("IRQ_STATUS.uncorrectable not set by a read returned with cache_rd_error");
+    expect_register(REG_UNCORRECTABLE, 32'(uncorrectable + 1), "UNCORRECTABLE after a dropped answer");
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+
+    // The link goes on and the line reads back clean
+    read_back_pool("read back after a dropped answer");
+    check_no_faults("after a dropped answer");
+  endtask
+
   // One channel's lane clocks stop mid-line (DR-6)
   task automatic test_lane_stop();
     int channel;
@@ -1998,6 +2054,103 @@ module raim_tb;
              latest, TEST_LANE_CYCLES);
   endtask
 
+  // Read behind writes that a channel retraining holds
+  // Nothing is lost, so the read must return its data without cache_rd_error. The retraining
+  // is started again by a lane reset while it holds the writes, which keeps the framed read
+  // from being sent for longer than the answer timeout.
+  task automatic test_retrain_hold();
+    int lane;
+    int accepted;
+    int returned;
+    real accepted_at;
+    lane = 6;
+    make_pool(16, 32'h0090_0000, 1'b1);
+    write_pool(16);
+    wait_idle(20000.0, "writes before the held read");
+    #500;
+    ready_percent = 100;
+
+    // Hold a lane of channel 1 in reset, so that its retraining starts when the reset ends
+    rx_rst_n[lane] = 1'b0;
+    wait_register(REG_LANE_DOWN_LO, 32'h1 << lane, 32'h1 << lane, 500.0, "lane down before the held read");
+
+    // Queue writes with their data, then a read of another line behind them
+    for (int k = 0; k < 10; k++) push_write(pool[k], random_line(), 0);
+    while (request_queue.size() > 0 || write_queue.size() > 0) @(posedge core_clk);
+    accepted = reads_accepted;
+    returned = lines_returned;
+    push_read(pool[15], EXPECT_CLEAN);
+    while (reads_accepted == accepted) @(posedge core_clk);
+    accepted_at = $realtime;
+    repeat (8) @(posedge core_clk);
+
+    // Start the retraining, and start it again while it holds the writes
+    $display("raim_tb: read accepted behind 10 writes, retraining channel 1 at %0.3f ns", $realtime);
+    rx_rst_n[lane] = 1'b1;
+    wait_register(REG_STATUS, 32'h2_0000, 32'h2_0000, 500.0, "channel 1 retraining");
+    rx_rst_n[lane] = 1'b0;
+    $display("raim_tb: lane %0d reset again at %0.3f ns for 300 ns", lane, $realtime);
+    #300;
+    rx_rst_n[lane] = 1'b1;
+    while (lines_returned == returned && $realtime - accepted_at < 20000.0) @(posedge core_clk);
+    $display("raim_tb: held read returned %0.1f ns (%0.0f core cycles) after it was accepted",
+             $realtime - accepted_at, ($realtime - accepted_at) / core_period_ns);
+
+    // Fail a case that holds the read too briefly to test the unsent read
+    if ($realtime - accepted_at <= real'(ANSWER_TIMEOUT_CYCLES) * core_period_ns)
+      fail($sformatf("the retraining held the read for %0.1f ns only, within the answer timeout", $realtime - accepted_at));
+    wait_idle(20000.0, "read behind held writes");
+    wait_register(REG_STATUS, 32'h1F_1F00, 32'h0, 10000.0, "channel 1 rejoin after the held read");
+    $display("raim_tb: read behind writes held by a retraining returned its data");
+  endtask
+
+  // One dropped answer slot under sustained reads
+  // Channel 4 is held marked and two other channels fail the answer of one read, so that its
+  // slot is dropped. Every line returned without cache_rd_error must hold its data. The case
+  // counts the lines returned with cache_rd_error while the reads go on and after they stop.
+  task automatic test_lost_answer();
+    int errors_before;
+    int lines_before;
+    real flipped_at;
+    real stopped_at;
+    make_pool(64, 32'h00A0_0000, 1'b1);
+    write_pool(64);
+    wait_idle(20000.0, "writes before the lost answer");
+    ahb_write(REG_MARK_FORCE, 32'h10);
+    wait_register(REG_STATUS, 32'h1F00, 32'h1000, 2000.0, "MARK_FORCE channel 4");
+
+    // Read the pool without pause
+    ready_percent = 100;
+    traffic_write_percent = 0;
+    traffic_delay_max = 0;
+    traffic_read_mode = EXPECT_CLEAN_OR_ERROR;
+    traffic_background();
+    #1000;
+    errors_before = error_lines;
+    lines_before = lines_returned;
+
+    // Fail channels 0 and 1 on the next answer of one line
+    flip_up(0, pool[5], 2, (80'h1 << 10) | (80'h1 << 40));
+    flip_up(1, pool[5], 6, 80'h1 << 75);
+    flipped_at = $realtime;
+    for (int t = 0; t < 10; t++) begin
+      #500;
+      $display("raim_tb: %0.0f ns after the answer was failed: %0d lines returned, %0d with cache_rd_error",
+               $realtime - flipped_at, lines_returned - lines_before, error_lines - errors_before);
+    end
+
+    // Stop the reads and let the outstanding ones return
+    stop_traffic();
+    stopped_at = $realtime;
+    wait_idle(40000.0, "reads after the lost answer");
+    $display("raim_tb: reads returned %0.0f ns after they stopped: %0d lines returned, %0d with cache_rd_error",
+             $realtime - stopped_at, lines_returned - lines_before, error_lines - errors_before);
+    traffic_read_mode = EXPECT_CLEAN;
+    ahb_write(REG_MARK_FORCE, 32'h0);
+    wait_register(REG_STATUS, 32'h1F00, 32'h0, 2000.0, "MARK_FORCE cleared");
+    read_back_pool("read back after the lost answer");
+  endtask
+
   // AHB registers and resets of the fabric and core
   task automatic test_ahb();
     logic [31:0] data;
@@ -2272,6 +2425,9 @@ module raim_tb;
       "ordering":   set_lanes(50.0, 4, SKEW_RANDOM);
       "ahb":        set_lanes(-50.0, 4, SKEW_RANDOM);
       "lane_burst": set_lanes(120.0, 4, SKEW_RANDOM);
+      "drop_long":  set_lanes(-50.0, 4, SKEW_RANDOM);
+      "retrain_hold": set_lanes(100.0, 3, SKEW_RANDOM);
+      "lost_answer": set_lanes(-100.0, 3, SKEW_RANDOM);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -2298,6 +2454,9 @@ module raim_tb;
       "ordering":   test_ordering();                // DR-4
       "ahb":        test_ahb();
       "lane_burst": test_lane_burst();              // DR-7
+      "drop_long":  test_drop_long();
+      "retrain_hold": test_retrain_hold();
+      "lost_answer": test_lost_answer();
       default: ;
     endcase
 
