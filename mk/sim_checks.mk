@@ -2,7 +2,7 @@
 
 .PHONY: check-scan-slice check-scan-top check-reset-x check-reset-x-slice-rtl check-reset-x-top-rtl \
         check-reset-x-slice-netlist check-reset-x-top-netlist check-sim-cases sim-cell-models check-bench-seeds \
-        check-bench-case check-unit-cmd-framing
+        check-bench-case check-unit-cmd-framing check-unit-sram-wrapper
 
 SIM_DIR := $(BUILD)/sim_checks
 SIM_THREADS := 4
@@ -156,6 +156,24 @@ check-unit-cmd-framing:
 	  || { echo "unit cmd_framing: FAIL"; exit 1; }; \
 	echo "unit cmd_framing: PASS"
 
+# Unit test of the SRAM wrapper's clock gates in functional, shift and capture modes
+# A pass ends on its PASS line with no FAIL line.
+SRAM_WRAPPER_SOURCES = rtl/common/sram_128x64.sv rtl/common/clock_gate.sv
+SRAM_WRAPPER_TIME_LIMIT := 300
+
+check-unit-sram-wrapper:
+	@dir=$(SIM_DIR)/unit_sram_wrapper; rm -rf $$dir; mkdir -p $$dir; \
+	for source in $(SRAM_WRAPPER_SOURCES) $(SIM_TB_DIR)/sram_wrapper_tb.sv; do \
+	  [ -f $$source ] || { echo "unit sram_128x64: FAIL, no source $$source"; exit 1; }; \
+	done; \
+	echo "unit sram_128x64: log in $$dir/sim.log"; \
+	LIBRARIES="$(RVT_MODELS) $(MACRO_MODELS)" THREADS=$(SIM_THREADS) TIME_LIMIT=$(SRAM_WRAPPER_TIME_LIMIT) \
+	  $(SIM_RUN) sram_wrapper_tb $$dir/sim.log $(SIM_TB_DIR)/sram_wrapper_tb.sv $(SRAM_WRAPPER_SOURCES); status=$$?; \
+	grep -E '^sram_wrapper_tb:' $$dir/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^sram_wrapper_tb: PASS$$' $$dir/sim.log && ! grep -q 'FAIL' $$dir/sim.log \
+	  || { echo "unit sram_128x64: FAIL"; exit 1; }; \
+	echo "unit sram_128x64: PASS"
+
 # Bad inputs that each check must fail on, with the message expected
 SCAN_CASES := scan_break_chain scan_stopped_clock
 SCAN_EXPECT_scan_break_chain := ^FAIL: chain [0-9]+: broken after
@@ -172,6 +190,8 @@ UNIT_CASES := framing_waiting_seq_reused framing_read_sent_early framing_sent_ke
 UNIT_EXPECT_framing_waiting_seq_reused := ^cmd_framing_tb: FAIL at cycle [0-9]+: write command [0-9]+ sent while the read framed with that sequence number waits
 UNIT_EXPECT_framing_read_sent_early := ^cmd_framing_tb: FAIL at cycle [0-9]+: rd_waiting_sent for read [0-9]+, sequence number [0-9]+, before its command was sent
 UNIT_EXPECT_framing_sent_kept_at_rewind := ^cmd_framing_tb: FAIL at cycle [0-9]+: rd_waiting_sent for read [0-9]+, sequence number [0-9]+, whose COMMAND slot a transmit reset cut
+SRAM_CASES := sram_gate_scan_en_dropped
+SRAM_EXPECT_sram_gate_scan_en_dropped := ^sram_wrapper_tb: FAIL at cycle [0-9]+: shift: [1-9][0-9]* write clock pulses, expected 0
 
 check-sim-cases: $(OTHER_VT_MODELS)
 	@for name in $(SCAN_CASES); do \
@@ -264,6 +284,29 @@ check-sim-cases: $(OTHER_VT_MODELS)
 	  for source in $(CMD_FRAMING_SOURCES); do sources="$$sources $$dir/$$source"; done; \
 	  echo "check-sim-cases: $$name: running the command framing unit test on changed RTL"; \
 	  if $(MAKE) --no-print-directory check-unit-cmd-framing SIM_DIR=$$dir/run CMD_FRAMING_SOURCES="$$sources" \
+	    > $$dir/check.log 2>&1; then \
+	    echo "check-sim-cases: $$name: FAIL, the unit test passed a bad design"; exit 1; \
+	  fi; \
+	  if ! grep -E "$$expect" $$dir/check.log; then \
+	    echo "check-sim-cases: $$name: FAIL, failed without '$$expect'"; tail -5 $$dir/check.log; exit 1; \
+	  fi; \
+	  echo "check-sim-cases: $$name: failed as expected"; \
+	done
+	@for name in $(SRAM_CASES); do \
+	  dir=$(SIM_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  case $$name in \
+	    sram_gate_scan_en_dropped) expect='$(SRAM_EXPECT_sram_gate_scan_en_dropped)' ;; \
+	  esac; \
+	  cp -r rtl $$dir/rtl; \
+	  ( cd $$dir && patch -s -p1 < $(CURDIR)/$(SIM_TB_DIR)/$$name.patch ) \
+	    || { echo "check-sim-cases: $$name: FAIL, the patch does not apply"; exit 1; }; \
+	  if diff -rq rtl $$dir/rtl > /dev/null; then \
+	    echo "check-sim-cases: $$name: FAIL, the case changed nothing"; exit 1; \
+	  fi; \
+	  sources=""; \
+	  for source in $(SRAM_WRAPPER_SOURCES); do sources="$$sources $$dir/$$source"; done; \
+	  echo "check-sim-cases: $$name: running the SRAM wrapper unit test on changed RTL"; \
+	  if $(MAKE) --no-print-directory check-unit-sram-wrapper SIM_DIR=$$dir/run SRAM_WRAPPER_SOURCES="$$sources" \
 	    > $$dir/check.log 2>&1; then \
 	    echo "check-sim-cases: $$name: FAIL, the unit test passed a bad design"; exit 1; \
 	  fi; \
