@@ -373,7 +373,7 @@ doc-images:
 SIGNOFF_SLICE_JOBS ?= 6
 OWN_CHECKS := check-physical-slice check-physical check-scan-slice check-scan-top check-reset-x \
   check-reset-x-slice-netlist check-reset-x-top-netlist \
-  check-physical-cases check-sim-cases check-bench-seeds check-unit-cmd-framing
+  check-physical-cases check-sim-cases check-bench-seeds check-unit-cmd-framing check-unit-sram-wrapper
 
 signoff:
 	@failed=""; \
