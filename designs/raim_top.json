@@ -334,9 +334,7 @@
       "+test=lane_stop",
       "+test=rebuild",
       "+test=ordering",
-      "+test=ahb",
-    "+test=drop_long",
-    "+test=retrain_hold"
+      "+test=ahb"
     ],
     "timescale": "1ns/1ps"
   },

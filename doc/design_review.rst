@@ -251,7 +251,8 @@ open are listed in ``signoff/pending``.
        counted, and the interface bounds the chip's answer slot. The longest answer time, with the round trip
        at the training's 64-slot limit, is 388.84 cycles (*Protocol models*, section Answer time limit), and
        the limit is 400 cycles.
-     - ``make check-unit-cmd-framing``; ``test=retrain_hold``, ``test=drop_long``;
+     - ``make check-unit-cmd-framing``; ``test=reset_lane`` and ``test=errors``, which end with the cases
+       ``retrain_hold`` and ``drop_long``;
        ``python3 -m pytest -q model``
      - Fixed (``642f30c``). The unit test and the case pass.
    * - DR-22

@@ -246,7 +246,9 @@ Verilator on ``10cd9cb``). On ``642f30c`` it returns its data without
 the limit, and ``make check-unit-cmd-framing`` holds a read for 692 cycles
 from its framing to its answer in a 700-cycle retraining. The bench case
 ``drop_long`` returns a read whose answer slot was dropped 375.2 ns (422
-cycles) after it was pushed. Both cases are among sign-off's bench runs.
+cycles) after it was pushed. Both cases run in sign-off's bench runs, at the
+end of ``test=errors`` (``drop_long``) and of ``test=reset_lane``
+(``retrain_hold``), since sign-off takes at most twelve runs.
 ``retrain_hold`` fails when the retraining holds the read for no longer than
 the answer timeout, since the case would then test nothing.
 
@@ -355,8 +357,8 @@ checker's traces in testbench terms. Line A is any line address, and "the
 chips received" means that the slot left every transmit FIFO. ``M13`` and
 ``M14`` follow from *Answer time limit* and the note on lost answers rather
 than from a trace. ``M14`` is left out of sign-off's bench runs, because it
-shows a listed weakness (``lost-answer-cascade``) and its run of 3.6 s would
-add a fifth to the bench's time. Run it with ``+test=lost_answer``.
+shows a listed weakness (``lost-answer-cascade``) and its 3.6 s would add a
+fifth to the bench's time. Run it with ``+test=lost_answer``.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +446,7 @@ add a fifth to the bench's time. Run it with ``+test=lost_answer``.
      - The write-back waits until the channel has started. After the rebuild
        the replaced chip holds A, and reads return it without error.
    * - ``M13`` read behind a held retraining
-     - ``test=retrain_hold``
+     - ``test=reset_lane`` (last case), ``test=retrain_hold``
      - Hold a lane of channel 1 in reset. Write ten lines with their data,
        then read A, so that A is framed behind writes still to be sent.
        Release the lane reset, and once channel 1 is retraining, reset the

@@ -1191,6 +1191,8 @@ module raim_tb;
     run_traffic(150);
     wait_idle(20000.0, "traffic after errors");
     read_back_pool("read back after errors");
+
+    test_drop_long();
   endtask
 
   // Maximum lane-plus-channel skew at a rate limit (DR-1, DR-3)
@@ -1500,6 +1502,7 @@ module raim_tb;
     check_no_faults("after the retried training");
 
     test_lane_burst();
+    test_retrain_hold();
   endtask
 
   // Counts at the start of a lane burst
