@@ -186,10 +186,11 @@ BENCH_TEST_read_pipeline_extra_cycle := workload
 BENCH_EXPECT_read_pipeline_extra_cycle := ^BENCH FAIL: read pipeline: line [0-9a-f]+ offered
 BENCH_TEST_slice_scan_clock_stuck := ahb
 BENCH_EXPECT_slice_scan_clock_stuck := ^BENCH FAIL: test mode: slices( [0-7])* 6( [0-7])* held their transmit lanes
-UNIT_CASES := framing_waiting_seq_reused framing_read_sent_early framing_sent_kept_at_rewind
+UNIT_CASES := framing_waiting_seq_reused framing_read_sent_early framing_sent_kept_at_rewind framing_group_end_missed
 UNIT_EXPECT_framing_waiting_seq_reused := ^cmd_framing_tb: FAIL at cycle [0-9]+: write command [0-9]+ sent while the read framed with that sequence number waits
 UNIT_EXPECT_framing_read_sent_early := ^cmd_framing_tb: FAIL at cycle [0-9]+: rd_waiting_sent for read [0-9]+, sequence number [0-9]+, before its command was sent
 UNIT_EXPECT_framing_sent_kept_at_rewind := ^cmd_framing_tb: FAIL at cycle [0-9]+: rd_waiting_sent for read [0-9]+, sequence number [0-9]+, whose COMMAND slot a transmit reset cut
+UNIT_EXPECT_framing_group_end_missed := ^cmd_framing_tb: FAIL at cycle [0-9]+: COMMAND slot [0-9]+: sequence numbers [0-9]+ to [0-9]+, expected 1 to 8$$
 SRAM_CASES := sram_gate_scan_en_dropped
 SRAM_EXPECT_sram_gate_scan_en_dropped := ^sram_wrapper_tb: FAIL at cycle [0-9]+: shift: [1-9][0-9]* write clock pulses, expected 0
 
@@ -273,6 +274,7 @@ check-sim-cases: $(OTHER_VT_MODELS)
 	    framing_waiting_seq_reused) expect='$(UNIT_EXPECT_framing_waiting_seq_reused)' ;; \
 	    framing_read_sent_early) expect='$(UNIT_EXPECT_framing_read_sent_early)' ;; \
 	    framing_sent_kept_at_rewind) expect='$(UNIT_EXPECT_framing_sent_kept_at_rewind)' ;; \
+	    framing_group_end_missed) expect='$(UNIT_EXPECT_framing_group_end_missed)' ;; \
 	  esac; \
 	  cp -r rtl $$dir/rtl; \
 	  ( cd $$dir && patch -s -p1 < $(CURDIR)/$(SIM_TB_DIR)/$$name.patch ) \

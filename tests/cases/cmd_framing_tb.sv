@@ -14,6 +14,7 @@ module cmd_framing_tb;
   localparam int RETRAIN_LONG = 400;
   localparam int RETRAIN_RESTARTED = 700;
   localparam int FAILURES_SHOWN = 20;
+  localparam int FULL_GROUP_READS = 10;
 
   localparam logic [2:0] SLOT_IDLE    = 3'd0;
   localparam logic [2:0] SLOT_WRITE   = 3'd2;
@@ -336,6 +337,8 @@ module cmd_framing_tb;
   int hold_cycles = 0;
   int hold_writes_cycles = 0;
   int cooldown [8];
+  int expected_group_first[$];
+  int expected_group_size[$];
 
   // Buffer chips
   slot_t link[$];
@@ -466,8 +469,25 @@ module cmd_framing_tb;
     int previous;
     int distance;
     bit nop_seen;
+    int commands;
     int group_write_lines[$];
     if (pending_writes.size() != 0) fail("COMMAND slot before the WRITE slots of the previous group");
+
+    // Compare the group with the one expected, where a phase expects one
+    if (expected_group_size.size() > 0) begin
+      commands = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (wr_data[256*p+62 +: 2] != 2'(OP_NOP)) commands++;
+      end
+      if (commands != expected_group_size[0] || int'(wr_data[57 +: 5]) != expected_group_first[0]) begin
+        fail($sformatf("COMMAND slot %0d: sequence numbers %0d to %0d, expected %0d to %0d", slots_issued,
+                       wr_data[57 +: 5], (int'(wr_data[57 +: 5]) + commands - 1) % 32,
+                       expected_group_first[0], expected_group_first[0] + expected_group_size[0] - 1));
+      end
+      void'(expected_group_first.pop_front());
+      void'(expected_group_size.pop_front());
+    end
+
     nop_seen = 1'b0;
     previous = -1;
     for (int p = 0; p < 8; p++) begin
@@ -1018,6 +1038,34 @@ module cmd_framing_tb;
     train_flush <= 1'b0;
     link_up <= 1'b1;
     $display("cmd_framing_tb: link up at cycle %0d", cycle);
+
+    // Frame reads while the slices stall, so that groups fill up
+    // The first read goes alone, the next eight fill sequence numbers 1 to 8 and close the group
+    // at table entry 8, and the last one waits in an open group until the slices take slots.
+    stall_slices = 1'b1;
+    script.push_back('{write: 1'b0, seqr: 1'b0, poison: 1'b0, lost: 1'b0, line: 0, tag: 1, id: 0, index: 0});
+    repeat (30) @(posedge clk);
+    for (int k = 1; k < FULL_GROUP_READS; k++) begin
+      script.push_back('{write: 1'b0, seqr: 1'b0, poison: 1'b0, lost: 1'b0, line: k % LINES, tag: k, id: 0, index: 0});
+    end
+    expected_group_first = '{0, 1, 9};
+    expected_group_size = '{1, 8, 1};
+    repeat (100) @(posedge clk);
+    $display("cmd_framing_tb: full group at cycle %0d: %0d reads framed while the slices stall", cycle, framed.size());
+    stall_slices = 1'b0;
+    wait_idle(1000, "after the full group");
+    if (expected_group_size.size() > 0) begin
+      fail($sformatf("full group: %0d of 3 COMMAND slots not sent, the next expected with sequence numbers %0d to %0d",
+                     expected_group_size.size(), expected_group_first[0], expected_group_first[0] + expected_group_size[0] - 1));
+    end
+
+    // Stop here on a failure, because the later phases hang on commands that were never sent
+    if (errors != 0) begin
+      $display("cmd_framing_tb: FAIL, %0d errors in the full group, later phases not run", errors);
+      $finish;
+    end
+    expected_group_first.delete();
+    expected_group_size.delete();
 
     // Run cache and sequencer traffic through transmit resets
     traffic_on = 1'b1;
