@@ -10,8 +10,9 @@ their protocol are given in *Scampi-RAIM interface*, the sizes and places in
 *Floorplan*, and the constraints in *Timing constraints*.
 
 Figures that depend on the layout come from the layouts of commit ``bdb2fa4``
-(the slice's is unchanged since ``f44ee8e``) and from ``make views`` and
-``make check-views`` on them. The sign-off of these layouts is given in the
+(the slice's is unchanged since ``f44ee8e``), which ``make signoff`` in a
+clean checkout of ``602ded0`` rebuilt with the same DEF, and from ``make
+views`` and ``make check-views`` on them. The sign-off of these layouts is given in the
 *Release notes*. The block is
 590.112 x 196.56 um (the SIZE line of ``raim_top.lef``).
 

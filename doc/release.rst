@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is the commit that first holds this section. Its layouts and figures come from one ``make signoff``
+in a clean checkout of ``602ded0`` with an empty build folder, which rebuilt both levels with the same DEF as
+release 1.4 (stage scripts and RTL of ``bdb2fa4``). Run record *make signoff from a clean checkout of 602ded0*.
+
+Against release 1.4 the bench runs the answer-timeout cases ``drop_long`` and ``retrain_hold`` at the end of
+``test=errors`` and ``test=reset_lane``, ``make check-unit-sram-wrapper`` checks the macro clock gates in shift,
+``make check-unit-cmd-framing`` checks that a full command group closes at its last entry (``ef3c001``, after the
+run, where the unit test and its cases were run again and pass), and the interface states the framing's limits
+of 15 commands. The design is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``raim_slice``
+     - ``signoff run signoff/raim_slice.toml -j 6``, in ``make signoff`` of ``602ded0``
+     - SIGNOFF PASS, 28 checks
+   * - ``raim_top``
+     - ``signoff run signoff/raim_top.toml -j 8``, in ``make signoff`` of ``602ded0``
+     - SIGNOFF PASS, 30 checks (29 and record)
+
+Every own check of ``make signoff`` passed after the two sign-off runs, and ``make views`` and ``make
+check-views`` passed in the same checkout. ``signoff run --release`` was not run. Nine rows of
+``signoff/pending`` stay open, each with its figure and cause there: ``lost-answer-cascade``,
+``unsent-read-no-limit`` and ``model-timeout-premise`` (the answer timer), ``bench-read-latency-bound`` and
+``mutant-survivors`` (the bench), ``views-sdc-reference`` and ``reset-bound-view`` (the views), ``shift-crossing-guard`` (the shift ECO)
+and ``top-entry-muxes`` (the top's clock muxes). None of them is a failing check.
+
 Release 1.4
 -----------
 

@@ -61,6 +61,7 @@ raim_top, setup ECO               aa11826  final     0.0       0            +7.1
 raim_top, scan clock tree held    709d779  final     0.0       0            +7.1        335       0           10,643      2026-12-21-top-setup-eco.rst
 raim_top, lockup paths held       f037354  final     0.0       0            +7.4        123       0           10,466      2026-12-21-clean-make-signoff.rst
 raim_top, scan clock gates held   bdb2fa4  final     0.0       0            +7.4        123       0           10,466      2026-12-21-clean-make-signoff.rst
+raim_top, clean make signoff      602ded0  final     0.0       0            +7.4        123       0           10,466      2026-12-22-clean-make-signoff.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_routed.png

@@ -12,42 +12,41 @@ is 590.112 x 196.560 um (3.00:1).
 
 <img src="doc/images/raim_top_floorplan.png" width="600" alt="raim_top: eight slices along the bottom edge, split by the keep-out at the centre, and the band above them with a macro pair over each slice and the top's placed cells">
 
-Both levels pass sign-off on the layouts of `bdb2fa4`: the slice with
-SIGNOFF PASS in 28 checks and the top with SIGNOFF PASS in 29 checks
-(`signoff run signoff/<level>.toml`, record in
-[runs/2026-12-21-clean-make-signoff.rst](runs/2026-12-21-clean-make-signoff.rst)),
-and every own check passes on them, flat timing of both levels included.
-The two levels were signed off in separate runs; the one `make signoff`
-from a clean checkout, made on `f037354`, failed on two causes that
-`0013cca` and `bdb2fa4` fix, and has not been repeated since. Rows stay open
-in `signoff/pending`, so `signoff run --release` was not run. The RTL was
-frozen at `cad7363`; each later RTL change names its report, review or
-failing test in its commit. Releases 1.0 to 1.4 are described in
-[doc/release.rst](doc/release.rst).
+One `make signoff` from a clean checkout of `602ded0` gives SIGNOFF PASS
+at both levels, the slice in 28 checks and the top in 30, and every own
+check passes after them, flat timing of both levels included (record in
+[runs/2026-12-22-clean-make-signoff.rst](runs/2026-12-22-clean-make-signoff.rst)).
+Its layouts are those of `bdb2fa4`, rebuilt with the same DEF at both
+levels; the commits since change the bench, two own checks and documents.
+Nine rows stay open in `signoff/pending`: weaknesses of the answer timer,
+the bench and its mutant survivors, the views, the shift ECO's guard and
+the top's clock muxes, found by probes, reviews and reasoning, none of
+them a failing check. `signoff run --release` was
+not run. The RTL was frozen at `cad7363`; each later RTL change names its
+report, review or failing test in its commit. Releases 1.0 to 1.5 are
+described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Layout figures of the top come from the stage scripts and RTL of commit
-`bdb2fa4` (`make gds-top`, 8 threads), those of the slice from `f44ee8e`,
-whose slice is unchanged since (the rebuild of this record gave the same
-GDS). Sign-off figures come from the runs named in the last column, own
-checks from `make check-physical`, `check-scan-*` and `check-reset-x*` on
-those layouts. Timing is at SS for setup and FF for hold, with extracted
+Every figure comes from the one `make signoff` in a clean checkout of
+`602ded0` (8 threads), whose layouts equal those of `bdb2fa4`: sign-off
+figures from its two `signoff run`s, own checks from the targets named in
+the last column, which it runs after them. Timing is at SS for setup and FF for hold, with extracted
 wires, propagated clocks, 5% derates and the specification's uncertainty.
 The macros have a typical-only timing view, so top figures that touch them
 are estimates. The run records are in [runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice` in the clean checkout of `f037354` (slice as in `bdb2fa4`) |
-| Top setup and hold, both modes | no negative slack | setup 0.0 ps at lockup latches that borrow (+1.2 ps at the one that does not), +11.3 ps at every flop; hold +7.0 ps (func, FF), +5.7 ps (shift, FF) | sign-off of `raim_top`, `bdb2fa4` |
-| Flat timing of top and slices | no negative slack | func setup 0.0 ps at SS (lockup latches), hold +5.5 ps at FF; shift hold +22.3 ps at SS, +5.5 ps at FF | `make check-flat-timing`, `bdb2fa4` |
+| Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice` |
+| Top setup and hold, both modes | no negative slack | setup 0.0 ps at lockup latches that borrow (+1.2 ps at the one that does not), +11.3 ps at every flop; hold +7.0 ps (func, FF), +5.7 ps (shift, FF) | sign-off of `raim_top` |
+| Flat timing of top and slices | no negative slack | func setup 0.0 ps at SS (lockup latches), hold +5.5 ps at FF; shift hold +22.3 ps at SS, +5.5 ps at FF | `make check-flat-timing` |
 | Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +37.9 ps (SS), hold +33.6 ps (FF); mark to the slices: setup +66.2 ps, hold +50.0 ps | same |
-| Core insertion and skew, all partitions | 595 ps, 100 ps | 363.8 to 456.3 ps, 92.5 ps | `make check-clocks`, `bdb2fa4` |
+| Core insertion and skew, all partitions | 595 ps, 100 ps | 363.8 to 456.3 ps, 92.5 ps | `make check-clocks` |
 | Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 191.7 ps with 27.0 ps of skew, transmit at most 161.4 ps with 19.4 ps | same |
-| Slice scan clock against core clock pin, shift | within 30 ps (DR-33) | -16.6 ps at SS, -12.9 ps at FF | `make check-scan-gates`, `bdb2fa4` |
-| Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 94.5 ps skew and 213.1 ps delay | `make check-gray`, `bdb2fa4` |
-| SLVT share | at most 32% | slice 0.7%, top 12.3%, whole 3.6% | `make check-slvt`, `bdb2fa4` |
+| Slice scan clock against core clock pin, shift | within 30 ps (DR-33) | -16.6 ps at SS, -12.9 ps at FF | `make check-scan-gates` |
+| Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 94.5 ps skew and 213.1 ps delay | `make check-gray` |
+| SLVT share | at most 32% | slice 0.7%, top 12.3%, whole 3.6% | `make check-slvt` |
 | Slice utilization, routed | 58% (57 to 59%) | 58.5% | `make check-utilization` |
 | Die aspect | about 3:1 (2.8 to 3.2) | 3.00:1 | same |
 | Die area | slice at most 8,500 um², top at most 118,000 um² | slice 8,310 um², top 115,992 um² | sign-off goals |
@@ -66,9 +65,10 @@ are estimates. The run records are in [runs/](runs/index.rst).
 
 Closed:
 
-* Sign-off of both levels on the layouts of `bdb2fa4` (release 1.4): the
-  slice with SIGNOFF PASS in 28 checks and the top with SIGNOFF PASS in 29 checks. The
-  setup ECO on the routed top leaves the lockup latches out of the
+* One `make signoff` from a clean checkout of `602ded0` (release 1.5):
+  the slice with SIGNOFF PASS in 28 checks, the top with SIGNOFF PASS in 30
+  checks, and every own check after them. The layouts are those of
+  `bdb2fa4`. The setup ECO on the routed top leaves the lockup latches out of the
   router's view and holds as routed the scan clock tree, the paths into and
   out of the latches, and the slices' scan clock gates
   ([runs/2026-12-21-clean-make-signoff.rst](runs/2026-12-21-clean-make-signoff.rst)).
@@ -76,6 +76,16 @@ Closed:
   400-cycle limit derived in [doc/models.rst](doc/models.rst) (*Answer time
   limit*): a read that a channel retraining holds behind writes no longer
   returns with `cache_rd_error`, and `make check-unit-cmd-framing` passes.
+  Sign-off's bench times the timeout: `test=errors` ends with a read whose
+  answer is dropped (`drop_long`), which must return with `cache_rd_error`
+  400 to 440 cycles after it is pushed, and `test=reset_lane` with a read
+  that a restarted retraining holds past the limit (`retrain_hold`), which
+  must return its data. The interface states the framing's limits of 15
+  commands.
+* `make check-unit-sram-wrapper` checks that no macro clock pulses while
+  `scan_en` is high, and `make check-unit-cmd-framing` that a full command
+  group closes at its last entry; they catch top mutant survivors 19 and 96
+  of sign-off's draw.
 * Flat timing of both levels in both modes at SS and FF, on the top layouts
   of `0d21fa8`, `709d779` and `bdb2fa4`, after three attempts: the ECO times every port budget
   against both the top's and the flat run's reference, and leaves the reset
@@ -124,11 +134,7 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-* No `make signoff` from a clean checkout has passed: the one run, on
-  `f037354`, failed the top's sign-off because the slice's ran beside it,
-  and `make check-scan-gates` on a late scan clock gate; `0013cca` and
-  `bdb2fa4` fix both, and the figures above come from separate runs.
-  `signoff run --release` was not run, since rows stay open.
+* `signoff run --release` was not run, since rows stay open.
 * The top's reset bound into each slice reads looser through the slice's
   view than flat (`reset-bound-view`); only the flat run times it.
 * The crossing guard of the shift ECO rests on one path's ratio of SS to FF
@@ -138,13 +144,17 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   oldest read waits time out in turn, 400 cycles apart
   (`lost-answer-cascade`); a read whose COMMAND slot a retraining keeps
   from going out waits without bound (`unsent-read-no-limit`); the model's
-  timeout rests on the derived limit (`model-timeout-premise`); and the
-  interface does not state the framing's limits of 15 commands
-  (`interface-unreleased-limit`).
+  timeout rests on the derived limit (`model-timeout-premise`).
 * Weaknesses found by probes and reviews: the read pipeline bound counts 13
-  of its 24 cycles from the design, the answer timeout cases run outside
-  sign-off's bench, one mutant of the macro clock gates' test enable changes
-  no output, and the views' SDC carry no common-path credit.
+  of its 24 cycles from the design (`bench-read-latency-bound`), and the
+  views' SDC carry no common-path credit (`views-sdc-reference`).
+* Mutant survivors that no test of the project catches: three of the
+  top's draw and five of the slice's, with top survivor 13 taken as
+  equivalent by reasoning, not proved (`mutant-survivors`). Both draws meet
+  their limits.
+* Not run: LVS of the supply-pin netlists against the GDS. `make
+  check-views` compares them with the layout database that wrote them, and
+  sign-off's lvs check compares each level's layout with its netlist.
 
 ## Using the repository
 
@@ -161,7 +171,7 @@ sign-off of this project. Build results go to `build/`.
 | `make check-views`, `make check-views-cases` | the views' own checks, and the bad views that they must fail |
 | `make check-physical`, `make check-scan-top`, `make check-reset-x` | the own checks on the final levels |
 | `make check-gray` | the Gray bus report of the routed top |
-| `make check-unit-cmd-framing` | the command framing's unit test |
+| `make check-unit-cmd-framing`, `make check-unit-sram-wrapper` | the unit tests of the command framing and of the SRAM wrapper's clock gates |
 | `make model` | the Murphi models and their broken-rule variants (outside CI) |
 | `signoff run signoff/raim_top.toml --only design,bench` | the bench on the RTL |
 | `bash .ci/run` | the CI test command |
