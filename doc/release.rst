@@ -28,7 +28,8 @@ of 15 commands. The design is unchanged.
      - SIGNOFF PASS, 30 checks (29 and record)
 
 Every own check of ``make signoff`` passed after the two sign-off runs, and ``make views`` and ``make
-check-views`` passed in the same checkout. ``signoff run --release`` was not run. Nine rows of
+check-views`` passed in the same checkout. ``signoff run signoff/raim_slice.toml --release`` then passed on the
+slice's layout (SIGNOFF PASS, 28 checks); the top's release run was not made. Nine rows of
 ``signoff/pending`` stay open, each with its figure and cause there: ``lost-answer-cascade``,
 ``unsent-read-no-limit`` and ``model-timeout-premise`` (the answer timer), ``bench-read-latency-bound`` and
 ``mutant-survivors`` (the bench), ``views-sdc-reference`` and ``reset-bound-view`` (the views), ``shift-crossing-guard`` (the shift ECO)

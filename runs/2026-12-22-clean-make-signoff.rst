@@ -118,6 +118,16 @@ Own checks                                 all pass                      all pas
 Not run
 -------
 
-``signoff run --release`` was not run: with both levels signed off, the release run of the top alone takes
-about as long as its sign-off, and rows stay open in ``signoff/pending``. The supply-pin netlists had no LVS
+``signoff run signoff/raim_slice.toml --release -j 6`` ran after it in the same checkout, updated to
+``337f5c6`` (documents and tests only), on the layouts of the run, from 02:08 to 02:53 UTC (report.json:
+verdict PASS, release true). The project's own rows of ``signoff/pending`` do not stop it. Its last lines:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_read_rate_gbyte_s_x10=512 synth_cells=26643 die_area_um2=8310.4 core_area_um2=8118.1 cell_area_um2=4757.7 wire_length_um=1.7328e+05 power_mw=18 period_ns=0.8888 setup_slack_ns=0.083049 hold_slack_ns=0.004069 timed_endpoints=27486 exceptions=11 excepted_endpoints=1090 max_delays_ns=0.5
+   SIGNOFF PASS raim_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release run was not made. It takes about as long as the top's sign-off (85 minutes here), which did
+not fit after the slice's. The supply-pin netlists had no LVS
 against the GDS; ``make check-views`` compares them with the layout database that wrote them.

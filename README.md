@@ -21,8 +21,8 @@ levels; the commits since change the bench, two own checks and documents.
 Nine rows stay open in `signoff/pending`: weaknesses of the answer timer,
 the bench and its mutant survivors, the views, the shift ECO's guard and
 the top's clock muxes, found by probes, reviews and reasoning, none of
-them a failing check. `signoff run --release` was
-not run. The RTL was frozen at `cad7363`; each later RTL change names its
+them a failing check. `signoff run --release` passes for the slice on
+these layouts and was not run for the top. The RTL was frozen at `cad7363`; each later RTL change names its
 report, review or failing test in its commit. Releases 1.0 to 1.5 are
 described in [doc/release.rst](doc/release.rst).
 
@@ -134,7 +134,8 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-* `signoff run --release` was not run, since rows stay open.
+* `signoff run --release` was not run for the top; the slice's passes
+  (same record).
 * The top's reset bound into each slice reads looser through the slice's
   view than flat (`reset-bound-view`); only the flat run times it.
 * The crossing guard of the shift ECO rests on one path's ratio of SS to FF
