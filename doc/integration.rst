@@ -340,7 +340,7 @@ registers, because the core and fabric clocks are balanced at chip level.
 The received data of lane ``i`` must therefore change no earlier than 100 ps
 and settle no later than 450 ps after a rising edge of ``rx_clk[i]`` at the
 block pin. New transmit data reaches the block pin no earlier than 30 ps
-before and no later than 550 ps after a rising edge at the ``tx_clk`` pin,
+and no later than 550 ps after a rising edge at the ``tx_clk`` pin,
 which leaves the PHY 450 ps of setup and 30 ps of hold.
 
 In the project's constraints a mean-arrival budget names the clock pin of the

@@ -475,7 +475,11 @@ type and a sequence number: ``init = {type[2:0], seq[4:0]}``.
 The receiver computes the residue ``r XOR crc(0, codeword)``, which for a
 correct frame equals ``K(init)``, the CRC of 72 zero bits started from
 ``init``. ``K`` is linear in ``init``. A frame matches a type and sequence
-number when its residue equals ``K`` of them.
+number when its residue equals ``K`` of them. A frame matches READ with the
+expected sequence number when its residue equals ``K(READ, seq)``, or differs
+from it by the CRC signature of the single-bit error that its syndrome names.
+A frame whose residue matches and whose syndrome is uncorrectable also
+matches, and is an erasure.
 
 Frame words
 ~~~~~~~~~~~
@@ -563,6 +567,8 @@ Ordering rules of the top
 
 * A write command is framed only when its whole line is in the write buffer.
 * A read is never framed ahead of an earlier accepted write to the same line.
+  A read of another line may be framed ahead of an earlier write that waits
+  for its data or is held by a channel retraining.
 * A group is closed before a read whose line matches a write already in it.
 * A command is not framed while its sequence number equals that of the oldest
   read still waiting for its answer, because an answer is recognized by its
@@ -672,7 +678,8 @@ Lane down
 ~~~~~~~~~
 
 A lane is down when its ``rx_rst_n`` is asserted, when it falls behind the
-earliest live lane by more than ``ELASTIC_DEPTH - 4`` words, or when its
+earliest live lane by more than ``ELASTIC_DEPTH - 4`` words (the tolerated
+skew, which includes the lanes' wander), or when its
 synchronized write count has not moved for more than four core cycles. A
 running lane writes a word every 1.125 core cycles, so only a stopped lane
 holds its count that long. The stall rule takes a stopped lane out of the
@@ -708,6 +715,16 @@ stops. The top then clears the pop and the frame position, sets the start
 pointer to 0 and the popped slot to ``T``, as in a full training, and pops
 again once the group has started. If the last live lanes go down while a
 group is armed, the group starts again in this way.
+
+While every channel retrains, commands go out in slots that carry ALIGN on
+every lane and reach no chip, so their reads return with ``cache_rd_error``
+by the answer timeout. ``CTRL.retrain`` retrains every channel without
+losing reads.
+
+A channel retraining fails when its lanes have not all started 64 slots
+after ``T``. ``STATUS.train_fail`` and ``IRQ_STATUS[2]`` are then set, its
+lanes stay down and its channels stay marked, and it is not retried until it
+is requested again.
 
 Read pipeline
 -------------
@@ -826,13 +843,20 @@ request order. A write-back is cancelled if a cache write to the same line
 was accepted after the sequencer's read took its place in the request order.
 A cancelled write-back keeps its place in the order and sends nothing.
 
+If ``REBUILD_FIRST`` is above ``REBUILD_LAST``, ``rebuild_go`` reads no line
+and sets ``IRQ_STATUS[3]`` at once. A range does not wrap past FFFFFFFF.
+While ``rebuild_busy`` is 1, ``rebuild_go`` is ignored, and
+``REBUILD_FIRST``, ``REBUILD_LAST`` and ``rebuild_ch`` take effect at the
+next ``rebuild_go``.
+
 A line read with ``cache_rd_error`` is written back poisoned: channels 0 and
 1 get the data word with bits 0 and 1 inverted after encoding, with a valid
 CRC, so later reads still report the error.
 
-The mark from the sequencer clears at a line boundary once the last
-write-back, or its cancelled place, has been framed and every read framed
-before it has returned, and ``IRQ_STATUS[3]`` is then set. A read framed
+After the last write-back the sequencer places one more read of
+``REBUILD_LAST``, and the rebuild ends when that read has returned. The mark
+from the sequencer then clears at a line boundary, and ``IRQ_STATUS[3]`` is
+set. A read framed
 before the write-back reads the old contents of the replaced chip, so it
 must still be decoded with the channel marked.
 

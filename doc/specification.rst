@@ -282,8 +282,8 @@ every buffer. The top therefore pops all 40 buffers in lockstep while the
 pops issued are fewer than the smallest synchronized write count plus a
 credit of three words. Every live lane writes at least four words during
 the loop, less one for wander, so the credit never takes a word that is not
-there. The four reserved entries cover the remaining variation of the loop
-and one word of wander. A depth that is not a power of two uses a cyclic
+there. The four reserved entries cover the remaining variation of the loop. The
+lanes' wander is part of the tolerated skew of ``ELASTIC_DEPTH - 4`` words. A depth that is not a power of two uses a cyclic
 Gray code of length ``2 x ELASTIC_DEPTH``.
 
 Read pipeline
@@ -534,8 +534,8 @@ models*.
 Floorplan and clocking
 ----------------------
 
-The block is 500.256 x 220.32 um, 2.27:1. The planned 3:1 is out of reach, because the slices that the PHY lanes fix at 51.84 um wide are 155.52 um high at 58% utilization (see the floorplan guide). The eight slices stand in a
-row along the bottom edge, each under the PHY lanes that it serves, above a
+The block is 590.112 x 196.56 um, 3.00:1. The eight slices, each 63.072 x
+131.76 um, stand in a row along the bottom edge, each under the PHY lanes that it serves, above a
 4.32 um strip of port buffers. A 30 x 20 um keep-out at the centre of the
 bottom edge holds the PHYs' shared transmit PLL and supply clamp. It bars
 cells, and routing on M1 to M5, so the row splits into slices 0 to 3 and 4
