@@ -289,12 +289,18 @@ module mark_ctrl (
   assign chip_error_slot = error_all & error_seen & trained & {5{settled}};
 
   // Hold chip errors until the channel retrains
+  // The event is taken from the held bits, a cycle later, to keep the far
+  // slices' flags off its path.
+  logic [4:0] chip_error_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chip_error <= '0;
+      chip_error_last <= '0;
       chip_error_event <= 1'b0;
     end else begin
-      chip_error_event <= slot_valid && (|(chip_error_slot & ~chip_error));
+      chip_error_last <= chip_error;
+      chip_error_event <= |(chip_error & ~chip_error_last);
       if (slot_valid) begin
         chip_error <= (chip_error & ~retrain_done) | chip_error_slot;
       end else begin
@@ -328,7 +334,9 @@ module mark_ctrl (
 
   // Keep the flags of read answers (cycle 5)
   // Count no frame of a marked channel or of one that sends ALIGN, and no
-  // correction in the channel rebuilt for the line.
+  // correction in the channel rebuilt for the line. The flags are taken in
+  // every cycle and only count_valid decides whether they are added, so the
+  // read decision of the far slices' flags drives one flop alone.
   logic        count_valid;
   logic [39:0] count_corrected;
   logic [39:0] count_erased;
@@ -343,10 +351,8 @@ module mark_ctrl (
       count_erased <= '0;
     end else begin
       count_valid <= slot_valid && slot_read;
-      if (slot_valid && slot_read) begin
-        count_corrected <= err_corrected & ~{8{rebuild | count_skip}};
-        count_erased <= err_erased & ~{8{count_skip}};
-      end
+      count_corrected <= err_corrected & ~{8{rebuild | count_skip}};
+      count_erased <= err_erased & ~{8{count_skip}};
     end
   end
 
