@@ -828,13 +828,17 @@ anyway.
 
 Every accepted read is returned. While the link is trained and the COMMAND
 slot of the oldest outstanding read has been sent, the top counts the core
-cycles since that slot, or since the last answer was taken if that is later.
-After 400 cycles with no answer, the oldest outstanding read is returned with
-``cache_rd_error`` and the next one is expected, unless an answer to a later
-read is taken in that cycle. A late answer to it is then dropped for its
-sequence number. An answer that reaches the top within four cycles after the
-oldest read changed other than by an answer is dropped, so it is never taken
-for another read. A dropped answer slot ends this way, and so
+cycles since that slot, or since the read before it returned if that is
+later. After 400 cycles with no answer, the oldest outstanding read is
+returned with ``cache_rd_error`` and the next one is expected, unless an
+answer to a later read is taken in that cycle. The sequence number of the
+read given up is not framed again until an answer is taken or 400 more
+cycles have passed, so a late answer to it within that time finds no read
+with its number and is dropped. An answer that comes later still can be
+taken for a newer read with the same number. An answer that reaches the top
+within four cycles after the oldest read changed other than by an answer is
+dropped, so it is never taken for another read. A dropped answer slot ends
+this way, and so
 does a read in flight through a retraining that cleared its chip's pending
 answers. The count restarts while the link trains. A read that is framed but
 not yet sent, for example behind writes that a channel retraining holds, is

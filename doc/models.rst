@@ -166,8 +166,9 @@ answer can still arrive can deliver that answer to a newer read with the
 same sequence number. The limit of *Scampi-RAIM interface*, section Read
 pipeline, must therefore exceed the longest answer time that the
 specifications allow. The top counts that time from the COMMAND slot of the
-oldest outstanding read, or from the previous answer if that is later, to
-the cycle in which the answer is taken, and only while the link is trained.
+oldest outstanding read, or from the return of the read before it if that
+is later, to the cycle in which the answer is taken, and only while the link
+is trained.
 A read that is framed but not yet sent is not counted, so neither the slots
 ahead of it nor a channel retraining that holds it behind writes add to the
 count. One slot is five lane words, 5 ns or 5.625 core cycles

@@ -51,6 +51,8 @@ module cmd_framing #(
   input  logic [4:0]    rd_waiting_seq,
   output logic          rd_waiting_sent,
   output logic [4:0]    rd_sent_seq,
+  input  logic          lost_seq_held,
+  input  logic [4:0]    lost_seq,
 
   // link training
   input  logic          train_align_all,
@@ -457,9 +459,12 @@ module cmd_framing #(
 
   // Keep the oldest unanswered read's sequence number unique. An answer is
   // taken by its number alone, so a newer command with the same number
-  // could answer a read whose own answer was lost.
+  // could answer a read whose own answer was lost. The number of a read
+  // given up at the timeout is held back as well, while its late answer
+  // can still arrive.
   assign unreleased = next_seq - release_seq;
-  assign room = (unreleased < 5'(MAX_UNRELEASED)) && !hold_commands && !(rd_waiting && (next_seq == rd_waiting_seq));
+  assign room = (unreleased < 5'(MAX_UNRELEASED)) && !hold_commands && !(rd_waiting && (next_seq == rd_waiting_seq))
+                && !(lost_seq_held && (next_seq == lost_seq));
   assign read_fresh = rq_nonempty && head_match_valid && (head_match_ptr == rq_head);
   assign read_oldest = rq_nonempty && (head_before == wb_frame);
   assign write_ready = (wb_frame != wb_tail) && (wb_frame != wb_data) && !hold_writes;

@@ -188,6 +188,8 @@ module raim_top (
   logic          mark_seq_valid;
   logic          mark_seq_sent;
   logic [4:0]    sent_seq;
+  logic          lost_seq_held;
+  logic [4:0]    lost_seq;
 
   // Link training and framing
   logic [15:0]   slot_count;
@@ -816,6 +818,8 @@ module raim_top (
     .mark_seq        (mark_seq),
     .mark_seq_valid  (mark_seq_valid),
     .mark_seq_sent   (mark_seq_sent),
+    .lost_seq_held   (lost_seq_held),
+    .lost_seq        (lost_seq),
     .slice_rd_valid  (slice_rd_valid),
     .slice_rd_data   (slice_rd_data),
     .slice_rd_error  (slice_rd_error),
@@ -903,6 +907,8 @@ module raim_top (
     .rd_waiting_seq   (mark_seq),
     .rd_waiting_sent  (mark_seq_sent),
     .rd_sent_seq      (sent_seq),
+    .lost_seq_held    (lost_seq_held),
+    .lost_seq         (lost_seq),
     .train_align_all  (train_align_all),
     .train_align_mask (train_align_mask),
     .train_flush      (train_flush),

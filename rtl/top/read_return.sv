@@ -24,6 +24,8 @@ module read_return (
   output logic [4:0]    mark_seq,
   output logic          mark_seq_valid,
   input  logic          mark_seq_sent,
+  output logic          lost_seq_held,
+  output logic [4:0]    lost_seq,
 
   // decoded words from the slices (cycle 8)
   input  logic [7:0]    slice_rd_valid,
@@ -171,6 +173,31 @@ module read_return (
       void_window <= '0;
     end else begin
       void_window <= {void_window[2:0], seq_reload};
+    end
+  end
+
+  // Hold back the number of a read given up at the timeout
+  // Its answer may still arrive late, and a newer read framed with the same
+  // number would take it. The framing skips the number for ANSWER_TIMEOUT
+  // cycles, or until an answer to a later read is taken, since the chips
+  // answer in order. Timeouts are at least ANSWER_TIMEOUT cycles apart, so
+  // one number is held at a time.
+  logic [8:0] lost_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_seq_held <= 1'b0;
+      lost_seq <= '0;
+      lost_wait <= '0;
+    end else if (answer_lost) begin
+      lost_seq_held <= 1'b1;
+      lost_seq <= mark_seq;
+      lost_wait <= '0;
+    end else if (answer_taken || later_taken || (lost_wait == 9'(ANSWER_TIMEOUT - 1))) begin
+      lost_seq_held <= 1'b0;
+      lost_wait <= '0;
+    end else if (lost_seq_held) begin
+      lost_wait <= lost_wait + 9'd1;
     end
   end
 

@@ -81,6 +81,8 @@ module cmd_framing_tb;
   logic          rd_waiting = 1'b0;
   logic [4:0]    rd_waiting_seq = '0;
   logic          rd_waiting_sent;
+  logic          lost_seq_held = 1'b0;
+  logic [4:0]    lost_seq = '0;
 
   // Link training side
   logic          train_align_all = 1'b1;
@@ -186,6 +188,8 @@ module cmd_framing_tb;
     .rd_waiting       (rd_waiting),
     .rd_waiting_seq   (rd_waiting_seq),
     .rd_waiting_sent  (rd_waiting_sent),
+    .lost_seq_held    (lost_seq_held),
+    .lost_seq         (lost_seq),
     .train_align_all  (train_align_all),
     .train_align_mask (train_align_mask),
     .train_flush      (train_flush),
@@ -375,6 +379,9 @@ module cmd_framing_tb;
   int return_gap = 0;
   int lost_wait_commands = 0;
   int lost_read_seq = -1;
+  int given_up_seq = -1;
+  int given_up_left = 0;
+  int given_up_at = -1;
   int longest_wait = 0;
   int sent_report_failed = -1;
 
@@ -450,6 +457,14 @@ module cmd_framing_tb;
         fail($sformatf("%s command %0d sent while the read framed with that sequence number waits for its answer",
                        op == OP_READ ? "read" : "write", seq));
       end
+    end
+    if (given_up_left > 0 && seq == given_up_seq) begin
+      fail($sformatf("%s command %0d sent while the number of a read given up at the timeout is held",
+                     op == OP_READ ? "read" : "write", seq));
+    end
+    if (given_up_at >= 0 && seq == given_up_seq) begin
+      $display("cmd_framing_tb: sequence number %0d sent again %0d cycles after its read was given up", seq, cycle - given_up_at);
+      given_up_at = -1;
     end
     command_op[seq] = op;
     command_line[seq] = line;
@@ -943,6 +958,7 @@ module cmd_framing_tb;
       // sequence number alone, only the oldest framed read's number is expected, and the timeout
       // counts from that read's COMMAND slot or the previous answer, whichever is later.
       answer_taken = 1'b0;
+      if (given_up_left > 0) given_up_left--;
       while (answers.size() > 0 && answers[0].due <= cycle) begin
         if (framed.size() > 0 && framed[0].seq == answers[0].seq) begin
           if (framed[0].read != answers[0].read) fail($sformatf("answer of read %0d taken for read %0d", answers[0].read, framed[0].read));
@@ -950,6 +966,7 @@ module cmd_framing_tb;
           if (cycle - framed[0].framed_at > longest_wait) longest_wait = cycle - framed[0].framed_at;
           void'(framed.pop_front());
           answer_taken = 1'b1;
+          given_up_left = 0;
         end else begin
           answers_dropped++;
         end
@@ -966,6 +983,9 @@ module cmd_framing_tb;
                          framed[0].read, framed[0].seq, framed[0].framed_at, framed[0].sent ? "sent" : "not yet sent"));
         end
         returns.push_back('{read: framed[0].read, error: 1'b1});
+        given_up_seq = framed[0].seq;
+        given_up_left = ANSWER_TIMEOUT;
+        given_up_at = cycle;
         void'(framed.pop_front());
         answer_wait = 0;
       end else begin
@@ -1024,6 +1044,8 @@ module cmd_framing_tb;
     end
     rd_waiting <= framed.size() > 0;
     rd_waiting_seq <= (framed.size() > 0) ? 5'(framed[0].seq) : 5'd0;
+    lost_seq_held <= given_up_left > 0;
+    lost_seq <= 5'(given_up_seq);
 
     // Offer cache requests
     if (cache_req_valid && port_request_taken) cache_req_valid <= 1'b0;
