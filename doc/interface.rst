@@ -921,12 +921,19 @@ next ``rebuild_go``.
 
 The sequencer places a line's read only while no channel other than ``c`` is
 marked, and waits otherwise. A line that returns with ``cache_rd_error`` is
-read again if another channel was marked at any time from the grant of its
-read to its return, and ``REBUILD_POS`` steps back to it. A line that returns
-with ``cache_rd_error`` while no other channel was marked in that time is
-written back poisoned: channels 0 and
-1 get the data word with bits 0 and 1 inverted after encoding, with a valid
-CRC, so later reads still report the error.
+read again, and ``REBUILD_POS`` steps back to it, in two cases:
+
+* another channel was marked at any time from the grant of its read to its
+  return, because that channel may still hold the line;
+* no answer was decoded, because the read ended by the answer timeout or
+  behind an answer to a later read. The line is read again for this reason
+  at most three times, and if its fourth read also ends with no answer, it
+  is written back poisoned.
+
+Any other line that returns with ``cache_rd_error`` is lost and is written
+back poisoned: channels 0 and 1 get the data word with bits 0 and 1
+inverted after encoding, with a valid CRC, so later reads still report the
+error.
 
 After the last write-back the sequencer places one more read of
 ``REBUILD_LAST``, and the rebuild ends when that read has returned. The mark

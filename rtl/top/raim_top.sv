@@ -240,6 +240,7 @@ module raim_top (
   logic [511:0]  seqr_beat_data;
   logic          seqr_beat_last;
   logic          seqr_line_error;
+  logic          seqr_line_lost;
   logic [4:0]    seqr_mark;
   logic          rebuild_go;
   logic [2:0]    rebuild_ch;
@@ -834,6 +835,7 @@ module raim_top (
     .seqr_beat_data  (seqr_beat_data),
     .seqr_beat_last  (seqr_beat_last),
     .seqr_line_error (seqr_line_error),
+    .seqr_line_lost  (seqr_line_lost),
     .uncorrectable_line (uncorrectable_line)
   );
 
@@ -989,7 +991,8 @@ module raim_top (
     .seqr_beat_valid  (seqr_beat_valid),
     .seqr_beat_ready  (seqr_beat_ready),
     .seqr_beat_last   (seqr_beat_last),
-    .seqr_line_error  (seqr_line_error)
+    .seqr_line_error  (seqr_line_error),
+    .seqr_line_lost   (seqr_line_lost)
   );
 
   // AHB-Lite registers

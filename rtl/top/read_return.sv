@@ -46,6 +46,7 @@ module read_return (
   output logic [511:0]  seqr_beat_data,
   output logic          seqr_beat_last,
   output logic          seqr_line_error,
+  output logic          seqr_line_lost,
 
   output logic          uncorrectable_line
 );
@@ -63,6 +64,7 @@ module read_return (
   logic [4:0]  line_seq [32];
   logic [31:0] line_seqr;
   logic [31:0] line_error;
+  logic [31:0] line_lost;
   logic [31:0] line_filled;
   logic [31:0] line_waiting;
 
@@ -304,6 +306,7 @@ module read_return (
   logic [4:0]   entry_tag [2];
   logic [1:0]   entry_last;
   logic [1:0]   entry_error;
+  logic [1:0]   entry_lost;
   logic [1:0]   entry_seqr;
 
   assign issue_lead = issue_ptr - out_ptr;
@@ -335,6 +338,25 @@ module read_return (
       end
       if (write_valid && (write_beat == 2'd0) && slice_error) begin
         line_error[write_line] <= 1'b1;
+      end
+    end
+  end
+
+  // Flag the lines that return with no answer decoded
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_lost <= '0;
+    end else begin
+      if (answer) begin
+        line_lost[answer_ptr[4:0]] <= answer_lost;
+      end
+      for (int l = 0; l < 32; l++) begin
+        if (later_taken && later_skip[l]) begin
+          line_lost[l] <= 1'b1;
+        end
+      end
+      if (later_taken) begin
+        line_lost[later_line] <= 1'b0;
       end
     end
   end
@@ -455,10 +477,12 @@ module read_return (
       end
       entry_last <= '0;
       entry_error <= '0;
+      entry_lost <= '0;
     end else if (load) begin
       entry_tag[write_entry] <= line_tag[out_line];
       entry_last[write_entry] <= (out_ptr[1:0] == 2'd3);
       entry_error[write_entry] <= line_error[out_line];
+      entry_lost[write_entry] <= line_lost[out_line];
     end
   end
 
@@ -488,6 +512,7 @@ module read_return (
   assign seqr_beat_data = cache_rd_data;
   assign seqr_beat_last = cache_rd_last;
   assign seqr_line_error = cache_rd_error;
+  assign seqr_line_lost = entry_lost[read_entry];
 
   assign rrb_release = out_take && cache_rd_last;
   assign uncorrectable_line = rd_valid_q && cache_rd_ready && cache_rd_last && cache_rd_error;

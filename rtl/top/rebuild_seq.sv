@@ -30,8 +30,11 @@ module rebuild_seq (
   input  logic          seqr_beat_valid,
   output logic          seqr_beat_ready,
   input  logic          seqr_beat_last,
-  input  logic          seqr_line_error
+  input  logic          seqr_line_error,
+  input  logic          seqr_line_lost
 );
+
+  localparam int LOST_RETRIES = 3;
 
   typedef enum logic [3:0] {
     REBUILD_IDLE,
@@ -52,6 +55,9 @@ module rebuild_seq (
   logic           cancel;
   logic           poison;
   logic           retry;
+  logic           retry_lost;
+  logic           retry_mark;
+  logic [1:0]     lost_count;
   logic           other_mark;
   logic           other_seen;
   logic           cache_hit;
@@ -67,9 +73,13 @@ module rebuild_seq (
   // Read a line only while no other channel is marked
   // A line that returns with cache_rd_error after another channel was marked
   // during its read is read again, because that channel may still hold it.
-  // Only an error with no other channel marked from the grant of the read
-  // to its return is written back as poison.
+  // A line that returns with no answer at all, by the timeout or behind a
+  // later answer, is read again up to LOST_RETRIES times, because the chips
+  // may still hold it. Any other error, with no other channel marked from
+  // the grant of the read to its return, is written back as poison.
   assign other_mark = |(mark & ~seqr_mark);
+  assign retry_mark = seqr_line_error && (other_seen || other_mark);
+  assign retry_lost = seqr_line_error && seqr_line_lost && (lost_count != 2'(LOST_RETRIES));
 
   // Requests and beats
   always_comb begin
@@ -111,6 +121,7 @@ module rebuild_seq (
       poison <= 1'b0;
       retry <= 1'b0;
       other_seen <= 1'b0;
+      lost_count <= '0;
       rebuild_done <= 1'b0;
     end else begin
       rebuild_done <= 1'b0;
@@ -146,8 +157,11 @@ module rebuild_seq (
           other_seen <= other_seen || other_mark;
           if (seqr_beat_valid) begin
             poison <= seqr_line_error;
-            retry <= seqr_line_error && (other_seen || other_mark) && !(cancel || cache_hit);
-            if (cancel || cache_hit || (seqr_line_error && (other_seen || other_mark))) begin
+            retry <= (retry_mark || retry_lost) && !(cancel || cache_hit);
+            if (retry_lost && !retry_mark && !(cancel || cache_hit)) begin
+              lost_count <= lost_count + 2'd1;
+            end
+            if (cancel || cache_hit || retry_mark || retry_lost) begin
               state <= REBUILD_DRAIN;
             end else begin
               state <= REBUILD_WRITE;
@@ -168,6 +182,7 @@ module rebuild_seq (
             rebuild_pos <= line;
             state <= REBUILD_HOLD;
           end else if (line_done) begin
+            lost_count <= '0;
             state <= (line == last) ? REBUILD_FENCE : REBUILD_HOLD;
           end
         end
