@@ -65,7 +65,9 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_registers -to 
 
 # Pad the paths that miss, reroute them and extract again
 # Shift setup has over 10 ns of room, and the functional timing of the result is read again by the final stage.
-routed_eco -skip_limits -hold_margin [env_or ECO_HOLD_MARGIN 5] \
+# The margin is wider than in the functional rounds because sign-off read -3.6 ps of shift hold at FF on the AHB
+# read data into the slave of a layout that this session had left with every shift hold end met.
+routed_eco -skip_limits -hold_margin [env_or ECO_SHIFT_HOLD_MARGIN 12] \
   -extract $extract_args -route [list -bottom_routing_layer M2 -top_routing_layer M7]
 save_stage $to_stage
 
