@@ -20,6 +20,10 @@ package buffer_chip_pkg;
   // Permissive chips store a slot that arrives with no WRITE slot due, if two or more of its
   // frames name K(WRITE, q), into the line of the last write command of sequence number q
   bit          permissive_writes = 1'b0;
+
+  // Permissive chips keep the line of each sequence number's last write command through a flush,
+  // so that every core reset meets chips that know a line for every number
+  bit          permissive_keep_lines = 1'b0;
   int          chip_stray_writes [5] = '{0, 0, 0, 0, 0};
 
   // Model of each channel's chip, for checks of its stored lines
@@ -296,7 +300,8 @@ package buffer_chip_pkg;
         answers.delete();
         writes.delete();
         expected_seq = '0;
-        for (int q = 0; q < 32; q++) write_known[q] = 1'b0;
+        if (!(permissive_writes && permissive_keep_lines))
+          for (int q = 0; q < 32; q++) write_known[q] = 1'b0;
         chip_flush_slots[c_index]++;
       end else if (seq_load) begin
         // Sequence load: drop held answers, take the top's next number

@@ -4085,6 +4085,149 @@ module raim_tb;
     $display("raim_tb: tx_reset_long: %s: downstream retrained, %0d lines read clean", what, pool.size());
   endtask
 
+  // Check every chip's stored codewords of the pool's lines against the data written to them
+  task automatic check_stored_pool(input string name, input string what);
+    logic [575:0] stored;
+    logic [2047:0] value;
+    logic [31:0] first;
+    int differ;
+    int frames;
+    int lines;
+    for (int c = 0; c < 5; c++) begin
+      frames = 0;
+      lines = 0;
+      first = '0;
+      foreach (pool[k]) begin
+        stored = buffer_chip_pkg::chips[c].stored_line(pool[k]);
+        value = reference_line(pool[k]);
+        differ = 0;
+        for (int s = 0; s < 8; s++)
+          if (stored[72*s +: 72] != encode(lane_word(value, c, s))) differ++;
+        if (differ > 0 && lines == 0) first = pool[k];
+        if (differ > 0) lines++;
+        frames += differ;
+      end
+      if (frames > 0)
+        fail_case(name, $sformatf("%s: chip %0d holds %0d codewords in %0d lines that differ from the data written, first in line %h",
+                                  what, c, frames, lines, first));
+    end
+    $display("raim_tb: %s: every chip holds the %0d lines as written %s", name, pool.size(), what);
+  endtask
+
+  // Core resets and transmit resets of several slices with permissive chips (Interface, Resets)
+  // The lines of every sequence number's last write command are written, and the chips store any
+  // slot in which two or more frames name K(WRITE, q), keeping those lines through each flush.
+  // Nothing that the block sends in a core reset or in a transmit reset of two to eight slices may
+  // be stored, so every chip must hold each line exactly as written and read back clean.
+  localparam int RESET_WRITE_LINES = 40;
+  localparam int RESET_WRITE_CORE = 12;
+  localparam int RESET_WRITE_TX = 6;
+
+  function automatic int stray_total();
+    int total;
+    total = 0;
+    for (int c = 0; c < 5; c++) total += buffer_chip_pkg::chip_stray_writes[c];
+    return total;
+  endfunction
+
+  function automatic string stray_counts();
+    string counts;
+    counts = "";
+    for (int c = 0; c < 5; c++) counts = {counts, $sformatf(" %0d", buffer_chip_pkg::chip_stray_writes[c])};
+    return counts;
+  endfunction
+
+  task automatic test_reset_write();
+    int  width;
+    int  count;
+    int  swap;
+    int  pick;
+    int  slices [8];
+    int  episodes [5];
+    int  stored_before;
+    int  storing;
+    bit [7:0] mask;
+    string what;
+    string names;
+
+    // Write one line for every sequence number and check what the chips hold
+    make_pool(RESET_WRITE_LINES, 32'h0064_0000, 1'b1);
+    write_pool(RESET_WRITE_LINES);
+    wait_idle(20000.0, "reset_write: writes");
+    read_back_pool("reset_write: read back before the resets");
+    check_no_faults("reset_write: before the resets");
+    check_stored_pool("reset_write", "before the resets");
+
+    // Let the chips store stray WRITE slots
+    for (int c = 0; c < 5; c++) buffer_chip_pkg::chip_stray_writes[c] = 0;
+    buffer_chip_pkg::permissive_writes = 1'b1;
+    buffer_chip_pkg::permissive_keep_lines = 1'b1;
+    storing = 0;
+    $display("raim_tb: reset_write: %0d lines written, chips store stray WRITE slots from %0.3f ns", RESET_WRITE_LINES, $realtime);
+
+    // Reset the core of the idle link
+    for (int k = 0; k < RESET_WRITE_CORE; k++) begin
+      width = $urandom_range(50, 500);
+      what = $sformatf("core reset %0d for %0d ns", k + 1, width);
+      #(200.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      stored_before = stray_total();
+      core_rst_n = 1'b0;
+      #(real'(width));
+      for (int c = 0; c < 5; c++) flush_count_at_release[c] = chip_flush_slots[c];
+      ready_needs_flush = 1'b1;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      last_progress_ns = $realtime;
+      wait_trained(20000.0);
+      if (stray_total() != stored_before) storing++;
+      $display("raim_tb: reset_write: %s, stray WRITE slots stored by chips 0 to 4:%s", what, stray_counts());
+    end
+
+    // Reset every slice, then two to seven, in turn
+    for (int k = 0; k < RESET_WRITE_TX; k++) begin
+      for (int s = 0; s < 8; s++) slices[s] = s;
+      for (int s = 7; s > 0; s--) begin
+        pick = $urandom_range(0, s);
+        swap = slices[s];
+        slices[s] = slices[pick];
+        slices[pick] = swap;
+      end
+      count = k % 2 == 0 ? 8 : $urandom_range(2, 7);
+      mask = '0;
+      names = "";
+      for (int s = 0; s < 8; s++) begin
+        if (s < count) mask[slices[s]] = 1'b1;
+        if (s < count) names = {names, $sformatf(" %0d", slices[s])};
+      end
+      width = $urandom_range(200, 800);
+      what = $sformatf("transmit reset of slices%s for %0d ns", names, width);
+      #(300.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      stored_before = stray_total();
+      for (int c = 0; c < 5; c++) episodes[c] = chip_align_episodes[c];
+      tx_rst_n = tx_rst_n & ~mask;
+      #(real'(width));
+      tx_rst_n = tx_rst_n | mask;
+      wait_tx_retraining("reset_write", episodes, what);
+      if (stray_total() != stored_before) storing++;
+      $display("raim_tb: reset_write: %s, stray WRITE slots stored by chips 0 to 4:%s", what, stray_counts());
+    end
+    buffer_chip_pkg::permissive_writes = 1'b0;
+    buffer_chip_pkg::permissive_keep_lines = 1'b0;
+
+    // Check the chips' memory, then read every line back
+    if (stray_total() != 0)
+      fail_case("reset_write", $sformatf("%0d slots stored as WRITE slots over written lines by chips 0 to 4 (%s) in %0d of %0d resets",
+                                         stray_total(), stray_counts().substr(1, stray_counts().len() - 1), storing,
+                                         RESET_WRITE_CORE + RESET_WRITE_TX));
+    check_stored_pool("reset_write", "after the resets");
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    start_clean_phase();
+    read_back_pool("reset_write: read back after the resets");
+    end_clean_phase("reset_write: read back after the resets");
+    $display("raim_tb: reset_write: %0d core resets and %0d transmit resets of several slices left every line as written",
+             RESET_WRITE_CORE, RESET_WRITE_TX);
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -4383,6 +4526,14 @@ module raim_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_write") begin
+      test_reset_write();
+      test_finished = 1'b1;
+    end
+  end
+
   // Test sequence
   initial begin
     // Quiet inputs
@@ -4502,6 +4653,7 @@ module raim_tb;
       "retrain_groups": set_lanes(-150.0, 4, SKEW_RANDOM);
       "rejoin_align": set_lanes(-150.0, 4, SKEW_RANDOM);
       "write_rate": set_lanes(100.0, 3, SKEW_RANDOM);
+      "reset_write": set_lanes(-200.0, 4, SKEW_RANDOM);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
