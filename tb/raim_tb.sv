@@ -4085,6 +4085,16 @@ module raim_tb;
     $display("raim_tb: tx_reset_long: %s: downstream retrained, %0d lines read clean", what, pool.size());
   endtask
 
+  // Elastic buffer depth of the design under test
+  // A design built at another depth is run with +elastic_depth set to it, so that the tests
+  // below place their skew against that depth
+  function automatic int design_depth();
+    int depth;
+    if (!$value$plusargs("elastic_depth=%d", depth)) depth = ELASTIC_DEPTH;
+    if (depth != 12 && depth != 16 && depth != 20 && depth != 24) fail($sformatf("+elastic_depth=%0d is not a depth of the design", depth));
+    return depth;
+  endfunction
+
   // Check every chip's stored codewords of the pool's lines against the data written to them
   task automatic check_stored_pool(input string name, input string what);
     logic [575:0] stored;
@@ -4226,6 +4236,195 @@ module raim_tb;
     end_clean_phase("reset_write: read back after the resets");
     $display("raim_tb: reset_write: %0d core resets and %0d transmit resets of several slices left every line as written",
              RESET_WRITE_CORE, RESET_WRITE_TX);
+  endtask
+
+  // Runs of 0x0000 words on downstream lanes outside transmit reset (Interface, Resets)
+  // The lanes of a slice that is not in transmit reset carry valid frames throughout, and no
+  // scrambled frame holds five 0x0000 words. A slice is exempt from its reset's assertion until
+  // the link is up again.
+  bit       zero_run_check = 1'b0;
+  bit       zero_run_seen = 1'b0;
+  bit [7:0] zero_run_exempt = '0;
+  string    zero_run_what = "";
+
+  for (genvar s = 0; s < 8; s++) begin : gen_zero_run
+    int run [5] = '{default: 0};
+    int lane;
+    // Wait for the check rather than wake at every edge, which would slow every run
+    initial forever begin
+      wait (zero_run_check);
+      @(negedge tx_clk[s]);
+      for (int c = 0; c < 5; c++) begin
+        lane = 5 * s + c;
+        if (phy_tx_data[16*lane +: 16] == 16'h0000) run[c]++;
+        else run[c] = 0;
+        if (!zero_run_seen && !zero_run_exempt[s] && tx_rst_n[s] && core_rst_n && run[c] == 5) begin
+          zero_run_seen = 1'b1;
+          fail($sformatf("%s: lane %0d of slice %0d, not in transmit reset, sent five 0x0000 words", zero_run_what, lane, s));
+        end
+      end
+    end
+  end
+
+  // Long transmit resets with every clock running (Interface, Resets)
+  // A transmit reset of any length must give one downstream retraining and then a whole
+  // downstream for good. Each reset is watched for 1200 core cycles once the link is up: six on
+  // an idle link, one with reads and writes streaming, and one with the slice's tx_clk stopped
+  // inside it, followed by a short reset of another slice.
+  localparam int TX_LENGTHS_RESETS = 6;
+  localparam int TX_LENGTHS_WATCH_CYCLES = 1200;
+
+  int tx_lengths_episodes [5];
+  int tx_lengths_cuts [5];
+  int tx_lengths_faults [5];
+
+  // Reset one slice, stopping its tx_clk inside the reset for stop_ns if that is not 0
+  task automatic tx_lengths_reset(input int slice, input real width_ns, input real stop_ns, input string what,
+                                  output real released_ns);
+    for (int c = 0; c < 5; c++) tx_lengths_episodes[c] = chip_align_episodes[c];
+    zero_run_what = what;
+    zero_run_exempt[slice] = 1'b1;
+    $display("raim_tb: tx_reset_lengths: %s at %0.3f ns", what, $realtime);
+    tx_rst_n[slice] = 1'b0;
+    if (stop_ns > 0.0) begin
+      #100;
+      tx_clock_stopped[slice] = 1'b1;
+      #(stop_ns);
+      tx_clock_stopped[slice] = 1'b0;
+      #(width_ns - stop_ns - 100.0);
+    end else begin
+      #(width_ns);
+    end
+    tx_rst_n[slice] = 1'b1;
+    released_ns = $realtime;
+    wait_tx_retraining("tx_reset_lengths", tx_lengths_episodes, what);
+    zero_run_exempt = '0;
+    zero_run_what = {"after the ", what};
+    for (int c = 0; c < 5; c++) begin
+      tx_lengths_cuts[c] = buffer_chip_pkg::chip_cut_slots[c];
+      tx_lengths_faults[c] = chip_fault_count(c);
+    end
+  endtask
+
+  // Watch the downstream until the end of the window, then check the link
+  task automatic tx_lengths_watch(input string what, input real released_ns);
+    logic [31:0] data;
+    logic [31:0] down_lo;
+    logic [31:0] down_hi;
+    real end_ns;
+    end_ns = $realtime + real'(TX_LENGTHS_WATCH_CYCLES) * core_period_ns;
+    while ($realtime < end_ns) begin
+      #5;
+      for (int c = 0; c < 5; c++)
+        if (buffer_chip_pkg::chip_cut_slots[c] != tx_lengths_cuts[c] || chip_fault_count(c) != tx_lengths_faults[c])
+          fail_case("tx_reset_lengths", $sformatf("%s: chip %0d received a cut or failed slot %0.0f core cycles after the release, once the link was up (%0d cut slots, %0d failed frames or slots)",
+                                                  what, c, ($realtime - released_ns) / core_period_ns,
+                                                  buffer_chip_pkg::chip_cut_slots[c] - tx_lengths_cuts[c],
+                                                  chip_fault_count(c) - tx_lengths_faults[c]));
+    end
+    for (int c = 0; c < 5; c++)
+      if (chip_align_episodes[c] != tx_lengths_episodes[c] + 1)
+        fail_case("tx_reset_lengths", $sformatf("%s: chip %0d received %0d downstream retrainings", what, c,
+                                                chip_align_episodes[c] - tx_lengths_episodes[c]));
+    ahb_read(REG_STATUS, data);
+    ahb_read(REG_LANE_DOWN_LO, down_lo);
+    ahb_read(REG_LANE_DOWN_HI, down_hi);
+    if (data[1:0] != 2'b01 || data[12:8] != 5'h0 || {down_hi[7:0], down_lo} != 40'h0)
+      fail_case("tx_reset_lengths", $sformatf("%s: STATUS %h, LANE_DOWN %h", what, data, {down_hi[7:0], down_lo}));
+    $display("raim_tb: tx_reset_lengths: %s: one retraining and a whole downstream for %0d core cycles after it",
+             what, TX_LENGTHS_WATCH_CYCLES);
+  endtask
+
+  task automatic test_tx_reset_lengths();
+    int  saved_skew [40];
+    int  low_lane;
+    int  high_lane;
+    int  slice;
+    int  other;
+    int  errors;
+    real width;
+    real stop;
+    real released;
+    string what;
+
+    make_pool(16, 32'h0065_0000, 1'b0);
+    write_pool(16);
+    wait_idle(20000.0, "tx_reset_lengths: writes");
+
+    // Train at two words of skew
+    low_lane = $urandom_range(0, 39);
+    high_lane = (low_lane + 5 * $urandom_range(1, 7) + $urandom_range(1, 4)) % 40;
+    for (int i = 0; i < 40; i++) begin
+      saved_skew[i] = rx_skew_words[i];
+      rx_skew_words[i] = $urandom_range(0, 2);
+    end
+    rx_skew_words[low_lane] = 0;
+    rx_skew_words[high_lane] = 2;
+    ahb_write(REG_CTRL, CTRL_RESET | 32'h1);
+    #200;
+    wait_register(REG_STATUS, 32'h1F_1F03, 32'h1, 10000.0, "tx_reset_lengths: training at two words of skew");
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    read_back_pool("tx_reset_lengths: read back at two words of skew");
+    check_no_faults("tx_reset_lengths: training at two words of skew");
+    zero_run_check = 1'b1;
+    $display("raim_tb: tx_reset_lengths: trained with lane %0d two words after lane %0d, design depth %0d",
+             high_lane, low_lane, design_depth());
+
+    // Reset one slice of the idle link at a time
+    for (int k = 0; k < TX_LENGTHS_RESETS; k++) begin
+      slice = $urandom_range(0, 7);
+      width = real'($urandom_range(1000000, 2000000)) / 1000.0;
+      what = $sformatf("transmit reset of slice %0d for %0.3f ns on an idle link", slice, width);
+      #(300.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      tx_lengths_reset(slice, width, 0.0, what, released);
+      tx_lengths_watch(what, released);
+    end
+
+    // Reset one slice with reads and writes streaming
+    errors = error_lines;
+    traffic_write_percent = 40;
+    traffic_delay_max = 4;
+    traffic_read_mode = EXPECT_CLEAN_OR_ERROR;
+    traffic_background();
+    slice = $urandom_range(0, 7);
+    width = real'($urandom_range(1000000, 2000000)) / 1000.0;
+    what = $sformatf("transmit reset of slice %0d for %0.3f ns with reads and writes streaming", slice, width);
+    #(300.0 + real'($urandom_range(0, 5000)) / 1000.0);
+    tx_lengths_reset(slice, width, 0.0, what, released);
+    tx_lengths_watch(what, released);
+    stop_traffic();
+    wait_idle(20000.0, {"tx_reset_lengths: traffic through the ", what});
+    traffic_read_mode = EXPECT_CLEAN;
+    if (error_lines != errors)
+      fail_case("tx_reset_lengths", $sformatf("%s: %0d reads returned with cache_rd_error", what, error_lines - errors));
+    read_back_pool({"tx_reset_lengths: read back after the ", what});
+
+    // Stop tx_clk inside a long reset, then reset another slice briefly
+    slice = $urandom_range(0, 7);
+    width = real'($urandom_range(1000000, 2000000)) / 1000.0;
+    stop = real'($urandom_range(100, 600));
+    what = $sformatf("transmit reset of slice %0d for %0.3f ns with tx_clk stopped for %0.0f ns", slice, width, stop);
+    #(300.0 + real'($urandom_range(0, 5000)) / 1000.0);
+    tx_lengths_reset(slice, width, stop, what, released);
+    tx_lengths_watch(what, released);
+    other = (slice + $urandom_range(1, 7)) % 8;
+    width = real'($urandom_range(12000, 112000)) / 1000.0;
+    what = $sformatf("transmit reset of slice %0d for %0.3f ns after the clock stop of slice %0d", other, width, slice);
+    #(300.0 + real'($urandom_range(0, 5000)) / 1000.0);
+    tx_lengths_reset(other, width, 0.0, what, released);
+    tx_lengths_watch(what, released);
+    read_back_pool({"tx_reset_lengths: read back after the ", what});
+    zero_run_check = 1'b0;
+
+    // Restore the run's skew
+    for (int i = 0; i < 40; i++) rx_skew_words[i] = saved_skew[i];
+    ahb_write(REG_CTRL, CTRL_RESET | 32'h1);
+    #200;
+    wait_register(REG_STATUS, 32'h1F_1F03, 32'h1, 10000.0, "tx_reset_lengths: training at the run's skew");
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    check_no_faults("tx_reset_lengths: at the run's skew");
+    $display("raim_tb: tx_reset_lengths: %0d transmit resets of 1 to 2 us each gave one retraining and a whole downstream",
+             TX_LENGTHS_RESETS + 2);
   endtask
 
   // Watchdog
@@ -4534,6 +4733,14 @@ module raim_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "tx_reset_lengths") begin
+      test_tx_reset_lengths();
+      test_finished = 1'b1;
+    end
+  end
+
   // Test sequence
   initial begin
     // Quiet inputs
@@ -4654,6 +4861,7 @@ module raim_tb;
       "rejoin_align": set_lanes(-150.0, 4, SKEW_RANDOM);
       "write_rate": set_lanes(100.0, 3, SKEW_RANDOM);
       "reset_write": set_lanes(-200.0, 4, SKEW_RANDOM);
+      "tx_reset_lengths": set_lanes(150.0, 4, SKEW_RANDOM);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
