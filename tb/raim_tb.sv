@@ -4427,6 +4427,98 @@ module raim_tb;
              TX_LENGTHS_RESETS + 2);
   endtask
 
+  // Long transmit resets at skew by count ELASTIC_DEPTH - 6 (Interface, Resets and Training)
+  // Channel 0 has no skew and channels 1 to 4 are ELASTIC_DEPTH - 6 words later, within the
+  // tolerance. Chip 0 starts its upstream slots four words after it starts receiving a downstream
+  // slot, and chips 1 to 4 in that word. Each transmit reset of one slice lasts 1.1 to 1.5 us, and
+  // every second one stops the slice's tx_clk inside it. No lane may go down after any of them.
+  localparam int SKEW_LONG_RESETS = 6;
+
+  task automatic test_tx_reset_skew_long();
+    int  saved_skew [40];
+    int  episodes [5];
+    int  skew;
+    int  slice;
+    int  width;
+    int  stop;
+    int  offset;
+    logic [31:0] down_lo;
+    logic [31:0] down_hi;
+    logic [31:0] data;
+    logic [31:0] irq;
+    string what;
+
+    skew = design_depth() - 6;
+    make_pool(8, 32'h0066_0000, 1'b0);
+    write_pool(8);
+    wait_idle(20000.0, "tx_reset_skew_long: writes");
+
+    // Set the skew and the chips' boundaries, and retrain the whole link on them
+    for (int i = 0; i < 40; i++) begin
+      saved_skew[i] = rx_skew_words[i];
+      rx_skew_words[i] = i % 5 == 0 ? 0 : skew;
+    end
+    buffer_chip_pkg::up_boundary_words = '{4, 0, 0, 0, 0};
+    buffer_chip_pkg::up_boundary_epoch++;
+    ahb_write(REG_CTRL, CTRL_RESET | 32'h1);
+    #200;
+    wait_register(REG_STATUS, 32'h1F_1F03, 32'h1, 10000.0, "tx_reset_skew_long: training at skew by count");
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    check_no_faults("tx_reset_skew_long: training at skew by count");
+    read_back_pool("tx_reset_skew_long: read back at skew by count");
+    $display("raim_tb: tx_reset_skew_long: trained with channels 1 to 4 %0d words after channel 0 at depth %0d", skew, skew + 6);
+
+    for (int k = 0; k < SKEW_LONG_RESETS; k++) begin
+      slice = $urandom_range(0, 7);
+      width = $urandom_range(1100, 1500);
+      stop = k % 2 == 1 ? $urandom_range(100, 600) : 0;
+      offset = $urandom_range(50, width - stop - 50);
+      what = stop > 0 ? $sformatf("transmit reset of slice %0d for %0d ns with tx_clk stopped for %0d ns", slice, width, stop)
+                      : $sformatf("transmit reset of slice %0d for %0d ns", slice, width);
+      #(300.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      for (int c = 0; c < 5; c++) episodes[c] = chip_align_episodes[c];
+      $display("raim_tb: tx_reset_skew_long: %s at %0.3f ns", what, $realtime);
+      tx_rst_n[slice] = 1'b0;
+      if (stop > 0) begin
+        #(real'(offset));
+        tx_clock_stopped[slice] = 1'b1;
+        #(real'(stop));
+        tx_clock_stopped[slice] = 1'b0;
+        #(real'(width - stop - offset));
+      end else begin
+        #(real'(width));
+      end
+      tx_rst_n[slice] = 1'b1;
+      wait_tx_retraining("tx_reset_skew_long", episodes, what);
+      #200;
+      ahb_read(REG_LANE_DOWN_LO, down_lo);
+      ahb_read(REG_LANE_DOWN_HI, down_hi);
+      ahb_read(REG_STATUS, data);
+      ahb_read(REG_IRQ_STATUS, irq);
+      if ({down_hi[7:0], down_lo} != 40'h0 || irq[0])
+        fail_case("tx_reset_skew_long", $sformatf("%s: lanes within the tolerated skew went down: LANE_DOWN %h, STATUS.mark %h, IRQ_STATUS %h",
+                                                  what, {down_hi[7:0], down_lo}, data[12:8], irq[4:0]));
+      if (data[12:8] != 5'h0)
+        fail_case("tx_reset_skew_long", $sformatf("%s: link not whole with no lane down: STATUS.mark %h, IRQ_STATUS %h",
+                                                  what, data[12:8], irq[4:0]));
+      read_back_pool({"tx_reset_skew_long: read back after the ", what});
+      check_no_faults({"tx_reset_skew_long: after the ", what});
+      $display("raim_tb: tx_reset_skew_long: %s: no lane down, lines read clean", what);
+    end
+
+    // Restore the run's skew and shared upstream count
+    buffer_chip_pkg::up_boundary_words = '{-1, -1, -1, -1, -1};
+    for (int i = 0; i < 40; i++) rx_skew_words[i] = saved_skew[i];
+    ahb_write(REG_CTRL, CTRL_RESET | 32'h1);
+    #200;
+    wait_register(REG_STATUS, 32'h1F_1F03, 32'h1, 10000.0, "tx_reset_skew_long: training at the run's skew");
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    read_back_pool("tx_reset_skew_long: read back at the run's skew");
+    check_no_faults("tx_reset_skew_long: at the run's skew");
+    $display("raim_tb: tx_reset_skew_long: %0d transmit resets of 1.1 to 1.5 us left the link whole at skew by count %0d",
+             SKEW_LONG_RESETS, skew);
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -4741,6 +4833,14 @@ module raim_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "tx_reset_skew_long") begin
+      test_tx_reset_skew_long();
+      test_finished = 1'b1;
+    end
+  end
+
   // Test sequence
   initial begin
     // Quiet inputs
@@ -4862,6 +4962,7 @@ module raim_tb;
       "write_rate": set_lanes(100.0, 3, SKEW_RANDOM);
       "reset_write": set_lanes(-200.0, 4, SKEW_RANDOM);
       "tx_reset_lengths": set_lanes(150.0, 4, SKEW_RANDOM);
+      "tx_reset_skew_long": set_lanes(150.0, 4, SKEW_RANDOM);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
