@@ -4517,6 +4517,295 @@ module raim_tb;
     check_no_faults("tx_reset_skew_long: at the run's skew");
     $display("raim_tb: tx_reset_skew_long: %0d transmit resets of 1.1 to 1.5 us left the link whole at skew by count %0d",
              SKEW_LONG_RESETS, skew);
+  // Rebuild, late answers and whole-link retrainings
+
+  // A lost answer to a sequencer read (Interface, Rebuild sequencer)
+  // Chip 4 is brought in as a replaced chip and rebuilt over 40 lines, and every chip sends the
+  // answer to the sequencer's read of one line as IDLE. No other channel is marked, so that read
+  // ends by the answer timeout with nothing decoded. Chips 0 to 3 still hold the line, so it must
+  // be read again and written back as it was, and every chip must then hold every line as written.
+  localparam int REBUILD_IDLE_LINES = 40;
+
+  // Compare a chip's stored codewords of a line with the codewords of its written data
+  function automatic string stored_lanes_differ(int channel, logic [31:0] line);
+    logic [575:0] stored;
+    logic [2047:0] written;
+    string lanes;
+    stored = buffer_chip_pkg::chips[channel].stored_line(line);
+    written = reference_line(line);
+    lanes = "";
+    for (int s = 0; s < 8; s++)
+      if (stored[72*s +: 72] != encode(lane_word(written, channel, s))) lanes = {lanes, $sformatf(" %0d", s)};
+    return lanes;
+  endfunction
+
+  task automatic test_rebuild_idle();
+    logic [31:0] base;
+    logic [31:0] lost_line;
+    logic [31:0] data;
+    answer_edit_t edit;
+    memory_edit_t wipe;
+    int idle_before [5];
+    string lanes;
+    string found;
+
+    base = 32'h0014_0000;
+    make_pool(REBUILD_IDLE_LINES, base, 1'b1);
+    write_pool(REBUILD_IDLE_LINES);
+    wait_idle(20000.0, "rebuild_idle: writes");
+    $display("raim_tb: rebuild_idle: %0d lines written", REBUILD_IDLE_LINES);
+
+    // Bring in chip 4 as a replaced chip
+    ahb_write(REG_MARK_FORCE, 32'h10);
+    wait_register(REG_STATUS, 32'h1F00, 32'h1000, 2000.0, "rebuild_idle: MARK_FORCE channel 4");
+    wipe.wipe = 1'b1;
+    wipe.line = '0;
+    wipe.lane = 0;
+    wipe.mask = '0;
+    chip_edits[4].push_back(wipe);
+    ahb_write(REG_CTRL, CTRL_RESET | (32'h1 << 12));
+    wait_register(REG_STATUS, 32'h10_0000, 32'h10_0000, 1000.0, "rebuild_idle: channel 4 retraining");
+    wait_register(REG_STATUS, 32'h1F_1F00, 32'h1000, 5000.0, "rebuild_idle: channel 4 retrained");
+
+    // Lose the answer to the sequencer's read of one line on every channel
+    lost_line = pool[$urandom_range(0, REBUILD_IDLE_LINES - 2)];
+    for (int c = 0; c < 5; c++) idle_before[c] = chip_idle_answers[c];
+    edit.line = lost_line;
+    edit.delay = '0;
+    edit.idle = 1'b1;
+    answer_edits.push_back(edit);
+
+    // Rebuild onto channel 4, then clear the software mark
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    start_rebuild(base, base + 32'(REBUILD_IDLE_LINES - 1), 4);
+    ahb_write(REG_MARK_FORCE, 32'h0);
+    $display("raim_tb: rebuild_idle: rebuild of lines %h to %h onto channel 4, the answer to the read of line %h sent as IDLE",
+             base, base + 32'(REBUILD_IDLE_LINES - 1), lost_line);
+    wait_rebuild(20000.0, "rebuild_idle: rebuild onto channel 4");
+
+    // Check the input: one lost answer in every chip, and no other channel marked
+    for (int c = 0; c < 5; c++)
+      if (chip_idle_answers[c] - idle_before[c] != 1)
+        fail($sformatf("rebuild_idle: chip %0d sent %0d answers as IDLE, expected 1", c, chip_idle_answers[c] - idle_before[c]));
+    ahb_read(REG_IRQ_STATUS, data);
+    if (data[0] || data[2] || data[4])
+      fail($sformatf("rebuild_idle: IRQ_STATUS %h after the rebuild, so another channel may have been marked", data[4:0]));
+    $display("raim_tb: rebuild_idle: rebuild done at %0.1f ns", $realtime);
+
+    // Compare what every chip stored with the written lines
+    foreach (pool[k]) begin
+      found = "";
+      for (int c = 0; c < 5; c++) begin
+        lanes = stored_lanes_differ(c, pool[k]);
+        if (lanes != "") found = {found, $sformatf(" chip %0d lanes%s,", c, lanes)};
+      end
+      if (found != "")
+        fail($sformatf("rebuild_idle: line %h%s is stored other than written:%s", pool[k],
+                       pool[k] == lost_line ? ", whose sequencer read lost its answer," : "", found.substr(0, found.len() - 2)));
+    end
+
+    // Read every line back
+    read_back_pool("rebuild_idle: read back after the rebuild");
+    check_no_faults("rebuild_idle: after the read back");
+    $display("raim_tb: rebuild_idle: every chip holds the %0d lines as written, and every line reads back clean", REBUILD_IDLE_LINES);
+  endtask
+
+  // A late answer whose sequence number the next read takes (Interface, Read pipeline)
+  // Read A takes sequence number 31 and is followed at once by 40 to 63 more reads, and every
+  // chip holds A's answer back by 63 slots, with the answers behind it in order. A times out and
+  // the read framed 32 reads after it takes number 31 again. A's answer must be dropped. A read
+  // behind A may return with cache_rd_error, but no read may return another line's data, and the
+  // reads framed once A's number is reused must return their lines clean. Where A's answer falls
+  // against the reuse depends on the link's latency, so trials at 64 to 68 slots follow.
+  localparam int REUSE_FIRST = 63;
+  localparam int REUSE_LAST = 68;
+  localparam logic [4:0] REUSE_SEQ = 5'd31;
+
+  task automatic late_reuse_trial(input int delay);
+    answer_edit_t edit;
+    returned_line_t line;
+    logic [31:0] first;
+    logic [31:0] read_lines [$];
+    int behind;
+    int pad;
+    int errors;
+    string what;
+
+    // Bring the next sequence number to 31, once a returned read shows the chips' count
+    push_read(pool[63], EXPECT_CLEAN);
+    wait_idle(5000.0, "late_reuse: read ahead of A");
+    pad = int'(5'(REUSE_SEQ - buffer_chip_pkg::chips[0].expected_seq));
+    for (int r = 0; r < pad; r++) push_read(pool[32 + r], EXPECT_CLEAN);
+    wait_idle(5000.0, "late_reuse: reads ahead of A");
+    for (int c = 0; c < 5; c++)
+      if (buffer_chip_pkg::chips[c].expected_seq != REUSE_SEQ)
+        fail($sformatf("late_reuse: chip %0d expects sequence number %0d next, not %0d", c,
+                       buffer_chip_pkg::chips[c].expected_seq, REUSE_SEQ));
+
+    // Read A with its answer held back, and the reads behind it
+    first = pool[0];
+    behind = $urandom_range(40, 63);
+    what = $sformatf("A answered %0d slots late with %0d reads behind it", delay, behind);
+    edit.line = first;
+    edit.delay = 16'(delay);
+    edit.idle = 1'b0;
+    answer_edits.push_back(edit);
+    captured.delete();
+    capture_on = 1'b1;
+    read_lines.push_back(first);
+    for (int r = 1; r <= behind; r++) read_lines.push_back(pool[r]);
+    foreach (read_lines[k]) push_read(read_lines[k], EXPECT_ANY);
+    wait_idle(10000.0, {"late_reuse: ", what});
+    capture_on = 1'b0;
+    if (captured.size() != read_lines.size())
+      fail($sformatf("late_reuse: %s: %0d lines captured for %0d reads", what, captured.size(), read_lines.size()));
+
+    // Check that A timed out, then every read behind it
+    if (!captured[0].error)
+      fail($sformatf("late_reuse: %s: read A of line %h returned without cache_rd_error, so its answer was not late", what, first));
+    errors = 0;
+    for (int k = 1; k < read_lines.size(); k++) begin
+      line = captured[k];
+      if (line.data == reference_line(first))
+        fail($sformatf("late_reuse: %s: read %0d behind A, of line %h, returned line %h of read A %s", what, k, read_lines[k],
+                       first, line.error ? "with cache_rd_error" : "without cache_rd_error"));
+      if (!line.error && line.data != reference_line(read_lines[k]))
+        fail($sformatf("late_reuse: %s: read %0d behind A, of line %h, returned wrong data without cache_rd_error (%s)", what, k,
+                       read_lines[k], differences(line.data, reference_line(read_lines[k]))));
+      if (line.error && k >= 32)
+        fail($sformatf("late_reuse: %s: read %0d behind A, of line %h, framed once A's sequence number was free again, returned with cache_rd_error",
+                       what, k, read_lines[k]));
+      if (line.error) errors++;
+    end
+    $display("raim_tb: late_reuse: %s: A timed out, %0d of the 31 reads framed before its number was reused returned with cache_rd_error, every read its own line",
+             what, errors);
+  endtask
+
+  task automatic test_late_reuse();
+    make_pool(64, 32'h00F7_0000, 1'b1);
+    write_pool(64);
+    wait_idle(20000.0, "late_reuse: writes");
+    ready_percent = 100;
+    for (int delay = REUSE_FIRST; delay <= REUSE_LAST; delay++) late_reuse_trial(delay);
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    check_no_faults("late_reuse");
+  endtask
+
+  // Retrainings of every channel at once at the largest tolerated skew (Interface, Channel retraining)
+  // One lane leads, the others follow by 1 to ELASTIC_DEPTH - 4 words, and the latest lanes are
+  // that many words less 130 ps behind it. The leading and latest lanes wander by up to 50 ps in
+  // opposite directions and the others by up to 60 ps, so that with the edges' jitter the skew
+  // stays within the tolerance. The link is retrained twelve times, by CTRL.retrain_ch = 1F and
+  // by CTRL.retrain in turn, and each time it must come back whole and read 100 lines clean.
+  localparam int  ALL_RETRAININGS = 12;
+  localparam int  ALL_READS = 100;
+  localparam real ALL_MARGIN_NS = 0.130;
+  localparam real ALL_EDGE_WANDER_NS = 0.050;
+  localparam real ALL_WANDER_NS = 0.060;
+  localparam real ALL_SPAN_NS = 30000.0;
+
+  task automatic test_retrain_edge();
+    int low_lane;
+    int high_lane;
+    bit by_channel;
+    real core_ns;
+    real slot_ns;
+    real edge_ns;
+    logic [31:0] status;
+    logic [31:0] down_lo;
+    logic [31:0] down_hi;
+    logic [31:0] data;
+    real start;
+    string what;
+
+    make_pool(64, 32'h00F8_0000, 1'b1);
+    write_pool(64);
+    read_back_pool("retrain_edge: lines written before the core reset");
+
+    // Set the skews in a core reset, with every lane held in reset across the change
+    core_rst_n = 1'b0;
+    rx_rst_n = '0;
+    low_lane = $urandom_range(0, 39);
+    high_lane = (low_lane + 5 * $urandom_range(1, 7)) % 40;
+    group_phase_ns[1] = group_phase_ns[0] - ALL_MARGIN_NS;
+    for (int i = 0; i < 40; i++) begin
+      rx_skew_words[i] = i == low_lane ? 0 : i == high_lane ? MAX_SKEW_WORDS : $urandom_range(1, MAX_SKEW_WORDS);
+      lane_group[i] = rx_skew_words[i] == 0 ? 0 : rx_skew_words[i] == MAX_SKEW_WORDS ? 1 : $urandom_range(2, 7);
+      rx_phase_ns[i] = group_phase_ns[lane_group[i]];
+    end
+    for (int g = 2; g < 8; g++) begin
+      group_wander_ns[g] = $urandom_range(0, 1) ? ALL_WANDER_NS : -ALL_WANDER_NS;
+      group_wander_period_ns[g] = real'($urandom_range(20000, 60000));
+      group_wander_peak_ns[g] = $realtime + real'($urandom_range(0, 60000));
+    end
+    group_wander_ns[0] = -ALL_EDGE_WANDER_NS;
+    group_wander_ns[1] = ALL_EDGE_WANDER_NS;
+    for (int g = 0; g < 2; g++) begin
+      group_wander_period_ns[g] = 4.0 * ALL_SPAN_NS;
+      group_wander_peak_ns[g] = $realtime + 0.5 * ALL_SPAN_NS;
+    end
+    #30;
+    rx_rst_n = '1;
+    for (int c = 0; c < 5; c++) flush_count_at_release[c] = chip_flush_slots[c];
+    ready_needs_flush = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    last_progress_ns = $realtime;
+    wait_trained(20000.0);
+    $display("raim_tb: retrain_edge: lane %0d leads, lanes at %0d words trail by %0.0f ps less, trained at %0.1f ns",
+             low_lane, MAX_SKEW_WORDS, ALL_MARGIN_NS * 1000.0, $realtime);
+
+    read_back_pool("retrain_edge: lines written before the retrainings");
+    check_no_faults("retrain_edge: before the retrainings");
+
+    // Take a core edge as the phase origin
+    @(posedge core_clk);
+    edge_ns = $realtime;
+    repeat (1000) @(posedge core_clk);
+    core_ns = ($realtime - edge_ns) / 1000.0;
+    slot_ns = 5.0 * rx_period_ns;
+
+    for (int k = 0; k < ALL_RETRAININGS; k++) begin
+      by_channel = k % 2 == 0;
+      what = $sformatf("retraining %0d of %0d by CTRL.retrain", k + 1, ALL_RETRAININGS);
+      if (by_channel) what = $sformatf("retraining %0d of %0d by CTRL.retrain_ch = 1F", k + 1, ALL_RETRAININGS);
+      ahb_write(REG_IRQ_STATUS, 32'h1F);
+      start_clean_phase();
+      #(real'($urandom_range(0, 30000)) / 1000.0);
+
+      // Retrain and wait for the link to be up with no channel retraining
+      ahb_write(REG_CTRL, by_channel ? CTRL_RESET | (32'h1F << 8) : CTRL_RESET | 32'h1);
+      start = $realtime;
+      #300;
+      forever begin
+        ahb_read(REG_STATUS, status);
+        if (status[0] && status[20:16] == 5'h0) break;
+        if ($realtime - start > 10000.0) fail($sformatf("retrain_edge: %s: link not back after 10 us, STATUS %h", what, status));
+        #50;
+      end
+
+      // Check that no lane went down and no mark stays
+      forever begin
+        ahb_read(REG_STATUS, status);
+        ahb_read(REG_LANE_DOWN_LO, down_lo);
+        ahb_read(REG_LANE_DOWN_HI, down_hi);
+        if (status[12:8] == 5'h0 && down_lo == 32'h0 && down_hi[7:0] == 8'h0) break;
+        if ($realtime - start > 12000.0)
+          fail($sformatf("retrain_edge: %s: LANE_DOWN %h, STATUS.mark %h, STATUS %h", what, {down_hi[7:0], down_lo},
+                         status[12:8], status));
+        #50;
+      end
+      $display("raim_tb: retrain_edge: %s, ALIGN reached chip 0 in an upstream slot at %0.3f of a core cycle, link back whole %0.1f ns after the request",
+               what, cycle_fraction(($floor(align_start_ns[0] / slot_ns) * slot_ns - edge_ns) / core_ns), $realtime - start);
+
+      // Read lines and check that nothing was erased, corrected or raised
+      for (int r = 0; r < ALL_READS; r++) push_read(pool[r % pool.size()], EXPECT_CLEAN);
+      wait_idle(20000.0, {"retrain_edge: reads after ", what});
+      end_clean_phase({"retrain_edge: ", what});
+      ahb_read(REG_IRQ_STATUS, data);
+      if (data[0] || data[2] || data[4]) fail($sformatf("retrain_edge: %s: IRQ_STATUS %h", what, data[4:0]));
+    end
+    $display("raim_tb: retrain_edge: %0d retrainings at the largest tolerated skew, %0d reads each, nothing erased", ALL_RETRAININGS, ALL_READS);
   endtask
 
   // Watchdog
@@ -4827,6 +5116,14 @@ module raim_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "rebuild_idle") begin
+      test_rebuild_idle();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "tx_reset_lengths") begin
       test_tx_reset_lengths();
       test_finished = 1'b1;
@@ -4835,8 +5132,24 @@ module raim_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "late_reuse") begin
+      test_late_reuse();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "tx_reset_skew_long") begin
       test_tx_reset_skew_long();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "retrain_edge") begin
+      test_retrain_edge();
       test_finished = 1'b1;
     end
   end
@@ -4963,6 +5276,9 @@ module raim_tb;
       "reset_write": set_lanes(-200.0, 4, SKEW_RANDOM);
       "tx_reset_lengths": set_lanes(150.0, 4, SKEW_RANDOM);
       "tx_reset_skew_long": set_lanes(150.0, 4, SKEW_RANDOM);
+      "rebuild_idle": set_lanes(-250.0, 4, SKEW_RANDOM);
+      "late_reuse": set_lanes(200.0, 4, SKEW_RANDOM);
+      "retrain_edge": set_lanes(-300.0, MAX_SKEW_WORDS, SKEW_ALL);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
