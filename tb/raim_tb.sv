@@ -4695,9 +4695,11 @@ module raim_tb;
   // One lane leads, the others follow by 1 to ELASTIC_DEPTH - 4 words, and the latest lanes are
   // that many words less 130 ps behind it. The leading and latest lanes wander by up to 50 ps in
   // opposite directions and the others by up to 60 ps, so that with the edges' jitter the skew
-  // stays within the tolerance. The link is retrained twelve times, by CTRL.retrain_ch = 1F and
-  // by CTRL.retrain in turn, and each time it must come back whole and read 100 lines clean.
-  localparam int  ALL_RETRAININGS = 12;
+  // stays within the tolerance. The link is retrained by CTRL.retrain_ch = 1F and by CTRL.retrain
+  // in turn, twelve times each, and each time it must come back whole and read 100 lines clean.
+  // An overrun after a retraining of every channel is rare, a few in a hundred, so the run takes
+  // twelve of them rather than the six of twelve retrainings in turn.
+  localparam int  ALL_RETRAININGS = 24;
   localparam int  ALL_READS = 100;
   localparam real ALL_MARGIN_NS = 0.130;
   localparam real ALL_EDGE_WANDER_NS = 0.050;
