@@ -4694,8 +4694,8 @@ module raim_tb;
   // Retrainings of every channel at once at the largest tolerated skew (Interface, Channel retraining)
   // One lane leads, the others follow by 1 to ELASTIC_DEPTH - 4 words, and the latest lanes are
   // that many words less 130 ps behind it. The leading and latest lanes wander by up to 50 ps in
-  // opposite directions and the others by up to 60 ps, so that with the edges' jitter the skew
-  // stays within the tolerance. The link is retrained by CTRL.retrain_ch = 1F and by CTRL.retrain
+  // opposite directions, near that peak throughout the run, and the others by up to 60 ps, so
+  // that with the edges' jitter the skew stays within the tolerance. The link is retrained by CTRL.retrain_ch = 1F and by CTRL.retrain
   // in turn, twelve times each, and each time it must come back whole and read 100 lines clean.
   // An overrun after a retraining of every channel is rare, a few in a hundred, so the run takes
   // twelve of them rather than the six of twelve retrainings in turn.
@@ -4704,7 +4704,7 @@ module raim_tb;
   localparam real ALL_MARGIN_NS = 0.130;
   localparam real ALL_EDGE_WANDER_NS = 0.050;
   localparam real ALL_WANDER_NS = 0.060;
-  localparam real ALL_SPAN_NS = 30000.0;
+  localparam real ALL_SPAN_NS = 50000.0;
 
   task automatic test_retrain_edge();
     int low_lane;
@@ -4743,7 +4743,7 @@ module raim_tb;
     group_wander_ns[0] = -ALL_EDGE_WANDER_NS;
     group_wander_ns[1] = ALL_EDGE_WANDER_NS;
     for (int g = 0; g < 2; g++) begin
-      group_wander_period_ns[g] = 4.0 * ALL_SPAN_NS;
+      group_wander_period_ns[g] = 8.0 * ALL_SPAN_NS;
       group_wander_peak_ns[g] = $realtime + 0.5 * ALL_SPAN_NS;
     end
     #30;
