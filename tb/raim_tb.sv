@@ -4517,6 +4517,8 @@ module raim_tb;
     check_no_faults("tx_reset_skew_long: at the run's skew");
     $display("raim_tb: tx_reset_skew_long: %0d transmit resets of 1.1 to 1.5 us left the link whole at skew by count %0d",
              SKEW_LONG_RESETS, skew);
+  endtask
+
   // Rebuild, late answers and whole-link retrainings
 
   // A lost answer to a sequencer read (Interface, Rebuild sequencer)
