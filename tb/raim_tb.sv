@@ -1254,6 +1254,8 @@ module raim_tb;
     test_later_marked();
     test_error_residue();
     test_late_answer();
+    test_late_reuse();
+    test_late_lap();
     test_single_bit_sweep();
   endtask
 
@@ -4906,6 +4908,7 @@ module raim_tb;
     if (test_name == "rebuild") begin
       test_rebuild();
       test_rebuild_lane_reset();
+      test_rebuild_idle();
       test_finished = 1'b1;
     end
   end
