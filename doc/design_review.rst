@@ -463,9 +463,10 @@ frame positions of each channel. Findings that stay open are listed in ``signoff
      - high
      - A sequencer read that returns with ``cache_rd_error`` because its answer was lost or timed out, with
        no other channel marked, is written back poisoned, although the chips hold the line.
-     - None yet. Poison only a line decoded as uncorrectable and read again after a timeout.
-     - ``test=rebuild``
-     - Open.
+     - A line whose read ends with no answer decoded, by the timeout or behind an answer to a later read,
+       is read again, at most three times, before it is written back poisoned.
+     - ``test=rebuild`` (``rebuild_idle``)
+     - Fixed.
    * - DR-44
      - medium
      - An answer to a later outstanding read writes its line in cycles 10 to 13, one cycle past the 12 of

@@ -583,8 +583,9 @@ Ordering rules of the top
   for its data or is held by a channel retraining.
 * A group is closed before a read whose line matches a write already in it.
 * A command is not framed while its sequence number equals that of the oldest
-  read still waiting for its answer, because an answer is recognized by its
-  sequence number alone.
+  read still waiting for its answer, or that of a read given up at the answer
+  timeout in the last 400 cycles with no answer taken since, because an
+  answer is recognized by its sequence number alone.
 * A command group and the write-buffer lines of its WRITE slots are released
   together, once the group's last slot has been sent with no transmit reset
   between. A slot counts as sent once five more slots have been issued to the
