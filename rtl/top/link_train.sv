@@ -139,7 +139,7 @@ module link_train #(
   // Lanes that must start, only the live ones in a recount
   assign start_lanes = recount ? live : '1;
 
-  // Start the training's pop on the started flags as they arrive
+  // Start the pop on the started flags as they arrive
   // The earliest lane may lead the latest by ELASTIC_DEPTH - 4 words, its
   // wander included, and holds every word it writes until the first pop, so
   // that pop must come within 4 words (3.999 ns at +300 ppm) of the latest
@@ -158,10 +158,14 @@ module link_train #(
   // credit loop paces the pop as on the running link. The pop then runs at
   // one word a core cycle until the credit holds it, so the earliest lane
   // is never fuller than at the first pop.
-  // The held flags still end or fail the training. A previous training's
-  // flag is low again by arm_settled, 11 cycles after the arm, because the
-  // arm clears it in the lane and back in the core within nine.
+  // A channel group's flags as they arrive start its pop where it leaves no
+  // lane live, and otherwise end the pop's wait at slot T, with the same
+  // bounds. The held flags still end or fail the training and join the
+  // group. A previous training's flag is low again by arm_settled, 11
+  // cycles after the arm, because the arm clears it in the lane and back in
+  // the core within nine.
   logic        started_now;
+  logic        group_started_now;
   logic [5:0]  all_started_history;
   logic [4:0]  channel_started_history [3];
   logic [4:0]  channel_started_stable;
@@ -184,6 +188,7 @@ module link_train #(
 
   assign arm_settled = (arm_count == 4'(ARM_SETTLE_CYCLES - 1));
   assign started_now = arm_settled && (&(lane_started | ~start_lanes));
+  assign group_started_now = arm_settled && (&(channel_started | ~retrain_group));
   assign all_started = started_now && (&all_started_history[2:0]);
 
   // End a full training six cycles after the pop may start, once the
@@ -238,6 +243,7 @@ module link_train #(
   // Channel retraining events used by the pop
   logic channel_clear;
   logic channel_restart;
+  logic channel_group_started;
 
   // Credit pop
   // A live lane allows a pop while pops issued < its write count + 3. Pops
@@ -256,8 +262,8 @@ module link_train #(
   always_comb begin
     if (train_state == TRAIN_ARM) begin
       pop_lanes = start_lanes;
-    end else if (group_alone && (channel_state == CHANNEL_ARM)) begin
-      pop_lanes = lanes_of(retrain_group);
+    end else if (channel_group_started) begin
+      pop_lanes = live | lanes_of(retrain_group);
     end else begin
       pop_lanes = live;
     end
@@ -278,7 +284,7 @@ module link_train #(
 
   assign full_training = (train_state == TRAIN_START) || (train_state == TRAIN_SETTLE) || (train_state == TRAIN_ARM);
   assign link_live = !full_training;
-  assign pop_enable = ((train_state == TRAIN_ARM) && started_now) || (link_live && (|live)) || (group_alone && channel_joined);
+  assign pop_enable = ((train_state == TRAIN_ARM) && started_now) || (link_live && (|live)) || (group_alone && channel_group_started);
   assign pop = pop_enable && ((credit_ok && !target_hold) || lead_over);
 
   always_ff @(posedge clk) begin
@@ -561,15 +567,16 @@ module link_train #(
   assign channel_start = !channel_abort && (channel_state == CHANNEL_IDLE) && (|retrain_ready);
   assign channel_clear = !channel_abort && !channel_restart && (channel_state == CHANNEL_SCALE) && group_alone;
   assign channel_arm_start = !channel_abort && !channel_restart && (channel_state == CHANNEL_REDUCE) && (ptr_offset < 11'(PTR_MOD));
-  assign channel_joined = !channel_abort && !channel_restart && (channel_state == CHANNEL_ARM) && arm_settled && (&group_started);
+  assign channel_group_started = !channel_abort && !channel_restart && (channel_state == CHANNEL_ARM) && group_started_now;
+  assign channel_joined = channel_group_started && (&group_started);
   assign channel_fail = !channel_abort && !channel_restart
                         && (((channel_state == CHANNEL_ARM) && !channel_joined && target_timeout) || ((channel_state == CHANNEL_SCALE) && !group_alone && slot_lead_bad));
 
-  // Hold the pop at word 0 of slot T until a group that leaves lanes live
-  // has joined. A group later than the live lanes writes slot T after them,
-  // and the pop must not take it first. lead_over ends the wait where the
-  // group lags beyond the tolerated skew.
-  assign target_hold = (channel_state == CHANNEL_ARM) && !group_alone
+  // Hold the pop at word 0 of slot T until every lane of a group that leaves
+  // lanes live has started. A group later than the live lanes writes slot T
+  // after them, and the pop must not take it first. lead_over ends the wait
+  // where the group lags beyond the tolerated skew.
+  assign target_hold = (channel_state == CHANNEL_ARM) && !group_alone && !group_started_now
                        && pop_near_target && (pop_count == start_ptr);
 
   always_comb begin
