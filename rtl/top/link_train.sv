@@ -407,17 +407,19 @@ module link_train #(
   // at most, one more where a synchronizer resolves late. This takes a
   // stopped lane down within a few words, where at a small skew the skew
   // rule would hold the pop far longer.
-  logic [5:0]  wcount_prev [40];
+  // A running count moves by at most one word a core cycle, so its bit 0 shows
+  // every step.
+  logic [39:0] wcount_prev;
   logic [2:0]  stall_count [40];
   logic [39:0] lane_stalled;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 40; i++) begin
-      wcount_prev[i] <= wcount[i];
+      wcount_prev[i] <= wcount[i][0];
       if (!rst_n) begin
         stall_count[i] <= '0;
         lane_stalled[i] <= 1'b0;
-      end else if (link_live && live[i] && (wcount[i] == wcount_prev[i])) begin
+      end else if (link_live && live[i] && (wcount[i][0] == wcount_prev[i])) begin
         if (stall_count[i] != 3'(STALL_LIMIT)) begin
           stall_count[i] <= stall_count[i] + 3'd1;
         end
