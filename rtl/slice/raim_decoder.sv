@@ -86,17 +86,6 @@ module raim_decoder
     return init;
   endfunction
 
-  // Change of {type, seq} that a single-bit error at each codeword bit makes
-  function automatic logic [71:0][7:0] build_init_columns();
-    logic [71:0][7:0] columns;
-    for (int position = 0; position < 72; position++) begin
-      columns[position] = init_of_residue(CRC_COLUMNS[position]);
-    end
-    return columns;
-  endfunction
-
-  localparam logic [71:0][7:0] INIT_COLUMNS = build_init_columns();
-
   logic [4:0]       sequence_q;
   logic [7:0]       read_residue;
 
@@ -105,10 +94,10 @@ module raim_decoder
   logic [4:0][7:0]  read_delta;
   logic [4:0]       error_frame;
 
-  logic [4:0][71:0] hit;
   logic [4:0][71:0] locate;
+  logic [4:0][7:0]  locate_crc;
+  logic [4:0]       located;
   logic [4:0]       intact;
-  logic [4:0][7:0]  init_shift;
   logic [4:0][7:0]  answer_init;
   logic [4:0]       correctable;
   logic [4:0]       clean_read;
@@ -116,7 +105,6 @@ module raim_decoder
   logic [4:0]       stale;
   logic [4:0]       clean;
 
-  logic [4:0][71:0] correction;
   logic [4:0][71:0] corrected;
 
   logic             mark_valid_q;
@@ -177,12 +165,17 @@ module raim_decoder
   end
 
   // Cycle 4: accept a single-bit error only where its CRC signature explains the residue
+  // The code columns are distinct and nonzero, so at most one position matches the syndrome, and the
+  // signature of that position is the OR over the matches.
   always_comb begin
     for (int channel = 0; channel < 5; channel++) begin
+      locate_crc[channel] = 8'd0;
       for (int position = 0; position < 72; position++) begin
-        hit[channel][position] = syndrome[channel] == code_column(position) && read_delta[channel] == CRC_COLUMNS[position];
+        locate[channel][position] = syndrome[channel] == code_column(position);
+        locate_crc[channel] = locate_crc[channel] | (locate[channel][position] ? CRC_COLUMNS[position] : 8'd0);
       end
-      correctable[channel] = |hit[channel];
+      located[channel] = |locate[channel];
+      correctable[channel] = located[channel] && read_delta[channel] == locate_crc[channel];
       clean[channel] = syndrome[channel] == 8'd0;
       clean_read[channel] = clean[channel] && read_delta[channel] == 8'd0;
       read_match[channel] = read_delta[channel] == 8'd0 || correctable[channel];
@@ -218,13 +211,8 @@ module raim_decoder
   // it are erased.
   always_comb begin
     for (int channel = 0; channel < 5; channel++) begin
-      init_shift[channel] = 8'd0;
-      for (int position = 0; position < 72; position++) begin
-        locate[channel][position] = syndrome[channel] == code_column(position);
-        init_shift[channel] = init_shift[channel] | (locate[channel][position] ? INIT_COLUMNS[position] : 8'd0);
-      end
-      intact[channel] = clean[channel] || (|locate[channel]);
-      answer_init[channel] = init_of_residue(frame[channel][79:72]) ^ init_shift[channel];
+      intact[channel] = clean[channel] || located[channel];
+      answer_init[channel] = init_of_residue(frame[channel][79:72]) ^ init_of_residue(locate_crc[channel]);
     end
   end
 
@@ -240,17 +228,13 @@ module raim_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (syndrome_valid) begin
-      correction <= locate;
-    end
-  end
-
   // Cycle 5: apply corrections, held until the next frame set
+  // Take the positions from the syndrome register, which needs no copy of its decode. Frame sets come at
+  // least five cycles apart, so the syndrome still belongs to the held frame.
   always_ff @(posedge clk) begin
     if (err_valid) begin
       for (int channel = 0; channel < 5; channel++) begin
-        corrected[channel] <= frame[channel][71:0] ^ correction[channel];
+        corrected[channel] <= frame[channel][71:0] ^ locate[channel];
       end
     end
   end
