@@ -35,9 +35,10 @@ module write_buffer (
   assign beat_data = beat_from_seq ? seqr_beat_data : cache_wr_data;
 
   // Read the four words of a line, one a cycle
-  // While a slot waits, word 0 of the next line is read ahead and held at the
-  // macro outputs, so that the next slot is complete five cycles after the
-  // take, in time for the shortest slot.
+  // Word 3 of a full slot stays at the macro outputs, so the macros are not
+  // read again until the take. A waiting next line is read from word 0 in
+  // the cycle of the take, which completes the next slot five cycles after
+  // the take, in time for the shortest slot.
   logic         fill_busy;
   logic [4:0]   fill_line_q;
   logic [1:0]   fill_word;
@@ -56,12 +57,12 @@ module write_buffer (
   assign fill_start = fill_req && !fill_busy && !data_valid && !slot_valid && !ahead && !fill_flush;
   assign ahead_start = fill_ahead && !fill_busy && !ahead && (slot_valid || last_word) && !fill_flush;
   assign ahead_load = ahead && (fill_take || !slot_valid);
-  assign read_enable = fill_start || ahead_start || (fill_busy && !fill_flush);
+  assign read_enable = fill_start || ((ahead_load || fill_busy) && !fill_flush);
 
   always_comb begin
     if (fill_busy) begin
       read_addr = {fill_line_q, fill_word};
-    end else if (slot_valid || data_valid) begin
+    end else if (ahead) begin
       read_addr = {fill_line_q + 5'd1, 2'd0};
     end else begin
       read_addr = {fill_line, 2'd0};
@@ -83,7 +84,7 @@ module write_buffer (
       data_valid <= 1'b0;
       slot_valid <= 1'b0;
     end else begin
-      // Take the held word 0 once the slot register is free
+      // Mark the data of each read for the next cycle
       data_valid <= fill_start || fill_busy || ahead_load;
       data_word <= fill_busy ? fill_word : 2'd0;
       if (fill_start) begin
@@ -114,19 +115,28 @@ module write_buffer (
   end
 
   // Place word c of macro s at bits 256s + 64c
-  // Write each word through a constant part-select. Yosys writes a variable
-  // offset here as a select at a negative index, which Verilator takes as index zero.
+  // Words 0 to 2 are registered and word 3 is the macro output itself. Each
+  // word goes through a constant part-select. Yosys writes a variable offset
+  // here as a select at a negative index, which Verilator takes as index zero.
+  logic [7:0][191:0] slot_words;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_data <= '0;
+      slot_words <= '0;
     end else if (data_valid) begin
       for (int s = 0; s < 8; s++) begin
-        for (int c = 0; c < 4; c++) begin
+        for (int c = 0; c < 3; c++) begin
           if (data_word == 2'(c)) begin
-            slot_data[256*s + 64*c +: 64] <= read_data[64*s +: 64];
+            slot_words[s][64*c +: 64] <= read_data[64*s +: 64];
           end
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot_data[256*s +: 256] = {read_data[64*s +: 64], slot_words[s]};
     end
   end
 
