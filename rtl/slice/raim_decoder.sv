@@ -86,6 +86,17 @@ module raim_decoder
     return init;
   endfunction
 
+  // Change of {type, seq} that a single-bit error at each codeword bit makes
+  function automatic logic [71:0][7:0] build_init_columns();
+    logic [71:0][7:0] columns;
+    for (int position = 0; position < 72; position++) begin
+      columns[position] = init_of_residue(CRC_COLUMNS[position]);
+    end
+    return columns;
+  endfunction
+
+  localparam logic [71:0][7:0] INIT_COLUMNS = build_init_columns();
+
   logic [4:0]       sequence_q;
   logic [7:0]       read_residue;
 
@@ -96,6 +107,7 @@ module raim_decoder
 
   logic [4:0][71:0] locate;
   logic [4:0][7:0]  locate_crc;
+  logic [4:0][7:0]  init_shift;
   logic [4:0]       located;
   logic [4:0]       intact;
   logic [4:0][7:0]  answer_init;
@@ -170,9 +182,11 @@ module raim_decoder
   always_comb begin
     for (int channel = 0; channel < 5; channel++) begin
       locate_crc[channel] = 8'd0;
+      init_shift[channel] = 8'd0;
       for (int position = 0; position < 72; position++) begin
         locate[channel][position] = syndrome[channel] == code_column(position);
         locate_crc[channel] = locate_crc[channel] | (locate[channel][position] ? CRC_COLUMNS[position] : 8'd0);
+        init_shift[channel] = init_shift[channel] | (locate[channel][position] ? INIT_COLUMNS[position] : 8'd0);
       end
       located[channel] = |locate[channel];
       correctable[channel] = located[channel] && read_delta[channel] == locate_crc[channel];
@@ -212,7 +226,7 @@ module raim_decoder
   always_comb begin
     for (int channel = 0; channel < 5; channel++) begin
       intact[channel] = clean[channel] || located[channel];
-      answer_init[channel] = init_of_residue(frame[channel][79:72]) ^ init_of_residue(locate_crc[channel]);
+      answer_init[channel] = init_of_residue(frame[channel][79:72]) ^ init_shift[channel];
     end
   end
 
