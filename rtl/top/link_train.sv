@@ -54,6 +54,7 @@ module link_train #(
   localparam int PTR_MOD = 2 * ELASTIC_DEPTH;
   localparam int SKEW_LIMIT = ELASTIC_DEPTH - 4;
   localparam int AHEAD_LIMIT = ELASTIC_DEPTH + 3;
+  localparam int AHEAD_WIDTH = $clog2(AHEAD_LIMIT + 1);
   localparam int POP_CREDIT = 3;
   localparam int LEAD_START = (PTR_MOD - POP_CREDIT + SKEW_LIMIT + 1) % PTR_MOD;
   localparam int TARGET_LEAD = 16;
@@ -330,7 +331,9 @@ module link_train #(
   end
 
   // Lane-down stage 1: words ahead of the pop, relative to one pop count
-  logic [5:0]  ahead_1 [40];
+  // Only a count within AHEAD_LIMIT is kept whole, since every use of it
+  // is gated by bad_1.
+  logic [AHEAD_WIDTH-1:0] ahead_1 [40];
   logic [39:0] live_1;
   logic [39:0] bad_1;
 
@@ -347,7 +350,7 @@ module link_train #(
         ahead_1[i] <= '0;
         bad_1[i] <= 1'b0;
       end else begin
-        ahead_1[i] <= sum[5:0];
+        ahead_1[i] <= sum[AHEAD_WIDTH-1:0];
         bad_1[i] <= (sum > 8'(AHEAD_LIMIT));
       end
     end
@@ -372,7 +375,7 @@ module link_train #(
     lead_code = '0;
     for (int i = 0; i < 40; i++) begin
       for (int k = 0; k <= AHEAD_LIMIT; k++) begin
-        if (live_1[i] && !bad_1[i] && (ahead_1[i] >= 6'(k))) begin
+        if (live_1[i] && !bad_1[i] && (ahead_1[i] >= AHEAD_WIDTH'(k))) begin
           lead_code[k] = 1'b1;
         end
       end
@@ -384,7 +387,7 @@ module link_train #(
       logic behind;
       behind = 1'b0;
       for (int k = 0; k <= AHEAD_LIMIT - SKEW_LIMIT - 1; k++) begin
-        if (ahead_1[i] == 6'(k)) begin
+        if (ahead_1[i] == AHEAD_WIDTH'(k)) begin
           behind = lead_code[k + SKEW_LIMIT + 1];
         end
       end
