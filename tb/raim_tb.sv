@@ -575,7 +575,10 @@ module raim_tb;
   end
 
   // Progress watchdog
+  // Restart the count while nothing is queued, so that the 6 us run from the first request after
+  // an idle stretch rather than from the last transfer before it
   always @(posedge core_clk) begin
+    if (expect_queue.size() == 0 && request_queue.size() == 0) last_progress_ns = $realtime;
     if (checking && core_rst_n && (expect_queue.size() > 0 || request_queue.size() > 0)
         && $realtime - last_progress_ns > 6000.0)
       fail($sformatf("no cache transfer for 6 us with %0d reads outstanding and %0d requests queued",
