@@ -4868,6 +4868,7 @@ module raim_tb;
     if (test_name == "skew_fast") begin
       test_skew();  // DR-1, DR-3
       test_skew_beyond();
+      test_retrain_edge();
       test_finished = 1'b1;
     end
   end
