@@ -434,8 +434,9 @@ frame positions of each channel. Findings that stay open are listed in ``signoff
        released.
      - None yet. Candidates are ALIGN instead of 0x0000 on every lane in any transmit reset, or a stricter
        chip rule.
-     - ``test=reset_tx`` (``tx_reset_write`` covers one slice only)
-     - Open.
+     - ``test=reset_tx`` (``tx_reset_write`` covers one slice only), ``test=reset_write`` (outside the
+       sign-off runs)
+     - Open. ``reset_write`` fails.
    * - DR-40
      - high
      - The release of a group does not say when its last slot counts as sent, so a transmit reset three
@@ -450,8 +451,8 @@ frame positions of each channel. Findings that stay open are listed in ``signoff
        ahead, the recount takes down the lanes of the other four channels as behind it, and the link is
        unusable.
      - None yet. Keep the window that holds the most lanes, or fail the recount into a full training.
-     - ``test=reset_tx`` (``tx_reset_long``)
-     - Open.
+     - ``test=reset_tx`` (``tx_reset_long``), ``test=tx_reset_skew_long`` (outside the sign-off runs)
+     - Open. ``tx_reset_skew_long`` fails.
    * - DR-42
      - high
      - The void window drops a valid answer to the new oldest read that arrives within four cycles of a
