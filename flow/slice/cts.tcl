@@ -19,6 +19,27 @@ set_layout_rules M6
 buffer_ports -inputs
 # The core clock port feeds its clock mux directly, and buffer_ports leaves clock inputs out.
 insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name core_clk_port
+
+# Buffer the input ports that buffer_ports left out
+# A scan input whose chain starts on a flop was left unbuffered, and sign-off failed its port_buffers item
+# (scan_in[2] into an elastic buffer's storage flop).
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered && [llength [$net getITerms]] > 0} {
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_port -net_name ${name}_port_net
+    puts "input port [$bterm getName]: buffer added"
+  }
+}
 detailed_placement
 
 # Build the trees
