@@ -20,12 +20,12 @@ buffer_ports -inputs
 # The core clock port feeds its clock mux directly, and buffer_ports leaves clock inputs out.
 insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name core_clk_port
 
-# Buffer the input ports that buffer_ports left out
+# Buffer the scan inputs that buffer_ports left out
 # A scan input whose chain starts on a flop was left unbuffered, and sign-off failed its port_buffers item
 # (scan_in[2] into an elastic buffer's storage flop).
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {![string match {scan_in*} [$bterm getName]] || $net eq "NULL"} {
     continue
   }
   set buffered 0
