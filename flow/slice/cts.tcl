@@ -15,30 +15,31 @@ read_modes $modes $corners
 set_layout_rules M6
 
 # Buffer the input ports
-# Sign-off wants a buffer between every switching input and its logic, and the repairs leave these in place.
+# Sign-off wants a buffer between every switching input and its logic.
 buffer_ports -inputs
 # The core clock port feeds its clock mux directly, and buffer_ports leaves clock inputs out.
 insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name core_clk_port
 
-# Buffer the scan inputs that buffer_ports left out
-# A scan input whose chain starts on a flop was left unbuffered, and sign-off failed its port_buffers item
-# (scan_in[2] into an elastic buffer's storage flop).
+# Keep a buffer on every scan input
+# Timing repair removed the port buffer of scan_in[2], whose chain starts on a flop, and sign-off failed its
+# port_buffers item. Each scan input's buffer is held from the repairs, and one is added where none is.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {![string match {scan_in*} [$bterm getName]] || $net eq "NULL"} {
     continue
   }
-  set buffered 0
+  set port_buffer ""
   foreach iterm [$net getITerms] {
     if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
+      set port_buffer [$iterm getInst]
     }
   }
-  if {!$buffered && [llength [$net getITerms]] > 0} {
+  if {$port_buffer eq ""} {
     set name [string map {[ _ ] ""} [$bterm getName]]
     insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_port -net_name ${name}_port_net
-    puts "input port [$bterm getName]: buffer added"
+    set port_buffer [[ord::get_db_block] findInst ${name}_port]
   }
+  $port_buffer setDoNotTouch 1
 }
 detailed_placement
 
