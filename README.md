@@ -14,20 +14,23 @@ is 590.112 x 196.560 um (3.00:1).
 
 The RTL of this commit repairs faults of resets, transmit FIFOs and
 transmit resets, training at the largest skew, read answers, rebuild
-write-backs and the write rate. **It is not signed off.** One `make signoff`
-from a clean checkout of `15694c0` (the RTL and flow of this commit) built
-both levels: every function check passes at both levels (bench, coverage,
-mutants, gate simulation, equivalence), and so do drc, lvs and ir, but the
-top misses setup by 68.4 ps on the far slices' lane-reset paths into link
-training, and both die-area goals and the top's cell limit are missed
-(record in [runs/2026-12-23-repairs-make-signoff.rst](runs/2026-12-23-repairs-make-signoff.rst)).
+write-backs and the write rate, and since `ccf44db` also late answers on a
+reused sequence number, a lost answer in a rebuild and a retraining of
+every channel at the largest skew. **The top is not signed off.** The
+slice of this commit is laid out with a die of 8,310 um² (goal 8,500) and
+its sign-off result is in
+[runs/2026-12-23-repairs-continued.rst](runs/2026-12-23-repairs-continued.rst).
+A trial layout of the top on this RTL misses setup by 37.7 ps at SS on the
+far slices' status paths into link training (128 endpoints), with hold met
+in both modes; the top's synthesized netlist has 46,351 cells against the
+limit of 48,000, and its die is 115,992 um². Three bench tests of resets
+outside the sign-off runs fail (`reset-tests-misses` in `signoff/pending`).
 The table below is still that of `602ded0`, the last signed-off layouts,
 whose `make signoff` gave SIGNOFF PASS at both levels
-([runs/2026-12-22-clean-make-signoff.rst](runs/2026-12-22-clean-make-signoff.rst));
-the figures of `15694c0` are in the new record. Fourteen rows stay open in
-`signoff/pending`. The RTL was frozen at `cad7363`; each later RTL change
-names its report, review or failing test in its commit. Releases 1.0 to 1.5
-are described in [doc/release.rst](doc/release.rst).
+([runs/2026-12-22-clean-make-signoff.rst](runs/2026-12-22-clean-make-signoff.rst)).
+The RTL was frozen at `cad7363`; each later RTL change names its report,
+review or failing test in its commit. Releases 1.0 to 1.5 are described in
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
@@ -137,15 +140,20 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-* The repaired RTL's layout misses top setup by 68.4 ps, top shift hold by
-  3.6 ps, the top's cell limit and both die goals, and one Gray bus
-  (`layout-of-repairs`, `slice-die-area`). The design review of the repairs
-  leaves eleven findings open (`review-of-repairs`, DR-39 to DR-51), and
-  `test=late_lap` returns a wrong line without `cache_rd_error` when a late
-  answer meets a reused sequence number (`late-answer-same-seq`, a listed
-  miss). A transmit clock that stops inside a short transmit reset breaks
-  that slice's downstream until a core reset (`tx-clock-stop-short-reset`),
+* The top's layout of the repaired RTL misses setup (`layout-of-repairs`):
+  the slices' lane status crosses up to 340 um of the band into 15 gates of
+  link training. The design review of the repairs leaves ten findings open
+  (`review-of-repairs`). A FIFO in a core reset or in a transmit reset of
+  several slices sends 0x0000, which a chip can store as a WRITE slot
+  (DR-39), a transmit reset longer than 1023 core cycles re-times the
+  slice's FIFOs out of step with the others, and one with `tx_clk` stopped
+  can move a chip's count by a slot and take lanes down (DR-41); the tests
+  `reset_write`, `tx_reset_lengths` and `tx_reset_skew_long` fail on these
+  (`reset-tests-misses`, `tx-clock-stop-short-reset`). An answer 135 slots
+  or more late can still be taken for a newer read (`late-answer-same-seq`),
   and smaller gaps of the repairs are listed (`repair-residual-gaps`).
+  `tests/cases/slice_unit_tb.sv` and two bench case patches are stale
+  (`stale-unit-cases`).
 
 * `signoff run --release` was not run for the top; the slice's passes
   (same record).
