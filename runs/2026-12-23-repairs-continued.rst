@@ -76,3 +76,31 @@ All twelve sign-off runs pass at seed 1 and at the simulator's default seed on t
 ``make check-reset-x`` and ``make check-unit-cmd-framing`` pass. The bench's watchdog now counts
 its 6 us from the first queued request, because a run of long transmit resets on an idle link
 could exceed it before any request was made.
+
+Layouts of this commit
+----------------------
+
+The slice of ``537e92c`` met timing (setup +53.4 ps at SS, hold +6.2 ps at FF) on a die of
+8,310.4 um2 at 58.6% routed utilization. Its sign-off run passed every check but two: the
+goals passed, ``record`` failed on figures not yet recorded, and ``electrical`` failed its
+``port_buffers`` item on ``scan_in[2]``, which drove an elastic buffer's storage flop straight
+from the port. Timing repair in the clock tree stage had removed the port buffer that
+``buffer_ports`` placed there. The clock tree stage now holds each scan input's buffer from the
+repairs (``b20baea``), and the slice was laid out again: setup +51.5 ps at SS, hold +7.1 ps
+(func, FF) and +7.2 ps (shift, FF), cell area 4,761.7 um2.
+
+The top of ``537e92c``, on the slice views before that mend, reached setup -37.7 ps at SS on 128
+endpoints after its setup ECO, with hold +12.9 ps (func, FF) and +12.5 ps (shift, FF), 74,580
+cells and a die of 590.112 x 196.560 um (115,992 um2). Its worst paths:
+
+=====================================  ==========  =================================
+Start                                  Slack (ps)  End
+=====================================  ==========  =================================
+``u_slice_7/dsk_tx_reset``             -37.7       ``u_link_train.pop_slot``
+``u_slice_7/dsk_lane_reset``           -23.8       ``u_link_train.arm``
+``u_slice_7/err_align``                -22.0       ``u_mark_ctrl.later_check``
+``scan_tail_28``                       -19.4       ``scan_out[28]``
+``cache_rd_ready``                     -16.8       ``u_read_return.line_filled``
+=====================================  ==========  =================================
+
+No sign-off of the top was run on this commit.

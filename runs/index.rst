@@ -64,6 +64,9 @@ raim_top, scan clock gates held   bdb2fa4  final     0.0       0            +7.4
 raim_top, clean make signoff      602ded0  final     0.0       0            +7.4        123       0           10,466      2026-12-22-clean-make-signoff.rst
 raim_slice, repaired RTL          15694c0  final     +55.4     0            +7.3        0         0           4,953       2026-12-23-repairs-make-signoff.rst
 raim_top, repaired RTL            15694c0  final     -68.4     not read     -3.6        not read  0           11,177      2026-12-23-repairs-make-signoff.rst
+raim_top, trial of ccf44db        ccf44db  final     -66.8     -7,668.1     +5.1        not read  0           11,124      2026-12-23-repairs-continued.rst
+raim_top, trial of the mends      537e92c  final     -37.7     -1,546.5     +12.5       not read  0           10,172      2026-12-23-repairs-continued.rst
+raim_slice, scan input buffers    b20baea  final     +51.5     0            +7.1        not read  0           4,762       2026-12-23-repairs-continued.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_routed.png
