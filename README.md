@@ -71,6 +71,14 @@ are estimates. The run records are in [runs/](runs/index.rst).
 
 Closed:
 
+* Since `ccf44db`: the number of a timed-out read is held back, so a late
+  answer up to 134 slots late is dropped (`test=late_lap`,
+  `test=late_reuse`); a sequencer read that ends with no answer is read
+  again before any poison (DR-43, `test=rebuild_idle`); a retraining of
+  every channel at once pops on its started flags as they arrive
+  (`test=retrain_edge`). Each test fails on `ccf44db` and is joined to a
+  sign-off run. The top's synthesized netlist is back under its cell limit
+  (46,351 of 48,000) and the slice's die under its goal (8,310.4 um²).
 * One `make signoff` from a clean checkout of `602ded0` (release 1.5):
   the slice with SIGNOFF PASS in 28 checks, the top with SIGNOFF PASS in 30
   checks, and every own check after them. The layouts are those of
