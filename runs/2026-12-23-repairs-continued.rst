@@ -104,3 +104,22 @@ Start                                  Slack (ps)  End
 =====================================  ==========  =================================
 
 No sign-off of the top was run on this commit.
+
+Sign-off of the slice
+---------------------
+
+``signoff run signoff/raim_slice.toml -j 6 --record`` on the slice of ``b20baea``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   figures: synth_cells=27411 die_area_um2=8310.4 setup_slack_ns=0.059872 hold_slack_ns=0.004623
+   SIGNOFF PASS raim_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The mutant draw leaves survivors 5, 17, 101 and 108 (``signoff/pending``, ``mutant-survivors``).
+``make signoff`` was not run, so the project's own checks of the slice (utilization, clocks, Gray
+buses, scan shift) were not run on this layout.

@@ -17,8 +17,10 @@ transmit resets, training at the largest skew, read answers, rebuild
 write-backs and the write rate, and since `ccf44db` also late answers on a
 reused sequence number, a lost answer in a rebuild and a retraining of
 every channel at the largest skew. **The top is not signed off.** The
-slice of this commit is laid out with a die of 8,310 um² (goal 8,500) and
-its sign-off result is in
+slice of this commit (`b20baea`) has SIGNOFF PASS in 27 checks from one
+`signoff run signoff/raim_slice.toml --record`: setup +59.9 ps, hold
++4.6 ps, die 8,310.4 um² against its goal of 8,500, figures in
+[runs/signoff.csv](runs/signoff.csv) and the record in
 [runs/2026-12-23-repairs-continued.rst](runs/2026-12-23-repairs-continued.rst).
 A trial layout of the top on this RTL misses setup by 37.7 ps at SS on the
 far slices' status paths into link training (128 endpoints), with hold met
