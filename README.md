@@ -22,7 +22,8 @@ slice of this commit (`b20baea`) has SIGNOFF PASS in 27 checks from one
 +4.6 ps, die 8,310.4 um² against its goal of 8,500, figures in
 [runs/signoff.csv](runs/signoff.csv) and the record in
 [runs/2026-12-23-repairs-continued.rst](runs/2026-12-23-repairs-continued.rst).
-A trial layout of the top on this RTL misses setup by 37.7 ps at SS on the
+A trial layout of the top on this RTL (`537e92c`, on the slice before its
+scan-input buffer mend) misses setup by 37.7 ps at SS on the
 far slices' status paths into link training (128 endpoints), with hold met
 in both modes; the top's synthesized netlist has 46,351 cells against the
 limit of 48,000, and its die is 115,992 um². Three bench tests of resets
