@@ -131,6 +131,88 @@ if {[llength $over] > 0} {
 foreach net $held {
   $net setDoNotTouch 0
 }
+
+# Return the signal nets of the markers of a rule check report, and of every cell within reach of a marker (um)
+# Clock nets keep their wires.
+proc nets_near_markers {report reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $report]
+  set names {}
+  set boxes {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round(($x0 - $reach) * $dbu)}] [expr {round(($y0 - $reach) * $dbu)}] \
+        [expr {round(($x1 + $reach) * $dbu)}] [expr {round(($y1 + $reach) * $dbu)}]]
+    }
+  }
+  close $stream
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "rule check report $report names net $name, which the layout does not hold"
+    }
+    lappend nets $net
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        break
+      }
+    }
+  }
+  set signal_nets {}
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend signal_nets $net
+    }
+  }
+  return $signal_nets
+}
+
+# Mend the rule violations that are left, with every net free
+# The ECO stages before this one may leave violations for a later route to mend, and a violation between two
+# held nets can't be mended by the route above. They lie in the rows between slice 3's top edge and its macros,
+# where the ECO packs its buffers under the supply's via stacks from M5 to M2. A plain route leaves the wires
+# that it finds sound in place, and on the first layout of this stage it left one short on M2 there; routing
+# again only the two nets of each marker, with a new seed in each round, still left one to three in each of five
+# rounds. So each round takes the wires of every net of the cells within 1.5 um of a marker, routes them globally
+# again and then in detail with a seed of its own; up to five rounds.
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+set drc_report $report_dir/eco_test_held_drc.rpt
+set drc_count [count_drc $drc_report]
+puts "drc violations with the other nets held: $drc_count"
+for {set round 1} {$drc_count > 0 && $round <= 5} {incr round} {
+  set nets [nets_near_markers $drc_report 1.5]
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args -or_seed $round -output_drc $report_dir/eco_test_route_drc_$round.rpt
+  set drc_report $report_dir/eco_test_mend_drc_$round.rpt
+  set drc_count [count_drc $drc_report]
+  puts "drc mending round $round: [llength $nets] nets near the markers routed again, $drc_count violations left"
+}
 save_stage eco_test
 
 # Check every test control load against its slew limit
