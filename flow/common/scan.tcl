@@ -169,28 +169,89 @@ proc sweep_dead_net {net} {
   }
 }
 
+# Return the flops whose outputs reach a pin through at most depth logic gates, buffers and inverters not
+# counted; the search stops at hardened blocks and macros
+proc cone_flops {iterm depth} {
+  global buffer_pattern
+  set flops {}
+  set seen [dict create]
+  set pending [list [list [$iterm getNet] 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend flops $inst
+      continue
+    }
+    if {[$master isBlock]} {
+      continue
+    }
+    set next $level
+    if {![regexp $buffer_pattern [$master getName]]} {
+      incr next
+      if {$next > $depth} {
+        continue
+      }
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend pending [list [$pin getNet] $next]
+      }
+    }
+  }
+  return $flops
+}
+
 # Return first stage and second stage names of every synchronizer among the scan flops
+# A first stage takes its data from a flop of another tree, through buffers alone or through up to two logic
+# gates: a crossing that is cleared when the sending side's reset asserts (ack && core_rst_n) passes an AND gate
+# that synthesis can fold into the first stage's own reset logic. Each second stage belongs to one first stage.
 proc find_first_stages {tree_name} {
   upvar $tree_name tree
   set block [ord::get_db_block]
   set pairs {}
-  foreach name [array names tree] {
+  set paired [dict create]
+  foreach name [lsort [array names tree]] {
     set inst [$block findInst $name]
     set source [source_flop [$inst findITerm D]]
-    if {$source eq "NULL"} {
-      continue
-    }
-    set source_name [$source getName]
-    if {[info exists tree($source_name)] && $tree($source_name) eq $tree($name)} {
-      continue
+    if {$source ne "NULL"} {
+      set source_name [$source getName]
+      if {[info exists tree($source_name)] && $tree($source_name) eq $tree($name)} {
+        continue
+      }
+    } else {
+      set crossing 0
+      foreach cone_flop [cone_flops [$inst findITerm D] 2] {
+        set cone_name [$cone_flop getName]
+        if {[info exists tree($cone_name)] && $tree($cone_name) ne $tree($name)} {
+          set crossing 1
+          break
+        }
+      }
+      if {!$crossing} {
+        continue
+      }
     }
     set load [sink_flop_input [$inst findITerm QN]]
     if {$load eq "NULL"} {
       continue
     }
     set load_name [[$load getInst] getName]
-    if {[[$load getMTerm] getName] eq "D" && [info exists tree($load_name)] && $tree($load_name) eq $tree($name)} {
+    if {[[$load getMTerm] getName] eq "D" && [info exists tree($load_name)] && $tree($load_name) eq $tree($name)
+        && ![dict exists $paired $name] && ![dict exists $paired $load_name]} {
       lappend pairs $name $load_name
+      dict set paired $name 1
+      dict set paired $load_name 1
     }
   }
   return $pairs
