@@ -13,7 +13,8 @@ Figures that depend on the layout come from the layouts of commit ``bdb2fa4``
 (the slice's is unchanged since ``f44ee8e``), which ``make signoff`` in a
 clean checkout of ``602ded0`` rebuilt with the same DEF, and from ``make
 views`` and ``make check-views`` on them. The sign-off of these layouts is given in the
-*Release notes*. The block is
+*Release notes*. The layouts that the current RTL gives differ and are not signed off at the top; the
+README's table gives their figures and its open items what they miss. The block is
 590.112 x 196.56 um (the SIZE line of ``raim_top.lef``).
 
 Views

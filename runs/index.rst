@@ -67,6 +67,8 @@ raim_top, repaired RTL            15694c0  final     -68.4     not read     -3.6
 raim_top, trial of ccf44db        ccf44db  final     -66.8     -7,668.1     +5.1        not read  0           11,124      2026-12-23-repairs-continued.rst
 raim_top, trial of the mends      537e92c  final     -37.7     -1,546.5     +12.5       not read  0           10,172      2026-12-23-repairs-continued.rst
 raim_slice, scan input buffers    b20baea  final     +51.5     0            +7.1        not read  0           4,762       2026-12-23-repairs-continued.rst
+raim_top, test stage mend         5f74bb5  final     -73.9     -3,309.7     +5.0        not read  0           11,219      2026-12-24-clean-top-layout.rst
+raim_top, first stages in logic   63ef64b  final     -75.0     -8,690.8     +9.9        not read  0           10,460      2026-12-24-clean-top-layout.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_routed.png

@@ -15,16 +15,17 @@ raim_slice,synth_cells,27411
 raim_slice,timed_endpoints,26620
 raim_slice,wire_length_um,174649
 raim_top,bench_read_rate_gbyte_s_x10,512
-raim_top,cell_area_um2,10513.7
+raim_top,bench_write_rate_gbyte_s_x10,453
+raim_top,cell_area_um2,10507.1
 raim_top,core_area_um2,114298
 raim_top,die_area_um2,115992
 raim_top,excepted_endpoints,390
 raim_top,exceptions,13
-raim_top,hold_slack_ns,0.005735
+raim_top,hold_slack_ns,0.004571
 raim_top,max_delays_ns,0.5
 raim_top,period_ns,0.8888
-raim_top,power_mw,257.135
-raim_top,setup_slack_ns,0
-raim_top,synth_cells,44833
-raim_top,timed_endpoints,51926
-raim_top,wire_length_um,745277
+raim_top,power_mw,250.688
+raim_top,setup_slack_ns,-0.077593
+raim_top,synth_cells,46414
+raim_top,timed_endpoints,50426
+raim_top,wire_length_um,916338

@@ -14,66 +14,74 @@ is 590.112 x 196.560 um (3.00:1).
 
 The RTL of this commit repairs faults of resets, transmit FIFOs and
 transmit resets, training at the largest skew, read answers, rebuild
-write-backs and the write rate, and since `ccf44db` also late answers on a
-reused sequence number, a lost answer in a rebuild and a retraining of
-every channel at the largest skew. **The top is not signed off.** The
-slice of this commit (`b20baea`) has SIGNOFF PASS in 27 checks from one
-`signoff run signoff/raim_slice.toml --record`: setup +59.9 ps, hold
-+4.6 ps, die 8,310.4 um² against its goal of 8,500, figures in
-[runs/signoff.csv](runs/signoff.csv) and the record in
-[runs/2026-12-23-repairs-continued.rst](runs/2026-12-23-repairs-continued.rst).
-A trial layout of the top on this RTL (`537e92c`, on the slice before its
-scan-input buffer mend) misses setup by 37.7 ps at SS on the
-far slices' status paths into link training (128 endpoints), with hold met
-in both modes; the top's synthesized netlist has 46,351 cells against the
-limit of 48,000, and its die is 115,992 um². Three bench tests of resets
-outside the sign-off runs fail (`reset-tests-misses` in `signoff/pending`).
-The table below is still that of `602ded0`, the last signed-off layouts,
-whose `make signoff` gave SIGNOFF PASS at both levels
-([runs/2026-12-22-clean-make-signoff.rst](runs/2026-12-22-clean-make-signoff.rst)).
-The RTL was frozen at `cad7363`; each later RTL change names its report,
-review or failing test in its commit. Releases 1.0 to 1.5 are described in
-[doc/release.rst](doc/release.rst).
+write-backs and the write rate, late answers on a reused sequence number, a
+lost answer in a rebuild and a retraining of every channel at the largest
+skew. **The top is not signed off.** Every figure below comes from the
+layouts of `63ef64b`, built at 8 threads from an empty build folder, and
+from one run of each step of `make signoff` on them
+([runs/2026-12-24-clean-top-layout.rst](runs/2026-12-24-clean-top-layout.rst)).
+The slice has SIGNOFF PASS in 28 checks. The top reaches GDS, clean of
+rule violations, and its sign-off of `63ef64b` ended SIGNOFF FAIL on two checks, slack and electrical: setup misses by 77.6 ps at SS
+on the far slices' status paths into link training and on the cache
+inputs, 9 pins are over the slew limit, and `make check-clocks` reads
+120.8 ps of core clock skew against 100; each is listed in
+`signoff/pending` with its figure, so the next run of the top's sign-off
+should end SIGNOFF OPEN (not yet run with those rows). `make signoff` on this commit therefore
+ends with failed steps. Three bench tests of resets outside the sign-off
+runs fail (`reset-tests-misses`). The RTL was frozen at `cad7363`; each
+later RTL change names its report, review or failing test in its commit.
+Releases 1.0 to 1.5 are described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Every figure comes from the one `make signoff` in a clean checkout of
-`602ded0` (8 threads), whose layouts equal those of `bdb2fa4`: sign-off
-figures from its two `signoff run`s, own checks from the targets named in
-the last column, which it runs after them. Timing is at SS for setup and FF for hold, with extracted
-wires, propagated clocks, 5% derates and the specification's uncertainty.
-The macros have a typical-only timing view, so top figures that touch them
-are estimates. The run records are in [runs/](runs/index.rst).
+Every figure comes from the layouts of `63ef64b` (8 threads): sign-off
+figures from `signoff run signoff/raim_slice.toml -j 6` and
+`signoff run signoff/raim_top.toml -j 8 --record`, own checks from the
+targets named in the last column. Timing is at SS for setup and FF for
+hold, with extracted wires, propagated clocks, 5% derates and the
+specification's uncertainty. The macros have a typical-only timing view,
+so top figures that touch them are estimates. The run records are in
+[runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup and hold, both modes | no negative slack | setup +83.0 ps, hold +4.1 ps (func, FF), shift hold +5.7 ps | sign-off of `raim_slice` |
-| Top setup and hold, both modes | no negative slack | setup 0.0 ps at lockup latches that borrow (+1.2 ps at the one that does not), +11.3 ps at every flop; hold +7.0 ps (func, FF), +5.7 ps (shift, FF) | sign-off of `raim_top` |
-| Flat timing of top and slices | no negative slack | func setup 0.0 ps at SS (lockup latches), hold +5.5 ps at FF; shift hold +22.3 ps at SS, +5.5 ps at FF | `make check-flat-timing` |
-| Mark paths, cycles 5 and 6 (flat) | no negative slack | flags to the top: setup +37.9 ps (SS), hold +33.6 ps (FF); mark to the slices: setup +66.2 ps, hold +50.0 ps | same |
-| Core insertion and skew, all partitions | 595 ps, 100 ps | 363.8 to 456.3 ps, 92.5 ps | `make check-clocks` |
-| Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 191.7 ps with 27.0 ps of skew, transmit at most 161.4 ps with 19.4 ps | same |
-| Slice scan clock against core clock pin, shift | within 30 ps (DR-33) | -16.6 ps at SS, -12.9 ps at FF | `make check-scan-gates` |
-| Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 94.5 ps skew and 213.1 ps delay | `make check-gray` |
-| SLVT share | at most 32% | slice 0.7%, top 12.3%, whole 3.6% | `make check-slvt` |
-| Slice utilization, routed | 58% (57 to 59%) | 58.5% | `make check-utilization` |
+| Slice setup and hold, both modes | no negative slack | setup +59.9 ps, hold +4.6 ps (func, FF), shift hold +5.7 ps (FF) | sign-off of `raim_slice` |
+| Top setup and hold, both modes | no negative slack | **setup -77.6 ps at SS on 387 endpoints**, scan_out[29] -11.7 ps; hold +4.6 ps (worst corner), +11.4 ps (func, FF), +10.7 ps (shift, FF) | sign-off of `raim_top` |
+| Flat timing of top and slices | no negative slack | **func setup -78.1 ps at SS on 721 endpoints**, hold +5.1 ps at FF; shift hold +32.3 ps at SS, +6.9 ps at FF | `make check-flat-timing` |
+| Mark paths, cycles 5 and 6 (flat) | no negative slack | **flags to the top: setup -63.1 ps (SS)**, hold +28.5 ps (FF); mark to the slices: setup +135.8 ps, hold +37.0 ps | same |
+| Core insertion and skew, all partitions | 595 ps, 100 ps | 392.8 to 513.7 ps, **120.8 ps** | `make check-clocks` |
+| Lane and transmit insertion and skew | 350 ps, 80 ps | lane at most 200.5 ps with 24.0 ps of skew, transmit at most 162.5 ps with 20.4 ps | same |
+| Slice scan clock against core clock pin, shift | within 30 ps (DR-33) | -23.9 ps at SS, -23.2 ps at FF | `make check-scan-gates` |
+| Gray pointer buses (160) | 150 ps skew, 500 ps to the synchronizer | 160 found, at most 72.1 ps skew and 186.0 ps delay | `make check-gray` |
+| SLVT share | at most 32% | slice 0.6%, top 5.4%, whole 1.8% | `make check-slvt` |
+| Slice utilization, routed | 58% (57 to 59%) | 58.7% | `make check-utilization` |
 | Die aspect | about 3:1 (2.8 to 3.2) | 3.00:1 | same |
 | Die area | slice at most 8,500 um², top at most 118,000 um² | slice 8,310 um², top 115,992 um² | sign-off goals |
 | Channels between slices | at most 10 um | 6.048 um | `make check-utilization` |
-| Static IR drop | 1% in a slice, 2% at the top | slice 0.31%; top 0.88% on VDD, 0.53% on VSS (estimates, 3 mW a macro) | sign-off ir |
+| Static IR drop | 1% in a slice, 2% at the top | slice 0.34%; top 0.68% on VDD, 0.48% on VSS (estimates: the macros have typical views) | sign-off ir |
 | Read-return rate | at least 51.2 GB/s | 51.2 GB/s in `test=workload` and `test=marked` | sign-off bench |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 and 18, top 26 and 18 | sign-off mutants |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.32% and 99.24% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 28 and 18, top 26 and 17 | sign-off mutants |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.18% and 98.72% | sign-off coverage |
 | DRC and LVS | clean | slice and top pass drc and lvs | sign-off drc, lvs |
-| Slew of the test control nets | sign-off's limit (320 ps) | every load within its limit | `make gds-top` (test control stage), sign-off electrical |
+| Slew | sign-off's limit (320 ps) | test control nets: every load within its limit; **9 other pins over it at the top, worst 382.2 ps**; slice none | `make gds-top` (test control stage), sign-off electrical |
 | Scan shift through every chain | every chain shifts | slice 4 chains, top 36 chains, all pass | `make check-scan-slice check-scan-top` |
 | No unknown control output after reset | none | none, RTL and netlists of both levels | `make check-reset-x` |
-| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 26,643, top 44,857 synthesized; 78,589 top cells routed | `make synth-slice synth-top` |
+| Cells | slice about 24,000, top's own 43,000 (corrected plan) | slice 27,411, top 46,296 synthesized, buffers and ties aside (limit 48,000); 77,453 top cells routed | sign-off size |
 
 ## What is closed and what is open
 
 Closed:
 
+* Since `cb48ed0`: `make gds-top` reaches GDS from an empty build folder.
+  It had stopped in the test control stage on one short left by the ECO
+  stages in the rows between slice 3 and its macros; the stage now routes
+  again every net within 1.5 um of each marker, up to five rounds, before
+  it counts the violations. The scan stitch keeps the ack and irq
+  synchronizers' first stages, which an AND gate with the core reset feeds,
+  right ahead of their second stages, so sign-off's crossings passes at the
+  top. The slice's sign-off and every own check that needs the top's
+  netlist or GDS then run (`make check-scan-top`,
+  `make check-reset-x-top-netlist`, `make check-physical-cases` pass).
 * Since `ccf44db`: the number of a timed-out read is held back, so a late
   answer up to 134 slots late is dropped (`test=late_lap`,
   `test=late_reuse`); a sequencer read that ends with no answer is read
@@ -81,7 +89,7 @@ Closed:
   every channel at once pops on its started flags as they arrive
   (`test=retrain_edge`). Each test fails on `ccf44db` and is joined to a
   sign-off run. The top's synthesized netlist is back under its cell limit
-  (46,351 of 48,000) and the slice's die under its goal (8,310.4 um²).
+  (46,296 of 48,000 in the sign-off of `63ef64b`) and the slice's die under its goal (8,310.4 um²).
 * One `make signoff` from a clean checkout of `602ded0` (release 1.5):
   the slice with SIGNOFF PASS in 28 checks, the top with SIGNOFF PASS in 30
   checks, and every own check after them. The layouts are those of
@@ -131,10 +139,12 @@ Closed:
 * The bench's `test=ahb` ends with a reset in test mode, in which every lane
   must send an ALIGN frame on `scan_clk`
   (`tests/cases/slice_scan_clock_stuck.patch` fails it).
-* Every own check passes on the final layouts, and each is seen to fail
-  on its bad input. The Gray bus report finds all 160 buses
-  within bounds, and the supply-pin netlists of both levels match their
-  layouts (`make check-views`).
+* Every own check passes on the layouts of `63ef64b` but two of the top:
+  `make check-clocks` (core skew) and `make check-flat-timing` (setup at
+  SS), both open below. Each own check is seen to fail on its bad input
+  (`make check-physical-cases`, `make check-sim-cases`). The Gray bus
+  report finds all 160 buses within bounds. `make check-views` was not run
+  on these layouts.
 * The bench times every cache read against the read pipeline, and the
   failing case that adds one cycle is kept
   (`tests/cases/read_pipeline_extra_cycle.patch`); `test=lane_stop` passes
@@ -151,9 +161,18 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-* The top's layout of the repaired RTL misses setup (`layout-of-repairs`):
-  the slices' lane status crosses up to 340 um of the band into 15 gates of
-  link training. The design review of the repairs leaves ten findings open
+* The top misses setup (`layout-of-repairs`, `raim_top:slack:*`): -77.6 ps
+  at SS in sign-off and -78.1 ps flat. The far slices' lane status and
+  write counts cross up to 320 um of the band into link training's pop and
+  ahead logic; the cache write and request inputs, the mark control's flag
+  paths, `scan_out[29]` from its tail 356 um away and `cache_rd_ready` also
+  miss. Nine pins at the top are over the 320 ps slew limit, worst
+  382.2 ps (`raim_top:electrical:*`), and the core clock's skew reads
+  120.8 ps against 100 ps, with slice 0's core clock about 50 ps later than
+  on the layout before the stitch mend, for a reason not read
+  (`core-clock-skew`). So `make signoff` on this commit ends with failed
+  steps: the top's sign-off should end OPEN, and `make check-physical` fails.
+* The design review of the repairs leaves ten findings open
   (`review-of-repairs`). A FIFO in a core reset or in a transmit reset of
   several slices sends 0x0000, which a chip can store as a WRITE slot
   (DR-39), a transmit reset longer than 1023 core cycles re-times the
@@ -165,9 +184,7 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   and smaller gaps of the repairs are listed (`repair-residual-gaps`).
   `tests/cases/slice_unit_tb.sv` and two bench case patches are stale
   (`stale-unit-cases`).
-
-* `signoff run --release` was not run for the top; the slice's passes
-  (same record).
+* `signoff run --release` was not run on the layouts of this commit.
 * The top's reset bound into each slice reads looser through the slice's
   view than flat (`reset-bound-view`); only the flat run times it.
 * The crossing guard of the shift ECO rests on one path's ratio of SS to FF
@@ -179,10 +196,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 * Weaknesses found by probes and reviews: the read pipeline bound counts 13
   of its 24 cycles from the design (`bench-read-latency-bound`), and the
   views' SDC carry no common-path credit (`views-sdc-reference`).
-* Mutant survivors that no test of the project catches: three of the
-  top's draw and five of the slice's, with top survivor 13 taken as
-  equivalent by reasoning, not proved (`mutant-survivors`). Both draws meet
-  their limits.
+* Mutant survivors that no test of the project catches: seven of the
+  top's draw (9, 10, 19, 21, 95, 98, 108) and four of the slice's (5, 17,
+  101, 108), as listed in `mutant-survivors`. Both draws meet their limits.
 * Not run: LVS of the supply-pin netlists against the GDS. `make
   check-views` compares them with the layout database that wrote them, and
   sign-off's lvs check compares each level's layout with its netlist.
