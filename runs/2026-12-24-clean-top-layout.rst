@@ -118,7 +118,9 @@ Crossings, lvs, drc, ir, power, gatesim, mutants, levels and goals pass at the t
 (limit 48,000); IR drop 0.68% on VDD and 0.48% on VSS (estimates, typical macro views); mutants 26 of 30 and
 17 of 20; coverage 99.18% of lines and 98.72% of branches; power 250.7 mW. The figures went to
 ``runs/signoff.csv``. The two failing checks' items are listed in ``signoff/pending`` under their sign-off
-keys, so that the next run should end SIGNOFF OPEN; that run was not made.
+keys. ``signoff run signoff/raim_top.toml -j 6 --only slack,electrical --out build/so_check`` then read both
+checks as open (``SIGNOFF PARTIAL raim_top (not signed off): 0 passed; open: slack, electrical``); the whole run
+was not made again.
 
 The slew round of the setup ECO ran on this layout and ended short: 15 pins were past their limit before and
 after it, and its third round was undone.

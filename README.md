@@ -25,8 +25,9 @@ rule violations, and its sign-off of `63ef64b` ended SIGNOFF FAIL on two checks,
 on the far slices' status paths into link training and on the cache
 inputs, 9 pins are over the slew limit, and `make check-clocks` reads
 120.8 ps of core clock skew against 100; each is listed in
-`signoff/pending` with its figure, so the next run of the top's sign-off
-should end SIGNOFF OPEN (not yet run with those rows). `make signoff` on this commit therefore
+`signoff/pending` with its figure, and `signoff run signoff/raim_top.toml --only slack,electrical` with those
+rows reads both checks as open (SIGNOFF PARTIAL); the whole run was not
+made again. `make signoff` on this commit therefore
 ends with failed steps. Three bench tests of resets outside the sign-off
 runs fail (`reset-tests-misses`). The RTL was frozen at `cad7363`; each
 later RTL change names its report, review or failing test in its commit.
