@@ -390,8 +390,9 @@ is required, and each may be asserted at any time.
      - Drive it from the transmit PLL or the PHY transmit logic of slice
        ``s``. The transmit FIFOs send 0x0000 while it is asserted, and the
        block retrains the downstream direction and resends what was cut
-       after it is released. Keep ``tx_clk[s]`` running at its rate through
-       any reset shorter than 1023 core cycles (about 0.9 us).
+       after it is released. ``tx_clk[s]`` may stop while it is asserted, for
+       example in a relock of the transmit PLL, as the interface
+       specification gives in section Resets.
 
 Because no order is required, you can release each reset as its clocks come
 up, for example ``core_rst_n`` once ``core_clk`` and the transmit PLL run, and

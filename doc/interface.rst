@@ -894,11 +894,17 @@ register uses synchronous reset from that synchronizer.
        ``flush``, each FIFO sending its first ALIGN frame in the slot that
        its count names, so every lane resumes on its former word and slot
        timing and the chips keep their upstream counts. The live lanes are recounted, and sending resumes
-       from the first group not released. ``tx_clk[s]`` must keep running
-       at its rate through a reset shorter than 1023 core cycles. A longer
-       pause in slot offers restarts the FIFOs on their fill, as after a
-       core reset, and a chip whose upstream boundary lies within a word of
-       a downstream boundary may then move its count by a slot.
+       from the first group not released. This holds for a reset of any
+       length while ``tx_clk[s]`` runs at its rate. ``tx_clk[s]`` may also
+       stop while ``tx_rst_n[s]`` is asserted, and must then run at its rate
+       for at least 8 cycles before the release. Slice ``s`` takes four core
+       cycles without a ``tx_clk[s]`` edge during the reset as a stop, so a
+       shorter gap is not allowed. After a stop its FIFOs take their slot
+       timing again from the restart ALIGN frame, and its five lanes resume
+       on the slot count of the other lanes and within two words of their
+       former word position. The other slices' lanes keep their timing, so
+       a chip that places its upstream boundaries by most of its eight
+       lanes keeps its upstream count.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -4040,9 +4040,9 @@ module raim_tb;
   endtask
 
   // Transmit reset longer than 1023 core cycles with the transmit clock stopped (Interface, Resets)
-  // A pause in slot offers that long restarts the transmit FIFOs on their fill, so a slice whose
-  // tx_clk stopped for part of the reset, and so lost its word and slot position, must retrain
-  // its downstream and then carry writes and reads clean with no lane down and nothing marked.
+  // A slice whose tx_clk stopped for part of the reset, and so lost its word and slot position,
+  // must retrain its downstream and then carry writes and reads clean with no lane down and
+  // nothing marked.
   localparam real TX_LONG_RESET_NS = 1200.0;
   localparam real TX_LONG_STOP_NS = 603.0;
 
@@ -4275,7 +4275,9 @@ module raim_tb;
   // A transmit reset of any length must give one downstream retraining and then a whole
   // downstream for good. Each reset is watched for 1200 core cycles once the link is up: six on
   // an idle link, one with reads and writes streaming, and one with the slice's tx_clk stopped
-  // inside it, followed by a short reset of another slice.
+  // inside it, followed by a short reset of another slice. Every lane must keep its slot grid
+  // through the resets with the clock running. A last reset, shorter than 1023 core cycles,
+  // stops tx_clk inside it as well.
   localparam int TX_LENGTHS_RESETS = 6;
   localparam int TX_LENGTHS_WATCH_CYCLES = 1200;
 
@@ -4372,6 +4374,7 @@ module raim_tb;
     read_back_pool("tx_reset_lengths: read back at two words of skew");
     check_no_faults("tx_reset_lengths: training at two words of skew");
     zero_run_check = 1'b1;
+    tx_grid_check = 1'b1;
     $display("raim_tb: tx_reset_lengths: trained with lane %0d two words after lane %0d, design depth %0d",
              high_lane, low_lane, design_depth());
 
@@ -4404,6 +4407,8 @@ module raim_tb;
       fail_case("tx_reset_lengths", $sformatf("%s: %0d reads returned with cache_rd_error", what, error_lines - errors));
     read_back_pool({"tx_reset_lengths: read back after the ", what});
 
+    end_tx_grid_check("through transmit resets of 1 to 2 us with every clock running");
+
     // Stop tx_clk inside a long reset, then reset another slice briefly
     slice = $urandom_range(0, 7);
     width = real'($urandom_range(1000000, 2000000)) / 1000.0;
@@ -4419,6 +4424,16 @@ module raim_tb;
     tx_lengths_reset(other, width, 0.0, what, released);
     tx_lengths_watch(what, released);
     read_back_pool({"tx_reset_lengths: read back after the ", what});
+
+    // Stop tx_clk inside a reset shorter than 1023 core cycles
+    slice = $urandom_range(0, 7);
+    width = real'($urandom_range(400000, 800000)) / 1000.0;
+    stop = real'($urandom_range(100, int'(width) - 250));
+    what = $sformatf("transmit reset of slice %0d for %0.3f ns with tx_clk stopped for %0.0f ns", slice, width, stop);
+    #(300.0 + real'($urandom_range(0, 5000)) / 1000.0);
+    tx_lengths_reset(slice, width, stop, what, released);
+    tx_lengths_watch(what, released);
+    read_back_pool({"tx_reset_lengths: read back after the ", what});
     zero_run_check = 1'b0;
 
     // Restore the run's skew
@@ -4428,8 +4443,8 @@ module raim_tb;
     wait_register(REG_STATUS, 32'h1F_1F03, 32'h1, 10000.0, "tx_reset_lengths: training at the run's skew");
     ahb_write(REG_IRQ_STATUS, 32'h1F);
     check_no_faults("tx_reset_lengths: at the run's skew");
-    $display("raim_tb: tx_reset_lengths: %0d transmit resets of 1 to 2 us each gave one retraining and a whole downstream",
-             TX_LENGTHS_RESETS + 2);
+    $display("raim_tb: tx_reset_lengths: %0d transmit resets of up to 2 us gave one retraining and a whole downstream each",
+             TX_LENGTHS_RESETS + 4);
   endtask
 
   // Long transmit resets at skew by count ELASTIC_DEPTH - 6 (Interface, Resets and Training)

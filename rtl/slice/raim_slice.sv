@@ -121,9 +121,10 @@ module raim_slice #(
   logic [4:0][15:0] fifo_word;
   logic [4:0]      fifo_full;
 
-  logic            offer_q;
-  logic [9:0]      pause_count;
-  logic [1:0]      retime_offers;
+  logic            tx_beat;
+  logic            beat_seen;
+  logic            beat_last;
+  logic [1:0]      quiet_count;
   logic            retime_core;
   logic            retime;
 
@@ -337,33 +338,42 @@ module raim_slice #(
     .rd_error       (rd_error)
   );
 
-  // Re-time the transmit FIFOs after a long pause in the slots
-  // The top offers a slice no slot from its transmit reset until the end of
-  // the hold that follows it. A pause of 1023 core cycles or more may hide a
-  // stopped transmit clock, so the FIFOs then take their slot timing again
-  // from the next ALIGN slot. The top keeps a copy of this count for each
-  // slice and decides alike. The level is held for four offers after the
-  // pause, so that a transmit domain whose clock has just come back sees it
-  // before its first words.
+  // Toggle on every transmit clock edge
+  always_ff @(posedge tx_clock) begin
+    if (fifo_timing_reset) begin
+      tx_beat <= 1'b0;
+    end else begin
+      tx_beat <= !tx_beat;
+    end
+  end
+
+  sync_bit u_beat_sync (
+    .clk (core_clock),
+    .d   (tx_beat),
+    .q   (beat_seen)
+  );
+
+  // Re-time the transmit FIFOs after a clock stop in a transmit reset
+  // The beat changes at least every second core cycle while tx_clk runs,
+  // so four cycles without a change mean that the clock stopped and the
+  // FIFOs lost their slot timing. The level is held until the release, and
+  // the transmit domain sees it in the cycles that the clock runs before.
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
-      offer_q <= 1'b0;
-      pause_count <= '0;
-      retime_offers <= '0;
+      beat_last <= 1'b0;
+      quiet_count <= '0;
       retime_core <= 1'b0;
     end else begin
-      offer_q <= wr_valid;
-      if (offer_q) begin
-        pause_count <= '0;
-      end else if (pause_count != '1) begin
-        pause_count <= pause_count + 10'd1;
+      beat_last <= beat_seen;
+      if (beat_seen != beat_last) begin
+        quiet_count <= '0;
+      end else if (quiet_count != 2'd3) begin
+        quiet_count <= quiet_count + 2'd1;
       end
-      if (pause_count == '1) begin
-        retime_offers <= '0;
+      if (tx_reset_core_n) begin
+        retime_core <= 1'b0;
+      end else if (quiet_count == 2'd3) begin
         retime_core <= 1'b1;
-      end else if (retime_core && offer_q) begin
-        retime_offers <= retime_offers + 2'd1;
-        retime_core <= retime_offers != 2'd3;
       end
     end
   end

@@ -20,6 +20,8 @@ module raim_tx_fifo
 
   localparam logic [3:0] START_FILL = 4'd4;
   localparam logic [3:0] RETIME_FILL = 4'd3;
+  localparam logic [2:0] RETIME_PHASE = 3'd1;
+  localparam logic [2:0] RESTART_LEAD = 3'd3;
 
   logic [15:0] storage [8];
 
@@ -46,7 +48,7 @@ module raim_tx_fifo
   logic        head_align;
   logic [2:0]  head_count;
   logic        head_ready;
-  logic        retime_ready;
+  logic        retake;
   logic        start_free;
   logic        start_timed;
   logic        start;
@@ -144,13 +146,15 @@ module raim_tx_fifo
 
   assign head_ready = !running && (fill >= START_FILL);
 
-  // Start a re-timed FIFO after three words
-  // It starts on its fill beside FIFOs that kept their timing and hold only
-  // two or three words. Four words plus those still in the crossing would
-  // leave it about three words deeper than the others, so its slice would
-  // pace the slots and the other FIFOs would run dry. The head parse reads
-  // the count from the third word, so three is the least fill it can use.
-  assign retime_ready = retimed && !running && (fill >= RETIME_FILL);
+  // Take the slot timing of a re-timed FIFO from its restart ALIGN frame
+  // Its transmit clock stopped in the reset, so its word position and slot
+  // count are lost. The frame is written in the slot that the other FIFOs
+  // send RESTART_LEAD slots before the count that it names. Its third word,
+  // the least fill at which the head parse holds the count, shows on
+  // average one word after the other FIFOs start that slot, so the FIFO
+  // takes that as word 1 of the slot. It then waits for its turn as a FIFO
+  // that kept its timing.
+  assign retake = retimed && !retime && !running && head_align && (fill >= RETIME_FILL);
 
   // Start after four words so a frame never runs dry, stop when empty
   // Once timed, a stopped FIFO sends its head ALIGN frame only in the slot
@@ -158,7 +162,7 @@ module raim_tx_fifo
   // would move the slots by the crossing delay of the words, and with them
   // the chips' upstream counts against each other. The framing sends that
   // frame more than a slot ahead of its turn.
-  assign start_free = (head_ready || retime_ready) && (!timed || !head_align);
+  assign start_free = head_ready && (!timed || !head_align) && !retake;
   assign start_timed = head_ready && timed && head_align && !retime && (phase == 3'd4) && (head_count == slot + 3'd1);
   assign start = start_free || start_timed;
 
@@ -179,10 +183,10 @@ module raim_tx_fifo
       slot <= '0;
       timed <= 1'b0;
       retimed <= 1'b0;
-    end else if (start_free) begin
+    end else if (start_free || retake) begin
       retimed <= 1'b0;
-      phase <= '0;
-      slot <= head_count;
+      phase <= retake ? RETIME_PHASE : 3'd0;
+      slot <= retake ? head_count - RESTART_LEAD : head_count;
       timed <= head_align;
     end else begin
       if (phase == 3'd4) begin
@@ -191,7 +195,7 @@ module raim_tx_fifo
       end else begin
         phase <= phase + 3'd1;
       end
-      if (retime && !running) begin
+      if (retime) begin
         timed <= 1'b0;
         retimed <= 1'b1;
       end

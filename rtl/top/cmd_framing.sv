@@ -720,53 +720,6 @@ module cmd_framing #(
     end
   end
 
-  // Mirror each slice's re-time decision
-  // A slice re-times its transmit FIFOs after 1023 core cycles without an
-  // offer, and a re-timed FIFO starts on its fill instead of in the slot
-  // that its first ALIGN count names. These copies see the same offers in
-  // the same cycles, so they decide exactly as the slices do.
-  logic [7:0] offer_q;
-  logic [9:0] pause_count [8];
-  logic [1:0] retime_offers [8];
-  logic [7:0] retime_core;
-  logic [7:0] retime_soon;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offer_q <= '0;
-      retime_core <= '0;
-      for (int s = 0; s < 8; s++) begin
-        pause_count[s] <= '0;
-        retime_offers[s] <= '0;
-      end
-    end else begin
-      offer_q <= wr_valid;
-      for (int s = 0; s < 8; s++) begin
-        if (offer_q[s]) begin
-          pause_count[s] <= '0;
-        end else if (pause_count[s] != '1) begin
-          pause_count[s] <= pause_count[s] + 10'd1;
-        end
-        if (pause_count[s] == '1) begin
-          retime_offers[s] <= '0;
-          retime_core[s] <= 1'b1;
-        end else if (retime_core[s] && offer_q[s]) begin
-          retime_offers[s] <= retime_offers[s] + 2'd1;
-          retime_core[s] <= retime_offers[s] != 2'd3;
-        end
-      end
-    end
-  end
-
-  // Find the slices that re-time if offered a slot in the next cycle
-  // The slice counts the offer a cycle late, so that slot meets a pause two
-  // cycles longer than the count now.
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      retime_soon[s] = retime_core[s] || (pause_count[s] >= 10'd1021);
-    end
-  end
-
   // Leave out the slices whose transmit FIFOs were reset
   // A reset FIFO must start again on an ALIGN frame, so its slice takes no
   // slot from its transmit reset until the first slot after tx_rewind. That
@@ -774,8 +727,8 @@ module cmd_framing #(
   // RESTART_LEAD slots later, because the other FIFOs hold about two slots
   // ahead of their output and a FIFO started from empty would get the frame
   // of this slot too late for its turn. The slice then sits out the slots up
-  // to the one it already holds. Where every slice was held, or a slice
-  // re-times, the slot's own count is sent, as the count already leads.
+  // to the one it already holds. Where every slice was held, the slot's own
+  // count is sent, as the count already leads.
   // Every FIFO starts on an ALIGN frame after core_rst_n as well, so every
   // slice starts held.
   localparam int RESTART_LEAD = 3;
@@ -824,7 +777,7 @@ module cmd_framing #(
   // because hold ticks need every slice held, and issues are three cycles
   // apart.
   always_ff @(posedge clk) begin
-    lead_pick <= all_held ? 8'd0 : (held & ~retime_soon);
+    lead_pick <= all_held ? 8'd0 : held;
     lead_count <= slot_count + 16'(RESTART_LEAD);
   end
 

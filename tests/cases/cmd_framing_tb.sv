@@ -18,7 +18,6 @@ module cmd_framing_tb;
   localparam int TX_DRAIN_CYCLES = 32;
   localparam int RESTART_LEAD = 3;
   localparam int HOLD_LEAD = 3;
-  localparam int RETIME_PAUSE = 1023;
   localparam int LONG_RESET = 1100;
   localparam int EDGE_RESET = 978;
   localparam int EDGE_RESETS = 12;
@@ -404,7 +403,6 @@ module cmd_framing_tb;
   int rewind_idle_slots = 0;
   int restarts = 0;
   int led_slices = 0;
-  int retimed_restarts = 0;
   int restart_pause = 0;
 
   task automatic fail(input string what);
@@ -831,20 +829,18 @@ module cmd_framing_tb;
 
       // Check the slots as the top sends them
       // A slice in transmit reset takes no slot until the first one after tx_rewind, which restarts it
-      // with an ALIGN count RESTART_LEAD slots ahead, unless every slice was held or it re-times. It then
-      // sits out the slots up to the one it holds.
+      // with an ALIGN count RESTART_LEAD slots ahead, unless every slice was held, however long the
+      // reset lasted. It then sits out the slots up to the one it holds.
       if (slot_issue) begin
         bit restart_slot;
         bit [7:0] expect_valid;
         bit [7:0] expect_lead;
-        bit [7:0] retimed;
         int pause [8];
         int ref_slice;
         restart_slot = !tx_rewind && reset_seen != '0;
         for (int s = 0; s < 8; s++) begin
           pause[s] = cycle - last_offer[s] - 1;
-          retimed[s] = pause[s] >= RETIME_PAUSE;
-          expect_lead[s] = restart_slot && reset_seen != '1 && reset_seen[s] && !retimed[s];
+          expect_lead[s] = restart_slot && reset_seen != '1 && reset_seen[s];
           expect_valid[s] = tx_rewind ? !reset_seen[s] : (sit_out[s] == 0);
         end
         if (wr_valid != expect_valid) fail($sformatf("slot %0d offered to slices %b, expected %b", slots_issued, wr_valid, expect_valid));
@@ -888,7 +884,6 @@ module cmd_framing_tb;
           for (int s = 0; s < 8; s++) begin
             sit_out[s] = expect_lead[s] ? RESTART_LEAD : 0;
             if (expect_lead[s]) led_slices++;
-            if (reset_seen[s] && retimed[s]) retimed_restarts++;
             if (reset_seen[s] && reset_seen != '1) restart_pause = pause[s];
           end
           reset_seen = '0;
@@ -1240,26 +1235,29 @@ module cmd_framing_tb;
       transmit_reset(8'd1 << $urandom_range(0, 7), $urandom_range(1, 70));
     end
 
-    // Reset two slices, every slice, and one slice for longer than the re-time pause
+    // Reset two slices, every slice, and one slice for longer than 1023 cycles
     repeat (200) @(posedge clk);
     transmit_reset(8'b0100_0010, 40);
     repeat (200) @(posedge clk);
     transmit_reset('1, 60);
     repeat (200) @(posedge clk);
-    transmit_reset(8'b0000_1000, LONG_RESET);
-    if (retimed_restarts != 1) fail($sformatf("%0d slices restarted re-timed, expected 1 after the long reset", retimed_restarts));
-
-    // Restart a slice after pauses on either side of the re-time pause
     begin
       int led;
       led = led_slices;
-      retimed_restarts = 0;
+      transmit_reset(8'b0000_1000, LONG_RESET);
+      if (led_slices != led + 1) fail($sformatf("%0d slices led after the long reset of one slice, expected 1", led_slices - led));
+    end
+
+    // Restart a slice after pauses of about 1023 cycles, each of which must lead it
+    begin
+      int led;
+      led = led_slices;
       for (int k = 0; k < EDGE_RESETS; k++) begin
         repeat (100) @(posedge clk);
         transmit_reset(8'b0010_0000, EDGE_RESET + k);
       end
-      $display("cmd_framing_tb: %0d of %0d restarts near the re-time pause led, %0d re-timed", led_slices - led, EDGE_RESETS, retimed_restarts);
-      if (led_slices == led || retimed_restarts == 0) fail("the restarts near the re-time pause fell on one side of it");
+      $display("cmd_framing_tb: %0d of %0d restarts after pauses of about 1023 cycles led", led_slices - led, EDGE_RESETS);
+      if (led_slices - led != EDGE_RESETS) fail("a restart after a pause of about 1023 cycles was not led");
     end
     repeat (300) @(posedge clk);
     $display("cmd_framing_tb: traffic at cycle %0d: %0d reads and %0d writes accepted, %0d reads executed",
