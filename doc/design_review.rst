@@ -450,9 +450,14 @@ frame positions of each channel. Findings that stay open are listed in ``signoff
      - A reset longer than 1023 core cycles may move a chip's count by a slot. If the earliest channel moves
        ahead, the recount takes down the lanes of the other four channels as behind it, and the link is
        unusable.
-     - None yet. Keep the window that holds the most lanes, or fail the recount into a full training.
-     - ``test=reset_tx`` (``tx_reset_long``), ``test=tx_reset_skew_long`` (outside the sign-off runs)
-     - Open. ``tx_reset_skew_long`` fails.
+     - A slice keeps its FIFOs' slot timing through a transmit reset of any length while ``tx_clk`` runs, and
+       re-times them only after a stop of ``tx_clk``, which it sees on a toggle of that clock through a
+       synchronizer. A re-timed FIFO takes its word position from the restart ALIGN frame, within two words
+       of its former one. With ``tx_clk`` stopped, chip 0 of the bench's model still relabels its upstream
+       slots by one at 7 of 16 further seeds at depth 12 and 3 of 16 at depth 24, because the model places
+       its boundary by the words counted on each lane's own clock.
+     - ``test=tx_reset_skew_long``, ``test=tx_reset_lengths`` (outside the sign-off runs)
+     - Fixed while ``tx_clk`` runs. Open after a stop of ``tx_clk`` (``tx-stop-chip-relabel``).
    * - DR-42
      - high
      - The void window drops a valid answer to the new oldest read that arrives within four cycles of a
@@ -507,9 +512,9 @@ frame positions of each channel. Findings that stay open are listed in ``signoff
      - low
      - A transmit reset of 1020 core cycles is shorter than 1023, but the pause in slot offers that it
        causes is about 1026 cycles, so the FIFOs restart on their fill after all.
-     - None yet. Give one limit, measured at the ports.
-     - ``test=reset_tx``
-     - Open.
+     - No limit on the reset's length remains: the FIFOs re-time only after a stop of ``tx_clk``.
+     - ``test=tx_reset_lengths``, ``make check-unit-cmd-framing``
+     - Fixed.
    * - DR-50
      - low
      - Frames of an answer taken for a later outstanding read add nothing to ``CORRECTED`` or ``ERASED``.
