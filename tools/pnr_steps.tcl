@@ -63,3 +63,8 @@ proc routed_eco {args} {
 proc routability_trial {report} {
   return [check_routability -allow_congestion -report_file $report]
 }
+
+# Bound the routed length of a net in microns, so that the routers take it first and give way last
+proc bound_net_length {net length} {
+  set_net_routing -max_length $length $net
+}
