@@ -193,7 +193,7 @@ cts-top: place-top
 	@for report in setup hold shift_hold_SS shift_hold_FF cells; do cat $(TOP_DIR)/reports/cts_$$report.txt; done
 
 route-top: cts-top
-	$(call stage,$(TOP_DIR)/route.stamp,flow/top/route.tcl flow/top/scan_en_tree.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/cts.odb $(TOP_VIEWS),\
+	$(call stage,$(TOP_DIR)/route.stamp,flow/top/route.tcl flow/top/scan_en_tree.tcl $(PNR_STEPS_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/cts.odb $(TOP_VIEWS),\
 	  $(TOP_DIR)/routed.odb,\
 	  $(TOP_LATE_ENV) $(PNR_RUN) flow/top/route.tcl > $(TOP_DIR)/route.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/route.log; false; })

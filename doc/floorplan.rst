@@ -56,7 +56,7 @@ Top
 
 The die width is the sum of the slice row: 2 x 4.32 + 8 x 63.072 + 6 x 6.048 + 2 x 5.304 + 30 = 590.112 um. The die height is a 4.32 um strip of port buffers under the slices, the slice height and the top band.
 
-The band holds the 33.6 um macros with 6.48 um of rows below them for the registers at the slice pins and 20.40 um above them for the cache-side registers and the wires along the die, so it is at least 60.48 um high. Over the slices the top routes on M7 alone, which runs vertically, and over a macro only M6 runs horizontally, so every wire along the die stays in the band. With 7.44 um above the macros, global routing of the first cut stopped with 7,533 tracks over capacity next to slice 3's write-buffer macro (runs record *Top to GDS*). The band must also hold the top's own cells. The floorplan stage takes their area with the scan swap, adds 15% for the repair still to come, divides by a band utilization of 50% and adds the 16 macros with their 1.08 um halos (6,019 um²). Over the 587.952 um of row width this gives the band height that the cells need, and the band is the larger of the two, in whole 2.16 um steps.
+The band holds the 33.6 um macros with 10.80 um of rows below them for the registers at the slice pins and the repeaters of the status wires along the die, and 16.08 um above them for the cache-side registers and the other wires along the die, so it is at least 60.48 um high. With 6.48 um below the macros, the far slices' status wires climbed over the macros on M7 and came back down to each repeater, which took three times the best buffered wire delay from slice 0 to link training. Over the slices the top routes on M7 alone, which runs vertically, and over a macro only M6 runs horizontally, so every wire along the die stays in the band. With 7.44 um above the macros, global routing of the first cut stopped with 7,533 tracks over capacity next to slice 3's write-buffer macro (runs record *Top to GDS*). The band must also hold the top's own cells. The floorplan stage takes their area with the scan swap, adds 15% for the repair still to come, divides by a band utilization of 50% and adds the 16 macros with their 1.08 um halos (6,019 um²). Over the 587.952 um of row width this gives the band height that the cells need, and the band is the larger of the two, in whole 2.16 um steps.
 
 =============================  ===========  ============================================
 Figure                         Value        Derivation
@@ -78,7 +78,7 @@ Slice s, s >= 4         x = 315.36 + 69.12 (s - 4)          mirrors slices 0 to 
 Keep-out                x 280.056 to 310.056, y 0 to 20     30 x 20 um at the centre of the bottom edge
 Read-return macro s     slice x + 16.416, orientation MY    pins on its right edge
 Write-buffer macro s    slice x + 37.296, orientation R0    pins on its left edge
-Macro row               y = slice top + 6.48                on the M4 pin tracks
+Macro row               y = slice top + 10.80               on the M4 pin tracks
 ======================  ==================================  ===========================================
 
 The two macros over a slice are centred over it on the 0.432 um grid and face each other across a logic channel of 13.52 um, which holds the registers and hold buffers on their 208 pins each. Between neighbouring pairs there are 38.88 um of rows for the top's logic, and the spine above the keep-out, between slices 3 and 4, is 40.608 um wide. The keep-out has no rows, a placement blockage, and routing blockages on M1 to M5, so only M6 and M7 cross it. The blockages end half a row above the keep-out's 20 um edge, at 20.115 um, because an edge at 20 um stood 11 nm from the end of the M2 supply rail below it and broke the rail's end-of-line keep-out.

@@ -554,7 +554,7 @@ to 7. The 172 PHY pins of slice ``s`` (80 receive data, five lane clocks,
 five lane resets, 80 transmit data, a transmit clock and its reset) lie
 together under it.
 
-Above the slices a band of 60.48 um holds the macros, with 20.40 um of rows above them for the wires that run along the die. Over slice ``s``
+Above the slices a band of 60.48 um holds the macros, with 10.80 um of rows below them for the slice pins and the status wires that run along the die, and 16.08 um above them for the other wires along the die. Over slice ``s``
 stand read-return macro ``s`` and write-buffer macro ``s``, mirrored so that
 their pin edges face a shared logic channel, with cache bits
 ``[64s+63:64s]`` on the top edge above them. Command framing, the rebuild

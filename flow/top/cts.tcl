@@ -108,6 +108,74 @@ puts [format "scan_clk to the fabric registers: %d buffers, %.1f ps behind the c
 set_mode func
 detailed_placement
 
+# Delay the clock of the registers that take the slices' lane status and answer flags
+# These paths cross up to 320 um of the band and then many levels of link training and mark control, and on the
+# routed top of 63ef64b's RTL they missed setup by up to 97.6 ps, while every path from these registers to a
+# register outside the group had 66 ps or more in hand. mark_read stays on the tree, since its paths into the
+# slices had 27 ps in hand. Each leaf net's share of the group gets one buffer, the slowest of three sizes that
+# keeps its mean arrival within 90 ps of the earliest register of the top. With one size for all, 41 to 73 ps
+# later, the latest of them stood 111.8 ps after the earliest register once routed, over the 100 ps of skew that
+# the core clock may have across the partitions. Within 70 ps, the routed skew was 67.1 ps and setup into link
+# training missed by 30 ps at sign-off, so the limit takes most of the skew left.
+set status_registers {^u_link_train\.(pop_count|pop_lag|lead_bound|pop_slot|pop_word|dsk_pop|ahead_1|bad_1|live|lane_down|ptr_offset|downstream_start|group_alone|start_ptr|train_state|retrain_done)[\\\[$]}
+append status_registers {|^u_mark_ctrl\.(later_answer|later_check|count_valid|count_corrected|mark_error|mark_later_seq)[\\\[$]}
+append status_registers {|^u_read_return\.line_error[\\\[$]}
+set status_leaves [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp $status_registers [$inst getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    fail "status register [$inst getName] has no clock net"
+  }
+  dict lappend status_leaves [[$clock_iterm getNet] getName] "[$inst getName]/CLK"
+}
+if {[dict size $status_leaves] == 0} {
+  fail "no status register found for the clock delay"
+}
+reread_modes $modes
+estimate_parasitics -placement
+set earliest ""
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string match u_slice_* [get_full_name $pin]] && [string is double -strict $arrival] && \
+    ($earliest eq "" || $arrival < $earliest)} {
+    set earliest $arrival
+  }
+}
+set status_limit [expr {$earliest + [env_or STATUS_CLOCK_SPAN 90]}]
+set delay_masters {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set delay_cells {}
+set index 0
+set moved {}
+dict for {leaf names} $status_leaves {
+  set pins [get_pins $names]
+  set start [mean_arrival $pins]
+  insert_buffer -load_pins $pins -buffer_cell [lindex $delay_masters 0] \
+    -buffer_name status_clock_delay_$index -net_name status_clock_delay_$index
+  incr index
+  set first [[ord::get_db_block] findInst [file dirname [lindex $names 0]]]
+  set buffer [[[[$first findITerm CLK] getNet] getFirstOutput] getInst]
+  foreach master $delay_masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    if {[mean_arrival $pins] <= $status_limit} {
+      break
+    }
+  }
+  lappend delay_cells $buffer
+  lappend moved [expr {[mean_arrival $pins] - $start}]
+}
+foreach inst $delay_cells {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+puts [format "status registers: %d leaf nets, %d buffers, clocks moved %.1f to %.1f ps, limit %.1f ps" \
+  [dict size $status_leaves] [llength $delay_cells] [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved] \
+  $status_limit]
+detailed_placement
+
 # Time the built trees
 reread_modes $modes
 estimate_parasitics -placement
@@ -134,8 +202,11 @@ repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0]
 # reached with its core_clk pin. Fed from the leaf net itself, the scan_clk pins stood 25 to 36 ps after the
 # core_clk pins at FF in shift mode, and the shift ECO padded 1,162 ends into the slices with 3,312 hold buffers,
 # which cost 31 ps of functional setup. Fed from the leaf buffer's input net, an AND2x2 still stood 11 to 29 ps
-# after them. Each gate is therefore placed beside the leaf buffer and fed from the leaf buffer's input net or
-# from the net one level up, in the size whose arrival in shift mode comes nearest the core_clk pin's.
+# after them. Each gate is therefore placed beside the leaf buffer and fed from the leaf buffer's input net, in the
+# size whose arrival in shift mode comes nearest the core_clk pin's. The net one level up is not tapped: it runs
+# only to the leaf buffer's own driver, so a gate beside the leaf buffer drew it out along the band. On the layout
+# of 63ef64b slice 0's gate put about 125 um onto the net above the leaf of slices 0 to 3, which took the core clock of
+# slices 0 and 1 about 45 ps later than that of slices 4 to 7 and the core clock skew to 120.8 ps.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -156,10 +227,6 @@ foreach pair $slice_scan_gates {
     fail "[$inst getName]/core_clk is not driven by a clock buffer"
   }
   set taps [list [[$leaf findITerm A] getNet]]
-  set parent [clock_driver [lindex $taps 0]]
-  if {$parent ne "NULL"} {
-    lappend taps [[$parent findITerm A] getNet]
-  }
   lassign [$leaf getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
@@ -169,7 +236,7 @@ foreach pair $slice_scan_gates {
 # Measure each tap and size in shift mode, and keep the nearest
 set_mode shift
 set best [lrepeat [llength $slice_scan_gates] {}]
-foreach level {0 1} {
+foreach level {0} {
   foreach master $gate_masters {
     set db_master [[ord::get_db] findMaster $master]
     foreach pair $slice_scan_gates taps $gate_taps {

@@ -27,7 +27,7 @@ set die_width [expr {2 * $edge_margin + 8 * $slice_width + 6 * $channel + 2 * $k
 set core_margin 1.08
 
 # Size the band from the top's own cells
-# The macro column with its register rows below (6.48 um) and above (20.40 um) sets the least band. Wires along the
+# The macro column with its register rows below (10.80 um) and above (16.08 um) sets the least band. Wires along the
 # die run in the band alone, since the slices leave the top only M7, and over a macro only M6 runs horizontally.
 # With 7.44 um above the macros, global routing foretold 139% demand over the write-buffer macro left of the centre.
 # The cells, grown by the scan swap and by the repair still to come, must fit the band's rows outside the macro
@@ -36,7 +36,14 @@ set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
 set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 set macro_halo 1.08
-set band_least [expr {6.48 + $macro_height + [env_or TOP_ROWS_ABOVE_MACROS 20.40]}]
+# The rows below the macros carry every slice pin's wire out of the slice and the repeaters of the status wires
+# that run along the die to the control units. With 6.48 um there, the far slices' status wires on the routed top
+# of 63ef64b's RTL climbed over the macros on M7 and came back down to each repeater in the rows: 640 um of wire for
+# 280 um from slice 0 to link training, and 303 ps in its repeaters and wire where the router's report gives
+# 99 ps as the best for that distance. With 12.96 um below and 13.92 um above, the placement's routing trial
+# foretold 138% demand between the macros over slice 3, against 121% with 6.48 um and 128% with 10.80 um.
+set rows_below_macros [env_or TOP_ROWS_BELOW_MACROS 10.80]
+set band_least [expr {$rows_below_macros + $macro_height + [env_or TOP_ROWS_ABOVE_MACROS 16.08]}]
 set band_utilization [env_or TOP_BAND_UTILIZATION 0.5]
 set repair_growth [env_or TOP_REPAIR_GROWTH 1.15]
 set top_cell_area [expr {[std_cell_area] + [scan_area_growth]}]
@@ -157,7 +164,7 @@ set pair_channel 13.248
 set macro_inset [expr {0.432 * floor(($slice_width - 2 * $macro_width - $pair_channel) / 2.0 / 0.432 + 1e-9)}]
 puts [format "top: macros %.3f um in from the slice edges, %.3f um apart" $macro_inset \
   [expr {$slice_width - 2 * $macro_inset - 2 * $macro_width}]]
-set macro_y [expr {$strip_height + $slice_height + 6.48}]
+set macro_y [expr {$strip_height + $slice_height + $rows_below_macros}]
 for {set index 0} {$index < 8} {incr index} {
   set x $slice_x($index)
   place_macro -macro_name [$read_return($index) getName] \
