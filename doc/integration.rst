@@ -376,7 +376,10 @@ is required, and each may be asserted at any time.
      - Clears the core domain. The block then trains the link, and
        ``cache_req_ready`` and ``cache_wr_ready`` stay 0 until training
        ends. Reads and writes not finished at the reset are lost, and every
-       AHB transfer gets an ERROR response while it is asserted.
+       AHB transfer gets an ERROR response while it is asserted. Only while
+       it overlaps ``tx_rst_n[s]``, as at power-up, does it also clear the
+       slot timing of slice ``s``'s transmit FIFOs (see *Scampi-RAIM
+       interface*, section Resets).
    * - ``fabric_rst_n``
      - ``fabric_clk``
      - Clears the AHB slave only.
@@ -388,11 +391,12 @@ is required, and each may be asserted at any time.
    * - ``tx_rst_n[s]``
      - ``tx_clk[s]`` and ``core_clk``
      - Drive it from the transmit PLL or the PHY transmit logic of slice
-       ``s``. The transmit FIFOs send 0x0000 while it is asserted, and the
-       block retrains the downstream direction and resends what was cut
-       after it is released. ``tx_clk[s]`` may stop while it is asserted, for
-       example in a relock of the transmit PLL, as the interface
-       specification gives in section Resets.
+       ``s``. The transmit FIFOs send words that the chips read as IDLE
+       frames while it is asserted, and the block retrains the downstream
+       direction and resends what was cut after it is released.
+       ``tx_clk[s]`` may stop while it is asserted, for example in a relock
+       of the transmit PLL, as the interface specification gives in section
+       Resets.
 
 Because no order is required, you can release each reset as its clocks come
 up, for example ``core_rst_n`` once ``core_clk`` and the transmit PLL run, and

@@ -511,6 +511,12 @@ first word of every ALIGN frame, so the first scrambled word after an ALIGN
 uses the bits produced from the seed. The seed of lane ``i`` is
 ``{i[5:0], 17'h1ACE5}``. Both directions use the same seeds.
 
+The transmitter of each downstream lane keeps the frame position and
+generator state of the lane's receiver. It finds ALIGN frames in the words
+that it sends by the receiver's rule (see ALIGN frame) and steps the
+generator on every word of every other frame, also on the zero words that
+it sends while it has no frame (see Resets).
+
 ALIGN frame
 ~~~~~~~~~~~
 
@@ -630,10 +636,16 @@ model implements it.
 * A chip takes a slot as a COMMAND slot only when at least two of its frames
   pass their CRC with ``K(COMMAND, seq)``, and as the WRITE slot of the write
   command with sequence number ``q`` only when at least two pass with
-  ``K(WRITE, q)``. A lane of a slice in transmit reset carries 0x0000, which
-  the chip descrambles into the lane's PRBS, whose residue can name any type.
-  Each slice drives one lane of each channel, so a transmit reset of one slice
-  never meets either rule by chance.
+  ``K(WRITE, q)``. A lane whose transmit FIFO has no word to send, in a core
+  reset, in a transmit reset of any set of slices or when the FIFO runs
+  empty, carries words that its chip descrambles to zero, so the chip
+  receives IDLE frames (see Resets). A frame cut by such a reset arrives as
+  the words sent before the cut followed by zeros, and its residue can name
+  any type by chance. Until a lane has sent its first ALIGN frame after a
+  core reset that overlaps a transmit reset of its slice, as at power-up, it
+  carries 0x0000, which its chip descrambles into the lane's PRBS. Where two
+  or more lanes of a channel carry such frames in one slot, a chip can take
+  the slot as a COMMAND or WRITE slot.
 * A WRITE slot is stored for the write command of its sequence number, also
   when that command was ignored as a repeat, because a resend repeats the
   WRITE slots of a group whose data was cut. A WRITE slot with a failed frame
@@ -867,7 +879,15 @@ register uses synchronous reset from that synchronizer.
        stopped. AHB transfers get ERROR. After release the
        link trains with ``flush`` set. Lines not yet returned are lost,
        writes not yet sent are dropped, and so are the requests and beats
-       waiting in the input buffers.
+       waiting in the input buffers. The slices' transmit FIFOs are cleared
+       but keep their slot timing on ``tx_clk[s]``, and every downstream
+       lane carries words that its chip descrambles to zero from the
+       assertion until its FIFO restarts with the training's first ALIGN
+       frame, in the slot that the FIFO's slot count names. A core reset
+       that overlaps a transmit reset of slice ``s``, as at power-up, also
+       clears the slot timing of slice ``s``'s FIFOs and their copy of the
+       chips' receiver state, and its lanes carry 0x0000 until their first
+       ALIGN frame.
    * - ``fabric_rst_n``
      - Clears the AHB slave. Core-domain registers keep their values.
    * - ``rx_rst_n[i]``
@@ -882,13 +902,15 @@ register uses synchronous reset from that synchronizer.
      - Clears both sides of slice ``s``'s five transmit FIFOs, each side's
        reset synchronized into the other, but not their slot timing: each
        FIFO keeps its word position in the slot and the slot count modulo 8
-       on ``tx_clk[s]`` from its first start after ``core_rst_n``. From the
+       on ``tx_clk[s]`` from its first start after power-up. From the
        assertion of any ``tx_rst_n`` until 32 core cycles after the last
        release, the top sends no COMMAND or WRITE slot. The slices that are
        not in transmit reset get IDLE slots at the slots' pace, so their
        lanes carry valid frames throughout, while the five lanes of slice
-       ``s`` carry 0x0000 from the assertion until their restart ALIGN
-       frame. When every slice is in reset, the FIFOs run empty and the
+       ``s`` carry words that their chips descramble to zero from the
+       assertion until their restart ALIGN frame. A transmit reset of any
+       set of slices thus hands the chips IDLE frames. When every slice is
+       in reset, the FIFOs run empty and the
        slot count advances as if slots were sent, at 8 slots per 45 core
        cycles. The downstream of every channel then retrains without
        ``flush``, each FIFO sending its first ALIGN frame in the slot that

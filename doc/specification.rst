@@ -78,13 +78,14 @@ Units
    * - slice
      - line encoder
      - ``core_clk``
-     - Forms the parity codeword, encodes, adds the CRC and scrambles five
+     - Forms the parity codeword, encodes, adds the CRC and serializes five
        lanes
    * - slice
      - transmit FIFO (5)
      - ``core_clk``, ``tx_clk``
-     - Eight 16-bit words with Gray pointers both ways, and output flops at
-       the bottom edge
+     - Eight 16-bit words with an ALIGN flag each and Gray pointers both
+       ways, a copy of the chip receiver's frame position and descrambler
+       that scrambles the lane, and output flops at the bottom edge
    * - top
      - cache input buffers (2)
      - ``core_clk``
@@ -514,11 +515,12 @@ in reset.
 What each reset does alone, and which transfers it loses, is given in
 *Scampi-RAIM interface*, section Resets. In short, a lane reset takes its
 lane down and marks its channel until the channel is retrained. A transmit
-reset clears both sides of the slice's transmit FIFOs together, sends a
-pattern that is not a frame, and is followed by a downstream retraining and
-a resend from the first command group not released. A core reset clears the
-core domain, after which the link trains with ``flush`` so that no chip
-answers a read from before the reset. A fabric reset clears only the AHB
+reset clears both sides of the slice's transmit FIFOs together, sends words
+that the chips read as IDLE frames, and is followed by a downstream
+retraining and a resend from the first command group not released. A core
+reset clears the core domain and sends the same words on every lane, after
+which the link trains with ``flush`` so that no chip answers a read from
+before the reset. A fabric reset clears only the AHB
 slave, and while the core domain is in reset the AHB slave answers with
 ERROR.
 

@@ -1384,33 +1384,74 @@ module raim_tb;
   int tx_reset_slice;
   bit tx_reset_check;
 
-  // A transmit FIFO sends 0x0000 from the third edge of a reset, and after release until it has
-  // refilled. Its read side leaves reset two edges after release and takes at least four words
-  // through the encoder and both synchronizers, so the first six edges must still be quiet.
+  // Words of a lane in a core or transmit reset (Interface, Resets)
+  // From the third edge of a reset, and after release until the FIFO has refilled, every word of
+  // a lane must read as zero to the lane's receiver: the PRBS word of the receiver's descrambler
+  // in a scrambled frame, and 0x0000 as the last word of an ALIGN frame or on a lane that has
+  // sent no ALIGN frame. Each lane's receiver is followed here from the words at the PHY, as a
+  // buffer chip's receive_word takes them. The read side leaves reset two edges after release
+  // and takes at least four words through the encoder and both synchronizers, so the first six
+  // edges must still be idle.
   localparam int TX_RESET_EDGES = 3;
   localparam int TX_QUIET_EDGES = 6;
 
   for (genvar s = 0; s < 8; s++) begin : gen_tx_check
-    int  reset_edges;
-    int  quiet_edges;
-    bit  in_reset;
+    int          reset_edges;
+    int          quiet_edges;
+    bit          in_reset;
+    bit          locked [5];
+    bit          align_frame [5];
+    int          position [5];
+    logic [22:0] state [5];
+    logic [15:0] history [5][3];
+    logic [15:0] word;
+    logic [15:0] idle;
+    logic [38:0] step;
     initial begin
       reset_edges = 0;
       quiet_edges = 0;
+      for (int c = 0; c < 5; c++) begin
+        locked[c] = 1'b0;
+        align_frame[c] = 1'b0;
+        position[c] = 0;
+        state[c] = '0;
+        for (int k = 0; k < 3; k++) history[c][k] = '0;
+      end
     end
     always @(negedge tx_clk[s]) begin
-      in_reset = (tx_reset_check && tx_reset_slice == s && !tx_rst_n[s]) || (checking && !core_rst_n);
+      in_reset = (tx_reset_check && tx_reset_slice == s && !tx_rst_n[s]) || (checking && (!core_rst_n || !tx_rst_n[s]));
       if (in_reset) begin
         reset_edges++;
         if (reset_edges >= TX_RESET_EDGES) quiet_edges = TX_QUIET_EDGES;
       end else begin
         reset_edges = 0;
       end
-      if (reset_edges >= TX_RESET_EDGES || (!in_reset && quiet_edges > 0)) begin
-        for (int c = 0; c < 5; c++)
-          if (phy_tx_data[16*(5*s+c) +: 16] != 16'h0000)
-            fail($sformatf("lane %0d sends %h %s", 5*s+c, phy_tx_data[16*(5*s+c) +: 16],
-                           in_reset ? "during a reset" : "while its transmit FIFO refills after a reset"));
+      for (int c = 0; c < 5; c++) begin
+        word = phy_tx_data[16*(5*s+c) +: 16];
+        step = prbs_word(state[c]);
+        idle = (locked[c] && !align_frame[c]) ? step[15:0] : 16'h0000;
+        if ((reset_edges >= TX_RESET_EDGES || (!in_reset && quiet_edges > 0)) && word !== idle) begin
+          if (in_reset) fail($sformatf("lane %0d sends %h, not the idle word %h, during a reset", 5*s+c, word, idle));
+          else fail($sformatf("lane %0d sends %h, not the idle word %h, while its transmit FIFO refills after a reset",
+                              5*s+c, word, idle));
+        end
+
+        // Follow the lane's receiver
+        if (history[c][2] == ALIGN_MARK && history[c][1] == ALIGN_MARK && word == ~history[c][0]) begin
+          locked[c] = 1'b1;
+          align_frame[c] = 1'b1;
+          position[c] = 4;
+        end else if (position[c] == 4) begin
+          state[c] = align_frame[c] ? lane_seed(5 * s + c) : step[38:16];
+          align_frame[c] = 1'b0;
+          position[c] = 0;
+        end else begin
+          state[c] = step[38:16];
+          position[c]++;
+        end
+        history[c][2] = history[c][1];
+        history[c][1] = history[c][0];
+        history[c][0] = word;
       end
       if (!in_reset && quiet_edges > 0) quiet_edges--;
     end

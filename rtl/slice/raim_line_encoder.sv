@@ -18,12 +18,11 @@ module raim_line_encoder
   input  logic [5:0]       wr_next_seq,
   input  logic             wr_poison,
 
-  input  logic [4:0][22:0] seed,
-
   // transmit FIFO write side, five lanes in lockstep
   input  logic             fifo_full,
   output logic             fifo_write,
-  output logic [4:0][15:0] fifo_word
+  output logic [4:0][15:0] fifo_word,
+  output logic [4:0]       fifo_align
 );
 
   logic             valid_in;
@@ -57,7 +56,6 @@ module raim_line_encoder
   logic [2:0]       word_index;
   logic             frame_done;
   logic             frame_load;
-  logic [4:0][22:0] scrambler;
 
   // Register slot inputs
   always_ff @(posedge clk) begin
@@ -160,7 +158,7 @@ module raim_line_encoder
     end
   end
 
-  // Serialize and scramble, reload the seed on ALIGN word 0
+  // Serialize, the transmit FIFOs scramble
   always_comb begin
     for (int channel = 0; channel < 5; channel++) begin
       case (word_index)
@@ -170,24 +168,9 @@ module raim_line_encoder
         3'd4: fifo_word[channel] = frame[channel][79:64];
         default: fifo_word[channel] = frame[channel][15:0];
       endcase
-      if (!frame_align[channel]) begin
-        fifo_word[channel] = fifo_word[channel] ^ prbs_word(scrambler[channel]);
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int channel = 0; channel < 5; channel++) begin
-      if (reset) begin
-        scrambler[channel] <= seed[channel];
-      end else if (fifo_write) begin
-        if (!frame_align[channel]) begin
-          scrambler[channel] <= prbs_next(scrambler[channel]);
-        end else if (word_index == 3'd0) begin
-          scrambler[channel] <= seed[channel];
-        end
-      end
-    end
-  end
+  assign fifo_align = frame_align;
 
 endmodule

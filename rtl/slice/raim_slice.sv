@@ -86,6 +86,7 @@ module raim_slice #(
   logic            core_reset_tx_n;
   logic            fifo_read_reset;
   logic            fifo_timing_reset;
+  logic            lane_clear;
   logic [4:0]      rx_reset_n;
   logic [4:0]      rx_reset_core_n;
 
@@ -119,6 +120,7 @@ module raim_slice #(
 
   logic            fifo_write;
   logic [4:0][15:0] fifo_word;
+  logic [4:0]      fifo_align;
   logic [4:0]      fifo_full;
 
   logic            tx_beat;
@@ -184,7 +186,13 @@ module raim_slice #(
   // Reset both FIFO sides on either a core or a transmit reset
   assign encoder_reset = !core_reset_n || !tx_reset_core_n;
   assign fifo_read_reset = !tx_reset_n || !core_reset_tx_n;
-  assign fifo_timing_reset = !core_reset_tx_n;
+
+  // Clear the slot timing and receiver copies only as at power-up
+  // Only a core reset that overlaps a transmit reset clears them. Through
+  // any other reset the lanes go on with words that their chips read as
+  // zero, on the frame position and slot count that the chips hold.
+  assign lane_clear = !tx_reset_n && !core_reset_tx_n;
+  assign fifo_timing_reset = lane_clear;
 
   // Register core-side inputs
   always_ff @(posedge core_clock) begin
@@ -398,10 +406,10 @@ module raim_slice #(
     .wr_flush   (wr_flush),
     .wr_next_seq (wr_next_seq),
     .wr_poison  (wr_poison),
-    .seed       (seed_q),
     .fifo_full  (|fifo_full),
     .fifo_write (fifo_write),
-    .fifo_word  (fifo_word)
+    .fifo_word  (fifo_word),
+    .fifo_align (fifo_align)
   );
 
   for (genvar channel = 0; channel < 5; channel++) begin : g_tx
@@ -410,11 +418,14 @@ module raim_slice #(
       .write_reset (encoder_reset),
       .write       (fifo_write),
       .write_word  (fifo_word[channel]),
+      .write_align (fifo_align[channel]),
       .full        (fifo_full[channel]),
       .read_clk    (tx_clock),
       .read_reset  (fifo_read_reset),
       .timing_reset (fifo_timing_reset),
       .retime      (retime),
+      .lane_clear  (lane_clear),
+      .seed        (seed_q[channel]),
       .phy_word    (phy_tx_data[16 * channel +: 16])
     );
   end

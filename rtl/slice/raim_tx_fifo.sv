@@ -8,6 +8,7 @@ module raim_tx_fifo
   input  logic        write_reset,
   input  logic        write,
   input  logic [15:0] write_word,
+  input  logic        write_align,
   output logic        full,
 
   // read side, transmit clock
@@ -15,6 +16,8 @@ module raim_tx_fifo
   input  logic        read_reset,
   input  logic        timing_reset,
   input  logic        retime,
+  input  logic        lane_clear,
+  input  logic [22:0] seed,
   output logic [15:0] phy_word
 );
 
@@ -23,7 +26,7 @@ module raim_tx_fifo
   localparam logic [2:0] RETIME_PHASE = 3'd1;
   localparam logic [2:0] RESTART_LEAD = 3'd3;
 
-  logic [15:0] storage [8];
+  logic [16:0] storage [8];
 
   logic [3:0]  write_pointer;
   logic [3:0]  write_pointer_next;
@@ -53,6 +56,18 @@ module raim_tx_fifo
   logic        start_timed;
   logic        start;
 
+  logic        lane_locked;
+  logic [2:0]  lane_position;
+  logic        lane_align;
+  logic [1:0]  align_marks;
+  logic        align_found;
+  logic [22:0] scrambler;
+  logic        send_fifo;
+  logic [16:0] head_word;
+  logic [15:0] plain_word;
+  logic        scramble;
+  logic [15:0] send_word;
+
   function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
     logic [3:0] binary;
     binary[3] = gray[3];
@@ -75,7 +90,7 @@ module raim_tx_fifo
 
   always_ff @(posedge write_clk) begin
     if (write) begin
-      storage[write_pointer[2:0]] <= write_word;
+      storage[write_pointer[2:0]] <= {write_align, write_word};
     end
   end
 
@@ -140,7 +155,7 @@ module raim_tx_fifo
   // pointer, and its head words were written two edges before the fill
   // counts them, so the registered parse is current when it is used.
   always_ff @(posedge read_clk) begin
-    head_align <= storage[read_pointer[2:0]] == ALIGN_WORD;
+    head_align <= storage[read_pointer[2:0]] == {1'b1, ALIGN_WORD};
     head_count <= storage[read_pointer[2:0] + 3'd2][2:0];
   end
 
@@ -223,15 +238,62 @@ module raim_tx_fifo
     .gray    (read_gray)
   );
 
-  // Drive the lane from a flop, zero while idle
+  // Follow the chip's receiver of this lane
+  // The lane keeps its chip's frame position and descrambler state, found by
+  // the same ALIGN pattern in the words sent and stepped as the chip steps
+  // its own, and scrambles every word with that state. A core or transmit
+  // reset alone does not clear them, because the chip keeps its state
+  // through both.
+  assign align_found = align_marks[1] && align_marks[0] && (send_word == ~phy_word);
+
   always_ff @(posedge read_clk) begin
-    if (read_reset) begin
-      phy_word <= 16'd0;
-    end else if (read) begin
-      phy_word <= storage[read_pointer[2:0]];
+    if (lane_clear) begin
+      lane_locked <= 1'b0;
+      lane_align <= 1'b0;
+      align_marks <= '0;
     end else begin
-      phy_word <= 16'd0;
+      align_marks <= {align_marks[0], phy_word == ALIGN_WORD};
+      if (align_found) begin
+        lane_locked <= 1'b1;
+        lane_align <= 1'b1;
+      end else if (lane_position == 3'd4) begin
+        lane_align <= 1'b0;
+      end
     end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (align_found) begin
+      lane_position <= 3'd4;
+    end else if (lane_position == 3'd4) begin
+      lane_position <= '0;
+    end else begin
+      lane_position <= lane_position + 3'd1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (lane_position == 3'd4 && lane_align && !align_found) begin
+      scrambler <= seed;
+    end else begin
+      scrambler <= prbs_next(scrambler);
+    end
+  end
+
+  // Send zero words while the FIFO has none
+  // A zero word scrambled with the chip's state reads as zero to the chip, so
+  // a reset leaves whole IDLE frames, or the words sent so far followed by
+  // zeros, where 0x0000 would hand the chip its PRBS. The last word of an
+  // ALIGN frame and every word before the first ALIGN go out unscrambled.
+  assign send_fifo = read && !read_reset;
+  assign head_word = storage[read_pointer[2:0]];
+  assign plain_word = send_fifo ? head_word[15:0] : 16'd0;
+  assign scramble = lane_locked && !lane_align && !(send_fifo && head_word[16]);
+  assign send_word = scramble ? plain_word ^ prbs_word(scrambler) : plain_word;
+
+  // Drive the lane from a flop
+  always_ff @(posedge read_clk) begin
+    phy_word <= send_word;
   end
 
 endmodule
