@@ -432,11 +432,15 @@ frame positions of each channel. Findings that stay open are listed in ``signoff
        transmit PLL, two or more frames of one slot can name ``K(WRITE, q)`` by chance (1.2 to 1.3% of slots
        with all 40 lanes at 0x0000), and a chip stores the slot for a write whose group may already be
        released.
-     - None yet. Candidates are ALIGN instead of 0x0000 on every lane in any transmit reset, or a stricter
-       chip rule.
-     - ``test=reset_tx`` (``tx_reset_write`` covers one slice only), ``test=reset_write`` (outside the
-       sign-off runs)
-     - Open. ``reset_write`` fails.
+     - Each transmit FIFO keeps a copy of its chip's frame position and descrambler state and scrambles every
+       word with it, so a lane in a core reset or a transmit reset sends the scrambled zero word, which the
+       chip reads as IDLE frames. A frame cut by a reset reaches the chip as its sent words followed by zeros,
+       so a cut frame that carried data still has a random residue. Only a core reset that overlaps a
+       transmit reset clears the copy, and such a slice's lanes then carry 0x0000 until their first ALIGN
+       frame.
+     - ``test=reset_write``, ``test=reset_tx``, ``test=reset_core`` (the lane check of a FIFO in reset)
+     - Fixed for resets of an idle link. Open for cut data frames and overlapping resets
+       (``reset-lane-residue``).
    * - DR-40
      - high
      - The release of a group does not say when its last slot counts as sent, so a transmit reset three

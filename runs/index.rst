@@ -69,6 +69,9 @@ raim_top, trial of the mends      537e92c  final     -37.7     -1,546.5     +12.
 raim_slice, scan input buffers    b20baea  final     +51.5     0            +7.1        not read  0           4,762       2026-12-23-repairs-continued.rst
 raim_top, test stage mend         5f74bb5  final     -73.9     -3,309.7     +5.0        not read  0           11,219      2026-12-24-clean-top-layout.rst
 raim_top, first stages in logic   63ef64b  final     -75.0     -8,690.8     +9.9        not read  0           10,460      2026-12-24-clean-top-layout.rst
+raim_slice, transmit re-time      63ca3e0  final     +47.1     0            +5.6        0         0           4,746       2026-12-25-retime-and-top-timing.rst
+raim_slice, receiver copies       14517a9  final     +32.7     0            +4.7        0         0           4,823       2026-12-25-retime-and-top-timing.rst
+raim_top, status clocks in 90 ps  14517a9  final     -21.6     -455.5       +12.1       5,186     0           10,270      2026-12-25-retime-and-top-timing.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_routed.png
