@@ -126,6 +126,7 @@ module raim_slice #(
   logic            tx_beat;
   logic            beat_seen;
   logic            beat_last;
+  logic            beat_armed;
   logic [1:0]      quiet_count;
   logic            retime_core;
   logic            retime;
@@ -366,16 +367,22 @@ module raim_slice #(
   // so four cycles without a change mean that the clock stopped and the
   // FIFOs lost their slot timing. The level is held until the release, and
   // the transmit domain sees it in the cycles that the clock runs before.
+  // The count starts only once the beat has moved after a core reset: the
+  // beat rests while a core reset that overlapped a transmit reset is still
+  // passing its synchronizer into the transmit domain, and that overlap
+  // clears the slot timing anyway, so nothing is lost by then.
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       beat_last <= 1'b0;
+      beat_armed <= 1'b0;
       quiet_count <= '0;
       retime_core <= 1'b0;
     end else begin
       beat_last <= beat_seen;
       if (beat_seen != beat_last) begin
+        beat_armed <= 1'b1;
         quiet_count <= '0;
-      end else if (quiet_count != 2'd3) begin
+      end else if (beat_armed && quiet_count != 2'd3) begin
         quiet_count <= quiet_count + 2'd1;
       end
       if (tx_reset_core_n) begin

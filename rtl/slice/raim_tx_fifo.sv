@@ -176,9 +176,12 @@ module raim_tx_fifo
   // that the frame's count names, modulo 8. A restart on the fill alone
   // would move the slots by the crossing delay of the words, and with them
   // the chips' upstream counts against each other. The framing sends that
-  // frame more than a slot ahead of its turn.
-  assign start_free = head_ready && (!timed || !head_align) && !retake;
-  assign start_timed = head_ready && timed && head_align && !retime && (phase == 3'd4) && (head_count == slot + 3'd1);
+  // frame more than a slot ahead of its turn. Any other head frame of a
+  // timed FIFO starts on the next slot boundary, so the lane stays on its
+  // word grid and never cuts a frame.
+  assign start_free = head_ready && !timed && !retake;
+  assign start_timed = head_ready && timed && !retime && (phase == 3'd4)
+                       && (!head_align || (head_count == slot + 3'd1));
   assign start = start_free || start_timed;
 
   always_ff @(posedge read_clk) begin
