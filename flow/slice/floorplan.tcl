@@ -11,15 +11,17 @@ link_design raim_slice
 read_sdc [env_or SDC_FILE constraints/raim_slice.func.sdc]
 
 # Size the slice from the netlist and the die's aspect
-# The cells grow by the tree, hold buffers and repair between the scan swap and routing (4.5% in the last routed
-# slice), so the core is sized for 58% after routing. Each candidate width, a multiple of 0.432 um, gets the rows
+# The cells grow by the tree, hold buffers and repair between the scan swap and routing (5.8% in the slice of
+# 14517a9: 4,823.1 um2 routed from 4,557.5 um2 with scan), so the core is sized for 58% after routing. Each candidate width, a multiple of 0.432 um, gets the rows
 # that hold that area, and the pair whose die comes closest to 3:1 wins. The top adds 85.536 um to eight slice
 # widths and 64.8 um (strip and band) to the slice height.
 set row_height 0.27
 set site_width 0.054
 set utilization [env_or SLICE_UTILIZATION 0.58]
-set repair_growth [env_or SLICE_REPAIR_GROWTH 1.045]
+set repair_growth [env_or SLICE_REPAIR_GROWTH 1.058]
 set die_aspect [env_or DIE_ASPECT 3.0]
+# The slice's die goal; 58% within the 2.16 um row step takes up to 0.75% either way to stay under it
+set die_limit [env_or SLICE_DIE_LIMIT 8500.0]
 set top_extra_width 85.536
 set top_extra_height [env_or TOP_EXTRA_HEIGHT 64.8]
 set cell_area [expr {[std_cell_area] + [scan_area_growth]}]
@@ -33,10 +35,13 @@ for {set steps 100} {$steps <= 200} {incr steps} {
   # Round to whole 2.16 um steps so that the slice lands on the top's pin and row grid
   set candidate_rows [expr {8 * int(round($routed_area / $utilization / $core_width / $row_height / 8.0))}]
   set routed_utilization [expr {$routed_area / ($core_width * $candidate_rows * $row_height)}]
-  if {abs($routed_utilization - $utilization) > 0.005} {
+  if {abs($routed_utilization - $utilization) > 0.0075} {
     continue
   }
   set height [expr {$candidate_rows * $row_height + 2 * $margin_y}]
+  if {$width * $height > $die_limit} {
+    continue
+  }
   set aspect [expr {($top_extra_width + 8 * $width) / ($top_extra_height + $height)}]
   if {$best eq "" || abs($aspect - $die_aspect) < abs([lindex $best 3] - $die_aspect)} {
     set best [list $width $candidate_rows $height $aspect $routed_utilization]
