@@ -126,14 +126,17 @@ module link_train #(
     end
   end
 
+  logic [7:0] channel_lane_reset [5];
+  logic [7:0] channel_lane_started [5];
+
   always_comb begin
-    channel_reset = '0;
-    channel_started = '1;
     for (int c = 0; c < 5; c++) begin
       for (int s = 0; s < 8; s++) begin
-        channel_reset[c] = channel_reset[c] | lane_reset[5*s + c];
-        channel_started[c] = channel_started[c] & lane_started[5*s + c];
+        channel_lane_reset[c][s] = lane_reset[5*s + c];
+        channel_lane_started[c][s] = lane_started[5*s + c];
       end
+      channel_reset[c] = |channel_lane_reset[c];
+      channel_started[c] = &channel_lane_started[c];
     end
   end
 
@@ -254,39 +257,46 @@ module link_train #(
   // skew limit. The pop then goes on without waiting, because any lane that
   // holds it back is beyond the tolerated skew and goes down, and waiting
   // would overflow the leading lane.
-  logic        pop_enable;
-  logic [39:0] pop_lanes;
-  logic        credit_ok;
-  logic        lead_over;
+  // A group's lanes join the pop in the cycle that their flags arrive,
+  // late in that cycle. The credit and lead are therefore found both for
+  // the lanes popped so far and for these lanes with the group, and the join
+  // picks one of the two last. A group joins only while the link is up, and
+  // its flags have ended any hold at slot T.
+  logic [39:0] base_lanes;
+  logic [39:0] join_lanes;
+  logic [39:0] credit_match;
+  logic [39:0] lead_match;
+  logic        base_credit_ok;
+  logic        base_lead_over;
+  logic        join_credit_ok;
+  logic        join_lead_over;
+  logic        pop_base_allowed;
+  logic        pop_join_allowed;
   logic        target_hold;
 
+  assign base_lanes = (train_state == TRAIN_ARM) ? start_lanes : live;
+  assign join_lanes = live | lanes_of(retrain_group);
+
   always_comb begin
-    if (train_state == TRAIN_ARM) begin
-      pop_lanes = start_lanes;
-    end else if (channel_group_started) begin
-      pop_lanes = live | lanes_of(retrain_group);
-    end else begin
-      pop_lanes = live;
+    for (int i = 0; i < 40; i++) begin
+      credit_match[i] = (wcount[i] == pop_lag);
+      lead_match[i] = (wcount[i] == lead_bound);
     end
   end
 
-  always_comb begin
-    credit_ok = 1'b1;
-    lead_over = 1'b0;
-    for (int i = 0; i < 40; i++) begin
-      if (pop_lanes[i] && (wcount[i] == pop_lag)) begin
-        credit_ok = 1'b0;
-      end
-      if (pop_lanes[i] && (wcount[i] == lead_bound)) begin
-        lead_over = 1'b1;
-      end
-    end
-  end
+  assign base_credit_ok = !(|(base_lanes & credit_match));
+  assign base_lead_over = |(base_lanes & lead_match);
+  assign join_credit_ok = !(|(join_lanes & credit_match));
+  assign join_lead_over = |(join_lanes & lead_match);
 
   assign full_training = (train_state == TRAIN_START) || (train_state == TRAIN_SETTLE) || (train_state == TRAIN_ARM);
   assign link_live = !full_training;
-  assign pop_enable = ((train_state == TRAIN_ARM) && started_now) || (link_live && (|live)) || (group_alone && channel_group_started);
-  assign pop = pop_enable && ((credit_ok && !target_hold) || lead_over);
+
+  // Pop without and with a joining group
+  assign pop_base_allowed = !channel_group_started && (((train_state == TRAIN_ARM) && started_now) || (link_live && (|live)));
+  assign pop_join_allowed = channel_group_started && ((|live) || group_alone);
+  assign pop = (pop_base_allowed && ((base_credit_ok && !target_hold) || base_lead_over))
+               || (pop_join_allowed && (join_credit_ok || join_lead_over));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -469,9 +479,11 @@ module link_train #(
 
   // Channel retraining status
   logic [4:0] group_started;
+  logic       group_all_started;
   logic       slot_lead_bad;
 
   assign group_started = channel_started_stable | ~retrain_group;
+  assign group_all_started = group_started_now && (&group_started);
   assign slot_lead_bad = (slot_lead == 16'd0) || (slot_lead > 16'(MAX_SLOT_LEAD));
 
   // Training requests
@@ -561,26 +573,42 @@ module link_train #(
   // A channel whose lane is still in reset waits for the reset to end
   assign retrain_ready = retrain_pending & ~channel_reset;
 
+  // Channel aborts and restarts
+  // The transmit reset is taken without the link state, because every
+  // state but TRAIN_UP aborts the group anyway.
+  logic channel_held;
+  logic channel_busy;
+  logic group_reset;
+  logic group_lost;
+  logic channel_steady;
+
+  assign channel_held = (train_state != TRAIN_UP) || ctrl_retrain || retrain_queued;
+  assign channel_abort = channel_held || tx_reset_rise;
+  assign channel_busy = (channel_state == CHANNEL_SCALE) || (channel_state == CHANNEL_REDUCE) || (channel_state == CHANNEL_ARM);
+
   // A lane reset in the group, or the loss of the last live lane while the
   // pop runs, starts the group again. The lost lanes stopped the pop, so the
   // start pointer taken from it no longer meets slot T.
-  assign channel_restart = !channel_abort
-                           && ((channel_state == CHANNEL_SCALE) || (channel_state == CHANNEL_REDUCE) || (channel_state == CHANNEL_ARM))
-                           && ((|(lane_reset & lanes_of(retrain_group))) || (!group_alone && !(|live)));
+  assign group_reset = |(channel_reset & retrain_group);
+  assign group_lost = !group_alone && !(|live);
+  assign channel_restart = !channel_abort && channel_busy && (group_reset || group_lost);
 
-  assign channel_abort = (train_state != TRAIN_UP) || downstream_request || ctrl_retrain || retrain_queued;
+  // Neither abort nor restart
+  // It is written out in full, so that the lane flags pass few gates.
+  assign channel_steady = !channel_held && !tx_reset_rise && !(channel_busy && (group_reset || group_lost));
+
   assign channel_start = !channel_abort && (channel_state == CHANNEL_IDLE) && (|retrain_ready);
-  assign channel_clear = !channel_abort && !channel_restart && (channel_state == CHANNEL_SCALE) && group_alone;
-  assign channel_arm_start = !channel_abort && !channel_restart && (channel_state == CHANNEL_REDUCE) && (ptr_offset < 11'(PTR_MOD));
-  assign channel_group_started = !channel_abort && !channel_restart && (channel_state == CHANNEL_ARM) && group_started_now;
-  assign channel_joined = channel_group_started && (&group_started);
-  assign channel_fail = !channel_abort && !channel_restart
-                        && (((channel_state == CHANNEL_ARM) && !channel_joined && target_timeout) || ((channel_state == CHANNEL_SCALE) && !group_alone && slot_lead_bad));
+  assign channel_clear = channel_steady && (channel_state == CHANNEL_SCALE) && group_alone;
+  assign channel_arm_start = channel_steady && (channel_state == CHANNEL_REDUCE) && (ptr_offset < 11'(PTR_MOD));
+  assign channel_group_started = channel_steady && (channel_state == CHANNEL_ARM) && group_started_now;
+  assign channel_joined = channel_steady && (channel_state == CHANNEL_ARM) && group_all_started;
+  assign channel_fail = channel_steady
+                        && (((channel_state == CHANNEL_ARM) && !group_all_started && target_timeout) || ((channel_state == CHANNEL_SCALE) && !group_alone && slot_lead_bad));
 
   // Hold the pop at word 0 of slot T until every lane of a group that leaves
   // lanes live has started. A group later than the live lanes writes slot T
-  // after them, and the pop must not take it first. lead_over ends the wait
-  // where the group lags beyond the tolerated skew.
+  // after them, and the pop must not take it first. base_lead_over ends
+  // the wait where the group lags beyond the tolerated skew.
   assign target_hold = (channel_state == CHANNEL_ARM) && !group_alone && !group_started_now
                        && pop_near_target && (pop_count == start_ptr);
 
@@ -814,25 +842,33 @@ module link_train #(
     if (!rst_n) begin
       target <= '0;
       start_ptr <= '0;
-      arm <= '0;
-    end else if (full_training) begin
-      if (full_restart || full_done || full_fail) begin
-        arm <= '0;
-      end else if (full_arm_start) begin
-        target <= slot_count + 16'(TARGET_LEAD);
-        start_ptr <= '0;
-        arm <= '1;
-      end
-    end else if (channel_abort || channel_restart) begin
-      arm <= '0;
+    end else if (full_arm_start) begin
+      target <= slot_count + 16'(TARGET_LEAD);
+      start_ptr <= '0;
     end else if (channel_start) begin
       target <= slot_count + 16'(TARGET_LEAD);
-      arm <= '0;
     end else if (channel_arm_start) begin
       start_ptr <= channel_start_ptr;
-      arm <= retrain_group;
-    end else if (channel_joined || channel_fail) begin
+    end
+  end
+
+  // Arm, cleared by every event that ends it
+  // These events come late from the lane flags, so they are gathered in
+  // one term that the register tests first.
+  logic arm_clear;
+
+  assign arm_clear = full_training ? (full_restart || full_done || full_fail)
+                                   : (!channel_steady || channel_start || channel_joined || channel_fail);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       arm <= '0;
+    end else if (arm_clear) begin
+      arm <= '0;
+    end else if (full_arm_start) begin
+      arm <= '1;
+    end else if (channel_arm_start) begin
+      arm <= retrain_group;
     end
   end
 
@@ -841,40 +877,23 @@ module link_train #(
   assign dsk_start_ptr = start_ptr;
 
   // Live lanes and lanes down
+  // The registered state selects the lanes kept, and the lane resets and
+  // channel events, which come late, are applied last. A full training
+  // clears both masks unless it recounts.
+  logic [39:0] live_kept;
+  logic [39:0] down_kept;
+  logic        full_up;
   logic [39:0] live_next;
   logic [39:0] lane_down_next;
 
-  always_comb begin
-    live_next = live;
-    lane_down_next = lane_down;
-    if (full_training && recount) begin
-      live_next = live & ~down_now & ~lane_reset;
-      lane_down_next = lane_down | down_now | lane_reset;
-    end else if (full_training) begin
-      live_next = '0;
-      lane_down_next = lane_reset;
-      if (full_done) begin
-        live_next = '1;
-        lane_down_next = '0;
-      end
-    end else begin
-      live_next = live & ~down_now & ~lane_reset;
-      lane_down_next = lane_down | down_now | lane_reset;
-      if (channel_start) begin
-        live_next = live_next & ~lanes_of(retrain_ready);
-      end
-      if (channel_joined) begin
-        live_next = live_next | (lanes_of(retrain_group) & ~lane_reset);
-        lane_down_next = lane_down_next & ~(lanes_of(retrain_group) & ~lane_reset);
-      end
-      if (channel_fail || channel_restart) begin
-        lane_down_next = lane_down_next | lanes_of(retrain_group);
-      end
-    end
-    if (full_restart && !recount) begin
-      live_next = '0;
-    end
-  end
+  assign live_kept = (full_training && !recount) ? '0 : live & ~down_now;
+  assign down_kept = (full_training && !recount) ? '0 : lane_down | down_now;
+  assign full_up = full_done && !recount;
+  assign live_next = (live_kept & ~lane_reset & ~(lanes_of(retrain_ready) & {40{channel_start}}))
+                     | (lanes_of(retrain_group) & ~lane_reset & {40{channel_joined}})
+                     | {40{full_up}};
+  assign lane_down_next = (((down_kept & ~(lanes_of(retrain_group) & {40{channel_joined}})) | lane_reset) & ~{40{full_up}})
+                          | (lanes_of(retrain_group) & {40{channel_fail || channel_restart}});
 
   // Raise the lane-down event a cycle after the lane goes down
   // The event is taken from the registered lane_down rather than from
