@@ -70,8 +70,8 @@ reason = "a chain that changes clock tree passes a lockup latch, so that shift h
 # clock-domain crossings, as the specification lists them under Clocks and modes
 [[crossing]]
 scheme = "synchroniser"
-from = ["arm_q", "g_channel[*].u_buffer.u_read_gray.gray_q", "g_channel[*].u_buffer.u_write_gray.gray_q", "g_channel[*].u_lane_rx.locked", "g_channel[*].u_lane_rx.started", "g_tx[*].u_tx_fifo.u_read_gray.gray_q", "g_tx[*].u_tx_fifo.u_write_gray.gray_q", "retime_core", "tx_beat", "g_channel[*].u_buffer.overrun"]
-reason = "Gray pointers of the elastic buffers and transmit FIFOs, and the single-bit arm, lock, start, overrun and transmit re-time flags and the transmit clock beat, each through a two-stage synchronizer"
+from = ["arm_q", "g_channel[*].u_buffer.u_read_gray.gray_q", "g_channel[*].u_buffer.u_write_gray.gray_q", "g_channel[*].u_lane_rx.locked", "g_channel[*].u_lane_rx.started", "g_tx[*].u_tx_fifo.u_read_gray.gray_q", "g_tx[*].u_tx_fifo.u_write_gray.gray_q", "retime_core", "tx_beat", "g_tx[*].u_tx_fifo.slot_mark", "g_channel[*].u_buffer.overrun"]
+reason = "Gray pointers of the elastic buffers and transmit FIFOs, and the single-bit arm, lock, start, overrun and transmit re-time flags, the transmit clock beat and the slot-0 mark of the transmit timing, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"

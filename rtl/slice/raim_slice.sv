@@ -28,6 +28,7 @@ module raim_slice #(
   output logic [4:0]   dsk_locked,
   output logic [4:0]   dsk_lane_reset,
   output logic         dsk_tx_reset,
+  output logic         dsk_tx_slot,
 
   // downstream slots from the top
   input  logic         wr_valid,
@@ -122,6 +123,7 @@ module raim_slice #(
   logic [4:0][15:0] fifo_word;
   logic [4:0]      fifo_align;
   logic [4:0]      fifo_full;
+  logic [4:0]      slot_mark;
 
   logic            tx_beat;
   logic            beat_seen;
@@ -132,6 +134,7 @@ module raim_slice #(
   logic            retime;
 
   logic            unused_scan;
+  logic            unused_slot_mark;
 
   // Select the scan clock at every clock entry in test mode
   clock_mux u_core_clock_mux (
@@ -433,12 +436,21 @@ module raim_slice #(
       .retime      (retime),
       .lane_clear  (lane_clear),
       .seed        (seed_q[channel]),
-      .phy_word    (phy_tx_data[16 * channel +: 16])
+      .phy_word    (phy_tx_data[16 * channel +: 16]),
+      .slot_mark   (slot_mark[channel])
     );
   end
+
+  // Show the slot timing of lane 0 to the framing
+  sync_bit u_slot_sync (
+    .clk (core_clock),
+    .d   (slot_mark[0]),
+    .q   (dsk_tx_slot)
+  );
 
   // Scan chains are stitched in layout
   assign scan_out = 4'd0;
   assign unused_scan = ^{scan_en, scan_in};
+  assign unused_slot_mark = ^slot_mark[4:1];
 
 endmodule

@@ -18,7 +18,8 @@ module raim_tx_fifo
   input  logic        retime,
   input  logic        lane_clear,
   input  logic [22:0] seed,
-  output logic [15:0] phy_word
+  output logic [15:0] phy_word,
+  output logic        slot_mark
 );
 
   localparam logic [3:0] START_FILL = 4'd4;
@@ -195,12 +196,15 @@ module raim_tx_fifo
   end
 
   // Slot timing, taken at the first start and kept through a transmit reset
+  // Cleared timing is taken again from the restart ALIGN frame, as after a
+  // clock stop, so that a FIFO cleared by a core reset inside its transmit
+  // reset restarts in the slot of the FIFOs that kept their timing.
   always_ff @(posedge read_clk) begin
     if (timing_reset) begin
       phase <= '0;
       slot <= '0;
       timed <= 1'b0;
-      retimed <= 1'b0;
+      retimed <= 1'b1;
     end else if (start_free || retake) begin
       retimed <= 1'b0;
       phase <= retake ? RETIME_PHASE : 3'd0;
@@ -217,6 +221,15 @@ module raim_tx_fifo
         timed <= 1'b0;
         retimed <= 1'b1;
       end
+    end
+  end
+
+  // Mark slot 0 of a kept slot timing for the framing
+  always_ff @(posedge read_clk) begin
+    if (timing_reset) begin
+      slot_mark <= 1'b0;
+    end else if (timed && !retime && (phase == 3'd4) && (slot == 3'd7)) begin
+      slot_mark <= !slot_mark;
     end
   end
 

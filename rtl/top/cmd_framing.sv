@@ -64,6 +64,7 @@ module cmd_framing #(
   input  logic          link_up,
   input  logic          tx_rewind,
   input  logic [7:0]    tx_reset,
+  input  logic [7:0]    tx_slot,
   output logic [15:0]   slot_count,
   output logic          slot_issue,
 
@@ -781,7 +782,60 @@ module cmd_framing #(
     lead_count <= slot_count + 16'(RESTART_LEAD);
   end
 
-  assign issue = &(ready_q | left_out) && !hold_all && (issue_prev == 2'b00);
+  // Time a restart of every slice on the slot timing that the slices kept
+  // After a core reset or a transmit reset of every slice, one slot restarts
+  // every FIFO. A FIFO that kept its timing sends its ALIGN frame in the slot
+  // that the count names, and one that lost it takes the slot from the
+  // frame's arrival, as if the frame came RESTART_LEAD slots ahead of its
+  // turn. Sent at once, the frame could reach kept FIFOs just after their
+  // start point and wait a cycle of 8 slots in some slices only. So the slot
+  // leaves a set time after a slice marks slot 0 of its kept timing, chosen
+  // by the count, and reaches every FIFO RESTART_LEAD slots before its turn.
+  // With no mark in 48 cycles, more than 8 slots, no slice kept its timing
+  // and the slot leaves at once.
+  localparam int MARK_WAIT = 48;
+  localparam int MARK_LATENCY = 12;
+
+  logic [7:0] tx_slot_q;
+  logic [7:0] tx_slot_last;
+  logic       restart_all;
+  logic       mark_seen;
+  logic [5:0] mark_count;
+  logic [5:0] restart_delay;
+  logic       restart_go;
+
+  // Core cycles from a mark to the slot that reaches the FIFOs on time
+  function automatic logic [5:0] mark_delay(input logic [2:0] count);
+    int words;
+    int cycles;
+    words = 5 * int'(3'(count - 3'(RESTART_LEAD))) + 1;
+    cycles = (9 * words + 4) / 8 - MARK_LATENCY;
+    if (cycles < 0) cycles = cycles + 45;
+    return 6'(cycles);
+  endfunction
+
+  assign restart_all = restart && all_held;
+  assign restart_delay = mark_delay(slot_count[2:0]);
+  assign restart_go = mark_seen ? (mark_count >= restart_delay) : (mark_count >= 6'(MARK_WAIT));
+
+  always_ff @(posedge clk) begin
+    tx_slot_q <= tx_slot;
+    tx_slot_last <= tx_slot_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !restart_all) begin
+      mark_seen <= 1'b0;
+      mark_count <= '0;
+    end else if (!mark_seen && (tx_slot_q != tx_slot_last)) begin
+      mark_seen <= 1'b1;
+      mark_count <= '0;
+    end else if (mark_count != 6'h3F) begin
+      mark_count <= mark_count + 6'd1;
+    end
+  end
+
+  assign issue = &(ready_q | left_out) && !hold_all && (issue_prev == 2'b00) && !(restart_all && !restart_go);
   assign issue_command = issue && present_command && !rewind;
   assign issue_write = issue && present_write && !rewind;
 

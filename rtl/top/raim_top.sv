@@ -144,6 +144,7 @@ module raim_top (
   logic [39:0]   lane_locked;
   logic [39:0]   lane_reset;
   logic [7:0]    slice_tx_reset;
+  logic [7:0]    slice_tx_slot;
 
   // Deskew control
   logic          dsk_pop;
@@ -304,6 +305,7 @@ module raim_top (
     .dsk_locked     (lane_locked[4:0]),
     .dsk_lane_reset (lane_reset[4:0]),
     .dsk_tx_reset   (slice_tx_reset[0]),
+    .dsk_tx_slot    (slice_tx_slot[0]),
     .wr_valid       (slice_wr_valid[0]),
     .wr_ready       (slice_wr_ready[0]),
     .wr_type        (slice_wr_type[2:0]),
@@ -358,6 +360,7 @@ module raim_top (
     .dsk_locked     (lane_locked[9:5]),
     .dsk_lane_reset (lane_reset[9:5]),
     .dsk_tx_reset   (slice_tx_reset[1]),
+    .dsk_tx_slot    (slice_tx_slot[1]),
     .wr_valid       (slice_wr_valid[1]),
     .wr_ready       (slice_wr_ready[1]),
     .wr_type        (slice_wr_type[5:3]),
@@ -412,6 +415,7 @@ module raim_top (
     .dsk_locked     (lane_locked[14:10]),
     .dsk_lane_reset (lane_reset[14:10]),
     .dsk_tx_reset   (slice_tx_reset[2]),
+    .dsk_tx_slot    (slice_tx_slot[2]),
     .wr_valid       (slice_wr_valid[2]),
     .wr_ready       (slice_wr_ready[2]),
     .wr_type        (slice_wr_type[8:6]),
@@ -466,6 +470,7 @@ module raim_top (
     .dsk_locked     (lane_locked[19:15]),
     .dsk_lane_reset (lane_reset[19:15]),
     .dsk_tx_reset   (slice_tx_reset[3]),
+    .dsk_tx_slot    (slice_tx_slot[3]),
     .wr_valid       (slice_wr_valid[3]),
     .wr_ready       (slice_wr_ready[3]),
     .wr_type        (slice_wr_type[11:9]),
@@ -520,6 +525,7 @@ module raim_top (
     .dsk_locked     (lane_locked[24:20]),
     .dsk_lane_reset (lane_reset[24:20]),
     .dsk_tx_reset   (slice_tx_reset[4]),
+    .dsk_tx_slot    (slice_tx_slot[4]),
     .wr_valid       (slice_wr_valid[4]),
     .wr_ready       (slice_wr_ready[4]),
     .wr_type        (slice_wr_type[14:12]),
@@ -574,6 +580,7 @@ module raim_top (
     .dsk_locked     (lane_locked[29:25]),
     .dsk_lane_reset (lane_reset[29:25]),
     .dsk_tx_reset   (slice_tx_reset[5]),
+    .dsk_tx_slot    (slice_tx_slot[5]),
     .wr_valid       (slice_wr_valid[5]),
     .wr_ready       (slice_wr_ready[5]),
     .wr_type        (slice_wr_type[17:15]),
@@ -628,6 +635,7 @@ module raim_top (
     .dsk_locked     (lane_locked[34:30]),
     .dsk_lane_reset (lane_reset[34:30]),
     .dsk_tx_reset   (slice_tx_reset[6]),
+    .dsk_tx_slot    (slice_tx_slot[6]),
     .wr_valid       (slice_wr_valid[6]),
     .wr_ready       (slice_wr_ready[6]),
     .wr_type        (slice_wr_type[20:18]),
@@ -682,6 +690,7 @@ module raim_top (
     .dsk_locked     (lane_locked[39:35]),
     .dsk_lane_reset (lane_reset[39:35]),
     .dsk_tx_reset   (slice_tx_reset[7]),
+    .dsk_tx_slot    (slice_tx_slot[7]),
     .wr_valid       (slice_wr_valid[7]),
     .wr_ready       (slice_wr_ready[7]),
     .wr_type        (slice_wr_type[23:21]),
@@ -920,6 +929,7 @@ module raim_top (
     .link_up          (link_up),
     .tx_rewind        (tx_rewind),
     .tx_reset         (slice_tx_reset),
+    .tx_slot          (slice_tx_slot),
     .slot_count       (slot_count),
     .slot_issue       (slot_issue),
     .wb_beat_write    (wb_beat_write),

@@ -93,6 +93,7 @@ module cmd_framing_tb;
   logic          link_up = 1'b0;
   logic          tx_rewind = 1'b0;
   logic [7:0]    tx_reset = '0;
+  logic [7:0]    tx_slot = '0;
   logic [15:0]   slot_count;
   logic          slot_issue;
 
@@ -198,6 +199,7 @@ module cmd_framing_tb;
     .link_up          (link_up),
     .tx_rewind        (tx_rewind),
     .tx_reset         (tx_reset),
+    .tx_slot          (tx_slot),
     .slot_count       (slot_count),
     .slot_issue       (slot_issue),
     .wb_beat_write    (wb_beat_write),

@@ -187,6 +187,7 @@ module reset_x_tb;
   wire  [4:0]   dsk_locked;
   wire  [4:0]   dsk_lane_reset;
   wire          dsk_tx_reset;
+  wire          dsk_tx_slot;
   wire  [3:0]   scan_out;
 
   raim_slice u_dut (
@@ -208,6 +209,7 @@ module reset_x_tb;
     .dsk_locked     (dsk_locked),
     .dsk_lane_reset (dsk_lane_reset),
     .dsk_tx_reset   (dsk_tx_reset),
+    .dsk_tx_slot    (dsk_tx_slot),
     .wr_valid       (1'b0),
     .wr_ready       (wr_ready),
     .wr_type        (3'd0),
@@ -307,6 +309,7 @@ module reset_x_tb;
     add_output("dsk_lane_reset");
     add_output("dsk_tx_reset");
     add_output("phy_tx_data");
+    add_output("dsk_tx_slot");
 `endif
   end
 
@@ -361,6 +364,7 @@ module reset_x_tb;
       sample(12, dsk_lane_reset);
       sample(13, dsk_tx_reset);
       sample(14, phy_tx_data);
+      sample(15, dsk_tx_slot);
 `endif
     end
   end

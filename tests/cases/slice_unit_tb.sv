@@ -30,6 +30,7 @@ module slice_unit_tb #(
   logic [4:0]   dsk_locked;
   logic [4:0]   dsk_lane_reset;
   logic         dsk_tx_reset;
+  logic         dsk_tx_slot;
   logic         wr_valid = 1'b0;
   logic         wr_ready;
   logic [2:0]   wr_type = 3'd0;
@@ -76,6 +77,7 @@ module slice_unit_tb #(
     .dsk_locked     (dsk_locked),
     .dsk_lane_reset (dsk_lane_reset),
     .dsk_tx_reset   (dsk_tx_reset),
+    .dsk_tx_slot    (dsk_tx_slot),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
     .wr_type        (wr_type),
