@@ -1394,11 +1394,14 @@ module raim_tb;
   // edges must still be idle.
   localparam int TX_RESET_EDGES = 3;
   localparam int TX_QUIET_EDGES = 6;
+  localparam int TX_CLEAR_EDGES = 5;
 
   for (genvar s = 0; s < 8; s++) begin : gen_tx_check
     int          reset_edges;
     int          quiet_edges;
+    int          overlap_edges;
     bit          in_reset;
+    bit          cleared [5];
     bit          locked [5];
     bit          align_frame [5];
     int          position [5];
@@ -1410,7 +1413,9 @@ module raim_tb;
     initial begin
       reset_edges = 0;
       quiet_edges = 0;
+      overlap_edges = 0;
       for (int c = 0; c < 5; c++) begin
+        cleared[c] = 1'b0;
         locked[c] = 1'b0;
         align_frame[c] = 1'b0;
         position[c] = 0;
@@ -1426,11 +1431,20 @@ module raim_tb;
       end else begin
         reset_edges = 0;
       end
+
+      // A core reset that overlaps this slice's transmit reset clears the lanes' copy of the
+      // receivers, and they then carry 0x0000 until their first ALIGN frame. The core reset
+      // reaches each slice through a register of the top, so either word is taken until the
+      // fifth edge of the overlap.
+      if (checking && !core_rst_n && !tx_rst_n[s]) overlap_edges++;
+      else overlap_edges = 0;
       for (int c = 0; c < 5; c++) begin
         word = phy_tx_data[16*(5*s+c) +: 16];
         step = prbs_word(state[c]);
-        idle = (locked[c] && !align_frame[c]) ? step[15:0] : 16'h0000;
-        if ((reset_edges >= TX_RESET_EDGES || (!in_reset && quiet_edges > 0)) && word !== idle) begin
+        if (overlap_edges >= TX_CLEAR_EDGES) cleared[c] = 1'b1;
+        idle = (locked[c] && !align_frame[c] && !cleared[c]) ? step[15:0] : 16'h0000;
+        if ((reset_edges >= TX_RESET_EDGES || (!in_reset && quiet_edges > 0)) && word !== idle
+            && !(overlap_edges > 0 && overlap_edges < TX_CLEAR_EDGES && word === 16'h0000)) begin
           if (in_reset) fail($sformatf("lane %0d sends %h, not the idle word %h, during a reset", 5*s+c, word, idle));
           else fail($sformatf("lane %0d sends %h, not the idle word %h, while its transmit FIFO refills after a reset",
                               5*s+c, word, idle));
@@ -1438,6 +1452,7 @@ module raim_tb;
 
         // Follow the lane's receiver
         if (history[c][2] == ALIGN_MARK && history[c][1] == ALIGN_MARK && word == ~history[c][0]) begin
+          cleared[c] = 1'b0;
           locked[c] = 1'b1;
           align_frame[c] = 1'b1;
           position[c] = 4;
@@ -1461,8 +1476,12 @@ module raim_tb;
   // A transmit FIFO keeps its word position in the slot and its slot count modulo 8, so every
   // ALIGN frame of a lane starts on the grid of the lane's earlier ones: its first tx_clk word,
   // less five words per slot count, is the same modulo 40. The grid follows the design while
-  // tx_grid_check is 0 and is dropped in a core reset.
+  // tx_grid_check is 0 and is dropped in a core reset. With tx_grid_through_core it is dropped only
+  // where the core reset overlaps the slice's transmit reset, which clears the slot timing, and a
+  // slice in tx_grid_retake, whose tx_clk stops, takes its grid again at every ALIGN frame.
   bit tx_grid_check = 1'b0;
+  bit tx_grid_through_core = 1'b0;
+  bit [7:0] tx_grid_retake = '0;
   int tx_grid [40] = '{default: -1};
   int tx_grid_frames [40] = '{default: 0};
 
@@ -1478,11 +1497,11 @@ module raim_tb;
       for (int c = 0; c < 5; c++) begin
         lane = 5 * s + c;
         word = phy_tx_data[16*lane +: 16];
-        if (!core_rst_n) begin
+        if (!core_rst_n && (!tx_grid_through_core || !tx_rst_n[s])) begin
           tx_grid[lane] = -1;
         end else if (history[c][2] == ALIGN_MARK && history[c][1] == ALIGN_MARK && word == ~history[c][0]) begin
           grid = int'((words - 4 - 5 * longint'(history[c][0][2:0]) + 40) % 40);
-          if (tx_grid[lane] < 0 || !tx_grid_check) begin
+          if (tx_grid[lane] < 0 || !tx_grid_check || tx_grid_retake[s]) begin
             tx_grid[lane] = grid;
           end else if (grid != tx_grid[lane]) begin
             fail($sformatf("transmit slot timing: lane %0d sent ALIGN count %0d %0d words off the slot grid that it kept before",
@@ -1501,13 +1520,17 @@ module raim_tb;
   // Check that every lane sent ALIGN frames on its grid while the check ran
   task automatic end_tx_grid_check(input string what);
     int frames;
+    int lanes;
     tx_grid_check = 1'b0;
     frames = 0;
+    lanes = 0;
     for (int i = 0; i < 40; i++) begin
+      if (tx_grid_retake[i / 5]) continue;
       if (tx_grid_frames[i] == 0) fail($sformatf("transmit slot timing: lane %0d sent no ALIGN frame %s", i, what));
       frames += tx_grid_frames[i];
+      lanes++;
     end
-    $display("raim_tb: transmit slot timing: %0d ALIGN frames on 40 lanes kept their word and slot position %s", frames, what);
+    $display("raim_tb: transmit slot timing: %0d ALIGN frames on %0d lanes kept their word and slot position %s", frames, lanes, what);
   endtask
 
   task automatic reset_one_slice(input int slice);
@@ -4580,6 +4603,550 @@ module raim_tb;
              SKEW_LONG_RESETS, skew);
   endtask
 
+  // ALIGN frames of a training on every downstream lane (Interface, Training and Resets)
+  // Every lane must begin the training's ALIGN frames in one slot and then carry them back to
+  // back, each five words after the last with the next count, until the training ends. A FIFO
+  // that waits for a later slot starts late, and the FIFOs that run dry while the slots stall
+  // behind it carry other frames between two ALIGN frames. The lanes are read by the chips' rule
+  // for finding ALIGN.
+  localparam real SLOT_NS = 5.0;
+
+  bit    align_watch = 1'b0;
+  real   align_first_ns [40];
+  int    align_first_count [40];
+  int    align_last_count [40];
+  int    align_frames [40];
+  int    align_breaks [40];
+  real   align_break_ns [40];
+  string align_break_text [40];
+
+  for (genvar s = 0; s < 8; s++) begin : gen_align_watch
+    longint      words;
+    longint      last_word [5];
+    logic [15:0] history [5][3];
+    logic [15:0] word;
+    int          lane;
+    // Wait for the watch rather than wake at every edge, which would slow every run
+    initial forever begin
+      wait (align_watch);
+      words = 0;
+      for (int c = 0; c < 5; c++)
+        for (int k = 0; k < 3; k++) history[c][k] = '0;
+      while (align_watch) begin
+        @(negedge tx_clk[s]);
+        words++;
+        for (int c = 0; c < 5; c++) begin
+          lane = 5 * s + c;
+          word = phy_tx_data[16*lane +: 16];
+          if (history[c][2] == ALIGN_MARK && history[c][1] == ALIGN_MARK && word == ~history[c][0]) begin
+            if (align_frames[lane] == 0) begin
+              align_first_ns[lane] = $realtime;
+              align_first_count[lane] = int'(history[c][0]);
+            end else if (words - last_word[c] != 5 || history[c][0] != 16'(align_last_count[lane] + 1)) begin
+              if (align_breaks[lane] == 0) begin
+                align_break_ns[lane] = $realtime;
+                align_break_text[lane] = $sformatf("count %0d at %0.1f ns followed count %0d after %0d words", history[c][0],
+                                                   $realtime, align_last_count[lane], words - last_word[c]);
+              end
+              align_breaks[lane]++;
+            end
+            align_frames[lane]++;
+            align_last_count[lane] = int'(history[c][0]);
+            last_word[c] = words;
+          end
+          history[c][2] = history[c][1];
+          history[c][1] = history[c][0];
+          history[c][0] = word;
+        end
+      end
+    end
+  end
+
+  task automatic start_align_watch();
+    for (int i = 0; i < 40; i++) begin
+      align_first_ns[i] = 0.0;
+      align_first_count[i] = -1;
+      align_last_count[i] = -1;
+      align_frames[i] = 0;
+      align_breaks[i] = 0;
+      align_break_ns[i] = 0.0;
+      align_break_text[i] = "";
+    end
+    align_watch = 1'b1;
+  endtask
+
+  // Name a set of lanes, by whole slices where it can
+  function automatic string lane_names(bit [39:0] lanes);
+    string slices;
+    string others;
+    slices = "";
+    others = "";
+    for (int s = 0; s < 8; s++) begin
+      if (lanes[5*s +: 5] == 5'h1F) slices = {slices, $sformatf(" %0d", s)};
+      else for (int c = 0; c < 5; c++) if (lanes[5*s + c]) others = {others, $sformatf(" %0d", 5*s + c)};
+    end
+    if (slices != "" && others != "") return {"the lanes of slices", slices, " and lanes", others};
+    if (slices != "") return {"the lanes of slices", slices};
+    return {"lanes", others};
+  endfunction
+
+  // Stop the watch and return how the lanes missed one slot, or an empty string
+  function automatic string end_align_watch(output string summary);
+    string miss;
+    bit [39:0] silent;
+    bit [39:0] late;
+    bit [39:0] broken_lanes;
+    int first;
+    int last;
+    int broken;
+    int low;
+    int high;
+    align_watch = 1'b0;
+    miss = "";
+    first = -1;
+    last = -1;
+    broken = -1;
+    silent = '0;
+    late = '0;
+    broken_lanes = '0;
+    for (int i = 0; i < 40; i++) begin
+      if (align_frames[i] == 0) begin
+        silent[i] = 1'b1;
+        continue;
+      end
+      if (first < 0 || align_first_ns[i] < align_first_ns[first]) first = i;
+      if (last < 0 || align_first_ns[i] > align_first_ns[last]) last = i;
+      if (align_breaks[i] > 0) broken_lanes[i] = 1'b1;
+      if (align_breaks[i] > 0 && (broken < 0 || align_break_ns[i] < align_break_ns[broken])) broken = i;
+    end
+    if (silent != '0) miss = {miss, "; no ALIGN frame on ", lane_names(silent)};
+    if (first < 0) begin
+      summary = "no ALIGN frame on any lane";
+      return miss.substr(2, miss.len() - 1);
+    end
+
+    // Start in one slot
+    for (int i = 0; i < 40; i++)
+      if (align_frames[i] > 0 && align_first_ns[i] - align_first_ns[first] >= SLOT_NS) late[i] = 1'b1;
+    if (late != '0)
+      miss = {miss, $sformatf("; %s began ALIGN up to %0.1f ns after lane %0d, more than a slot (lane %0d with count %0d at %0.1f ns, lane %0d with count %0d)",
+                              lane_names(late), align_first_ns[last] - align_first_ns[first], first, last,
+                              align_first_count[last], align_first_ns[last], first, align_first_count[first])};
+    low = align_first_count[first];
+    high = align_first_count[first];
+    for (int i = 0; i < 40; i++) begin
+      if (align_frames[i] == 0) continue;
+      if (align_first_count[i] < low) low = align_first_count[i];
+      if (align_first_count[i] > high) high = align_first_count[i];
+    end
+    if (low != high) miss = {miss, $sformatf("; the first ALIGN counts run from %0d to %0d", low, high)};
+
+    // ALIGN back to back until one last count
+    if (broken >= 0)
+      miss = {miss, $sformatf("; other frames between ALIGN frames on %s (first on lane %0d: %s)", lane_names(broken_lanes), broken,
+                              align_break_text[broken])};
+    low = align_last_count[first];
+    high = align_last_count[first];
+    for (int i = 0; i < 40; i++) begin
+      if (align_frames[i] == 0) continue;
+      if (align_last_count[i] < low) low = align_last_count[i];
+      if (align_last_count[i] > high) high = align_last_count[i];
+    end
+    if (low != high) miss = {miss, $sformatf("; the last ALIGN counts run from %0d to %0d", low, high)};
+    low = align_frames[first];
+    high = align_frames[first];
+    for (int i = 0; i < 40; i++) begin
+      if (align_frames[i] < low) low = align_frames[i];
+      if (align_frames[i] > high) high = align_frames[i];
+    end
+    summary = $sformatf("ALIGN count %0d began within %0.1f ns on every lane, %0d to %0d frames a lane",
+                        align_first_count[first], align_first_ns[last] - align_first_ns[first], low, high);
+    if (miss == "") return "";
+    return miss.substr(2, miss.len() - 1);
+  endfunction
+
+  // Report the lanes of a training still watched when a run stops
+  final begin
+    string miss;
+    string summary;
+    if (align_watch) begin
+      miss = end_align_watch(summary);
+      $display("raim_tb: ALIGN frames of the training watched at the stop: %s", miss == "" ? summary : miss);
+    end
+  end
+
+  // Read the interrupt status and lane state of a link just trained, and describe any fault
+  task automatic training_faults(input bit lane_irq, output string faults);
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] down_lo;
+    logic [31:0] down_hi;
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_IRQ_STATUS, irq);
+    ahb_read(REG_LANE_DOWN_LO, down_lo);
+    ahb_read(REG_LANE_DOWN_HI, down_hi);
+    faults = "";
+    if (status[1] || irq[2]) faults = {faults, $sformatf("; the training failed and was retried (STATUS %h, IRQ_STATUS %h)", status, irq[4:0])};
+    if (lane_irq && irq[0]) faults = {faults, $sformatf("; IRQ_STATUS.lane_down is set (IRQ_STATUS %h)", irq[4:0])};
+    if ({down_hi[7:0], down_lo} != 40'h0 || status[12:8] != 5'h0)
+      faults = {faults, $sformatf("; LANE_DOWN %h, STATUS.mark %h", {down_hi[7:0], down_lo}, status[12:8])};
+    if (faults != "") faults = faults.substr(2, faults.len() - 1);
+  endtask
+
+  // Report a training, and stop at the first that missed
+  // A stalled training leaves the chips' upstream count ahead of the downstream, and the chip
+  // models would stop the run at the next reset with a message that hides the cause.
+  task automatic note_training(input string name, input string what, input int trainings, input string miss,
+                               input string summary);
+    if (miss != "") fail_case(name, $sformatf("%s, one of %0d: %s", what, trainings, miss));
+    $display("raim_tb: %s: %s: %s", name, what, summary);
+  endtask
+
+  // Drop what the cache side waits for when the core reset asserts
+  task automatic drop_cache_queues();
+    request_queue.delete();
+    expect_queue.delete();
+    write_queue.delete();
+    writes_waiting = 0;
+    write_beat = 0;
+    read_beat = 0;
+  endtask
+
+  task automatic release_core_reset();
+    for (int c = 0; c < 5; c++) flush_count_at_release[c] = chip_flush_slots[c];
+    ready_needs_flush = 1'b1;
+    core_rst_n = 1'b1;
+    last_progress_ns = $realtime;
+  endtask
+
+  // Power-up with every clock running (Interface and Integration notes, Resets)
+  // Every reset is asserted at once for 20 to 40 core cycles and released in a random order, 0 to
+  // 3 ns apart, core_rst_n ahead of the transmit resets, which are released together. The lane
+  // resets are released a slice's five lanes at a time, so that the last one still comes well
+  // ahead of the training's target slot. The first training must pass with every lane beginning
+  // ALIGN in one slot and no slot stall.
+  localparam int POWER_UPS = 16;
+
+  task automatic test_power_up_order();
+    int  order [11];
+    int  shuffled [11];
+    int  pick;
+    int  swap;
+    int  core_at;
+    int  tx_at;
+    int  hold;
+    bit  rx_early;
+    real core_ns;
+    real rx_last_ns;
+    string names;
+    string what;
+    string miss;
+    string faults;
+    string summary;
+
+    make_pool(16, 32'h0067_0000, 1'b0);
+    write_pool(16);
+    wait_idle(20000.0, "power_up_order: writes");
+    for (int k = 0; k < POWER_UPS; k++) begin
+      // Events 0 core, 1 fabric, 2 transmit, 3 to 10 the lane resets of slice 0 to 7
+      for (int e = 0; e < 11; e++) order[e] = e;
+      for (int e = 10; e > 0; e--) begin
+        pick = $urandom_range(0, e);
+        swap = order[e];
+        order[e] = order[pick];
+        order[pick] = swap;
+      end
+      foreach (order[e]) begin
+        if (order[e] == 0) core_at = e;
+        if (order[e] == 2) tx_at = e;
+      end
+      if (tx_at < core_at) begin
+        order[tx_at] = 0;
+        order[core_at] = 2;
+      end
+
+      // Release the lane resets first in every fourth power-up, so that the lane-down interrupt is checked
+      if (k % 4 == 3) begin
+        pick = 0;
+        foreach (shuffled[e]) shuffled[e] = order[e];
+        foreach (shuffled[e]) if (shuffled[e] >= 3) order[pick++] = shuffled[e];
+        foreach (shuffled[e]) if (shuffled[e] < 3) order[pick++] = shuffled[e];
+      end
+      names = "";
+      foreach (order[e]) names = {names, order[e] == 0 ? " core" : order[e] == 1 ? " fabric" : order[e] == 2 ? " tx"
+                                                       : $sformatf(" rx%0d", order[e] - 3)};
+      hold = $urandom_range(20, 40);
+      what = $sformatf("power-up %0d (%0d core cycles, release order%s)", k + 1, hold, names);
+
+      // Assert every reset at once
+      #(200.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      $display("raim_tb: power_up_order: %s at %0.3f ns", what, $realtime);
+      start_align_watch();
+      core_rst_n = 1'b0;
+      fabric_rst_n = 1'b0;
+      rx_rst_n = '0;
+      tx_rst_n = '0;
+      drop_cache_queues();
+      repeat (hold) @(posedge core_clk);
+
+      // Release in order
+      rx_last_ns = 0.0;
+      core_ns = 0.0;
+      foreach (order[e]) begin
+        #(real'($urandom_range(0, 3000)) / 1000.0);
+        case (order[e])
+          0: begin
+            release_core_reset();
+            core_ns = $realtime;
+          end
+          1: fabric_rst_n = 1'b1;
+          2: tx_rst_n = '1;
+          default: begin
+            rx_rst_n[5 * (order[e] - 3) +: 5] = 5'h1F;
+            rx_last_ns = $realtime;
+          end
+        endcase
+      end
+      wait_trained(20000.0);
+      #50;
+
+      // Check the lane-down interrupt only where every lane reset ended ahead of core_rst_n,
+      // because a lane still in reset then is down by rule
+      rx_early = rx_last_ns < core_ns;
+      training_faults(rx_early, faults);
+      miss = end_align_watch(summary);
+      if (rx_early) summary = {summary, ", no lane-down interrupt"};
+      if (faults != "") miss = miss == "" ? faults : {miss, "; ", faults};
+      note_training("power_up_order", what, POWER_UPS, miss, summary);
+    end
+    read_back_pool("power_up_order: read back after the power-ups");
+    check_no_faults("power_up_order: after the power-ups");
+    $display("raim_tb: power_up_order: %0d power-ups trained at the first attempt with every lane in one slot", POWER_UPS);
+  endtask
+
+  // Core resets of an idle link with every clock running (Interface, Resets and Training)
+  // The transmit FIFOs keep their slot timing through a core reset, while the framing's count
+  // starts again at 0, so each FIFO waits for the slot that its count names. Every lane must still
+  // begin the training's ALIGN frames in one slot, with no slot stall in the training.
+  localparam int CORE_REPEATS = 12;
+
+  task automatic test_core_reset_repeat();
+    int  width;
+    string what;
+    string miss;
+    string faults;
+    string summary;
+
+    make_pool(16, 32'h0068_0000, 1'b0);
+    write_pool(16);
+    wait_idle(20000.0, "core_reset_repeat: writes");
+    tx_grid_through_core = 1'b1;
+    tx_grid_check = 1'b1;
+    for (int k = 0; k < CORE_REPEATS; k++) begin
+      width = $urandom_range(50, 500);
+      what = $sformatf("core reset %0d for %0d ns", k + 1, width);
+      #(200.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      $display("raim_tb: core_reset_repeat: %s at %0.3f ns", what, $realtime);
+      start_align_watch();
+      core_rst_n = 1'b0;
+      drop_cache_queues();
+      #(real'(width));
+      @(negedge core_clk);
+      release_core_reset();
+      wait_trained(20000.0);
+      #50;
+      training_faults(1'b1, faults);
+      miss = end_align_watch(summary);
+      if (faults != "") miss = miss == "" ? faults : {miss, "; ", faults};
+      note_training("core_reset_repeat", what, CORE_REPEATS, miss, summary);
+    end
+    end_tx_grid_check("through the core resets");
+    tx_grid_through_core = 1'b0;
+    read_back_pool("core_reset_repeat: read back after the core resets");
+    check_no_faults("core_reset_repeat: after the core resets");
+    $display("raim_tb: core_reset_repeat: %0d core resets, each training with every lane in one slot", CORE_REPEATS);
+  endtask
+
+  // Core reset inside a transmit reset of slices 1, 2, 5 and 6 (Interface, Resets)
+  // The core reset clears the slot timing of those slices only, and the other four keep theirs.
+  // The training after must still begin ALIGN in one slot on all 40 lanes, with no slot stall.
+  localparam int CORE_IN_TX_REPEATS = 8;
+  localparam logic [7:0] CORE_IN_TX_SLICES = 8'b0110_0110;
+
+  task automatic test_core_in_tx_reset();
+    int  lead;
+    int  width;
+    int  trail;
+    string what;
+    string miss;
+    string faults;
+    string summary;
+
+    make_pool(16, 32'h0069_0000, 1'b0);
+    write_pool(16);
+    wait_idle(20000.0, "core_in_tx_reset: writes");
+    tx_grid_through_core = 1'b1;
+    tx_grid_check = 1'b1;
+    for (int k = 0; k < CORE_IN_TX_REPEATS; k++) begin
+      lead = $urandom_range(20, 200);
+      width = $urandom_range(50, 400);
+      trail = $urandom_range(10, 200);
+      what = $sformatf("core reset %0d for %0d ns, %0d ns into a transmit reset of slices 1 2 5 6 that ends %0d ns after it",
+                       k + 1, width, lead, trail);
+      #(200.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      $display("raim_tb: core_in_tx_reset: %s at %0.3f ns", what, $realtime);
+      start_align_watch();
+      tx_rst_n = tx_rst_n & ~CORE_IN_TX_SLICES;
+      #(real'(lead) + real'($urandom_range(0, 1000)) / 1000.0);
+      core_rst_n = 1'b0;
+      drop_cache_queues();
+      #(real'(width) + real'($urandom_range(0, 1000)) / 1000.0);
+      release_core_reset();
+      #(real'(trail) + real'($urandom_range(0, 1000)) / 1000.0);
+      tx_rst_n = tx_rst_n | CORE_IN_TX_SLICES;
+      wait_trained(20000.0);
+      #50;
+      training_faults(1'b1, faults);
+      miss = end_align_watch(summary);
+      if (faults != "") miss = miss == "" ? faults : {miss, "; ", faults};
+      note_training("core_in_tx_reset", what, CORE_IN_TX_REPEATS, miss, summary);
+    end
+    end_tx_grid_check("through the resets, slices 1 2 5 6 from each first ALIGN frame after the core reset");
+    tx_grid_through_core = 1'b0;
+    read_back_pool("core_in_tx_reset: read back after the resets");
+    check_no_faults("core_in_tx_reset: after the resets");
+    $display("raim_tb: core_in_tx_reset: %0d trainings with every lane in one slot", CORE_IN_TX_REPEATS);
+  endtask
+
+  // Transmit reset of every slice with tx_clk of slice 4 stopped inside it (Interface, Resets)
+  // Reads and writes stream through each reset. Slice 4 takes its slot timing again from its
+  // restart ALIGN frame and the others keep theirs, so the downstream retraining must begin ALIGN
+  // in one slot on all 40 lanes with no slot stall, and every line must read back as written.
+  localparam int PARTIAL_STOP_RESETS = 4;
+  localparam int PARTIAL_STOP_SLICE = 4;
+
+  task automatic test_all_reset_partial_stop();
+    int  episodes [5];
+    int  errors;
+    int  offset;
+    int  stop;
+    int  trail;
+    string what;
+    string miss;
+    string faults;
+    string summary;
+
+    make_pool(32, 32'h006A_0000, 1'b0);
+    write_pool(32);
+    wait_idle(20000.0, "all_reset_partial_stop: writes");
+    errors = error_lines;
+    traffic_write_percent = 40;
+    traffic_delay_max = 4;
+    traffic_read_mode = EXPECT_CLEAN_OR_ERROR;
+    traffic_background();
+    tx_grid_retake[PARTIAL_STOP_SLICE] = 1'b1;
+    tx_grid_check = 1'b1;
+    for (int k = 0; k < PARTIAL_STOP_RESETS; k++) begin
+      offset = $urandom_range(30, 300);
+      stop = k == 0 ? 568 : $urandom_range(100, 600);
+      trail = $urandom_range(12, 200);
+      what = $sformatf("transmit reset %0d of every slice for %0d ns with tx_clk[%0d] stopped for %0d ns from %0d ns",
+                       k + 1, offset + stop + trail, PARTIAL_STOP_SLICE, stop, offset);
+      #(400.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      ahb_write(REG_IRQ_STATUS, 32'h1F);
+      for (int c = 0; c < 5; c++) episodes[c] = chip_align_episodes[c];
+      $display("raim_tb: all_reset_partial_stop: %s at %0.3f ns", what, $realtime);
+      start_align_watch();
+      tx_rst_n = '0;
+      #(real'(offset));
+      tx_clock_stopped[PARTIAL_STOP_SLICE] = 1'b1;
+      #(real'(stop));
+      tx_clock_stopped[PARTIAL_STOP_SLICE] = 1'b0;
+      #(real'(trail));
+      tx_rst_n = '1;
+      wait_tx_retraining("all_reset_partial_stop", episodes, what);
+      #50;
+      training_faults(1'b1, faults);
+      miss = end_align_watch(summary);
+      if (faults != "") miss = miss == "" ? faults : {miss, "; ", faults};
+      note_training("all_reset_partial_stop", what, PARTIAL_STOP_RESETS, miss, summary);
+    end
+    end_tx_grid_check($sformatf("through the resets, apart from slice %0d", PARTIAL_STOP_SLICE));
+    tx_grid_retake = '0;
+    stop_traffic();
+    wait_idle(20000.0, "all_reset_partial_stop: traffic through the resets");
+    traffic_read_mode = EXPECT_CLEAN;
+    if (error_lines != errors)
+      fail_case("all_reset_partial_stop", $sformatf("%0d reads through the resets returned with cache_rd_error", error_lines - errors));
+    start_clean_phase();
+    read_back_pool("all_reset_partial_stop: read back after the resets");
+    end_clean_phase("all_reset_partial_stop: read back after the resets");
+    $display("raim_tb: all_reset_partial_stop: %0d resets of every slice, each retraining with every lane in one slot, lines read clean",
+             PARTIAL_STOP_RESETS);
+  endtask
+
+  // Core resets that overlap a transmit reset of every slice, with permissive chips (Interface, Resets)
+  // Each slice's transmit reset asserts first, core_rst_n 20 to 200 ns later, and the transmit
+  // resets are released 50 to 400 ns after that, ahead of core_rst_n. One line is written for
+  // every sequence number first, and through each reset the chips keep those lines through the
+  // flush and store any slot in which two or more frames name K(WRITE, q). After each reset no
+  // chip may have stored such a slot, and every line must read back as written with nothing
+  // erased.
+  localparam int OVERLAP_LINES = 40;
+  localparam int OVERLAP_RESETS = 6;
+
+  task automatic test_reset_overlap_lines();
+    int  lead;
+    int  overlap;
+    int  trail;
+    string what;
+
+    make_pool(OVERLAP_LINES, 32'h006B_0000, 1'b1);
+    write_pool(OVERLAP_LINES);
+    wait_idle(20000.0, "reset_overlap_lines: writes");
+    read_back_pool("reset_overlap_lines: read back before the resets");
+    check_no_faults("reset_overlap_lines: before the resets");
+    check_stored_pool("reset_overlap_lines", "before the resets");
+
+    for (int k = 0; k < OVERLAP_RESETS; k++) begin
+      lead = $urandom_range(20, 200);
+      overlap = $urandom_range(50, 400);
+      trail = $urandom_range(10, 100);
+      what = $sformatf("reset %0d of %0d (transmit resets of every slice, core_rst_n %0d ns later, transmit resets released %0d ns after that and core_rst_n %0d ns after them)",
+                       k + 1, OVERLAP_RESETS, lead, overlap, trail);
+
+      // Let the chips store stray WRITE slots through the reset
+      for (int c = 0; c < 5; c++) buffer_chip_pkg::chip_stray_writes[c] = 0;
+      buffer_chip_pkg::permissive_writes = 1'b1;
+      buffer_chip_pkg::permissive_keep_lines = 1'b1;
+      #(300.0 + real'($urandom_range(0, 5000)) / 1000.0);
+      $display("raim_tb: reset_overlap_lines: %s at %0.3f ns", what, $realtime);
+      tx_rst_n = '0;
+      #(real'(lead) + real'($urandom_range(0, 1000)) / 1000.0);
+      core_rst_n = 1'b0;
+      drop_cache_queues();
+      #(real'(overlap) + real'($urandom_range(0, 1000)) / 1000.0);
+      tx_rst_n = '1;
+      #(real'(trail) + real'($urandom_range(0, 1000)) / 1000.0);
+      release_core_reset();
+      wait_trained(20000.0);
+      buffer_chip_pkg::permissive_writes = 1'b0;
+      buffer_chip_pkg::permissive_keep_lines = 1'b0;
+
+      // Check the chips' memory, then read every line back
+      if (stray_total() != 0)
+        fail_case("reset_overlap_lines", $sformatf("%s: %0d slots stored as WRITE slots over written lines by chips 0 to 4 (%s)",
+                                                   what, stray_total(), stray_counts().substr(1, stray_counts().len() - 1)));
+      check_stored_pool("reset_overlap_lines", $sformatf("after reset %0d", k + 1));
+      start_clean_phase();
+      read_back_pool({"reset_overlap_lines: read back after ", what});
+      end_clean_phase({"reset_overlap_lines: read back after ", what});
+      $display("raim_tb: reset_overlap_lines: reset %0d: no stray WRITE slot, %0d lines read back as written with nothing erased",
+               k + 1, OVERLAP_LINES);
+    end
+    $display("raim_tb: reset_overlap_lines: %0d overlapping core and transmit resets left every line as written", OVERLAP_RESETS);
+  endtask
+
   // Rebuild, late answers and whole-link retrainings
 
   // A lost answer to a sequencer read (Interface, Rebuild sequencer)
@@ -5215,6 +5782,46 @@ module raim_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "power_up_order") begin
+      test_power_up_order();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset_repeat") begin
+      test_core_reset_repeat();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_in_tx_reset") begin
+      test_core_in_tx_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "all_reset_partial_stop") begin
+      test_all_reset_partial_stop();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_overlap_lines") begin
+      test_reset_overlap_lines();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "retrain_edge") begin
       test_retrain_edge();
       test_finished = 1'b1;
@@ -5346,6 +5953,11 @@ module raim_tb;
       "rebuild_idle": set_lanes(-250.0, 4, SKEW_RANDOM);
       "late_reuse": set_lanes(200.0, 4, SKEW_RANDOM);
       "retrain_edge": set_lanes(-300.0, MAX_SKEW_WORDS, SKEW_ALL);
+      "power_up_order": set_lanes(100.0, 4, SKEW_RANDOM);
+      "core_reset_repeat": set_lanes(-200.0, 4, SKEW_RANDOM);
+      "core_in_tx_reset": set_lanes(150.0, 4, SKEW_RANDOM);
+      "all_reset_partial_stop": set_lanes(-150.0, 4, SKEW_RANDOM);
+      "reset_overlap_lines": set_lanes(-200.0, 4, SKEW_RANDOM);
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
