@@ -883,11 +883,18 @@ register uses synchronous reset from that synchronizer.
        but keep their slot timing on ``tx_clk[s]``, and every downstream
        lane carries words that its chip descrambles to zero from the
        assertion until its FIFO restarts with the training's first ALIGN
-       frame, in the slot that the FIFO's slot count names. A core reset
-       that overlaps a transmit reset of slice ``s``, as at power-up, also
-       clears the slot timing of slice ``s``'s FIFOs and their copy of the
-       chips' receiver state, and its lanes carry 0x0000 until their first
-       ALIGN frame.
+       frame, in the slot that the FIFO's slot count names. That slot leaves
+       the top a fixed time after the first slice marks slot 0 of its count
+       (``dsk_tx_slot``), a time chosen by the slot's count, so that it
+       reaches every FIFO three slots before its turn and all 40 lanes start
+       it in one slot. A core reset that overlaps a transmit reset of slice
+       ``s``, as at power-up, also clears the slot timing of slice ``s``'s
+       FIFOs and their copy of the chips' receiver state. Those FIFOs take
+       their slot timing from the arrival of that ALIGN frame, as after a
+       clock stop, and start in the slot of the FIFOs that kept theirs,
+       within two words of their word position; their lanes carry 0x0000
+       until their first ALIGN frame. Where no slice kept its timing, the
+       slot leaves 48 core cycles after the top's first chance to send it.
    * - ``fabric_rst_n``
      - Clears the AHB slave. Core-domain registers keep their values.
    * - ``rx_rst_n[i]``
@@ -915,18 +922,25 @@ register uses synchronous reset from that synchronizer.
        cycles. The downstream of every channel then retrains without
        ``flush``, each FIFO sending its first ALIGN frame in the slot that
        its count names, so every lane resumes on its former word and slot
-       timing and the chips keep their upstream counts. The live lanes are recounted, and sending resumes
-       from the first group not released. This holds for a reset of any
+       timing and the chips keep their upstream counts. That ALIGN slot
+       leaves on a slot mark, as after a core reset, so a slice whose clock
+       stopped starts in the same slot as the others. The live lanes are
+       recounted, and sending resumes from the first group not released. This holds for a reset of any
        length while ``tx_clk[s]`` runs at its rate. ``tx_clk[s]`` may also
        stop while ``tx_rst_n[s]`` is asserted, and must then run at its rate
        for at least 8 cycles before the release. Slice ``s`` takes four core
        cycles without a ``tx_clk[s]`` edge during the reset as a stop, so a
-       shorter gap is not allowed. After a stop its FIFOs take their slot
-       timing again from the restart ALIGN frame, and its five lanes resume
-       on the slot count of the other lanes and within two words of their
-       former word position. The other slices' lanes keep their timing, so
-       a chip that places its upstream boundaries by most of its eight
-       lanes keeps its upstream count.
+       shorter gap is not allowed; it counts them only once ``tx_clk[s]``
+       has been seen to run since the last core reset, so a stop that
+       begins within four core cycles of the release of ``core_rst_n`` is
+       not seen. After a stop its FIFOs take their slot timing again from
+       the restart ALIGN frame, and its five lanes resume on the slot count
+       of the other lanes and within two words of their former word
+       position. A chip whose upstream slot boundary lies within those two
+       words can then label its upstream slots one count apart from
+       before, which the top reads as a skew five words longer or shorter;
+       where that takes a channel beyond the tolerated skew, its lanes go
+       down until the channel retrains.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -1021,6 +1035,12 @@ slice's index comes from ``cfg_slice`` and sets its lanes' scrambler seeds.
      - out
      - 1
      - the transmit reset, synchronized into the core domain
+   * - ``dsk_tx_slot``
+     - out
+     - 1
+     - toggles as lane 0's transmit FIFO enters slot 0 of a kept slot
+       timing, synchronized into the core domain; still while that timing is
+       cleared or lost to a clock stop
    * - ``wr_valid``, ``wr_ready``
      - in, out
      - 1, 1

@@ -794,7 +794,7 @@ module cmd_framing #(
   // With no mark in 48 cycles, more than 8 slots, no slice kept its timing
   // and the slot leaves at once.
   localparam int MARK_WAIT = 48;
-  localparam int MARK_LATENCY = 12;
+  localparam int MARK_LATENCY = 13;
 
   logic [7:0] tx_slot_q;
   logic [7:0] tx_slot_last;
