@@ -102,6 +102,9 @@ check-reset-x-top-netlist: $(OTHER_VT_MODELS)
 BENCH_FILES := tb/raim_pkg.sv tb/buffer_chip_pkg.sv tb/buffer_chip.sv tb/raim_tb.sv
 BENCH_PERIOD_NS := 0.8888
 BENCH_SEEDS_TEST := lane_stop
+# Reset and restart tests outside sign-off's twelve runs, run at both seeds
+BENCH_RESET_TESTS := power_up_order core_reset_repeat core_in_tx_reset all_reset_partial_stop tx_reset_skew_long \
+  tx_reset_lengths reset_write
 
 # Build the bench
 # $(1) work folder, $(2) design sources
@@ -130,11 +133,21 @@ define bench_run
 	echo "bench: $(3) PASS"
 endef
 
-# The lane-stop run at the simulator's default seed and at sign-off's seed
+# The lane-stop run and the reset tests at the simulator's default seed and at sign-off's seed
 check-bench-seeds:
 	$(call bench_build,$(SIM_DIR)/bench,$(TOP_RTL))
 	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_default_seed,+test=$(BENCH_SEEDS_TEST))
 	$(call bench_run,$(SIM_DIR)/bench,$(BENCH_SEEDS_TEST)_seed_1,+verilator+seed+1 +test=$(BENCH_SEEDS_TEST))
+	@for test in $(BENCH_RESET_TESTS); do \
+	  for seed in default 1; do \
+	    args="+test=$$test"; [ $$seed = default ] || args="+verilator+seed+$$seed $$args"; \
+	    log=$(SIM_DIR)/bench/$${test}_seed_$$seed.log; \
+	    timeout 600 $(SIM_DIR)/bench/obj/bench $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	    [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	      || { grep -E '^BENCH' $$log; echo "bench: FAIL, $$args"; exit 1; }; \
+	    echo "bench: $$args PASS"; \
+	  done; \
+	done
 
 # Unit test of the command framing, with the input buffers and write buffer that the top connects to it
 # A pass ends on its PASS line with no FAIL line. The run takes about a second, so the time limit only
