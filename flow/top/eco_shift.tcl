@@ -69,6 +69,62 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_registers -to 
 # read data into the slave of a layout that this session had left with every shift hold end met.
 routed_eco -skip_limits -hold_margin [env_or ECO_SHIFT_HOLD_MARGIN 12] \
   -extract $extract_args -route [list -bottom_routing_layer M2 -top_routing_layer M7]
+
+# Pad the hold ends that the repair leaves
+# At FF the fabric registers stand up to 150 ps after the early core registers that launch the AHB read data
+# into them, and on the layout of 28795f9 the repair left four such ends 15.8 ps short, with no pad added in its
+# later rounds. Each end left gets buffer pairs on the input of its last gate that the short path takes, so that
+# the mux's other inputs keep their delay and the crossing guard above stays met.
+set pad_margin [env_or ECO_SHIFT_PAD_MARGIN 14]
+set pad_cell BUFx2_ASAP7_75t_R
+set pad_step 9.0
+set pads 0
+set block [ord::get_db_block]
+for {set round 0} {$round < 3} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $pad_margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set touched {}
+  set index 0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set pins {}
+    foreach point [get_property $end points] {
+      lappend pins [get_property $point pin]
+    }
+    set load [lindex $pins end]
+    if {[llength $pins] >= 4} {
+      set gate_input [lindex $pins end-2]
+      set port [lindex [split [get_full_name $gate_input] /] end]
+      if {[get_property $gate_input direction] eq "input" && $port ne "CLK"} {
+        set load $gate_input
+      }
+    }
+    set count [expr {int(ceil(($pad_margin - $slack) / $pad_step))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set name shift_pad_${round}_${index}_$k
+      lappend touched [get_full_name [get_nets -of_objects $load]]
+      insert_buffer -load_pins $load -buffer_cell $pad_cell -buffer_name $name -net_name $name
+      incr pads
+    }
+    puts [format "shift pad: %s at %.1f ps, %d buffers before %s" [get_full_name [get_property $end endpoint]] \
+      $slack $count [get_full_name $load]]
+    incr index
+  }
+  detailed_placement
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/${to_stage}_pad_drc_$round.rpt
+  extract_parasitics -for_timing {*}$extract_args
+}
+puts "shift pads: $pads buffers"
 save_stage $to_stage
 
 # Count what the router left

@@ -46,6 +46,34 @@ while {1} {
     incr removed_buffers
   }
 }
+
+# Buffer the reset ports that reach logic directly
+# buffer_ports at the tree stage buffers every input, but the layout of 28795f9 ended with fabric_rst_n on the
+# reset pins of its synchronizer alone, the port buffer gone in the repairs, and sign-off wants a buffer between
+# every port and its logic.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![regexp {_rst_n} [$bterm getName]]} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name ${name}_net
+    lappend fed_nets [$net getName] ${name}_net
+    incr port_buffers
+  }
+}
+if {$port_buffers > 0} {
+  detailed_placement
+}
+puts "finish: $port_buffers reset ports buffered"
 set rerouted 0
 foreach name [lsort -unique $fed_nets] {
   set net [$block findNet $name]
@@ -55,7 +83,7 @@ foreach name [lsort -unique $fed_nets] {
   }
 }
 global_route -end_incremental
-if {$removed_buffers > 0} {
+if {$removed_buffers + $port_buffers > 0} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/finish_route_drc.rpt
 }
 puts "finish: $removed_buffers buffers without loads removed, $rerouted nets routed again"
