@@ -4,15 +4,15 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN raim_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 593568 196560 ) ;
+DIEAREA ( 0 0 ) ( 590112 198720 ) ;
 COMPONENTS 8 ;
     - u_slice_0 raim_slice + FIXED ( 4320 4320 ) N ;
-    - u_slice_1 raim_slice + FIXED ( 73872 4320 ) N ;
-    - u_slice_2 raim_slice + FIXED ( 147424 4320 ) N ;
-    - u_slice_3 raim_slice + FIXED ( 216976 4320 ) N ;
-    - u_slice_4 raim_slice + FIXED ( 317088 4320 ) N ;
-    - u_slice_5 raim_slice + FIXED ( 386640 4320 ) N ;
-    - u_slice_6 raim_slice + FIXED ( 456192 4320 ) N ;
-    - u_slice_7 raim_slice + FIXED ( 525744 4320 ) N ;
+    - u_slice_1 raim_slice + FIXED ( 73440 4320 ) N ;
+    - u_slice_2 raim_slice + FIXED ( 146560 4320 ) N ;
+    - u_slice_3 raim_slice + FIXED ( 215680 4320 ) N ;
+    - u_slice_4 raim_slice + FIXED ( 315360 4320 ) N ;
+    - u_slice_5 raim_slice + FIXED ( 384480 4320 ) N ;
+    - u_slice_6 raim_slice + FIXED ( 453600 4320 ) N ;
+    - u_slice_7 raim_slice + FIXED ( 522720 4320 ) N ;
 END COMPONENTS
 END DESIGN
