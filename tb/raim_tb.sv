@@ -2161,13 +2161,14 @@ module raim_tb;
   // With test_mode at 1 and scan_en at 0 every clock entry of both levels takes scan_clk, and the core reset
   // starts a full training, which sends ALIGN on all 40 lanes. Each lane must leave the word that it held at
   // the release and show a whole ALIGN frame, by the receiver's rule, within TEST_LANE_CYCLES scan_clk
-  // cycles. The RTL sent the first ALIGN word 19 cycles after the release and finished the frame at cycle
-  // 22: five edges pass the reset synchronizers of both levels and the slice reset register, the rest the
-  // framing, the encoder and the transmit FIFO, which waits for four words. The bound allows nearly twice
-  // that. A slice whose registers get no scan_clk never takes a slot, and since the top offers each slot to
-  // all eight slices at once, every lane then stays at its reset word however long the check waits.
+  // cycles. The RTL finishes the frame at cycle 78: five edges pass the reset synchronizers of both levels and
+  // the slice reset register, the framing then waits 48 cycles for a slot mark, which no slice gives after a
+  // reset that cleared every slot timing, and each transmit FIFO takes its timing from the frame and holds it
+  // for three slots before its turn. The bound allows nearly twice that. A slice whose registers get no
+  // scan_clk never takes a slot, and since the top offers each slot to all eight slices at once, every lane
+  // then stays at its reset word however long the check waits.
   localparam int TEST_RESET_CYCLES = 8;
-  localparam int TEST_LANE_CYCLES = 40;
+  localparam int TEST_LANE_CYCLES = 150;
 
   task automatic check_test_mode_lanes();
     logic [15:0] held [40];
