@@ -68,3 +68,21 @@ proc routability_trial {report} {
 proc bound_net_length {net length} {
   set_net_routing -max_length $length $net
 }
+
+# Set the repair's price of area and its room for long late wires, where the stage's environment gives them
+# PNR_AREA_PER_PERIOD is the percent of area that 1% of period is worth, PNR_WIDE_LATE_NETS 1 lets setup repair
+# on global routes give long late nets wider tracks. The settings are stored in the design, so call this after
+# the database is read.
+proc repair_settings_from_env {} {
+  set options {}
+  if {[info exists ::env(PNR_AREA_PER_PERIOD)]} {
+    lappend options -area_per_period $::env(PNR_AREA_PER_PERIOD)
+  }
+  if {[info exists ::env(PNR_WIDE_LATE_NETS)]} {
+    lappend options -wide_late_nets $::env(PNR_WIDE_LATE_NETS)
+  }
+  if {[llength $options] > 0} {
+    set_opt_config {*}$options
+    puts "repair settings: $options"
+  }
+}
