@@ -11,6 +11,7 @@ set slice_dir [env_or SLICE_DIR build/raim_slice]
 use_slice_views $slice_dir
 read_kit_corners {SS FF}
 read_db $build_dir/eco_test.odb
+repair_settings_from_env
 set ::clock_tree_built 1
 read_sdc_strict [env_or SDC_FILE constraints/raim_top.func.sdc]
 set_layout_rules M7

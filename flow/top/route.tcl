@@ -14,6 +14,7 @@ set modes [list func [env_or SDC_FILE constraints/raim_top.func.sdc] \
   shift [env_or SHIFT_SDC_FILE constraints/raim_top.shift.sdc]]
 read_kit_corners $corners
 read_db $build_dir/cts.odb
+repair_settings_from_env
 set ::clock_tree_built 1
 read_modes $modes $corners
 set_layout_rules M7
