@@ -195,7 +195,7 @@ cts-top: place-top
 route-top: cts-top
 	$(call stage,$(TOP_DIR)/route.stamp,flow/top/route.tcl flow/top/scan_en_tree.tcl $(PNR_STEPS_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/cts.odb $(TOP_VIEWS),\
 	  $(TOP_DIR)/routed.odb,\
-	  $(TOP_LATE_ENV) $(PNR_TOP_REPAIR_ENV) $(PNR_RUN) flow/top/route.tcl > $(TOP_DIR)/route.log 2>&1 \
+	  $(TOP_LATE_ENV) $(PNR_RUN) flow/top/route.tcl > $(TOP_DIR)/route.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/route.log; false; })
 	@for report in setup hold shift_hold_SS shift_hold_FF; do cat $(TOP_DIR)/reports/route_$$report.txt; done
 	@grep -E '^Total +[0-9]+ +[0-9]+ |^(antenna|drc) ' $(TOP_DIR)/route.log
@@ -208,7 +208,7 @@ eco-top: route-top
 	      $(PNR_RUN) flow/top/slice_clock_means.tcl > $(TOP_DIR)/clock_means_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/clock_means_$${mode}_$$corner.log; exit 1; }; \
 	  done; done && \
-	  { $(TOP_LATE_ENV) $(PNR_TOP_REPAIR_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP_DIR)/eco.log 2>&1 \
+	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco.log; false; }; } && \
 	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco_shift.tcl > $(TOP_DIR)/eco_shift.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_shift.log; false; }; } && \
@@ -233,7 +233,7 @@ PNR_CLOSING_SCRIPT = $(dir $(PNR_STEPS_SCRIPT))pnr_closing.tcl
 eco-setup-top: test-nets-top
 	$(call stage,$(TOP_DIR)/eco_setup.stamp,flow/top/eco_setup.tcl flow/top/eco_shift.tcl flow/top/flat_reference.tcl $(PNR_STEPS_SCRIPT) $(PNR_CLOSING_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_DIR)/eco_test.odb $(TOP_VIEWS) $(foreach mode,func shift,$(TOP_DIR)/clock_means_$(mode)_SS.txt $(TOP_DIR)/clock_means_$(mode)_FF.txt),\
 	  $(TOP_DIR)/eco_setup.odb,\
-	  { $(TOP_LATE_ENV) $(PNR_TOP_REPAIR_ENV) $(PNR_RUN) flow/top/eco_setup.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \
+	  { $(TOP_LATE_ENV) $(PNR_RUN) flow/top/eco_setup.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_setup.log; false; }; } && \
 	  { $(TOP_LATE_ENV) ECO_SHIFT_FROM=eco_setup_func ECO_SHIFT_TO=eco_setup $(PNR_RUN) flow/top/eco_shift.tcl \
 	    > $(TOP_DIR)/eco_setup_shift.log 2>&1 \
