@@ -15,12 +15,6 @@ PNR_RUN = $(PNR) -exit
 PNR_STEPS_SCRIPT = tools/pnr_steps.tcl
 export PNR_STEPS = $(CURDIR)/$(PNR_STEPS_SCRIPT)
 
-# Repair settings of the top's routed stages
-# The top's cells fill a quarter of its free rows, so its setup repair may spend area freely (area_per_period
-# 20, against the default 1.2), and long late wires may take wider tracks: on the layout of 4e67265 the worst
-# path from a slice into link training lost 250 ps in wire where 25 ps was reachable.
-PNR_TOP_REPAIR_ENV = PNR_AREA_PER_PERIOD=20 PNR_WIDE_LATE_NETS=1
-
 # Equivalence of a synthesized netlist with its RTL
 EQUIV_RUN = sh tools/eqcheck.sh
 
