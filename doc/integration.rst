@@ -378,8 +378,13 @@ is required, and each may be asserted at any time.
        ends. Reads and writes not finished at the reset are lost, and every
        AHB transfer gets an ERROR response while it is asserted. Only while
        it overlaps ``tx_rst_n[s]``, as at power-up, does it also clear the
-       slot timing of slice ``s``'s transmit FIFOs (see *Scampi-RAIM
-       interface*, section Resets).
+       slot timing of slice ``s``'s transmit FIFOs and their copy of the
+       chips' receiver state (see *Scampi-RAIM interface*, section Resets).
+       After the link has carried writes, such an overlap on two or more
+       slices can let a chip store a slot over a written line, which the
+       README lists as open. Where the chips keep their state through the
+       reset, do not assert ``core_rst_n`` while ``tx_rst_n`` of two or more
+       slices is asserted.
    * - ``fabric_rst_n``
      - ``fabric_clk``
      - Clears the AHB slave only.
