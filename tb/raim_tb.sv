@@ -2169,6 +2169,10 @@ module raim_tb;
   // then stays at its reset word however long the check waits.
   localparam int TEST_RESET_CYCLES = 8;
   localparam int TEST_LANE_CYCLES = 150;
+  // No lane may finish its first ALIGN frame before the framing's 48-cycle wait for a slot mark has passed, which
+  // the interface gives for a restart where no slice kept its slot timing; without the wait the frames end near
+  // cycle 30.
+  localparam int TEST_LANE_MIN_CYCLES = 60;
 
   task automatic check_test_mode_lanes();
     logic [15:0] held [40];
@@ -2178,6 +2182,7 @@ module raim_tb;
     int align_at [40];
     int waiting;
     int latest;
+    int earliest;
     bit lane_held;
     string frozen;
     string silent;
@@ -2247,8 +2252,15 @@ module raim_tb;
                      silent, TEST_LANE_CYCLES));
       return;
     end
-    $display("raim_tb: test mode: every lane sent an ALIGN frame within %0d scan_clk cycles of reset (bound %0d)",
-             latest, TEST_LANE_CYCLES);
+    earliest = TEST_LANE_CYCLES;
+    for (int i = 0; i < 40; i++) if (align_at[i] < earliest) earliest = align_at[i];
+    if (earliest < TEST_LANE_MIN_CYCLES) begin
+      fail($sformatf("test mode: a lane finished its first ALIGN frame %0d scan_clk cycles after reset, before the wait for a slot mark (at least %0d)",
+                     earliest, TEST_LANE_MIN_CYCLES));
+      return;
+    end
+    $display("raim_tb: test mode: every lane sent an ALIGN frame within %0d to %0d scan_clk cycles of reset (bounds %0d and %0d)",
+             earliest, latest, TEST_LANE_MIN_CYCLES, TEST_LANE_CYCLES);
   endtask
 
   // Read behind writes that a channel retraining holds
