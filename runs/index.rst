@@ -72,6 +72,11 @@ raim_top, first stages in logic   63ef64b  final     -75.0     -8,690.8     +9.9
 raim_slice, transmit re-time      63ca3e0  final     +47.1     0            +5.6        0         0           4,746       2026-12-25-retime-and-top-timing.rst
 raim_slice, receiver copies       14517a9  final     +32.7     0            +4.7        0         0           4,823       2026-12-25-retime-and-top-timing.rst
 raim_top, status clocks in 90 ps  14517a9  final     -21.6     -455.5       +12.1       5,186     0           10,270      2026-12-25-retime-and-top-timing.rst
+raim_slice, 5.8% growth           28795f9  final     +28.4     0            +7.4        0         0           4,830       2026-12-26-restart-and-top-closure.rst
+raim_top, mark latency 12         28795f9  final     0.0       0            -15.8       2,493     0           10,814      2026-12-26-restart-and-top-closure.rst
+raim_top, mark latency 13         4e67265  final     -34.1     -1,364.8     not read    3,021     0           not read    2026-12-26-restart-and-top-closure.rst
+raim_top, repair price 20         946e117  eco       -61.0     -7,245.6     not read    3,021     not read    not read    2026-12-26-restart-and-top-closure.rst
+raim_top, make signoff            d33c9ba  final     -34.1     -1,364.8     +12.5       3,021     0           10,535      2026-12-26-restart-and-top-closure.rst
 ================================  =======  ========  ========  ===========  ==========  ========  ==========  ==========  ==================================================
 
 .. image:: ../doc/images/raim_top_routed.png
